@@ -132,3 +132,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the ten chains, and the RTL reads no scan input and ties the scan outputs low"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "pwr_seq"
+text = ["default: begin"]
+reason = "the sequencer state resets to STATE_OFF and every assignment names one of its ten codes, so no input leads to codes 10 to 15"
+
+# Power sources
+# Four TopMetal2 taps a rail, at the eighths of the block's width on the
+# straps a quarter of the height in from each edge. The always-on rail has
+# TopMetal2 only along its north and south strips.
+[power]
+sources.VDD_AON = [["TopMetal2", 564.3, 1131.22], ["TopMetal2", 1692.9, 12.34], ["TopMetal2", 2821.5, 1131.22], ["TopMetal2", 3950.1, 12.34]]
+sources.VDD_SW = [["TopMetal2", 564.3, 863.16], ["TopMetal2", 1692.9, 333.96], ["TopMetal2", 2821.5, 863.16], ["TopMetal2", 3950.1, 333.96]]
+sources.VSS = [["TopMetal2", 564.3, 859.16], ["TopMetal2", 1692.9, 329.96], ["TopMetal2", 2821.5, 859.16], ["TopMetal2", 3950.1, 329.96]]
