@@ -128,6 +128,7 @@ proc read_libraries {} {
     foreach lib $::macro_slow_libs {
         read_liberty $lib
     }
+    set ::corner_names default
     set_thread_count $::num_threads
 }
 
@@ -217,6 +218,22 @@ proc feeds_always_on {inst group} {
     return 0
 }
 
+# Tell whether a placed cell lies in the always-on fence
+# Fill, antenna and tap cells join no group, so their place decides their rail.
+proc inside_fence {inst boundaries} {
+    if {![$inst isPlaced]} {
+        return 0
+    }
+    set box [$inst getBBox]
+    foreach boundary $boundaries {
+        if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax] &&
+            [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Connect each cell's supply pins to its domain's nets, and count them
 proc connect_supplies {block} {
     foreach {name type} {VDD_AON POWER VDD_SW POWER VSS GROUND} {
@@ -234,8 +251,9 @@ proc connect_supplies {block} {
         set count($name) 0
     }
     set group [$block findGroup AON]
+    set fence [[$block findRegion AON] getBoundaries]
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] eq $group} {
+        if {[$inst getGroup] eq $group || [inside_fence $inst $fence]} {
             set power VDD_AON
         } else {
             set power VDD_SW
@@ -253,4 +271,317 @@ proc connect_supplies {block} {
         }
     }
     puts "Supplies: $count(VDD_AON) pins on VDD_AON, $count(VDD_SW) on VDD_SW, $count(VSS) on VSS"
+}
+
+# Fence the always-on cells that repair added, legalise and connect supplies
+# Supplies follow legalisation, which moves unfenced cells out of the fence.
+proc legalise {block} {
+    assign_domains $block
+    detailed_placement
+    connect_supplies $block
+}
+
+# Corners for the clock tree and later stages
+# Setup is repaired at the slow corner, hold at both.
+set fast_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_fast_libs {}
+foreach master $macro_masters {
+    lappend macro_fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+proc read_corner_libraries {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    define_corners slow fast
+    set ::corner_names {slow fast}
+    foreach lib [list $::slow_lib {*}$::macro_slow_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [list $::fast_lib {*}$::macro_fast_libs] {
+        read_liberty -corner fast $lib
+    }
+    set_thread_count $::num_threads
+}
+
+# Clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set macro_clock_lead 0.8
+set macro_delay_cell sg13g2_dlygate4sd3_1
+set macro_delay_limit 12
+set clock_split_buffer sg13g2_buf_4
+
+# Timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.05
+set dont_use_after_hold {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_sdf* sg13g2_dllr* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+}
+
+# Give the macros a tree of their own, clocked ahead of the registers
+# The macro clock pins leave the main tree for a net of their own, whose tree
+# is built alone and fed through delay cells from the main tree's root net.
+# The delay is set so that the macros' mean slow-corner arrival leads the mean
+# arrival at their capture registers by the macro clock lead.
+proc build_macro_clock {block macro_clock_pins} {
+    set root_nets [lsort -unique [lmap entry $macro_clock_pins {[lindex $entry 2] getName}]]
+    if {[llength $root_nets] != 1} {
+        error "Clock tree: macro clock pins on several nets: $root_nets"
+    }
+    set root_net [$block findNet [lindex $root_nets 0]]
+    set driver [$root_net getFirstOutput]
+    lassign [$driver getAvgXY] found root_x root_y
+    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] macro_clock_root]
+    $root_buffer setLocation $root_x $root_y
+    $root_buffer setPlacementStatus PLACED
+    set macro_net [odb::dbNet_create $block macro_clk]
+    $macro_net setSigType CLOCK
+    [$root_buffer findITerm A] connect $root_net
+    [$root_buffer findITerm X] connect $macro_net
+    set registers {}
+    foreach entry $macro_clock_pins {
+        lassign $entry inst iterm
+        $iterm connect $macro_net
+        lappend registers {*}[capture_registers $inst]
+    }
+    set registers [lsort -unique $registers]
+    if {$registers eq ""} {
+        error "Clock tree: the macros have no capture registers"
+    }
+
+    # Build the macro tree alone
+    clock_tree_synthesis -clk_nets macro_clk -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+        -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
+        -sink_clustering_max_diameter $::clock_cluster_diameter \
+        -distance_between_buffers $::clock_buffer_distance
+    set_propagated_clock [all_clocks]
+
+    # Add delay cells ahead of the macro tree until it leads by the target
+    set pins [lmap entry $macro_clock_pins {lindex $entry 1}]
+    set delay_master [[ord::get_db] findMaster $::macro_delay_cell]
+    set count 0
+    set input_net $root_net
+    while 1 {
+        estimate_parasitics -placement
+        sta::find_timing
+        set registers_mean [mean_arrival $registers]
+        set macros_mean [mean_arrival_pins $pins]
+        set lead [expr {$registers_mean - $macros_mean}]
+        puts [format "Clock tree: %d delay cells, macros %.3f ns, registers %.3f ns, lead %.3f ns" \
+            $count $macros_mean $registers_mean $lead]
+        if {$count == 0} {
+            set first_lead $lead
+        } elseif {$count == 1} {
+            set step [expr {$first_lead - $lead}]
+        }
+        if {$lead <= $::macro_clock_lead + 0.1 || ($count > 0 && $lead - $::macro_clock_lead < $step / 2)} {
+            break
+        }
+        if {$count >= $::macro_delay_limit} {
+            error "Clock tree: $count delay cells leave a lead of $lead ns"
+        }
+        set cell [odb::dbInst_create $block $delay_master macro_clock_delay_$count]
+        $cell setLocation $root_x $root_y
+        $cell setPlacementStatus PLACED
+        set net [odb::dbNet_create $block macro_clock_delay_${count}_out]
+        $net setSigType CLOCK
+        [$root_buffer findITerm A] disconnect
+        [$cell findITerm A] connect $input_net
+        [$cell findITerm X] connect $net
+        [$root_buffer findITerm A] connect $net
+        set input_net $net
+        incr count
+    }
+    return [list $count $lead]
+}
+
+# Mean slow-corner clock arrival at a list of registers or pins
+proc mean_arrival {registers} {
+    return [mean_arrival_pins [lmap flop $registers {$flop findITerm CLK}]]
+}
+
+proc mean_arrival_pins {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [pin_arrival $iterm]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+# The read capture registers behind a macro's data outputs
+proc capture_registers {inst} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![string match {[AB]_DOUT*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set flop [$load getInst]
+            if {$flop ne $inst && [[$flop getMaster] isSequential]} {
+                lappend registers $flop
+            }
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Latest slow-corner arrival of a rising clock edge at a pin, in ns
+proc pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ slow } [$path tag]]} {
+            continue
+        }
+        set arrival [expr {[$path arrival] * 1e9}]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "Clock tree: no slow-corner clock arrival at [$pin name]"
+    }
+    return $latest
+}
+
+# Count the hold cells and those on macro pins
+proc count_hold_cells {block report} {
+    set total 0
+    set at_macros 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match hold* [$inst getName]] && ![string match sg13g2_dlygate* $master]} {
+            continue
+        }
+        incr total
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        foreach load [[$output getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                incr at_macros
+                break
+            }
+        }
+    }
+    set file [open $report w]
+    puts $file "hold_cells $total"
+    puts $file "hold_cells_at_macros $at_macros"
+    close $file
+    puts "Hold repair: $total cells, $at_macros of them at macro pins"
+}
+
+# Sum worst and total negative slack per clock and corner in the functional mode
+proc report_timing_summary {report} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    report_checks -path_delay max -group_path_count $::report_paths -format full_clock_expanded > $report
+    report_checks -path_delay min -group_path_count $::report_paths -format full_clock_expanded >> $report
+    report_design_area >> $report
+    foreach corner_name $::corner_names {
+        foreach clock {det_clk hclk} {
+            foreach {side label} {max setup min hold} {
+                if {$side eq "max" && $corner_name eq "fast"} {
+                    continue
+                }
+                set endpoints [file rootname $report]_${label}_${clock}_$corner_name.txt
+                report_checks -path_delay $side -corner $corner_name -path_group $clock -group_path_count 1000000 -format end > $endpoints
+                lassign [endpoint_slack $endpoints] worst total count
+                set summary [format "Timing: %s %s %s WNS %.3f ns TNS %.3f ns, %d failing" $clock $label $corner_name $worst $total $count]
+                puts $summary
+                set file [open $report a]
+                puts $file $summary
+                close $file
+            }
+        }
+    }
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+
+# Worst slack, total negative slack and failing count of an endpoint report
+proc endpoint_slack {endpoints} {
+    set file [open $endpoints]
+    set worst ""
+    set total 0.0
+    set count 0
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)} $line - slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr count
+            }
+        }
+    }
+    close $file
+    if {$worst eq ""} {
+        error "Timing: no endpoint slack in $endpoints"
+    }
+    return [list $worst $total $count]
+}
+
+# Routing
+set antenna_cell sg13g2_antennanp
+set min_clock_layer Metal3
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Tell whether a net's loads are clock pins or clock tree buffers
+proc drives_clock_pins {loads} {
+    foreach iterm $loads {
+        if {[string match *CLK [[$iterm getMTerm] getName]]} {
+            return 1
+        }
+        set output [[$iterm getInst] findITerm X]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && [string match clknet* [[$output getNet] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Split clock nets over the fanout limit
+# The tree builder leaves small trees, such as hclk's, without leaf clusters.
+# Every load of such a net moves behind a new buffer, in groups of at most
+# eight by location, so that all of them keep the same depth.
+proc split_clock_fanout {block} {
+    set split 0
+    foreach net [$block getNets] {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $::clock_cluster_size || ![drives_clock_pins $loads]} {
+            continue
+        }
+        set placed {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend placed [list $iterm $x $y]
+        }
+        set placed [lsort -integer -index 1 $placed]
+        set groups [expr {([llength $placed] + $::clock_cluster_size - 1) / $::clock_cluster_size}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $placed [expr {$group * $::clock_cluster_size}] [expr {($group + 1) * $::clock_cluster_size - 1}]]
+            set pins [lmap member $members {
+                set iterm [lindex $member 0]
+                get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }]
+            insert_buffer -buffer_cell $::clock_split_buffer -net [$net getName] -load_pins $pins \
+                -buffer_name clock_split_${split}_$group -net_name clock_split_${split}_${group}_net
+        }
+        puts "Clock tree: split [$net getName], [llength $loads] loads behind $groups buffers"
+        incr split
+    }
+    return $split
 }

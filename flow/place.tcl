@@ -59,13 +59,6 @@ foreach flop $::capture_registers {
 # Stitch the scan chains by location
 stitch_scan_chains $block $build_dir/scan_chains.txt
 
-# Fence the always-on cells that repair added, connect supplies and legalise
-proc legalise {block} {
-    assign_domains $block
-    connect_supplies $block
-    detailed_placement
-}
-
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -94,35 +87,4 @@ if {[string trim $unconstrained] ne ""} {
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
 
-# Time the functional mode at the slow corner, with 5% derate
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set_timing_derate -early [expr {1.0 - $setup_derate}]
-set_timing_derate -late [expr {1.0 + $setup_derate}]
-estimate_parasitics -placement
-set report $build_dir/place_timing.txt
-report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded > $report
-report_design_area >> $report
-
-# Sum worst and total negative slack per clock from its endpoints
-foreach clock {det_clk hclk} {
-    set endpoints $build_dir/place_endpoints_$clock.txt
-    report_checks -path_delay max -path_group $clock -group_path_count 1000000 -format end > $endpoints
-    set file [open $endpoints]
-    set worst ""
-    set total 0.0
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)} $line - slack]} {
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-            set total [expr {$total + min($slack, 0.0)}]
-        }
-    }
-    close $file
-    set summary [format "Timing: %s WNS %.3f ns TNS %.3f ns" $clock $worst $total]
-    puts $summary
-    set file [open $report a]
-    puts $file $summary
-    close $file
-}
-
+report_timing_summary $build_dir/place_timing.txt
