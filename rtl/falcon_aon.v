@@ -281,13 +281,24 @@ module falcon_aon (
 
     // Clamp the switched outputs to the ports
     iso_clamp #(
-        .WIDTH(25)
+        .WIDTH(17)
     ) u_port_clamp (
-        .data_in  ({core_scan_out, core_ext_data, core_ext_last, core_ext_first,
+        .data_in  ({core_ext_data, core_ext_last, core_ext_first,
                     core_ext_valid, core_apr_ready, core_smp_ready}),
         .isolate_n(isolate_n),
-        .data_out ({scan_out[7:0], ext_data, ext_last, ext_first,
+        .data_out ({ext_data, ext_last, ext_first,
                     ext_valid, apr_ready, smp_ready})
+    );
+
+    // Clamp the switched chain outputs outside scan test
+    // The chains end on registers without a reset, so in function mode their
+    // outputs would carry unknown values from power-up to the ports.
+    iso_clamp #(
+        .WIDTH(8)
+    ) u_scan_clamp (
+        .data_in  (core_scan_out),
+        .isolate_n(test_mode),
+        .data_out (scan_out[7:0])
     );
 
     // Clamp the switched status
