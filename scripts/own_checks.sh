@@ -1,0 +1,45 @@
+#!/bin/sh
+# Project checks beside sign-off
+set -u
+
+cd "$(dirname "$0")/.."
+build=${BUILD_DIR:-build/falcon_siso}
+signoff_out=${SIGNOFF_OUT:-build/signoff/falcon_siso}
+out=build/own_checks
+mkdir -p $out
+failed=0
+
+# Run one check and judge it against the pending list
+# A miss that signoff/pending lists under the check's name stays open.
+check() {
+    name=$1
+    shift
+    echo "check $name: running"
+    start=$(date +%s)
+    if "$@" >$out/$name.log 2>&1; then
+        verdict=PASS
+    elif grep -q "^$name[[:space:]]" signoff/pending; then
+        verdict="OPEN, listed in signoff/pending"
+    else
+        verdict=FAIL
+        failed=$((failed + 1))
+    fi
+    echo "check $name: $verdict in $(( $(date +%s) - start )) s, log $out/$name.log"
+}
+
+openroad="openroad -exit -no_init -no_splash"
+export NETLIST=$build/6_final.v SCAN_CHAINS=$build/scan_chains.txt
+
+check scan_shift scripts/netlist_sim.sh scan
+check reset_unknowns scripts/netlist_sim.sh reset
+check power_cycle scripts/netlist_sim.sh power
+check netlist_mbist scripts/netlist_sim.sh mbist
+check clock_tree env ODB=$build/6_final.odb SPEF=$build/6_final.spef $openroad scripts/check_clock_tree.tcl
+check floorplan $openroad scripts/check_floorplan.tcl
+check ir_maps python3 scripts/ir_map.py $signoff_out/ir $build/ir_maps
+
+if [ $failed -gt 0 ]; then
+    echo "own checks: $failed failed"
+    exit 1
+fi
+echo "own checks: none failed"

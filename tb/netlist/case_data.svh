@@ -1,0 +1,59 @@
+// Reference model cases
+
+    localparam int SAMPLE_BEATS = 2049;
+    localparam int EXTRINSIC_BEATS = 1024;
+    localparam int MAX_BLOCKS = 8;
+
+    string case_name = "nominal";
+    int case_block = 0;
+    int case_blocks = 0;
+    int case_shift = 0;
+    logic [31:0] case_config [0:2];
+    logic [35:0] sample_memory [0:MAX_BLOCKS*SAMPLE_BEATS-1];
+    logic [15:0] extrinsic_memory [0:MAX_BLOCKS*4*EXTRINSIC_BEATS-1];
+
+    // Read one case of tests/cases and check that every line was there
+    task automatic load_case();
+        string folder;
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("block=%d", case_block));
+        folder = {"tests/cases/", case_name, "/"};
+        for (int index = 0; index < MAX_BLOCKS * SAMPLE_BEATS; index++) begin
+            sample_memory[index] = '1;
+        end
+        for (int index = 0; index < MAX_BLOCKS * 4 * EXTRINSIC_BEATS; index++) begin
+            extrinsic_memory[index] = '1;
+        end
+        case_config[0] = '1;
+        $readmemh({folder, "cfg.hex"}, case_config);
+        case_blocks = case_config[0];
+        case_shift = case_config[1];
+        if (case_blocks < 1 || case_blocks > MAX_BLOCKS || case_shift > 15 || case_block >= case_blocks) begin
+            fail($sformatf("case %s: cfg.hex unreadable, or no block %0d", case_name, case_block));
+            finish_run();
+        end
+        $readmemh({folder, "smp.hex"}, sample_memory);
+        $readmemh({folder, "ext.hex"}, extrinsic_memory);
+        for (int index = 0; index < case_blocks * SAMPLE_BEATS; index++) begin
+            if (sample_memory[index][35:33] != 3'd0) begin
+                fail($sformatf("case %s: smp.hex beat %0d missing", case_name, index));
+                finish_run();
+            end
+        end
+        for (int index = 0; index < case_blocks * 4 * EXTRINSIC_BEATS; index++) begin
+            if (extrinsic_memory[index][15:12] != 4'd0) begin
+                fail($sformatf("case %s: ext.hex beat %0d missing", case_name, index));
+                finish_run();
+            end
+        end
+        note($sformatf("case %s block %0d of %0d, BM_SHIFT %0d", case_name, case_block, case_blocks, case_shift));
+    endtask
+
+    function automatic logic [35:0] sample_beat(input int beat);
+        return sample_memory[case_block * SAMPLE_BEATS + beat];
+    endfunction
+
+    // Expected beat of pass 1
+    function automatic logic [11:0] first_pass_beat(input int beat);
+        return extrinsic_memory[case_block * 4 * EXTRINSIC_BEATS + beat][11:0];
+    endfunction
