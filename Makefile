@@ -28,15 +28,20 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/runtimes.txt
 endef
 
-.PHONY: flow synth floorplan pdn place synth-widths ci check-floorplan bench FORCE
+.PHONY: flow synth floorplan pdn place cts groute route final gds handoff synth-widths ci check-floorplan check-clock-tree bench signoff FORCE
 .DELETE_ON_ERROR:
 
-flow: place
+flow: gds
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
+cts: $(BUILD_DIR)/5_cts.odb
+groute: $(BUILD_DIR)/6_groute.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
+gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
 
 # Synthesise at both accepted state-metric widths
 synth-widths:
@@ -57,6 +62,11 @@ SYNTH_INPUTS     := flow/synth.tcl flow/common.tcl $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/common.tcl $(SDC_INPUTS)
 PDN_INPUTS       := flow/pdn.tcl flow/common.tcl
 PLACE_INPUTS     := flow/place.tcl flow/scan.tcl flow/common.tcl $(SDC_INPUTS)
+CTS_INPUTS       := flow/cts.tcl flow/common.tcl $(SDC_INPUTS)
+REPAIR_INPUTS    := flow/cts_repair.tcl flow/common.tcl $(SDC_INPUTS)
+GROUTE_INPUTS    := flow/groute.tcl flow/common.tcl $(SDC_INPUTS)
+ROUTE_INPUTS     := flow/route.tcl flow/common.tcl
+FINAL_INPUTS     := flow/final.tcl flow/common.tcl $(SDC_INPUTS)
 
 $(BUILD_DIR)/1_synth.inputs: FORCE
 	$(call record,$(SYNTH_INPUTS),$(SM_W) $(SYNTH_MAPPING))
@@ -69,6 +79,21 @@ $(BUILD_DIR)/3_pdn.inputs: FORCE
 
 $(BUILD_DIR)/4_place.inputs: FORCE
 	$(call record,$(PLACE_INPUTS),$(NUM_THREADS))
+
+$(BUILD_DIR)/5_cts_tree.inputs: FORCE
+	$(call record,$(CTS_INPUTS),$(NUM_THREADS))
+
+$(BUILD_DIR)/5_cts.inputs: FORCE
+	$(call record,$(REPAIR_INPUTS),$(NUM_THREADS))
+
+$(BUILD_DIR)/6_groute.inputs: FORCE
+	$(call record,$(GROUTE_INPUTS),$(NUM_THREADS))
+
+$(BUILD_DIR)/6_route.inputs: FORCE
+	$(call record,$(ROUTE_INPUTS),$(NUM_THREADS))
+
+$(BUILD_DIR)/6_final.inputs: FORCE
+	$(call record,$(FINAL_INPUTS),)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
@@ -85,6 +110,53 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_place.inputs
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
 	$(PYTHON) flow/layout_image.py $(BUILD_DIR)/4_place.def $@
 
+$(BUILD_DIR)/5_cts_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts_tree.inputs
+	$(call stage,5_cts_tree,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/5_cts_tree.odb $(BUILD_DIR)/5_cts.inputs
+	$(call stage,5_cts,$(OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_groute.inputs
+	$(call stage,6_groute,$(OPENROAD) flow/groute.tcl)
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_groute.odb $(BUILD_DIR)/6_route.inputs
+	$(call stage,6_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_final.inputs
+	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
+
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
+	$(call stage,6_extract,$(OPENROAD) flow/extract.tcl)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream.py
+	$(call stage,6_gds,$(PYTHON_EXE) flow/stream.py $(BUILD_DIR)/6_final.def $@ $(DESIGN))
+
+$(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/layout_image.py
+	$(PYTHON) flow/layout_image.py $(BUILD_DIR)/6_final.def $@
+
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with
+# both corners loaded the fast model takes the slow clock-to-output delays.
+HANDOFF := $(BUILD_DIR)/handoff
+handoff: $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib
+
+$(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD_DIR)/6_final.odb flow/handoff.tcl $(SDC_INPUTS)
+	$(call stage,handoff_slow,CORNER=slow $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
+	$(call stage,handoff_fast,CORNER=fast $(OPENROAD) flow/handoff.tcl)
+
+# Measure the clock tree
+check-clock-tree: $(BUILD_DIR)/5_cts.odb
+	$(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+
+# Whole sign-off from the sources
+# The project's own checks run after sign-off, whose voltage files the IR
+# maps read.
+signoff: gds final handoff
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)
+	scripts/own_checks.sh
+
 # Run the testbench alone
 bench:
 	tb/run.sh
@@ -97,7 +169,7 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 # The functional checks, the flow through placement, the floorplan check and
 # the constraints and taps of the placed database.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff/ci_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci_function
 	$(MAKE) $(BUILD_DIR)/4_place.odb
 	$(MAKE) check-floorplan
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -j $(NUM_THREADS) --out build/signoff/ci_early

@@ -608,14 +608,28 @@ that the always-on logic behind them stays together in its column.
 Clock tree
 ~~~~~~~~~~
 
-``det_clk`` enters on the west edge. The tree spans 4.5 mm, so it is built
-as a trunk along band B with balanced branches to the macro rows. The
-switched tree hangs behind the always-on clock gate. The macro clock pins
-are clocked about 0.8 ns ahead of the registers around them at the slow
-corner, to cover input hold (see Memories). Port registers on all three
-edges must stay within 500 ps of the mean arrival, because the port budgets
-count from it. Leaves are held to the kit's fanout limit of 8. The tree is
-built with routing, which has not been run yet.
+``det_clk`` enters on the west edge. The switched tree hangs behind the
+always-on clock gate, and the five unit clock gates in ``u_core`` hang behind
+it in turn. The tree builder balances every branch under ``det_clk``, so the
+always-on registers, the ungated switched registers and the gated ones reach
+the same mean arrival. Leaves are clusters of at most eight sinks, the kit's
+fanout limit, and a small tree that the builder leaves with wider leaves (the
+two ``hclk`` leaves of 16) is split behind one more buffer level.
+
+The tree is an H-tree over the whole core, not the trunk along band B that
+the first plan named. Its insertion delay is large (about 6.2 ns at the slow
+corner), because the gated branch of the BMU pipeline is 17 levels deep and
+the builder delays the shallower branches to match. Setup and hold are met
+with it after repair, and the derates apply only to the part of the path
+after the common point.
+
+The macro clock pins are clocked about 0.8 ns ahead of the registers around
+them at the slow corner, to cover input hold (see Memories). The main tree
+is built without them. Their own tree, ``macro_clk``, is fed from the
+switched clock through delay cells, added one at a time until the mean lead
+over the capture registers is within the target. Port registers on all
+three edges must stay within 500 ps of the mean arrival, because the port
+budgets count from it.
 
 Power grid
 ~~~~~~~~~~

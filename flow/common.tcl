@@ -41,7 +41,7 @@ set core_aspect 4.0
 set die_margin_x 10.08
 set die_margin_y 7.56
 set aon_strip_rows 2
-set aon_column_utilisation 0.35
+set aon_column_utilisation 0.28
 set aon_column_min_width 40.0
 set domain_gap 1.92
 set macro_halo 4.0
@@ -66,9 +66,11 @@ set macro_groups {
 
 # Macro rows, west to east, with the channel after each macro. The IHP macros
 # have every pin on their south edge in R0, so MX turns the south row's pins north.
+# The middle row starts 400 um in, because it faces the west ports: the bus and
+# control wires between the always-on column and the core pass around its west end.
 set macro_rows {
     north  {R0 {smp 0 40  smp 1 100  smp 2 40  smp 3 40  ap 1 0}}
-    middle {R0 {ap 0 40   bm 0 40    bm 1 60   bm 2 40   bm 3 0}}
+    middle {R0 {ap 0 40   bm 0 40    bm 1 60   bm 2 40   bm 3 0} 400}
     south  {MX {b 0 40    b 1 100    b 2 40    b 3 40    b 4 0}}
 }
 

@@ -101,11 +101,16 @@ set placed {}
 set channels {}
 set edge_gaps {}
 foreach {row_name spec} $macro_rows {
-    lassign $spec orient row
-    set x [expr {$switched_lx + $channel_width}]
+    lassign $spec orient row west_gap
+    if {$west_gap eq ""} {
+        set west_gap $channel_width
+    }
+    set x [expr {$switched_lx + $west_gap}]
     set y $row_y($row_name)
     set height [row_height_of $row]
-    lappend channels [list $row_name {} $switched_lx $y $x [expr {$y + $height}]]
+    if {$west_gap <= $channel_width} {
+        lappend channels [list $row_name {} $switched_lx $y $x [expr {$y + $height}]]
+    }
     foreach {group index channel} $row {
         set name [lindex $macros($group) $index]
         if {$name eq ""} {
