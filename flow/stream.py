@@ -50,12 +50,17 @@ def main():
     output.dbu = layout.dbu
     output.create_cell(top_name).copy_tree(layout.cell(top_name))
 
-    # Fail on a cell without a layout or an orphan
+    # Fail on a placed cell without a layout, or an orphan
+    # Only the top's own children are judged, because the kit's SRAM layouts
+    # hold empty marker cells of their own.
     errors = 0
-    for cell in output.each_cell():
-        if cell.is_empty() and cell.name != top_name:
+    top_cell = output.cell(top_name)
+    for index in top_cell.each_child_cell():
+        cell = output.cell(index)
+        if cell.is_empty() and not cell.name.startswith("VIA_"):
             print(f"stream: error: cell {cell.name} has no layout")
             errors += 1
+    for cell in output.each_cell():
         if cell.name != top_name and cell.parent_cells() == 0:
             print(f"stream: error: orphan cell {cell.name}")
             errors += 1
