@@ -41,7 +41,7 @@ set core_aspect 4.0
 set die_margin_x 10.08
 set die_margin_y 7.56
 set aon_strip_rows 2
-set aon_column_utilisation 0.28
+set aon_column_utilisation 0.16
 set aon_column_min_width 40.0
 set domain_gap 1.92
 set macro_halo 4.0
@@ -116,6 +116,7 @@ set scan_chains {
 
 # Placement
 set place_density 0.60
+set aon_padding 2
 set setup_derate 0.05
 set report_paths 10
 

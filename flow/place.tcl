@@ -50,6 +50,11 @@ proc place_capture_registers {block} {
 
 place_capture_registers $block
 
+# Pad the always-on cells
+# The bus registers and crossings gather at the west ports, and packed at the
+# placer's density their wiring overflows the column.
+set_placement_padding -instances [get_cells $always_on_scope.*] -left $aon_padding -right $aon_padding
+
 # Place globally, timing-driven, inside the fences
 global_placement -timing_driven -density $place_density
 foreach flop $::capture_registers {
