@@ -62,11 +62,27 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants; the flow through placement; the floorplan check; `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage; the flow through placement; the floorplan check; `signoff run --early` on the placed database |
+| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, then `scripts/own_checks.sh` |
 | `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `make place` | synthesis, floorplan, power grid, scan and placement into `build/falcon_siso/` |
+| `make place`, `cts`, `groute`, `route`, `final`, `gds` | the flow up to the named stage, into `build/falcon_siso/` |
+| `make handoff` | abstract LEF, netlists, SPEF, SDC and one Liberty timing model a corner |
+| `scripts/netlist_sim.sh scan\|reset\|power\|mbist` | the netlist simulations in Icarus, on `build/falcon_siso/6_final.v` unless `NETLIST` names another |
 | `make synth-widths` | synthesis at `SM_W` = 9 and 10 with cell counts per unit |
+
+The project's own checks, which `make signoff` runs after sign-off, cover
+what the `signoff` command does not measure:
+
+| check | script | what it shows |
+|---|---|---|
+| `scan_shift` | `scripts/netlist_sim.sh scan` | a pattern shifted through each of the ten chains from reset arrives after exactly the chain's length, with no unknown bit |
+| `reset_unknowns` | `scripts/netlist_sim.sh reset` | no output is unknown after each reset, alone and together (four-state, Icarus) |
+| `power_cycle` | `scripts/netlist_sim.sh power` | power-down, off and power-up with every switched net forced unknown while off: nothing unknown reaches an output or an always-on flop, and the first pass after power-up matches the model |
+| `netlist_mbist` | `scripts/netlist_sim.sh mbist` | memory BIST passes on the netlist, and fails with a stuck bit in a macro model |
+| `clock_tree` | `scripts/check_clock_tree.tcl` | insertion delay, skew, port-register spread, macro clock lead, aspect ratio and utilisation |
+| `floorplan` | `scripts/check_floorplan.tcl` | utilisation, keep-outs, pin sides, macro orientation, chains and routing layers |
+| `ir_maps` | `scripts/ir_map.py` | maps of both rails' static drop from sign-off's voltage files |
 
 `build/` is a link or folder outside version control; every result is rebuilt
 from committed files.
@@ -77,11 +93,11 @@ from committed files.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | self-checking testbench |
+| `tb/` | self-checking testbench; netlist testbenches in `tb/netlist/` |
 | `model/` | bit-true reference model and case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, UPF |
-| `scripts/` | floorplan and scan checks |
+| `scripts/` | the project's own checks and netlist simulations |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
