@@ -26,8 +26,11 @@ First review
      - high
      - Macro clock pins about 0.8 ns ahead of their registers at the slow
        corner, delay cells at the macro pins for the rest (up to 1,600).
-     - Hold at slow and fast corners in the first routed sign-off run, with
-       the hold-cell count in its run record. Not run yet.
+     - Clock tree runs 8 and 9: the macros get their own tree behind a delay
+       cell and lead their capture registers by 0.64 to 0.79 ns at the slow
+       corner (``scripts/check_clock_tree.tcl``). Hold is repaired at both
+       corners with 1,123 hold cells in run 8, 158 of them at macro pins.
+       Routed hold is judged by the sign-off run in the run 9 record.
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.
@@ -56,8 +59,9 @@ First review
      - high
      - Clamp enable = isolation and not ``test_mode``; ``pwr_en`` high in
        ``test_mode``; ``shift`` mode holds ``test_mode`` and ``scan_en`` at 1.
-     - ``scan`` on the RTL. The scan shift simulation through every chain
-       from reset is not written yet.
+     - ``scan`` on the RTL, and ``scripts/netlist_sim.sh scan`` on the
+       netlist: each of the ten chains (143 to 881 flops) shifts a pattern
+       from reset with no wrong or unknown bit.
    * - 6
      - Modulo metric width not derived: saturated a-priori values on one
        branch break the spread bound at 8 bits and leave little room at 9.
@@ -83,8 +87,9 @@ First review
      - medium
      - End the pass at its next slot boundary or after ``DRAIN_COUNT``
        cycles of stall, and flag the block as dropped.
-     - ``powerdown``. The power-down, off and power-up simulation on the
-       final netlist is not written yet.
+     - ``powerdown``, and ``scripts/netlist_sim.sh power`` on the netlist:
+       power-down, off with every switched net unknown, and power-up, with
+       the first pass checked against the model.
    * - 9
      - A first pass could start before its samples: after a gap, block B's
        pass 1 reads stale samples.

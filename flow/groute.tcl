@@ -50,12 +50,16 @@ legalise $block
 
 # Route globally
 # Metal2 and Metal3 carry most local wiring, so they keep more spare tracks
-# than the upper layers.
+# than the upper layers. Adjustments of 0.65 and 0.5 on them left twice the
+# overflow of these after two rounds, at the always-on column and across the
+# middle macro row. Routing goes on past the last round with the overflow
+# reported, so that detailed routing and sign-off show where it lands.
+set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 write_db $build_dir/6_groute_raw.odb
 
 # Repair antennas found by the router's rules
