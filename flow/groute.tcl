@@ -55,11 +55,20 @@ legalise $block
 # middle macro row. Routing goes on past the last round with the overflow
 # reported, so that detailed routing and sign-off show where it lands.
 set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
+
+# Take the tree's non-default rules off the clock nets
+# With congestion left, the router drops them one net at a time and starts
+# its rounds again for each, which does not end at this size.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 40 -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 write_db $build_dir/6_groute_raw.odb
 
 # Repair antennas found by the router's rules
