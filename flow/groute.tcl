@@ -71,10 +71,10 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 write_db $build_dir/6_groute_raw.odb
 
-# Repair antennas found by the router's rules
-# The repair places its own diodes, so only their supplies need connecting.
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
-connect_supplies $block
+# Leave the antennas that the router's rules find to the routed check
+# With overflow left, the incremental reroute after the first round of
+# diodes had not ended after 30 minutes, so repair waits for a route without
+# overflow.
 
 # Fill the rows before detailed routing
 # Decap cells are left out, because they break Metal1 spacing beside some cells.

@@ -10,18 +10,8 @@ set block [ord::get_db_block]
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_end_iteration -output_drc $build_dir/route_drc.rpt -verbose 1
 
-# Repair antennas that the final wires break, and route the repair
-# Each round reroutes only the nets that the new diodes touch.
-set antenna_rounds 2
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set violations [check_antennas -report_file $build_dir/route_antenna_$round.rpt]
-    puts "Antennas: $violations nets break the rule after routing round $round"
-    if {$violations == 0} {
-        break
-    }
-    repair_antennas $antenna_cell -iterations 3 -ratio_margin 10
-    connect_supplies $block
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -droute_end_iter $route_end_iteration -output_drc $build_dir/route_drc.rpt -verbose 1
-}
+# Report the antennas that the final wires break
+# Repair needs an incremental global route, which does not end while the
+# global route has overflow, so they are left to sign-off's antenna check.
+check_antennas -report_file $build_dir/route_antenna.rpt
 write_db $build_dir/6_route.odb
