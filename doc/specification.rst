@@ -556,7 +556,7 @@ decides the plan:
    +--------+---------------------- always-on strip ----------------------+
    | AON    | SMP0   SMP1  |ch|  SMP2   SMP3   AP1        (pins south)    |
    | column |              band A: sample ingress and capture            |
-   | bus    | AP0   BM0   BM1  |ch|  BM2   BM3          (pins south) open |
+   | bus    |  open  AP0   BM0   BM1 |ch| BM2   BM3     (pins south)   open |
    | regs   |       band B: BMU, arrays, extrinsic unit, pass control     |
    | seq    | B0   B1   |gap|   B2   B3   B4              (pins north)    |
    +--------+---------------------- always-on strip ----------------------+
@@ -593,9 +593,13 @@ height:
      - 40 um, with soft blockages at their mouths
      - floorplan settings
    * - always-on frame
-     - a 75 um west column and strips two rows high along the north and
-       south edges
-     - floorplan settings
+     - a west column drawn at 16% utilisation (about 185 um) and strips two
+       rows high along the north and south edges; always-on cells padded by
+       two sites on each side
+     - floorplan settings, run record 9
+   * - middle row offset
+     - the middle row starts 400 um east of the column
+     - floorplan settings, run record 8
 
 The north and middle rows face their pins south, and the south row faces
 its pins north (``MX``), all toward band B. About 210 nets of the sample word
@@ -604,6 +608,13 @@ sample pins sit above the north row's centre channel, and the a-priori and
 extrinsic pins in the south row's gap, under the extrinsic unit. The bus,
 power, clock, reset and scan pins gather at the middle of the west edge, so
 that the always-on logic behind them stays together in its column.
+
+The middle row faces the west ports, so it starts 400 um in from the column
+and leaves an opening for the wires between the column and the core. With
+the row flush against the column, these wires crossed over AP0 and the
+global route overflowed there. The column's cells gather at the ports, so
+they are padded and the column is drawn wide, to keep its own wiring
+routable.
 
 Clock tree
 ~~~~~~~~~~

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, in order. Timing is at the slow corner in
-``func`` with 5% derate and the SDC's uncertainty, with ideal clocks. Runs
-that stopped before routing have no overflow, DRC or hold figures.
+``func`` with 5% derate and the SDC's uncertainty, with ideal clocks up to
+run 7 and the built tree from run 8, on estimated wires unless the record
+says otherwise. Runs that stopped before routing have no DRC figures.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +81,12 @@ that stopped before routing have no overflow, DRC or hold figures.
      - not routed
      - 71,695 logic cells, 57% of a 4,494 x 1,126 um core
      - r07_closed_placement.rst
+   * - 8
+     - clock tree and timing repair at both corners; global route stopped
+     - +0.04 / 0 ns after the tree, hold +0.05 ns (slow and fast)
+     - +0.30 / 0 ns
+     - 1,123 hold cells, 158 at macro pins
+     - 17,770 after two rounds
+     - not routed
+     - 59% of a 4,494 x 1,126 um core
+     - r08_clock_tree.rst
