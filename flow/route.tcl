@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 
 # Route on Metal2 to Metal5
 # Metal1 is reached only for pin access, because it carries the rails.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $route_end_iteration -output_drc $build_dir/route_drc.rpt -verbose 1
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # Report the antennas that the final wires break
 # Repair needs an incremental global route, which does not end while the
