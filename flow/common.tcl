@@ -66,11 +66,12 @@ set macro_groups {
 
 # Macro rows, west to east, with the channel after each macro. The IHP macros
 # have every pin on their south edge in R0, so MX turns the south row's pins north.
-# The middle row starts 400 um in, because it faces the west ports: the bus and
+# The middle row starts 300 um in, because it faces the west ports: the bus and
 # control wires between the always-on column and the core pass around its west end.
+# Its channels are wide, since the wires between bands A and B can cross it only there.
 set macro_rows {
     north  {R0 {smp 0 40  smp 1 100  smp 2 40  smp 3 40  ap 1 0}}
-    middle {R0 {ap 0 40   bm 0 40    bm 1 60   bm 2 40   bm 3 0} 400}
+    middle {R0 {ap 0 100  bm 0 100   bm 1 140  bm 2 100  bm 3 0} 300}
     south  {MX {b 0 40    b 1 100    b 2 40    b 3 40    b 4 0}}
 }
 
@@ -314,9 +315,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 400
 set macro_clock_lead 0.8
-set macro_delay_cell sg13g2_dlygate4sd3_1
+set macro_delay_cell sg13g2_dlygate4sd1_1
 set macro_delay_limit 12
 set clock_split_buffer sg13g2_buf_4
 
@@ -537,7 +538,6 @@ proc endpoint_slack {endpoints} {
 # Routing
 set antenna_cell sg13g2_antennanp
 set min_clock_layer Metal3
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
