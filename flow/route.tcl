@@ -5,6 +5,11 @@ read_corner_libraries
 read_db $build_dir/6_groute.odb
 set block [ord::get_db_block]
 
+# Stop after fewer rounds when ROUTE_ITERATIONS asks, for a quick first pass
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+    set route_end_iteration $::env(ROUTE_ITERATIONS)
+}
+
 # Route on Metal2 to Metal5
 # Metal1 is reached only for pin access, because it carries the rails.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
