@@ -29,8 +29,9 @@ First review
      - Clock tree runs 8 and 9: the macros get their own tree behind a delay
        cell and lead their capture registers by 0.64 to 0.79 ns at the slow
        corner (``scripts/check_clock_tree.tcl``). Hold is repaired at both
-       corners with 1,123 hold cells in run 8, 158 of them at macro pins.
-       Routed hold is judged by the sign-off run in the run 9 record.
+       corners with 1,123 hold cells in run 8 (158 at macro pins) and
+       1,242 in run 9 (144). Routed hold is judged by the sign-off run in
+       the run 9 record.
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

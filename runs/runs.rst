@@ -90,3 +90,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - not routed
      - 59% of a 4,494 x 1,126 um core
      - r08_clock_tree.rst
+   * - 9
+     - routed (three detailed-routing rounds), GDS and sign-off
+     - -0.08 ns after the tree; -6.76 ns on the global routes
+     - +0.48 ns after the tree; -2.24 ns on the global routes
+     - 1,242 hold cells, 144 at macro pins
+     - 334 after 30 rounds
+     - see the record
+     - 59% of a 4,494 x 1,126 um core
+     - r09_first_routing.rst
+   * - 10
+     - global route, wider middle-row channels and a shallower tree
+     - -0.16 ns after the tree; -3.53 ns on the global routes
+     - +0.05 ns after the tree; -3.70 ns on the global routes
+     - 1,050 hold cells, 183 at macro pins
+     - 378 after 30 rounds
+     - not routed
+     - as run 9
+     - r10_channels_and_tree.rst

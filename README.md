@@ -14,17 +14,23 @@ else).
 
 ## Targets
 
+Figures from the flow are at the slow corner in `func`, with 5% derate and the
+specification's uncertainty. Run 9 is the first routed pass; its sign-off
+figures are in `runs/r09_first_routing.rst`.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | placed slow-corner WNS +0.02 ns in `func`, ideal clocks | run 7 |
-| bus clock | 13.333 ns (75 MHz) | placed slow-corner WNS +0.04 ns | run 7 |
-| pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`) | bench `workload`, commit ae81b6f |
-| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`) | bench `workload`, commit ae81b6f |
-| cells | about 32,000 (limits file 64,000) | 71,695 logic cells at `SM_W` = 9; 74,360 at 10 in run 5 | runs 5 and 7 |
-| outline | about 4:1, 52% at the start | 4,494 x 1,126 um core (aspect 3.99), 57% after placement | run 7 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, Metal1 rails | flow settings |
-| setup and hold at slow and fast corners | no negative slack | not routed yet | |
-| static IR drop | 2% at 1.25 x workload power | not analysed yet | |
+| detector clock | 8.333 ns (120 MHz) | +0.01 ns placed (ideal clocks), -0.08 ns after the tree, -6.76 ns on the global routes | run 9 |
+| bus clock | 13.333 ns (75 MHz) | +0.48 ns after the tree, -2.24 ns on the global routes | run 9 |
+| hold, slow and fast | no negative slack | met after the tree with 1,242 hold cells (144 at macro pins); -0.67 ns slow and -0.62 ns fast on the global routes | run 9 |
+| macro clock lead | about 0.8 ns at slow | 0.908 ns mean after the tree | run 9 |
+| pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`) | bench `workload` |
+| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`) | bench `workload` |
+| cells | about 32,000 (limits file 64,000) | 71,695 logic cells at `SM_W` = 9 | runs 7 and 9 |
+| outline | about 4:1, 52% at the start | 4,494 x 1,126 um core (aspect 3.99), 57% placed, 59% after the tree | run 9 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, Metal1 rails and pin access | flow settings |
+| global route overflow | none | 334 after 30 rounds | run 9 |
+| static IR drop | 2% at 1.25 x workload power | see the run 9 record | run 9 |
 
 ## Status
 
@@ -32,27 +38,41 @@ Closed:
 
 - the specification, interface, integration notes and review table in `doc/`;
 - the bit-true reference model and its cases, `model/` and `tests/cases/`;
-- the full-size RTL, which passes all twelve bench runs bit-true, with the
-  mutant check in CI (27 of 30 and 20 of 20 caught);
+- the full-size RTL, which passes all twelve bench runs bit-true, with
+  mutants (26 of 30, 20 of 20) and coverage (100% of lines and branches)
+  in CI;
 - constraints for the `func`, `off` and `shift` modes;
-- the flow through placement on the designed floorplan, with scan chains,
-  in CI (27 minutes on a clean clone), with placed timing met (run 7).
+- the flow from synthesis to GDS in the project's own scripts: scan,
+  floorplan, power grid, placement, clock tree with the macros' own tree
+  ahead of the registers, hold repair at both corners, global and detailed
+  routing, stream-out, extraction and the hand-off views;
+- the netlist simulations: scan shift through all ten chains, the
+  four-state reset check, power-down, off and power-up against the model,
+  and memory BIST (on the placed and clock-tree netlists of run 9).
 
 Open (the sign-off items have rows in `signoff/pending`):
 
+- routed timing: the global route of run 9 draws the BMU's inputs and the
+  switched-domain reset far longer than placement estimated, and the tree's
+  insertion delay is large (run 9); the next floorplan widens the middle
+  row's channels and the tree uses longer buffer spacing;
+- antenna repair, which waits for a global route without overflow;
 - the cell count: 71,695 against the limits file's 64,000 (sign-off accepts
-  up to 96,000 synthesised cells); a full area mapping gives 62,277 but
-  misses timing by 3.9 ns until the RTL changes named in run 4 are made;
+  up to 96,000 synthesised cells);
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
   model alone (run 1);
-- clock tree, routing, GDS and the whole sign-off run;
-- the project's own scripts for scan shift, the four-state reset check, the
-  power-down simulation on the final netlist and memory BIST on the final
-  netlist;
-- coverage in CI.
+- three mutants that no specified behaviour can catch (see the pending list).
 
 The design is not signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit 7363dc1, which clamps the switched scan outputs
+after the netlist simulations found them unknown in function mode. Run 9 took
+that RTL through routing, GDS and sign-off, and coverage is in CI. A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message.
 
 ## Use
 
