@@ -236,7 +236,8 @@ Registers
 ---------
 
 The registers are 32 bits wide at word offsets on the AHB-Lite slave. Only
-word accesses (``hsize`` = 2) are supported. Every transfer completes
+word accesses (``hsize`` = 2) are supported. A ``BUSY`` transfer is taken
+as ``IDLE``, so only ``htrans[1]`` is read. Every transfer completes
 without wait states, except a ``CMD`` write, which takes one wait state
 while the slave checks its data. The slave answers with the two-cycle AHB-Lite ERROR response
 for an unmapped offset, a write to a read-only register, an access that is

@@ -83,3 +83,42 @@ its share: the tree builder delays the always-on registers through 57
 ``delaybuf`` cells in series (7.3 ns of insertion) to match the gated
 switched branches, so a small change in wire delay moves the skew between
 the domains by a large amount.
+
+Detailed route and GDS
+----------------------
+
+The first detailed route with 64 rounds fell from 37,034 violations after
+round 0 to 12,581 and 11,061 after rounds 1 and 2, about 10 minutes a
+round at 8 threads, and was stopped to leave time for sign-off. The route
+was run again with ``ROUTE_ITERATIONS=3`` at 14 threads (rounds 0 to 3, 45
+minutes in all), which ends on:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1595.
+   Total wire length = 7071936 um.
+   Total number of vias = 669353.
+   [INFO ANT-0002] Found 225 net violations.
+   [INFO ANT-0001] Found 254 pin violations.
+
+Of the 1,595 markers, 1,151 are shorts, 442 metal spacing and 2 cut
+spacing. 1,407 of them lie within 500 um of the west edge between y = 250
+and 750 um, that is in and beside the always-on column at the west ports,
+where the global route left its overflow. The final database, netlists,
+DEF and GDS were written (``stream: wrote ... 6_final.gds``) and the layout
+picture is ``runs/routed.png``.
+
+Timing on the extracted wires (the flow's own extraction with the kit's
+nominal rules, both corners):
+
+.. code-block:: text
+
+   Timing: det_clk setup slow WNS -8.160 ns TNS -412.180 ns, 310 failing
+   Timing: det_clk hold slow WNS -0.490 ns TNS -24.100 ns, 141 failing
+   Timing: hclk setup slow WNS -3.630 ns TNS -40.430 ns, 34 failing
+   Timing: det_clk hold fast WNS -0.400 ns TNS -48.220 ns, 367 failing
+   Timing: hclk hold fast WNS 0.070 ns TNS 0.000 ns, 0 failing
+
+The misses are those of the global route, a little worse: the always-on
+column's congestion and the long wires across the middle row, with no
+timing repair after placement of the wires.

@@ -133,6 +133,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the ten chains, and the RTL reads no scan input and ties the scan outputs low"
 
+# Inputs that the design does not read
+# AHB-Lite's htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE,
+# BUSY), and the slave takes BUSY as IDLE, so htrans[0] is never needed.
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and the slave treats BUSY as IDLE"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "pwr_seq"
