@@ -122,3 +122,30 @@ nominal rules, both corners):
 The misses are those of the global route, a little worse: the always-on
 column's congestion and the long wires across the middle row, with no
 timing repair after placement of the wires.
+
+Sign-off
+--------
+
+``signoff run`` on the routed database and GDS was started in four parts
+(function and logic, layout, decks, timing), each with its own output folder,
+beside ``scripts/own_checks.sh``, about 25 minutes before this record was
+written. What had finished by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, size
+     - pass
+   * - placement, grid, equiv, crossings
+     - pass (their pending rows are removed)
+   * - structure
+     - one unread input, ``htrans[0]``, now listed under ``[[allow]]``
+   * - antenna
+     - 225 nets, worst ratio 669.6 on Metal3 (``u_aon.u_cfg_sync``)
+   * - ``scan_shift``, ``reset_unknowns`` (own)
+     - pass on the routed netlist
+
+gatesim, rtl, macros, routing, power, ir, drc, lvs and the timing checks
+had not finished, and stand in the pending list as not run.

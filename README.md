@@ -10,7 +10,7 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Placed layout](runs/placed.png)
+![Routed layout, run 9](runs/routed.png)
 
 ## Targets
 
@@ -30,7 +30,8 @@ figures are in `runs/r09_first_routing.rst`.
 | outline | about 4:1, 52% at the start | 4,494 x 1,126 um core (aspect 3.99), 57% placed, 59% after the tree | run 9 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, Metal1 rails and pin access | flow settings |
 | global route overflow | none | 334 after 30 rounds | run 9 |
-| static IR drop | 2% at 1.25 x workload power | see the run 9 record | run 9 |
+| static IR drop | 2% at 1.25 x workload power | not measured: the sign-off run of run 9 had not reached `ir` at landing | run 9 |
+| routing | no router marker, no antenna | 1,595 markers (1,151 shorts), 225 antenna nets | run 9 |
 
 ## Status
 
@@ -63,6 +64,13 @@ Open (the sign-off items have rows in `signoff/pending`):
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
   model alone (run 1);
 - three mutants that no specified behaviour can catch (see the pending list).
+
+The whole sign-off run on run 9's GDS was started in four parts and had not
+finished at landing. Of what had finished: lock, design, bench, coverage,
+size, placement, grid, equiv and crossings passed; structure found one unread
+input (`htrans[0]`, now listed with its reason); antenna failed (225 nets).
+The scan shift and four-state reset simulations passed on the routed
+netlist. The rest stands in `signoff/pending`.
 
 The design is not signed off.
 
