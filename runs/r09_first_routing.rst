@@ -144,8 +144,20 @@ written. What had finished by then:
      - one unread input, ``htrans[0]``, now listed under ``[[allow]]``
    * - antenna
      - 225 nets, worst ratio 669.6 on Metal3 (``u_aon.u_cfg_sync``)
-   * - ``scan_shift``, ``reset_unknowns`` (own)
+   * - corners, parasitics
+     - pass (their pending rows are removed)
+   * - slack
+     - ``func`` slow setup -9.36 ns (345 endpoints, BMU term stage), bus
+       output setup -3.67 ns (``hrdata``), hold -0.34 ns (61 endpoints)
+   * - electrical
+     - 172 pins over the slew limit at slow (worst 4.66 ns against 2.51),
+       35 over capacitance (worst 908 fF against 600)
+   * - gatesim
+     - 23 of 24: the final netlist fails the bench's ``scan`` run from
+       every start (the ports open 9 cycles after ``pwr_good`` rises,
+       against ``GOOD_COUNT`` 64); not yet diagnosed
+   * - ``scan_shift``, ``reset_unknowns``, ``power_cycle``, ``netlist_mbist`` (own)
      - pass on the routed netlist
 
-gatesim, rtl, macros, routing, power, ir, drc, lvs and the timing checks
-had not finished, and stand in the pending list as not run.
+rtl, macros, routing, power, ir, drc, lvs, clocks and the other timing
+checks had not finished, and stand in the pending list as not run.

@@ -67,10 +67,12 @@ Open (the sign-off items have rows in `signoff/pending`):
 
 The whole sign-off run on run 9's GDS was started in four parts and had not
 finished at landing. Of what had finished: lock, design, bench, coverage,
-size, placement, grid, equiv and crossings passed; structure found one unread
-input (`htrans[0]`, now listed with its reason); antenna failed (225 nets).
-The scan shift and four-state reset simulations passed on the routed
-netlist. The rest stands in `signoff/pending`.
+size, placement, grid, equiv, crossings, corners and parasitics passed;
+structure found one unread input (`htrans[0]`, now listed with its reason);
+antenna (225 nets), slack (-9.36 ns setup), electrical (slew and
+capacitance) and gatesim (the final netlist fails the bench's scan run)
+failed. The scan shift, four-state reset, power-cycle and BIST simulations
+passed on the routed netlist. The rest stands in `signoff/pending`.
 
 The design is not signed off.
 
