@@ -1910,10 +1910,25 @@ module falcon_siso_tb;
         test_mode = 1'b0;
         scan_en = 1'b0;
         scan_in = 10'd0;
-        pulse_det_reset();
+
+        // Reset both domains and load the configuration again
+        // In a scan-stitched netlist the shift replaces every register, the
+        // bus registers too, so a pulse on det_rst_n alone leaves them random.
+        note("scan: both resets after the shift");
+        bus_idle();
+        bus_hold = 1'b1;
+        @(negedge hclk);
+        #0.05;
+        hresetn = 1'b0;
+        det_rst_n = 1'b0;
+        drop_blocks("scan shift");
+        bus_hold = 1'b0;
+        reset_and_check_id();
+        configure(case_shift[STRONG], CFG_PWR_DEFAULT);
         ext_force_low = 1'b0;
 
         // Hold an extrinsic beat, enter test_mode and let the sequencer switch off
+        // Shift stays off here, so that the registers keep their state.
         note("scan: test_mode with a beat held at the extrinsic port");
         power_up();
         start_block(block_of(STRONG, 0), 0, first);
@@ -1927,7 +1942,6 @@ module falcon_siso_tb;
         ext_exempt = 1'b1;
         @(negedge det_clk);
         test_mode = 1'b1;
-        scan_en = 1'b1;
         reg_write(ADDR_CMD, CMD_PWR_DOWN);
         wait_power_state(STATE_OFF, drain_count / 4 + 200, "PWR_DOWN in test_mode");
         wait_cycles(20);
@@ -1941,7 +1955,6 @@ module falcon_siso_tb;
         // Leave test_mode: the sequencer's state now closes the clamps
         @(negedge det_clk);
         test_mode = 1'b0;
-        scan_en = 1'b0;
         wait_cycles(4);
         if (pwr_en !== 1'b0) begin
             fail("pwr_en high after test_mode with the sequencer off");
