@@ -90,7 +90,7 @@ $(BUILD_DIR)/6_groute.inputs: FORCE
 	$(call record,$(GROUTE_INPUTS),$(NUM_THREADS))
 
 $(BUILD_DIR)/6_route.inputs: FORCE
-	$(call record,$(ROUTE_INPUTS),$(NUM_THREADS))
+	$(call record,$(ROUTE_INPUTS),$(NUM_THREADS) $(ROUTE_ITERATIONS))
 
 $(BUILD_DIR)/6_final.inputs: FORCE
 	$(call record,$(FINAL_INPUTS),)
@@ -152,10 +152,13 @@ check-clock-tree: $(BUILD_DIR)/5_cts.odb
 
 # Whole sign-off from the sources
 # The project's own checks run after sign-off, whose voltage files the IR
-# maps read.
+# maps read, and run even when sign-off fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: gds final handoff
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN)
-	scripts/own_checks.sh
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # Run the testbench alone
 bench:
