@@ -76,11 +76,12 @@ set macro_rows {
 }
 
 # Ports by edge; a north or south group sits over the channel after the named
-# macro. The other ports gather at the middle of the west edge, so that the
-# always-on logic behind them stays together in its column.
+# macro. The other ports spread over most of the west edge, and the
+# always-on logic behind them along its column: gathered in 400 um, they left
+# the column's horizontal tracks overflowing (runs 9 to 11).
 set pins_north {{smp_*} {smp 1}}
 set pins_south {{apr_* ext_*} {b 1}}
-set pins_west_span 400.0
+set pins_west_span 1000.0
 
 # Switched and always-on scopes
 set switched_scope u_core
@@ -387,8 +388,22 @@ proc build_macro_clock {block macro_clock_pins} {
             set step [expr {$first_lead - $lead}]
         }
         if {$lead <= $::macro_clock_lead + 0.1 || ($count > 0 && $lead - $::macro_clock_lead < $step / 2)} {
+            # Take the last cell out again if the lead before it was nearer the target
+            if {$count > 0 && $last_lead - $::macro_clock_lead < $::macro_clock_lead - $lead} {
+                incr count -1
+                set cell [$block findInst macro_clock_delay_$count]
+                set net [[$cell findITerm X] getNet]
+                set input_net [[$cell findITerm A] getNet]
+                [$root_buffer findITerm A] disconnect
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $net
+                [$root_buffer findITerm A] connect $input_net
+                set lead $last_lead
+                puts [format "Clock tree: %d delay cells, lead %.3f ns, nearer the target" $count $lead]
+            }
             break
         }
+        set last_lead $lead
         if {$count >= $::macro_delay_limit} {
             error "Clock tree: $count delay cells leave a lead of $lead ns"
         }

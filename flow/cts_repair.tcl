@@ -45,6 +45,13 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair slew and capacitance on the nets that the tree builder changed
+# Its gate clones add loads to enable nets after placement's repair: in run 9
+# u_core.u_bmu_gate.enable drove six clock gates across 3.2 mm, 908 fF.
+repair_design
+legalise $block
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
 # Hold repair may use the delay cells, which the rest of the flow keeps out.
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 -repair_tns 100
