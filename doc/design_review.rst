@@ -26,12 +26,13 @@ First review
      - high
      - Macro clock pins about 0.8 ns ahead of their registers at the slow
        corner, delay cells at the macro pins for the rest (up to 1,600).
-     - Clock tree runs 8 and 9: the macros get their own tree behind a delay
-       cell and lead their capture registers by 0.64 to 0.79 ns at the slow
-       corner (``scripts/check_clock_tree.tcl``). Hold is repaired at both
-       corners with 1,123 hold cells in run 8 (158 at macro pins) and
-       1,242 in run 9 (144). Routed hold is judged by the sign-off run in
-       the run 9 record.
+     - Clock tree runs 8 to 12: the macros get their own tree behind delay
+       cells and lead their capture registers by 0.60 to 0.91 ns at the
+       slow corner (``scripts/check_clock_tree.tcl``). Hold is repaired at
+       both corners with 1,010 to 1,242 hold cells, 144 to 183 of them at
+       macro pins. In run 11's sign-off, with a lead of 0.600 ns, slow-corner
+       hold misses at 99 endpoints, by up to 0.46 ns at macro data pins; the
+       delay-cell loop now keeps the count nearest the target (run 12).
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.
@@ -60,9 +61,13 @@ First review
      - high
      - Clamp enable = isolation and not ``test_mode``; ``pwr_en`` high in
        ``test_mode``; ``shift`` mode holds ``test_mode`` and ``scan_en`` at 1.
-     - ``scan`` on the RTL, and ``scripts/netlist_sim.sh scan`` on the
-       netlist: each of the ten chains (143 to 881 flops) shifts a pattern
-       from reset with no wrong or unknown bit.
+     - ``scan`` on the RTL and on the final netlist (sign-off's gate-level
+       runs), and ``scripts/netlist_sim.sh scan`` on the netlist: each of
+       the ten chains (143 to 881 flops) shifts a pattern from reset with no
+       wrong or unknown bit. The gate-level ``scan`` run first failed on run
+       9's netlist, because the bench pulsed only ``det_rst_n`` after a
+       shift that had replaced the bus registers; it now resets both
+       domains and loads the configuration again.
    * - 6
      - Modulo metric width not derived: saturated a-priori values on one
        branch break the spread bound at 8 bits and leave little room at 9.

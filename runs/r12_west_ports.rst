@@ -1,5 +1,5 @@
-Run 12: west ports spread, slew repair after the tree (to global route)
-========================================================================
+Run 12: west ports spread, slew repair after the tree
+=====================================================
 
 Run 11 placed its worst paths, most of its routing violations and most of
 the global route's overflow in the always-on column, beside the 115 west
@@ -66,3 +66,42 @@ settings are this run's.
 
 On this run's placed database, ``scripts/check_floorplan.tcl`` found no
 miss and ``signoff run --early`` passed its three checks.
+
+Routed afterwards
+-----------------
+
+The global-route database was then routed in seven rounds as in run 11,
+but at 10 threads by ``flow/route.tcl`` directly (not through ``make``),
+and extracted by ``flow/final.tcl`` and ``flow/extract.tcl``. No sign-off
+ran on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 11
+     - run 12
+   * - router markers after seven rounds
+     - 508
+     - 305 (245 shorts, 60 spacing)
+   * - of them in the always-on column (x < 200 um)
+     - 419
+     - 223
+   * - of them at the north and south always-on strips
+     - 89
+     - 82
+   * - nets over the antenna ratio (router's check)
+     - 217
+     - 188
+   * - ``det_clk`` setup, extracted (flow's report)
+     - -3.25 ns, 224 endpoints
+     - -3.71 ns, 261 endpoints
+   * - ``hclk`` setup, extracted (flow's report)
+     - -5.78 ns, 43 endpoints
+     - -2.57 ns, 31 endpoints
+   * - hold, extracted, slow / fast (flow's report)
+     - -0.50 / -0.20 ns
+     - -0.35 / -0.24 ns
+
+The column's markers nearly halve, and the bus clock's miss more than
+halves. The strips' markers stay, since the power grid is unchanged.

@@ -108,3 +108,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - not routed
      - as run 9
      - r10_channels_and_tree.rst
+   * - 11
+     - clean checkout, ``make signoff``: routed (seven rounds), GDS, hand-off views, whole sign-off
+     - -0.16 ns after the tree; -3.53 ns on the global routes; -3.25 / -242.6 ns extracted
+     - +0.05 ns after the tree; -3.70 ns on the global routes; -5.78 / -131.5 ns extracted
+     - 1,050 hold cells, 183 at macro pins; extracted -0.50 ns slow, -0.20 ns fast
+     - 378 after 30 rounds
+     - 508 router markers (386 shorts); sign-off in the record
+     - as run 9
+     - r11_clean_signoff.rst
+   * - 12
+     - west ports over 1,000 um, slew repair after the tree, macro delay-cell choice; routed (seven rounds), no sign-off
+     - -0.30 ns after the tree; -3.44 ns on the global routes; -3.71 / -285.0 ns extracted
+     - +0.27 ns after the tree; -1.84 ns on the global routes; -2.57 / -38.5 ns extracted
+     - 1,010 hold cells, 153 at macro pins; extracted -0.35 ns slow, -0.24 ns fast
+     - 224 after 30 rounds
+     - 305 router markers (245 shorts)
+     - as run 9
+     - r12_west_ports.rst

@@ -4,6 +4,8 @@ set -u
 
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/falcon_siso}
+# Give the OpenROAD scripts what make gives them, when run alone
+export BUILD_DIR=$build NUM_THREADS=${NUM_THREADS:-4} SDC_FILE=${SDC_FILE:-constraints/flow.sdc}
 signoff_out=${SIGNOFF_OUT:-build/signoff/falcon_siso}
 out=build/own_checks
 mkdir -p $out
