@@ -144,7 +144,7 @@ Sign-off's verdict by group (``build/signoff/falcon_siso`` of the run):
    * - not applicable
      - frozen, rebuilt, lock (see above)
    * - not finished at this record
-     - drc (two deck parts still running after 2 h 15 min), then goals, levels, faults and record
+     - drc (two deck parts still running after 2 h 50 min), then goals, levels, faults and record
 
 Figures of the open groups:
 
@@ -176,7 +176,7 @@ Figures of the open groups:
   11 items pass.
 - drc: the wells, front-end and back-end parts and four of the six parts
   of the full deck had finished; the latch-up part and the largest rule set
-  were still running after 2 h 15 min.
+  were still running after 2 h 50 min, when the record was written.
 
 Own checks
 ----------

@@ -35,7 +35,7 @@ sign-off unless the row names the flow.
 | routing | no violation, no antenna | 487 violations (186 shorts) after seven router rounds; 217 antenna nets | run 11 |
 | static IR drop | 2% at 1.25 x workload power, 1.6% static in the limits file | 2.59% on `VDD_SW` and `VSS` | run 11 |
 | power | no limit | 191.1 mW, the sum of sign-off's per-instance power at the typical corner from the workload run (estimate: activity without cell delays) | run 11 |
-| DRC, LVS | clean | DRC: two of the kit's deck parts (latch-up and the largest rule set) had not finished after 2 h 15 min at this commit; LVS: 31 shorts, the other items pass | run 11 |
+| DRC, LVS | clean | DRC: two of the kit's deck parts (latch-up and the largest rule set) had not finished after 2 h 50 min at landing; LVS: 31 shorts, the other items pass | run 11 |
 
 ## Status
 
@@ -54,7 +54,7 @@ Closed:
 - one whole sign-off run from a clean checkout (run 11): design, size,
   structure, bench, equiv, crossings, coverage, mutants, gatesim,
   placement, grid, macros, power, corners, parasitics, constrained,
-  exceptions and sdc pass; the DRC decks were still running at this commit;
+  exceptions and sdc pass; the DRC decks were still running at landing;
 - the project's own checks on run 11's netlist and database, run beside
   sign-off: scan shift, four-state reset, power cycle, memory BIST,
   floorplan and IR maps pass; the clock-tree check misses on the macro
@@ -62,6 +62,8 @@ Closed:
 
 Open, each with a row and its figure in `signoff/pending`:
 
+- run 11's DRC, whose last two deck parts had not finished at landing,
+  and with it `runs/signoff.csv`, which the run writes at its end;
 - the always-on column: the global route's overflow, 398 of the 487
   routing violations, most antenna nets and the worst setup paths
   (`hreadyout`, `hrdata`, the sequencer's counter) lie there; the ports
