@@ -147,6 +147,14 @@ module = "pwr_seq"
 text = ["default: begin"]
 reason = "the sequencer state resets to STATE_OFF and every assignment names one of its ten codes, so no input leads to codes 10 to 15"
 
+# Decks
+# The kit's extra DRC rule sets are left out, as sign-off's release run leaves
+# them out for a block of over 10,000 cells. Run flat on one thread, two of
+# them (the latch-up set and the largest full-deck set) had not ended after
+# 2 h 50 min on this block's GDS. The main front-end, back-end and well rules run.
+[decks]
+extra_rules = false
+
 # Power sources
 # Four TopMetal2 taps a rail, at the eighths of the block's width on the
 # straps a quarter of the height in from each edge. The always-on rail has
