@@ -88,10 +88,15 @@ set switched_scope u_core
 set always_on_scope u_aon
 
 # Power grid: width, spacing, pitch and offset of each strap pair
+# TopMetal2 carries each rail's current from its four taps across the block.
+# At 2 um its pairs dropped 18 mV between a tap and the cells beside it, most
+# of it along the first strap and through the few TopVia2 cuts where it meets
+# TopMetal1 (run 11's sign-off current file: 23 mA in one strap segment). At
+# 10 um the crossings hold five times the cuts. No signal uses TopMetal2.
 set rail_width 0.44
 set switched_straps {
     TopMetal1 {2.2 2.0 75.6 66.0}
-    TopMetal2 {2.0 2.0 75.6 20.0}
+    TopMetal2 {10.0 2.0 75.6 20.0}
 }
 set macro_straps {
     Metal5 {2.0 1.6 20.16 5.0}
@@ -325,6 +330,26 @@ set clock_split_buffer sg13g2_buf_4
 # Timing repair after the tree
 set setup_margin 0.05
 set hold_margin 0.05
+
+# Extra setup margin on hclk for the repairs of placement and the tree
+# The bus read and write paths run through the always-on column, whose wires
+# the router detours: run 12's hrdata paths had 0.77 ns after the tree, -1.20 ns
+# at global route and -2.57 ns extracted, with single-drive gates on 0.15 to
+# 0.22 pF. The margin lets repair size them up before routing; it is taken off
+# again before each stage's report, which keeps the constraints' own figures.
+set hclk_repair_margin 1.5
+proc hclk_margin {on} {
+    set file [open $::env(SDC_FILE)]
+    set sdc [read $file]
+    close $file
+    if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks hclk\]} $sdc -> uncertainty]} {
+        error "hclk margin: no setup uncertainty for hclk in $::env(SDC_FILE)"
+    }
+    if {$on} {
+        set uncertainty [expr {$uncertainty + $::hclk_repair_margin}]
+    }
+    set_clock_uncertainty -setup $uncertainty [get_clocks hclk]
+}
 set dont_use_after_hold {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_sdf* sg13g2_dllr* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*

@@ -52,9 +52,11 @@ repair_design
 legalise $block
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Repair setup with the bus clock's extra margin, then hold at both corners
 # Hold repair may use the delay cells, which the rest of the flow keeps out.
+hclk_margin 1
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 -repair_tns 100
+hclk_margin 0
 legalise $block
 estimate_parasitics -placement
 unset_dont_use $dont_use_cells

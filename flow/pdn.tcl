@@ -61,8 +61,11 @@ pdngen
 pdngen -reset
 
 # Build the always-on grid on the fence rows: TopMetal1 pairs down the column,
-# and along each strip a Metal5 strap on its power rail and a TopMetal2 pair.
-# Long TopMetal1 pairs join the strips to each other across the switched rows.
+# and along each strip a TopMetal2 pair. Long TopMetal1 pairs join the strips
+# to each other across the switched rows and feed the strips' rails where they
+# cross them. A Metal5 strap along each strip's power rail, tied to it all the
+# way, made a wall of via stacks that the north and south port wires had to
+# cross: 89 of run 11's 487 routing violations lay on it.
 keep_rows always_on
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set strip_height [expr {$aon_strip_rows * $row_height}]
@@ -70,8 +73,6 @@ set strip_pitch [expr {[ord::dbu_to_microns [[$block getCoreArea] dy]] - $strip_
 set_voltage_domain -name CORE -power VDD_AON -ground VSS
 define_pdn_grid -name aon_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid aon_grid -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid aon_grid -layer Metal5 -nets VDD_AON -width 2.0 \
-    -pitch $strip_pitch -offset [expr {$strip_height / 2 - 1.0}]
 lassign $aon_column_straps width spacing pitch offset
 add_pdn_stripe -grid aon_grid -layer TopMetal1 -width $width -spacing $spacing -pitch $pitch -offset $offset \
     -number_of_straps 2
@@ -79,7 +80,7 @@ lassign $aon_long_straps width spacing pitch offset
 add_pdn_stripe -grid aon_grid -layer TopMetal1 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid aon_grid -layer TopMetal2 -width 2.0 -spacing 2.0 \
     -pitch $strip_pitch -offset [expr {($strip_height - 6.0) / 2}]
-foreach layers {{Metal1 Metal5} {Metal1 TopMetal1} {Metal5 TopMetal1} {TopMetal1 TopMetal2}} {
+foreach layers {{Metal1 TopMetal1} {TopMetal1 TopMetal2}} {
     add_pdn_connect -grid aon_grid -layers $layers
 }
 pdngen

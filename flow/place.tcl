@@ -69,9 +69,11 @@ estimate_parasitics -placement
 repair_design
 legalise $block
 
-# Repair setup on the legal placement
+# Repair setup on the legal placement, with the bus clock's extra margin
 estimate_parasitics -placement
+hclk_margin 1
 repair_timing -setup
+hclk_margin 0
 legalise $block
 check_placement -verbose
 
