@@ -16,6 +16,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 set sdc_folder [file dirname [info script]]
 source $sdc_folder/crossings.tcl
 source $sdc_folder/ports.tcl
+source $sdc_folder/bist.tcl
 
 # Leave the test inputs free
 # With no case analysis on test_mode and scan_en, function and shift paths are

@@ -21,3 +21,4 @@ set_case_analysis 0 [get_ports scan_en]
 set sdc_folder [file dirname [info script]]
 source $sdc_folder/crossings.tcl
 source $sdc_folder/ports.tcl
+source $sdc_folder/bist.tcl

@@ -29,3 +29,4 @@ set_case_analysis 0 [get_pins u_aon.u_pwr_seq.core_clk_en*/Q]
 set sdc_folder [file dirname [info script]]
 source $sdc_folder/crossings.tcl
 source $sdc_folder/ports.tcl
+source $sdc_folder/bist.tcl

@@ -123,7 +123,11 @@ set scan_chains {
 
 # Placement
 set place_density 0.60
-set aon_padding 2
+# Always-on cells get four sites of padding a side: at two, run 12's global
+# route still overflowed by one track in most of 173 of its 222 overflowing
+# cells, all in the always-on column between y = 400 and 800 um, beside the
+# west ports.
+set aon_padding 4
 set setup_derate 0.05
 set report_paths 10
 
