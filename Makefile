@@ -28,7 +28,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/runtimes.txt
 endef
 
-.PHONY: flow synth floorplan pdn place cts groute route final gds handoff synth-widths ci check-floorplan check-clock-tree bench signoff FORCE
+.PHONY: flow synth floorplan pdn place cts groute route eco final gds handoff synth-widths ci check-floorplan check-clock-tree bench signoff FORCE
 .DELETE_ON_ERROR:
 
 flow: gds
@@ -40,6 +40,7 @@ place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
 cts: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
 
@@ -66,6 +67,7 @@ CTS_INPUTS       := flow/cts.tcl flow/common.tcl $(SDC_INPUTS)
 REPAIR_INPUTS    := flow/cts_repair.tcl flow/common.tcl $(SDC_INPUTS)
 GROUTE_INPUTS    := flow/groute.tcl flow/common.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     := flow/route.tcl flow/common.tcl
+ECO_INPUTS       := flow/eco.tcl flow/common.tcl $(SDC_INPUTS)
 FINAL_INPUTS     := flow/final.tcl flow/common.tcl $(SDC_INPUTS)
 
 $(BUILD_DIR)/1_synth.inputs: FORCE
@@ -91,6 +93,9 @@ $(BUILD_DIR)/6_groute.inputs: FORCE
 
 $(BUILD_DIR)/6_route.inputs: FORCE
 	$(call record,$(ROUTE_INPUTS),$(NUM_THREADS) $(ROUTE_ITERATIONS))
+
+$(BUILD_DIR)/6_eco.inputs: FORCE
+	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS))
 
 $(BUILD_DIR)/6_final.inputs: FORCE
 	$(call record,$(FINAL_INPUTS),)
@@ -122,7 +127,10 @@ $(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_groute.inputs
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_groute.odb $(BUILD_DIR)/6_route.inputs
 	$(call stage,6_route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_final.inputs
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco.inputs
+	$(call stage,6_eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_final.inputs
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl

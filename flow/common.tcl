@@ -123,11 +123,10 @@ set scan_chains {
 
 # Placement
 set place_density 0.60
-# Always-on cells get four sites of padding a side: at two, run 12's global
-# route still overflowed by one track in most of 173 of its 222 overflowing
-# cells, all in the always-on column between y = 400 and 800 um, beside the
-# west ports.
-set aon_padding 4
+# Always-on cells get two sites of padding a side. At four, global placement
+# no longer converged (overflow held at 0.28 after 2,700 iterations, where
+# two sites converge in 450).
+set aon_padding 2
 set setup_derate 0.05
 set report_paths 10
 
