@@ -56,7 +56,12 @@ place_capture_registers $block
 set_placement_padding -instances [get_cells $always_on_scope.*] -left $aon_padding -right $aon_padding
 
 # Place globally, timing-driven, inside the fences
-global_placement -timing_driven -density $place_density
+# The global placer stops at 20% overflow, which legalisation takes up. Once
+# the always-on region has finished, near iteration 440, the rest swings: in
+# run 13 the placer saw the swing and went back to 15% overflow, and in two
+# other runs of this netlist it did not, and stayed at 28% past 3,000
+# iterations.
+global_placement -timing_driven -density $place_density -overflow $place_overflow
 foreach flop $::capture_registers {
     $flop setPlacementStatus PLACED
 }
