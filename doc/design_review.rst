@@ -26,13 +26,16 @@ First review
      - high
      - Macro clock pins about 0.8 ns ahead of their registers at the slow
        corner, delay cells at the macro pins for the rest (up to 1,600).
-     - Clock tree runs 8 to 12: the macros get their own tree behind delay
-       cells and lead their capture registers by 0.60 to 0.91 ns at the
-       slow corner (``scripts/check_clock_tree.tcl``). Hold is repaired at
-       both corners with 1,010 to 1,242 hold cells, 144 to 183 of them at
-       macro pins. In run 11's sign-off, with a lead of 0.600 ns, slow-corner
-       hold misses at 99 endpoints, by up to 0.46 ns at macro data pins; the
-       delay-cell loop now keeps the count nearest the target (run 12).
+     - Clock tree runs 8 to 13: the macros get their own tree behind delay
+       cells, and the tree stage puts the mean macro clock pin 0.60 to
+       0.91 ns ahead of the mean capture register at the slow corner.
+       Measured per macro against its own capture registers on run 13's
+       routed database (``scripts/check_clock_tree.tcl``), the lead is only
+       0.27 to 0.54 ns, and the check misses (pending list). Hold is repaired
+       at both corners with 1,010 to 1,242 hold cells, 144 to 183 of them at
+       macro pins. In run 13's sign-off, slow-corner hold misses at 27
+       endpoints, by up to 0.29 ns at macro data pins (run 11: 99, by up to
+       0.46 ns), and fast-corner hold at 51, by up to 0.13 ns.
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

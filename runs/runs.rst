@@ -126,3 +126,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 305 router markers (245 shorts)
      - as run 9
      - r12_west_ports.rst
+   * - 13
+     - clean checkout, ``make signoff`` to its end with ``--record``: routed (seven rounds), GDS, views, whole sign-off
+     - -0.30 ns after the tree; -3.44 ns on the global routes; -3.71 / -285.0 ns extracted; sign-off -4.65 ns
+     - +0.27 ns after the tree; -1.84 ns on the global routes; -2.57 / -38.5 ns extracted; sign-off output -3.29 ns
+     - 1,010 hold cells, 153 at macro pins; sign-off -0.29 ns slow, -0.13 ns fast
+     - 224 after 30 rounds
+     - 305 router markers; sign-off: 296 routing violations, 38 DRC markers, 29 LVS shorts
+     - as run 9
+     - r13_clean_signoff.rst

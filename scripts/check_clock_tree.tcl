@@ -203,7 +203,7 @@ foreach clock $clocks {
         if {$count == 0} {
             miss "$clock has no port register at the $corner corner"
         } elseif {$spread > $port_spread_bound} {
-            say [format "note: %s port register %s is %.3f ns from the mean at the %s corner, over %.3f" \
+            miss [format "%s port register %s is %.3f ns from the mean at the %s corner, over %.3f" \
                 $clock $worst $spread $corner $port_spread_bound]
         }
     }

@@ -10,32 +10,32 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Routed layout, run 11](runs/routed.png)
+![Routed layout, run 13](runs/routed.png)
 
 ## Targets
 
-Run 11 is the first whole sign-off, one `make signoff` from a clean
-checkout; its record is `runs/r11_clean_signoff.rst`. Timing is at the slow
-corner in `func`, with 5% derate and the specification's uncertainty, from
-sign-off unless the row names the flow.
+Run 13 is the first sign-off run that ended, one `make signoff` from a
+clean checkout; its record is `runs/r13_clean_signoff.rst`. Timing is at
+the slow corner in `func`, with 5% derate and the specification's
+uncertainty, from sign-off unless the row names the flow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -0.16 ns after the tree (flow), -3.53 ns on the global routes (flow), -3.25 ns extracted (flow); sign-off's worst setup in `func` is an `hclk` path, below | run 11 |
-| bus clock | 13.333 ns (75 MHz) | -5.68 ns setup (`hwdata[6]` to `hreadyout`), -6.92 ns at the `hrdata` outputs | run 11 |
-| hold, slow and fast | no negative slack | -0.46 ns slow (99 endpoints, the worst at macro data pins), -0.16 ns fast (44), with 1,050 hold cells (183 at macro pins) | run 11 |
-| macro clock lead | about 0.8 ns at slow | 0.600 ns mean after the tree | run 11 |
-| port registers | within 0.5 ns of the mean arrival | met (sign-off `clocks` port skew) | run 11 |
+| detector clock | 8.333 ns (120 MHz) | -0.30 ns after the tree (flow), -3.44 ns on the global routes (flow), -3.71 ns extracted (flow); sign-off -4.65 ns (`u_aon.u_pwr_seq.count[1]` to `count[12]`, 316 endpoints) | run 13 |
+| bus clock | 13.333 ns (75 MHz) | -3.29 ns at the `hrdata` outputs (32 endpoints); recovery -0.06 ns from `hresetn` (6 endpoints) | run 13 |
+| hold, slow and fast | no negative slack | -0.29 ns slow (27 endpoints, the worst at macro data pins), -0.13 ns fast (51), -0.06 ns typical (9), with 1,010 hold cells (153 at macro pins) | run 13 |
+| macro clock lead | about 0.8 ns at slow | 0.658 ns mean after the tree; 0.27 to 0.54 ns per macro against its own capture registers, routed | run 13 |
+| port registers | within 0.5 ns of the mean arrival | 0.91 ns at slow on 4 of 203 (sign-off `clocks`) | run 13 |
 | pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`) | bench `workload` |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`) | bench `workload` |
-| cells | about 32,000 (limits file 64,000) | 71,695 logic cells at `SM_W` = 9 | runs 7 and 11 |
-| outline | about 4:1, 52% at the start | 4,494 x 1,126 um core (aspect 3.99), 59% after the tree | run 11 |
+| cells | about 32,000 (limits file 64,000) | 71,695 logic cells at `SM_W` = 9 | runs 7 and 13 |
+| outline | about 4:1, 52% at the start | 4,494 x 1,126 um core (aspect 3.99), 59% routed | run 13 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, Metal1 rails and pin access | flow settings |
-| global route overflow | none | 378 after 30 rounds | run 11 |
-| routing | no violation, no antenna | 487 violations (186 shorts) after seven router rounds; 217 antenna nets | run 11 |
-| static IR drop | 2% at 1.25 x workload power, 1.6% static in the limits file | 2.59% on `VDD_SW` and `VSS` | run 11 |
-| power | no limit | 191.1 mW, the sum of sign-off's per-instance power at the typical corner from the workload run (estimate: activity without cell delays) | run 11 |
-| DRC, LVS | clean | DRC: two of the kit's deck parts (latch-up and the largest rule set) had not finished after 2 h 50 min at landing; LVS: 31 shorts, the other items pass | run 11 |
+| global route overflow | none | 224 after 30 rounds | run 13 |
+| routing | no violation, no antenna | 296 violations (240 shorts) after seven router rounds; 188 antenna nets | run 13 |
+| static IR drop | 2% at 1.25 x workload power, 1.6% static in the limits file | 2.58% on `VSS`, 2.56% on `VDD_SW`, 0.81% on `VDD_AON` | run 13 |
+| power | no limit | 191.1 mW, the sum of sign-off's per-instance power at the typical corner from the workload run (estimate: activity without cell delays) | run 13 |
+| DRC, LVS | clean | DRC (main deck; the extra rule sets left out, as at a release): 38 spacing markers in the always-on column; LVS: 29 shorts, the other items pass | run 13 |
 
 ## Status
 
@@ -51,29 +51,43 @@ Closed:
   floorplan, power grid, placement, clock tree with the macros' own tree
   ahead of the registers, hold repair at both corners, global and detailed
   routing, stream-out, extraction and the hand-off views;
-- one whole sign-off run from a clean checkout (run 11): design, size,
-  structure, bench, equiv, crossings, coverage, mutants, gatesim,
+- one whole sign-off run from a clean checkout to its end (run 13): design,
+  size, structure, bench, equiv, crossings, coverage, mutants, gatesim,
   placement, grid, macros, power, corners, parasitics, constrained,
-  exceptions and sdc pass; the DRC decks were still running at landing;
-- the project's own checks on run 11's netlist and database, run beside
-  sign-off: scan shift, four-state reset, power cycle, memory BIST,
-  floorplan and IR maps pass; the clock-tree check misses on the macro
-  clock lead (in the pending list).
+  exceptions, sdc and goals pass; `runs/signoff.csv` holds its figures;
+- the project's own checks on run 13's netlist and database: scan shift,
+  four-state reset, power cycle, memory BIST, floorplan and IR maps pass;
+  the clock-tree check misses (in the pending list).
+
+Committed after run 13 and not yet through a whole run (trials in
+`runs/r14_repair_trials.rst`):
+
+- the switched rail's TopMetal2 straps widened from 2 to 10 um (the flow's
+  own drop analysis of a placed database, an estimate: worst 25.1 to
+  16.6 mV at the same power), and no Metal5 strap along the always-on
+  strips, where run 13's 82 strip shorts lay;
+- the memory BIST data timed over two cycles into the macros, checked at
+  every BIST write by the macro models;
+- 1.5 ns of extra `hclk` setup margin in the repairs of placement and the
+  tree;
+- the global placer stopped at 20% overflow, after two placements that did
+  not converge.
 
 Open, each with a row and its figure in `signoff/pending`:
 
-- run 11's DRC, whose last two deck parts had not finished at landing,
-  and with it `runs/signoff.csv`, which the run writes at its end;
-- the always-on column: the global route's overflow, 398 of the 487
-  routing violations, most antenna nets and the worst setup paths
-  (`hreadyout`, `hrdata`, the sequencer's counter) lie there; the ports
-  that feed it gather in 400 um of the west edge;
-- 89 routing violations where port wires cross the always-on strips'
-  `VDD_AON` straps at the north and south edges;
-- hold at macro data pins (the macro tree leads by 0.600 ns, not 0.8);
-- slew on the clock-gate enable net `u_core.u_bmu_gate.enable`, which the
-  tree builder's gate clone extends after placement's repair;
-- IR drop of 2.59% against 1.6% on the switched rail and ground;
+- the always-on column: the global route's overflow, 214 of the 296
+  routing violations, the 38 DRC markers, most antenna nets and the worst
+  setup paths (the sequencer's counter, `hrdata`) lie there; placement's
+  estimates miss the router's detours there by a factor of two to five;
+- 82 shorts where port wires cross the always-on strips' `VDD_AON` straps
+  at the north and south edges (the committed grid removes the strap);
+- hold at macro data pins: each macro leads its own capture registers by
+  only 0.27 to 0.54 ns, not 0.8;
+- port-register skew of 0.91 ns on 4 of 203 registers, and clock slew of
+  226 ps at typical on 2 pins;
+- slew and capacitance (182 and 20 pins at slow) and 68 ports with no
+  buffer between port and logic;
+- IR drop of 2.58% against 1.6% on the switched rail and ground;
 - sign-off's `rtl` comparison, which pairs register-array flops by names
   that synthesis gave to widened words (the bench passes on the netlist, and
   `equiv` passes);
@@ -87,14 +101,20 @@ Open, each with a row and its figure in `signoff/pending`:
   first stage, a BIST address bit inverted at one macro, and a scan-output
   clamp held open in function mode, which the bench does not read.
 
+The kit's extra DRC rule sets are left out of every sign-off run
+(`decks.extra_rules = false`), as sign-off's release run leaves them out for
+a block of over 10,000 cells: run flat on one thread, two of them had not
+ended after 2 h 50 min on this block.
+
 The design is not signed off.
 
 ## RTL freeze
 
 The RTL is frozen at commit 7363dc1, which clamps the switched scan outputs
-after the netlist simulations found them unknown in function mode. Run 11
-took that RTL from a clean checkout through routing, GDS, the hand-off
-views and the whole sign-off, and coverage is in CI. A later RTL change
+after the netlist simulations found them unknown in function mode. Runs 11
+and 13 took that RTL from a clean checkout through routing, GDS, the
+hand-off views and the whole sign-off (run 13 to its end), and coverage is
+in CI. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit message.
 
