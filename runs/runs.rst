@@ -135,3 +135,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 305 router markers; sign-off: 296 routing violations, 38 DRC markers, 29 LVS shorts
      - as run 9
      - r13_clean_signoff.rst
+   * - 14
+     - trials on run 12's databases: repair on extracted wires (not routed: DRT-1010), repair on global routes, grid drop estimate, placement swing
+     - repair on global routes: -3.44 to -3.28 ns on a second global route (-0.27 ns estimated before it)
+     - -1.84 to -0.80 ns on the second global route
+     - -0.35 / -0.48 ns before, -1.45 / -1.46 ns after the second global route
+     - 224
+     - not routed
+     - as run 9
+     - r14_repair_trials.rst
