@@ -123,6 +123,7 @@ set scan_chains {
 
 # Placement
 set place_density 0.60
+set port_buffer sg13g2_buf_4
 set place_overflow 0.20
 # Always-on cells get two sites of padding a side. At four, global placement
 # no longer converged (overflow held at 0.28 after 2,700 iterations, where

@@ -69,6 +69,13 @@ foreach flop $::capture_registers {
 # Stitch the scan chains by location
 stitch_scan_chains $block $build_dir/scan_chains.txt
 
+# Buffer every port that switches, between the port and the logic
+# Run 13's sign-off found 68 ports wired straight to logic (apr_data and
+# others that placement's repair left alone). The buffers start at their
+# ports; legalisation fences those that feed the always-on logic or drive an
+# output. Clock ports keep their tree's own root buffers.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -71,7 +71,12 @@ Committed after run 13 and not yet through a whole run (trials in
 - 1.5 ns of extra `hclk` setup margin in the repairs of placement and the
   tree;
 - the global placer stopped at 20% overflow, after two placements that did
-  not converge.
+  not converge;
+- a buffer between every switching port and the logic (`buffer_ports` after
+  the scan chains are stitched: 125 input and 63 output buffers; run 13 had
+  68 ports wired straight to logic). Placement with it read `det_clk`
+  -1.00 ns, as without it, and the floorplan check and `signoff --early`
+  pass on it.
 
 Open, each with a row and its figure in `signoff/pending`:
 
