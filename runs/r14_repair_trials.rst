@@ -109,6 +109,22 @@ The repair is not in the flow. What the trials point to is fewer detours:
 less crowding in the always-on column and around the macro rows, before
 any repair on routed wires.
 
+Trial C: global-route layer adjustments
+---------------------------------------
+
+The global route's demand lies mostly on the horizontal layers: on run 12's
+tree database Metal3 carried 52% of its capacity and Metal5 36%, against
+30% on Metal2 and 8% on Metal4, and the guides of the detoured nets above
+already span more than their pins (``_07631_``: 202 x 266 um of guides for
+pins within 174 um). A global route of the same database (build folder
+``grexp``, 6 threads, with the two-cycle BIST constraint) with the
+adjustments moved from the horizontal to the vertical layers (Metal2 0.5,
+Metal3 0.2, Metal4 0.15, Metal5 0.05, against 0.4, 0.35, 0.1 and 0.1) gave
+185 overflowing cells against 224, 8.57 against 8.62 m of wire, ``det_clk``
+-3.23 ns (215 endpoints), ``hclk`` -1.00 ns (21) and hold -0.22 / -0.24 ns,
+all on the global routes. Whether the detailed router closes with less
+Metal3 in reserve was not tried, and the flow keeps its adjustments.
+
 Grid: TopMetal2 straps 10 um wide
 ---------------------------------
 
