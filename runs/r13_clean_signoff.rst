@@ -21,8 +21,8 @@ project's folder, so sign-off's ``lock`` check read N/A.
 Stage run times (s): synthesis 116, floorplan 14, power grid 16,
 placement 1,050, tree 56, tree repair 1,111, global route 944, detailed
 route 5,660, final 223, GDS 21, extraction 151, hand-off views 119 and 59.
-Sign-off took 38 minutes (the DRC 38 of them in parallel with the rest),
-the own checks 10.
+Sign-off took 38 minutes, with its groups side by side at 8 threads and
+the DRC ending last; the own checks took 10.
 
 Flow figures
 ------------
