@@ -36,8 +36,11 @@ set dont_use_cells {
 }
 
 # Floorplan
-set core_utilisation 0.52
-set core_aspect 4.0
+# Outline, fixed at RTL freeze from the frozen netlist at 52% starting
+# utilisation and about 4:1: core 4,494.24 x 1,126.44 um (298 rows of 3.78 um),
+# die 4,514.40 x 1,141.56 um = 5,153,461 um2 (limit 5,160,000 um2)
+set core_width_um 4494.24
+set core_row_count 298
 set die_margin_x 10.08
 set die_margin_y 7.56
 set aon_strip_rows 2

@@ -30,12 +30,13 @@ puts [format "Floorplan: cells %.0f um2, always-on %.0f um2, macros %.0f um2" $c
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-
-# Use an even number of rows, so that both always-on strips end on a ground rail
-set row_count [expr {2 * int(ceil($core_area / $core_width / $row_height / 2))}]
+# The outline is fixed in numbers (common.tcl), so that a change of synthesis
+# can't move it; report the utilisation that the netlist gives in it
+set core_width $core_width_um
+set row_count $core_row_count
 set core_height [expr {$row_count * $row_height}]
+puts [format "Floorplan: starting utilisation %.1f%% of the fixed core" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set core_lx $die_margin_x
 set core_ly $die_margin_y
 set core_ux [expr {$core_lx + $core_width}]

@@ -337,7 +337,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 say [format "Die: %.1f x %.1f um, aspect %.2f (about 4, bounds %.1f to %.1f)" \
     [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $aspect {*}$aspect_range]
-say [format "Core utilisation: %.1f%% (%.0f%% at the floorplan)" [expr {100.0 * $used / $core_area}] [expr {100.0 * $core_utilisation}]]
+say [format "Core utilisation: %.1f%% (52%% of the synthesised netlist when the outline was fixed)" [expr {100.0 * $used / $core_area}]]
 if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
     miss [format "die aspect %.2f outside %.1f to %.1f" $aspect {*}$aspect_range]
 }

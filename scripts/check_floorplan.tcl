@@ -34,8 +34,8 @@ proc overlaps {box area} {
 }
 
 # Check the settings against the targets
-if {$core_utilisation != 0.52 || $core_aspect != 4.0} {
-    miss "core sized at utilisation $core_utilisation and aspect $core_aspect, not 0.52 and 4"
+if {$core_width_um != 4494.24 || $core_row_count != 298} {
+    miss "core set at $core_width_um um and $core_row_count rows, not the frozen 4494.24 um and 298 rows"
 }
 if {$min_routing_layer ne "Metal2" || $max_routing_layer ne "Metal5"} {
     miss "signal layers $min_routing_layer to $max_routing_layer, not Metal2 to Metal5"

@@ -72,3 +72,9 @@ max = 1200                     # one pass, start to last extrinsic beat
 [[goal]]
 figure = "bench_block_cycles"
 max = 4915                     # 2,048 code bits at 50 Mbit/s and 120 MHz
+
+# Outline, fixed at RTL freeze: 52% starting utilisation of the frozen
+# netlist's cells and macros, about 4:1 (4,514 x 1,141 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 5160000
