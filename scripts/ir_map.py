@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import json
 import math
 import re
 import struct
@@ -24,7 +25,7 @@ GLYPHS = {
     "W": "1111111515150A", "X": "11110A040A1111", "Y": "1111110A040404", "Z": "1F01020408101F",
     "m": "00001A15151111", ".": "00000000000C0C", "%": "18190204081303", "_": "0000000000001F",
     "-": "0000001F000000", ":": "000C0C000C0C00", "(": "02040808080402", ")": "08040202020408",
-    " ": "00000000000000",
+    "=": "00001F001F0000", ",": "00000000000C08", "/": "01010204081010", " ": "00000000000000",
 }
 
 # Colour scale from no drop to the worst
@@ -98,9 +99,52 @@ def read_voltages(path):
     return names, np.array(points)
 
 
-def draw_map(rail, names, points, extent, supply, bin_um, zoom):
+def read_workload(folder):
+    """The sign-off run whose activity gave the power, from its power and activity reports"""
+    report_path = folder / "report.json"
+    log_path = folder / "activity" / "run.log"
+    for path in (report_path, log_path):
+        if not path.is_file():
+            raise ValueError(f"no {path}")
+    try:
+        report = json.loads(report_path.read_text())
+        items = report["checks"]["power"]["items"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise ValueError(f"{report_path}: no power check ({error})")
+    total = next((item["text"] for item in items if item.get("name") == "total"), "")
+    match = re.match(r"([\d.]+) mW on the run (\S+), mode (\S+), corner (\S+)", total)
+    if not match:
+        raise ValueError(f"{report_path}: the power check states no run and corner ('{total}')")
+    workload = {"power_mw": float(match.group(1)), "run": match.group(2), "mode": match.group(3), "corner": match.group(4)}
+
+    # Blocks and passes that the bench reported in that run
+    log = log_path.read_text()
+    blocks = []
+    passes = 0
+    for block, _ in re.findall(r"\] block \d+ \(([^)]*)\) pass (\d) done", log):
+        passes += 1
+        if block not in blocks:
+            blocks.append(block)
+    clock = re.search(r"^SIGNOFF clock (\S+) ([\d.]+) (\d+)", log, flags=re.M)
+    test = workload["run"].split(",")[0].removeprefix("test=")
+    summary = re.search(rf"^\[\d+\] {re.escape(test)}: (?!all checks)(.+)$", log, flags=re.M)
+    if not passes or not clock:
+        raise ValueError(f"{log_path}: no finished pass or no clock count")
+    workload.update(blocks=blocks, passes=passes, clock=clock.group(1), period_ns=float(clock.group(2)),
+                    cycles=int(clock.group(3)), summary=summary.group(1) if summary else "",
+                    netlist="SIGNOFF netlist" in log)
+    return workload
+
+
+def supply_of(corner):
+    """Supply voltage in a corner name such as typ_1p20V_25C"""
+    match = re.search(r"(\d+)p(\d+)V", corner)
+    return float(f"{match.group(1)}.{match.group(2)}") if match else None
+
+
+def draw_map(rail, names, points, extent, supply, ground, bin_um, zoom, subtitle):
     x, y, volts = points[:, 0], points[:, 1], points[:, 2]
-    drops = supply - volts
+    drops = volts if ground else supply - volts
     worst = int(np.argmax(drops))
 
     # Bin the worst drop in each square of the common extent
@@ -117,8 +161,8 @@ def draw_map(rail, names, points, extent, supply, bin_um, zoom):
     millivolts = 1e3 * drops[worst]
     percent = 100.0 * drops[worst] / supply
     title = f"{rail} STATIC DROP  WORST {millivolts:.2f} mV ({percent:.2f}%) OF {supply:.2f} V"
-    margin, title_height, bar_height = 16, 40, 56
-    width = max(columns * zoom, 12 * len(title), 600) + 2 * margin
+    margin, title_height, bar_height = 16, 64, 56
+    width = max(columns * zoom, 12 * max(len(title), len(subtitle)), 600) + 2 * margin
     height = rows * zoom + title_height + bar_height + margin
     image = np.full((height, width, 3), 255, dtype=np.uint8)
     scale = max(drops[worst], 1e-12)
@@ -130,6 +174,7 @@ def draw_map(rail, names, points, extent, supply, bin_um, zoom):
     image[title_height - 1:title_height + rows * zoom + 1, margin - 1] = TEXT
     image[title_height - 1:title_height + rows * zoom + 1, margin + columns * zoom] = TEXT
     draw_text(image, margin, 12, title)
+    draw_text(image, margin, 34, subtitle)
     bar_top = title_height + rows * zoom + 12
     bar_width = 600
     image[bar_top:bar_top + 14, margin:margin + bar_width] = colours(np.linspace(0.0, 1.0, bar_width))[None, :, :]
@@ -144,53 +189,91 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the static IR drop of each rail from sign-off's voltage files.")
     parser.add_argument("ir_folder", help="sign-off's ir folder, holding NET.voltage.csv")
     parser.add_argument("out_folder", help="folder for the PNG maps")
-    parser.add_argument("--rails", nargs="+", default=["VDD_AON", "VDD_SW"])
-    parser.add_argument("--supply", type=float, default=1.20, help="rail voltage; sign-off's power check uses the typical corner's")
+    parser.add_argument("--rails", nargs="+", default=["VDD_SW", "VDD_AON", "VSS"])
+    parser.add_argument("--ground", nargs="*", default=["VSS"], help="rails whose drop is their rise above 0 V")
+    parser.add_argument("--signoff", help="sign-off's folder with report.json and activity/; default: the ir folder's parent")
+    parser.add_argument("--supply", type=float, help="rail voltage; default: the power corner's")
     parser.add_argument("--bin", type=float, default=10.0, help="square of the map in um")
     parser.add_argument("--zoom", type=int, default=3, help="pixels a square")
     arguments = parser.parse_args()
+    ir_folder = Path(arguments.ir_folder)
+
+    # State the workload whose activity gave the currents
+    signoff_folder = Path(arguments.signoff) if arguments.signoff else ir_folder.parent
+    try:
+        workload = read_workload(signoff_folder)
+    except (ValueError, OSError) as error:
+        print(f"IR map: FAIL: the workload is not known: {error}")
+        sys.exit(1)
+    where = "the final netlist" if workload["netlist"] else "the RTL"
+    blocks = ", ".join(workload["blocks"])
+    print(f"IR map: activity from sign-off's power run {workload['run']} on {where}: {workload['summary']}")
+    print(f"IR map: {len(workload['blocks'])} blocks ({blocks}), {workload['passes']} passes, "
+          f"{workload['cycles']} {workload['clock']} cycles at {workload['period_ns']:.3f} ns "
+          f"({workload['cycles'] * workload['period_ns'] / 1e3:.1f} us)")
+    print(f"IR map: power {workload['power_mw']:.1f} mW in mode {workload['mode']} at corner {workload['corner']}")
+    supply = arguments.supply if arguments.supply is not None else supply_of(workload["corner"])
+    if supply is None:
+        print(f"IR map: FAIL: no supply voltage in corner {workload['corner']}; give --supply")
+        sys.exit(1)
+    subtitle = (f"ACTIVITY {workload['run']}  {len(workload['blocks'])} BLOCKS  {workload['passes']} PASSES  "
+                f"{workload['corner']}  {workload['power_mw']:.1f} mW")
 
     # Read every rail first, so that the maps share one extent
-    failed = False
+    failed = []
     rails = {}
     for rail in arguments.rails:
         stem = re.sub(r"[^\w.!-]", "_", rail)
-        path = Path(arguments.ir_folder) / f"{stem}.voltage.csv"
+        path = ir_folder / f"{stem}.voltage.csv"
         print(f"IR map: reading {path}")
         if not path.is_file():
             print(f"IR map: FAIL: no {path}")
-            failed = True
+            failed.append(rail)
             continue
         try:
             names, points = read_voltages(path)
         except (ValueError, OSError) as error:
             print(f"IR map: FAIL: {error}")
-            failed = True
+            failed.append(rail)
             continue
-        if points[:, 2].max() > arguments.supply + 1e-3:
-            print(f"IR map: FAIL: {path} holds {points[:, 2].max():.4f} V, above the {arguments.supply:.2f} V supply; give --supply")
-            failed = True
+        ground = rail in arguments.ground
+        low, high = points[:, 2].min(), points[:, 2].max()
+        if ground and (low < -1e-3 or high > supply / 2):
+            print(f"IR map: FAIL: {path} holds {low:.4f} to {high:.4f} V, not a ground rail")
+            failed.append(rail)
             continue
-        rails[rail] = names, points
+        if not ground and (high > supply + 1e-3 or low < supply / 2):
+            print(f"IR map: FAIL: {path} holds {low:.4f} to {high:.4f} V, not a {supply:.2f} V rail; give --supply or --ground")
+            failed.append(rail)
+            continue
+        rails[rail] = names, points, ground
+
+        # Name the power that the rail's analysis carried
+        log = path.with_name(f"{stem}.log")
+        power = re.search(r"^Total power\s*:\s*(\S+) W", log.read_text(), flags=re.M) if log.is_file() else None
+        if power:
+            print(f"IR map: {rail} carries {1e3 * float(power.group(1)):.1f} mW of that power")
     if not rails:
         print("IR map: FAIL: no rail drawn")
         sys.exit(1)
-    every = np.concatenate([points for _, points in rails.values()])
+    every = np.concatenate([points for _, points, _ in rails.values()])
     extent = (every[:, 0].min(), every[:, 1].min(), every[:, 0].max(), every[:, 1].max())
 
     # Draw each rail
     out_folder = Path(arguments.out_folder)
     out_folder.mkdir(parents=True, exist_ok=True)
-    for rail, (names, points) in rails.items():
-        image, millivolts, percent, name, x, y = draw_map(rail, names, points, extent, arguments.supply, arguments.bin, arguments.zoom)
+    for rail, (names, points, ground) in rails.items():
+        image, millivolts, percent, name, x, y = draw_map(rail, names, points, extent, supply, ground, arguments.bin,
+                                                          arguments.zoom, subtitle)
         image_path = out_folder / f"ir_{rail}.png"
         write_png(image_path, image)
-        print(f"IR map: {rail} worst drop {millivolts:.2f} mV ({percent:.3f}% of {arguments.supply:.2f} V) "
-              f"at {name} ({x:.1f}, {y:.1f}) over {len(names)} rows")
+        print(f"IR map: {rail} worst drop {millivolts:.2f} mV ({percent:.3f}% of {supply:.2f} V, {1.25 * percent:.3f}% "
+              f"at 1.25 x this power) at {name} ({x:.1f}, {y:.1f}) over {len(names)} rows")
         print(f"IR map: wrote {image_path}")
     if failed:
-        print(f"IR map: FAIL: {len(arguments.rails) - len(rails)} of {len(arguments.rails)} rails not drawn")
-    sys.exit(1 if failed else 0)
+        print(f"IR map: FAIL: {len(failed)} of {len(arguments.rails)} rails not drawn ({', '.join(failed)})")
+        sys.exit(1)
+    print(f"IR map: PASS, {len(rails)} rails drawn")
 
 
 if __name__ == "__main__":
