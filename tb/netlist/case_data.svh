@@ -1,6 +1,7 @@
 // Reference model cases
 
     localparam int SAMPLE_BEATS = 2049;
+    localparam int APRIORI_BEATS = 512;
     localparam int EXTRINSIC_BEATS = 1024;
     localparam int MAX_BLOCKS = 8;
 
@@ -10,6 +11,7 @@
     int case_shift = 0;
     logic [31:0] case_config [0:2];
     logic [35:0] sample_memory [0:MAX_BLOCKS*SAMPLE_BEATS-1];
+    logic [27:0] apriori_memory [0:MAX_BLOCKS*3*APRIORI_BEATS-1];
     logic [15:0] extrinsic_memory [0:MAX_BLOCKS*4*EXTRINSIC_BEATS-1];
 
     // Read one case of tests/cases and check that every line was there
@@ -20,6 +22,9 @@
         folder = {"tests/cases/", case_name, "/"};
         for (int index = 0; index < MAX_BLOCKS * SAMPLE_BEATS; index++) begin
             sample_memory[index] = '1;
+        end
+        for (int index = 0; index < MAX_BLOCKS * 3 * APRIORI_BEATS; index++) begin
+            apriori_memory[index] = '1;
         end
         for (int index = 0; index < MAX_BLOCKS * 4 * EXTRINSIC_BEATS; index++) begin
             extrinsic_memory[index] = '1;
@@ -33,10 +38,17 @@
             finish_run();
         end
         $readmemh({folder, "smp.hex"}, sample_memory);
+        $readmemh({folder, "apr.hex"}, apriori_memory);
         $readmemh({folder, "ext.hex"}, extrinsic_memory);
         for (int index = 0; index < case_blocks * SAMPLE_BEATS; index++) begin
             if (sample_memory[index][35:33] != 3'd0) begin
                 fail($sformatf("case %s: smp.hex beat %0d missing", case_name, index));
+                finish_run();
+            end
+        end
+        for (int index = 0; index < case_blocks * 3 * APRIORI_BEATS; index++) begin
+            if (apriori_memory[index][27:24] != 4'd0) begin
+                fail($sformatf("case %s: apr.hex beat %0d missing", case_name, index));
                 finish_run();
             end
         end
@@ -53,7 +65,12 @@
         return sample_memory[case_block * SAMPLE_BEATS + beat];
     endfunction
 
-    // Expected beat of pass 1
-    function automatic logic [11:0] first_pass_beat(input int beat);
-        return extrinsic_memory[case_block * 4 * EXTRINSIC_BEATS + beat][11:0];
+    // A-priori beat of passes 2 to 4, in port order
+    function automatic logic [23:0] apriori_beat(input int pass, input int beat);
+        return apriori_memory[(case_block * 3 + pass - 2) * APRIORI_BEATS + beat][23:0];
+    endfunction
+
+    // Expected extrinsic beat of passes 1 to 4
+    function automatic logic [11:0] model_beat(input int pass, input int beat);
+        return extrinsic_memory[(case_block * 4 + pass - 1) * EXTRINSIC_BEATS + beat][11:0];
     endfunction

@@ -14,6 +14,9 @@ module power_cycle_tb;
     // Cycles the domain stays off
     localparam int OFF_CYCLES = 200;
 
+    // Cycles a pass may take from the end of the one before
+    localparam int PASS_TIMEOUT = 2000;
+
     // Switched rail, which follows pwr_good
     // While the rail is off, every net that a switched cell drives is forced unknown. When it returns,
     // every switched flop, latch and macro word starts unknown, or at 0 where its reset is held.
@@ -85,41 +88,135 @@ module power_cycle_tb;
         end
     end
 
-    // Sample source and extrinsic sink
+    // Sample source
     bit sending = 1'b0;
     int sample_index = 0;
     int sample_end = 0;
+    longint last_sample = 0;
+
+    // Pass progress
+    int passes_done = 0;
+    longint pass_start [1:4] = '{0, 0, 0, 0};
+    longint pass_end [1:4] = '{0, 0, 0, 0};
+
+    // A-priori source (the LDPC stand-in)
+    // Beats of a dropped pass, with apr_first low, wait at the port ahead of pass 2 from the off time on. The
+    // ingress must take and discard them after pass 1, and start the ring at the beat with apr_first high.
+    localparam int STALE_BEATS = 3;
+    localparam int TURNAROUND = 38;
+    int apriori_pass = 0;
+    int apriori_index = 0;
+    longint apriori_from = 0;
+    int stale_taken = 0;
+    int apriori_taken [2:4] = '{0, 0, 0};
+
+    // Pick the beat at the port, stale beats first
+    function automatic logic [24:0] offered_apriori();
+        if (apriori_index < 0) begin
+            return {1'b0, apriori_beat(3, 8 + apriori_index)};
+        end
+        return {apriori_index == 0, apriori_beat(apriori_pass, apriori_index)};
+    endfunction
+
+    // Record one a-priori beat
+    task automatic take_apriori();
+        if (passes_done < apriori_pass - 1) begin
+            fail($sformatf("a-priori beat %0d of pass %0d taken before the last extrinsic beat of pass %0d", apriori_index,
+                           apriori_pass, apriori_pass - 1));
+        end
+        if (apriori_index < 0) begin
+            stale_taken = stale_taken + 1;
+        end else begin
+            apriori_taken[apriori_pass] = apriori_taken[apriori_pass] + 1;
+            if (apriori_index == 0) begin
+                pass_start[apriori_pass] = cycle;
+                note($sformatf("pass %0d: first a-priori beat taken, %0d cycles after the last extrinsic beat of pass %0d",
+                               apriori_pass, cycle - pass_end[apriori_pass - 1], apriori_pass - 1));
+                if (apriori_pass == 2) begin
+                    note($sformatf("pass 2: %0d stale beats taken ahead of the one with apr_first", stale_taken));
+                end
+                if (apriori_pass == 2 && stale_taken != STALE_BEATS) begin
+                    fail($sformatf("pass 2 started after %0d of %0d stale a-priori beats", stale_taken, STALE_BEATS));
+                end
+            end
+        end
+        apriori_index = apriori_index + 1;
+        if (apriori_index == APRIORI_BEATS) begin
+            apriori_pass = 0;
+        end
+    endtask
+
+    // Offer the next pass's beats a turnaround after the last extrinsic beat
+    task automatic queue_apriori(input int pass, input longint from);
+        apriori_pass = pass;
+        apriori_index = 0;
+        apriori_from = from;
+    endtask
+
+    // Extrinsic sink, checked against the model on every pass
     bit expecting = 1'b0;
+    int extrinsic_pass = 1;
     int extrinsic_index = 0;
-    int mismatches = 0;
+    int mismatches [1:4] = '{0, 0, 0, 0};
     int stray_beats = 0;
 
+    // Check one extrinsic beat
     task automatic take_extrinsic();
         logic [11:0] expected;
-        if (!expecting || extrinsic_index >= EXTRINSIC_BEATS) begin
+        if (!expecting) begin
             stray_beats = stray_beats + 1;
             if (stray_beats <= 3) begin
                 fail($sformatf("extrinsic beat 0x%03x with no pass expected", ext_data));
             end
             return;
         end
-        expected = first_pass_beat(extrinsic_index);
+        expected = model_beat(extrinsic_pass, extrinsic_index);
         if (ext_data !== expected || ext_first !== (extrinsic_index == 0) || ext_last !== (extrinsic_index == EXTRINSIC_BEATS - 1)) begin
-            mismatches = mismatches + 1;
-            if (mismatches <= 5) begin
-                fail($sformatf("pass 1 beat %0d: ext_data 0x%03x first %b last %b, model 0x%03x", extrinsic_index, ext_data,
-                               ext_first, ext_last, expected));
+            mismatches[extrinsic_pass] = mismatches[extrinsic_pass] + 1;
+            if (mismatches[extrinsic_pass] <= 5) begin
+                fail($sformatf("pass %0d beat %0d: ext_data 0x%03x first %b last %b, model 0x%03x", extrinsic_pass, extrinsic_index,
+                               ext_data, ext_first, ext_last, expected));
             end
         end
         extrinsic_index = extrinsic_index + 1;
-        if (extrinsic_index % 256 == 0) begin
-            note($sformatf("%0d extrinsic beats of pass 1 taken", extrinsic_index));
+        if (extrinsic_index % 512 == 0 && extrinsic_index < EXTRINSIC_BEATS) begin
+            note($sformatf("%0d extrinsic beats of pass %0d taken", extrinsic_index, extrinsic_pass));
+        end
+        if (extrinsic_index == EXTRINSIC_BEATS) begin
+            end_pass();
+        end
+    endtask
+
+    // Close a pass, and answer with the next pass's a-priori values
+    task automatic end_pass();
+        pass_end[extrinsic_pass] = cycle;
+        passes_done = extrinsic_pass;
+        if (extrinsic_pass > 1 && apriori_taken[extrinsic_pass] != APRIORI_BEATS) begin
+            fail($sformatf("pass %0d ended after %0d of %0d a-priori beats", extrinsic_pass, apriori_taken[extrinsic_pass],
+                           APRIORI_BEATS));
+        end
+        if (extrinsic_pass == 1) begin
+            note($sformatf("pass 1 done, %0d cycles after the last sample beat, %0d of %0d beats differ from the model",
+                           cycle - last_sample, mismatches[1], EXTRINSIC_BEATS));
+        end else begin
+            note($sformatf("pass %0d done, %0d cycles from its first a-priori beat, %0d of %0d beats differ from the model",
+                           extrinsic_pass, cycle - pass_start[extrinsic_pass] + 1, mismatches[extrinsic_pass], EXTRINSIC_BEATS));
+        end
+        if (extrinsic_pass == 4) begin
+            expecting = 1'b0;
+        end else begin
+            if (extrinsic_pass > 1) begin
+                queue_apriori(extrinsic_pass + 1, cycle + TURNAROUND);
+            end
+            extrinsic_pass = extrinsic_pass + 1;
+            extrinsic_index = 0;
         end
     endtask
 
     // Drive after each falling det_clk edge, decide the beats of the next rising edge
     always @(negedge det_clk) begin
         logic [35:0] beat;
+        logic [24:0] apriori;
         #0.1;
         if (sending && sample_index < sample_end) begin
             beat = sample_beat(sample_index);
@@ -129,15 +226,25 @@ module power_cycle_tb;
         end else begin
             smp_valid = 1'b0;
         end
+        if (apriori_pass != 0 && (apriori_index != 0 || cycle >= apriori_from)) begin
+            apriori = offered_apriori();
+            apr_valid = 1'b1;
+            apr_first = apriori[24];
+            apr_data = apriori[23:0];
+        end else begin
+            apr_valid = 1'b0;
+            apr_first = 1'b0;
+        end
         #0.4;
         if (smp_valid && smp_ready === 1'b1) begin
             if (!rail_on || (!expecting && sample_index >= DROPPED_BEATS)) begin
                 fail("sample beat taken while it should be held");
             end
             sample_index = sample_index + 1;
+            last_sample = cycle;
         end
         if (apr_valid && apr_ready === 1'b1) begin
-            fail("a-priori beat taken while the domain is off");
+            take_apriori();
         end
         if (ext_valid === 1'b1 && ext_ready) begin
             take_extrinsic();
@@ -158,6 +265,7 @@ module power_cycle_tb;
 
     initial begin : main
         longint started;
+        logic [31:0] block_count;
         test_name = "power";
         cycle_limit = 12000;
         rail_off();
@@ -193,14 +301,14 @@ module power_cycle_tb;
         end
 
         // Stay off with valid held on both inputs and the bus busy
-        note($sformatf("off for %0d cycles with smp_valid and apr_valid high", OFF_CYCLES));
+        note($sformatf("off for %0d cycles with smp_valid and apr_valid high (%0d stale beats, then pass 2)", OFF_CYCLES,
+                       STALE_BEATS));
         started = cycle;
         sample_index = 0;
         sample_end = SAMPLE_BEATS;
         sending = 1'b1;
-        apr_valid = 1'b1;
-        apr_first = 1'b1;
-        apr_data = 24'h5A_A5C3;
+        queue_apriori(2, 0);
+        apriori_index = -STALE_BEATS;
         reg_check(ADDR_STATUS, 0, STATUS_STATE, "STATUS while off");
         reg_write(ADDR_CFG_DET, case_shift);
         wait_status(STATUS_CFG_PENDING, 0, 40, "configuration load while off");
@@ -209,30 +317,39 @@ module power_cycle_tb;
             reg_check(ADDR_MBIST_RESULT, 0, 32'hFFFF_FFFF, "MBIST_RESULT while off");
             reg_check(ADDR_BLOCK_COUNT, 0, 32'h0000_FFFF, "BLOCK_COUNT while off");
         end
-        apr_valid = 1'b0;
-        apr_first = 1'b0;
 
-        // Power up with the header beat held, and check pass 1 against the model
+        // Power up with the header beat held, and check all four passes against the model
         expecting = 1'b1;
         power_up();
         wait_samples(4000);
         note("block sent, waiting for pass 1");
-        started = cycle;
-        while (extrinsic_index < EXTRINSIC_BEATS) begin
+        while (passes_done < 4) begin
             @(negedge det_clk);
-            if (cycle > started + 2000) begin
-                fail($sformatf("pass 1: only %0d of %0d extrinsic beats", extrinsic_index, EXTRINSIC_BEATS));
+            if (cycle > ((passes_done == 0) ? last_sample : pass_end[passes_done]) + PASS_TIMEOUT) begin
+                fail($sformatf("pass %0d: only %0d of %0d extrinsic beats after %0d cycles", extrinsic_pass, extrinsic_index,
+                               EXTRINSIC_BEATS, PASS_TIMEOUT));
                 finish_run();
             end
         end
-        note($sformatf("pass 1 ended %0d cycles after the last sample beat", cycle - started));
+
+        // Check the idle ports and the block count
         repeat (50) @(negedge det_clk);
+        if (apriori_pass != 0) begin
+            fail($sformatf("a-priori beat %0d of pass %0d never taken", apriori_index, apriori_pass));
+        end
+        reg_read(ADDR_BLOCK_COUNT, block_count);
+        note($sformatf("BLOCK_COUNT 0x%08x: %0d done, %0d dropped", block_count, block_count[15:0], block_count[31:16]));
+        if (block_count[15:0] !== 16'd1) begin
+            fail("BLOCK_COUNT does not count the block as done");
+        end
         check_outputs_known("end");
         check_flops_known("end");
         if (unknown_outputs() != 0) begin
             note($sformatf("still unknown at the end: %s", output_names(unknown_outputs())));
         end
-        note($sformatf("pass 1: %0d beats, %0d differ from the model", extrinsic_index, mismatches));
+        for (int pass = 1; pass <= 4; pass++) begin
+            note($sformatf("pass %0d: %0d beats, %0d differ from the model", pass, EXTRINSIC_BEATS, mismatches[pass]));
+        end
         note($sformatf("unknowns: %0d output changes with an unknown output {%s}, %0d flop changes with an unknown always-on flop",
                        output_events, output_names(unknown_seen), flop_events));
         finish_run();
