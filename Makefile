@@ -42,7 +42,7 @@ groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/6_route.odb
 eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
-gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png
+gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/6_final_units.png
 
 # Synthesise at both accepted state-metric widths
 synth-widths:
@@ -115,6 +115,9 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_place.inputs
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/layout_image.py
 	$(PYTHON) flow/layout_image.py $(BUILD_DIR)/4_place.def $@
 
+$(BUILD_DIR)/4_place_units.png: $(BUILD_DIR)/4_place.odb flow/unit_image.py
+	$(PYTHON_EXE) flow/unit_image.py $(BUILD_DIR)/4_place.def $@
+
 $(BUILD_DIR)/5_cts_tree.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts_tree.inputs
 	$(call stage,5_cts_tree,$(OPENROAD) flow/cts.tcl)
 
@@ -141,6 +144,9 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/stream.py
 
 $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/layout_image.py
 	$(PYTHON) flow/layout_image.py $(BUILD_DIR)/6_final.def $@
+
+$(BUILD_DIR)/6_final_units.png: $(BUILD_DIR)/6_final.odb flow/unit_image.py
+	$(PYTHON_EXE) flow/unit_image.py $(BUILD_DIR)/6_final.def $@
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because with
