@@ -14,6 +14,15 @@ foreach lib $macro_slow_libs {
 read_slang --top $design -G SM_W=$::env(SM_W) --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Map register arrays to flops word by word, keeping their RTL names
+# Inside synth, the memory pass merges an array's ports into wider words and
+# names the flops after those words, so their names no longer match the RTL.
+yosys proc
+memory -nowiden
+
+# Leave reads past the end of a short array undefined
+opt_expr -undriven
+
 # Run coarse and fine synthesis per module, with Booth multipliers
 # The delay mapping also takes Kogge-Stone carry chains.
 set mapping [expr {[info exists ::env(SYNTH_MAPPING)] ? $::env(SYNTH_MAPPING) : "mixed"}]
