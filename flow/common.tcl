@@ -127,10 +127,9 @@ set scan_chains {
 # Placement
 set place_density 0.60
 set port_buffer sg13g2_buf_4
-set place_overflow 0.20
-# Always-on cells get two sites of padding a side. At four, global placement
-# no longer converged (overflow held at 0.28 after 2,700 iterations, where
-# two sites converge in 450).
+set place_overflow 0.10
+# Always-on cells get two sites of padding a side. At four, legalisation
+# breaks the padding of two sequencer cells.
 set aon_padding 2
 set setup_derate 0.05
 set report_paths 10
@@ -333,6 +332,14 @@ set clock_buffer_distance 400
 set macro_clock_lead 0.8
 set macro_delay_cell sg13g2_dlygate4sd1_1
 set macro_delay_limit 12
+set macro_trim_cell sg13g2_buf_1
+set macro_trim_limit 6
+
+# Lead allowance for routing
+# Run 13's routed macro pins led their registers by 0.27 ns less than the
+# tree stage's estimate (0.658 ns estimated, 0.27 to 0.54 ns extracted): the
+# macros' tree has long wires, which the placement estimate makes too fast.
+set macro_lead_allowance 0.25
 set clock_split_buffer sg13g2_buf_4
 
 # Timing repair after the tree
@@ -402,41 +409,32 @@ proc build_macro_clock {block macro_clock_pins} {
         -distance_between_buffers $::clock_buffer_distance
     set_propagated_clock [all_clocks]
 
-    # Add delay cells ahead of the macro tree until it leads by the target
-    set pins [lmap entry $macro_clock_pins {lindex $entry 1}]
+    # Add delay cells ahead of the macro tree while every pin still leads
+    # its own registers by the target
+    set target [expr {$::macro_clock_lead + $::macro_lead_allowance}]
     set delay_master [[ord::get_db] findMaster $::macro_delay_cell]
     set count 0
     set input_net $root_net
     while 1 {
-        estimate_parasitics -placement
-        sta::find_timing
-        set registers_mean [mean_arrival $registers]
-        set macros_mean [mean_arrival_pins $pins]
-        set lead [expr {$registers_mean - $macros_mean}]
-        puts [format "Clock tree: %d delay cells, macros %.3f ns, registers %.3f ns, lead %.3f ns" \
-            $count $macros_mean $registers_mean $lead]
-        if {$count == 0} {
-            set first_lead $lead
-        } elseif {$count == 1} {
-            set step [expr {$first_lead - $lead}]
-        }
-        if {$lead <= $::macro_clock_lead + 0.1 || ($count > 0 && $lead - $::macro_clock_lead < $step / 2)} {
-            # Take the last cell out again if the lead before it was nearer the target
-            if {$count > 0 && $last_lead - $::macro_clock_lead < $::macro_clock_lead - $lead} {
-                incr count -1
-                set cell [$block findInst macro_clock_delay_$count]
-                set net [[$cell findITerm X] getNet]
-                set input_net [[$cell findITerm A] getNet]
-                [$root_buffer findITerm A] disconnect
-                odb::dbInst_destroy $cell
-                odb::dbNet_destroy $net
-                [$root_buffer findITerm A] connect $input_net
-                set lead $last_lead
-                puts [format "Clock tree: %d delay cells, lead %.3f ns, nearer the target" $count $lead]
-            }
+        set leads [macro_pin_leads $macro_clock_pins]
+        set lead [tcl::mathfunc::min {*}$leads]
+        puts [format "Clock tree: %d delay cells, smallest pin lead %.3f ns, largest %.3f ns" \
+            $count $lead [tcl::mathfunc::max {*}$leads]]
+        if {$lead < $target && $count > 0} {
+            # Take the last cell out again
+            incr count -1
+            set cell [$block findInst macro_clock_delay_$count]
+            set net [[$cell findITerm X] getNet]
+            set input_net [[$cell findITerm A] getNet]
+            [$root_buffer findITerm A] disconnect
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+            [$root_buffer findITerm A] connect $input_net
             break
         }
-        set last_lead $lead
+        if {$lead < $target + 0.1} {
+            break
+        }
         if {$count >= $::macro_delay_limit} {
             error "Clock tree: $count delay cells leave a lead of $lead ns"
         }
@@ -452,7 +450,45 @@ proc build_macro_clock {block macro_clock_pins} {
         set input_net $net
         incr count
     }
-    return [list $count $lead]
+
+    # Trim each pin that leads by more than half a buffer over the target
+    # A buffer goes between the pin and its leaf net, one a round.
+    set trims 0
+    for {set round 0} {$round < $::macro_trim_limit} {incr round} {
+        set leads [macro_pin_leads $macro_clock_pins]
+        set trimmed 0
+        foreach entry $macro_clock_pins lead $leads {
+            lassign $entry inst iterm
+            if {$lead - $target < 0.05} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            insert_buffer -buffer_cell $::macro_trim_cell -net [[$iterm getNet] getName] -load_pins $pin \
+                -buffer_name macro_clock_trim_$trims -net_name macro_clock_trim_${trims}_net
+            incr trims
+            incr trimmed
+        }
+        if {$trimmed == 0} {
+            break
+        }
+    }
+    set leads [macro_pin_leads $macro_clock_pins]
+    puts [format "Clock tree: %d trim buffers, pin leads %.3f to %.3f ns against %.3f" \
+        $trims [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $target]
+    return [list $count $trims [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+# Slow-corner lead of each macro clock pin on its own capture registers
+proc macro_pin_leads {macro_clock_pins} {
+    estimate_parasitics -placement
+    sta::find_timing
+    set leads {}
+    foreach entry $macro_clock_pins {
+        lassign $entry inst iterm
+        set registers [capture_registers $inst]
+        lappend leads [expr {[mean_arrival $registers] - [pin_arrival $iterm]}]
+    }
+    return $leads
 }
 
 # Mean slow-corner clock arrival at a list of registers or pins

@@ -28,8 +28,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Build the macros' tree
-lassign [build_macro_clock $block $macro_clock_pins] delay_cells lead
-puts [format "Clock tree: macros lead their registers by %.3f ns through %d delay cells" $lead $delay_cells]
+lassign [build_macro_clock $block $macro_clock_pins] delay_cells trims lead_min lead_max
+puts [format "Clock tree: macros lead their registers by %.3f to %.3f ns through %d delay cells and %d trim buffers" \
+    $lead_min $lead_max $delay_cells $trims]
 split_clock_fanout $block
 legalise $block
 

@@ -55,13 +55,76 @@ place_capture_registers $block
 # placer's density their wiring overflows the column.
 set_placement_padding -instances [get_cells $always_on_scope.*] -left $aon_padding -right $aon_padding
 
+# Give the global placer the column alone as the always-on fence
+# The placer spreads a region's cells over the region's bounding box, which for
+# the column and both strips is the whole core. Legalisation then packed run
+# 13's always-on cells into the column at 80 to 130% of its area between
+# y = 450 and 800 um, where the global route overflowed. Cells on a north or
+# south port's net stay free here and are fenced into their strip afterwards.
+proc fence_column_only {block} {
+    set fence [$block findGroup AON]
+    set region [$block findRegion AON]
+    set core_height [[$block getCoreArea] dy]
+    set ::strip_boxes {}
+    foreach box [$region getBoundaries] {
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box getDY] > $core_height / 2} {
+            set column $corners
+        } else {
+            lappend ::strip_boxes $corners
+        }
+    }
+    set members [$fence getInsts]
+    foreach inst $members {
+        $fence removeInst $inst
+    }
+    odb::dbGroup_destroy $fence
+    odb::dbRegion_destroy $region
+    set region [odb::dbRegion_create $block AON]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$column
+    set fence [odb::dbGroup_create $region AON]
+    set free 0
+    foreach inst $members {
+        if {[on_edge_port $inst [lindex $column 2]]} {
+            incr free
+        } else {
+            $fence addInst $inst
+        }
+    }
+    puts "Placement: [llength [$fence getInsts]] always-on cells fenced in the column, $free left free for the strips"
+}
+proc on_edge_port {inst column_x} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial]} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[[$bterm getBBox] xMin] > $column_x} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc restore_fence {block} {
+    set region [$block findRegion AON]
+    foreach box $::strip_boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    assign_domains $block
+}
+
 # Place globally, timing-driven, inside the fences
-# The global placer stops at 20% overflow, which legalisation takes up. Once
-# the always-on region has finished, near iteration 440, the rest swings: in
-# run 13 the placer saw the swing and went back to 15% overflow, and in two
-# other runs of this netlist it did not, and stayed at 28% past 3,000
-# iterations.
+# With the column alone as the always-on region, the placer converges at 10%
+# overflow (it reverts to its best iteration, 15.5%, once the rest swings near
+# iteration 450). With the whole fence's bounding box as the region, it had
+# stayed at 28% past 3,000 iterations in two runs, and a stop at 20% cost
+# 0.9 ns of setup.
+fence_column_only $block
 global_placement -timing_driven -density $place_density -overflow $place_overflow
+restore_fence $block
 foreach flop $::capture_registers {
     $flop setPlacementStatus PLACED
 }
