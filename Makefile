@@ -149,16 +149,45 @@ $(BUILD_DIR)/6_final_units.png: $(BUILD_DIR)/6_final.odb flow/unit_image.py
 	$(PYTHON_EXE) flow/unit_image.py $(BUILD_DIR)/6_final.def $@
 
 # Hand-off views
-# Each corner's timing model is written in a session of its own, because with
-# both corners loaded the fast model takes the slow clock-to-output delays.
+# Each corner's timing models are written in a session of their own, because
+# with several corners loaded the fast model takes the slow clock-to-output
+# delays. The stream and the parasitics are the final ones, linked.
 HANDOFF := $(BUILD_DIR)/handoff
-handoff: $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib
+HANDOFF_CORNERS := slow fast typ
+HANDOFF_MODES := func off shift
+HANDOFF_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/handoff.tcl flow/common.tcl \
+	$(wildcard constraints/*.sdc constraints/*.tcl)
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).upf \
+	$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v \
+	$(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF)/$(DESIGN)_%_min.lib)
 
-$(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD_DIR)/6_final.odb flow/handoff.tcl $(SDC_INPUTS)
-	$(call stage,handoff_slow,CORNER=slow $(OPENROAD) flow/handoff.tcl)
+$(HANDOFF)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@ || cp $< $@
 
-$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
-	$(call stage,handoff_fast,CORNER=fast $(OPENROAD) flow/handoff.tcl)
+$(HANDOFF)/$(DESIGN).spef: $(BUILD_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	ln -f $< $@ || cp $< $@
+
+$(HANDOFF)/$(DESIGN).upf: flow/$(DESIGN).upf
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v &: $(BUILD_DIR)/6_final.odb flow/handoff.tcl flow/common.tcl signoff/$(DESIGN).toml
+	$(call stage,handoff_layout,VIEW=layout $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF_MODES:%=$(HANDOFF)/$(DESIGN)_%.sdc): $(HANDOFF)/$(DESIGN)_%.sdc: $(HANDOFF_INPUTS)
+	$(call stage,handoff_$*,VIEW=constraints MODE=$* $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_slow_min.lib &: $(HANDOFF_INPUTS)
+	$(call stage,handoff_slow,VIEW=timing CORNER=slow $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_fast_min.lib &: $(HANDOFF_INPUTS)
+	$(call stage,handoff_fast,VIEW=timing CORNER=fast $(OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF)/$(DESIGN)_typ.lib $(HANDOFF)/$(DESIGN)_typ_min.lib &: $(HANDOFF_INPUTS)
+	$(call stage,handoff_typ,VIEW=timing CORNER=typ $(OPENROAD) flow/handoff.tcl)
 
 # Measure the clock tree
 check-clock-tree: $(BUILD_DIR)/5_cts.odb
