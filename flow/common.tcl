@@ -342,6 +342,12 @@ set macro_trim_limit 6
 set macro_lead_allowance 0.25
 set clock_split_buffer sg13g2_buf_4
 
+# High-fanout nets given a planned buffer tree, and the height of the bands
+# by which their loads are grouped
+set fanout_tree_nets {u_core.bist_data}
+set fanout_tree_buffer sg13g2_buf_4
+set fanout_tree_band 300000
+
 # Timing repair after the tree
 set setup_margin 0.05
 set hold_margin 0.05
@@ -638,6 +644,55 @@ proc drives_clock_pins {loads} {
         }
     }
     return 0
+}
+
+# Build a buffer tree for a net with loads across the die
+# Loads go in groups of at most eight by macro row and then by x, each group
+# behind a buffer at its centre, and the buffers of one level are grouped the
+# same way until the driver has eight loads or fewer. Left to the repair of
+# fanout, run 13's BIST data net (608 macro pins) became a chain of 28 single
+# buffers, 10 ns long on placement's estimate.
+proc build_fanout_tree {block net_name buffer_cell} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "Fanout tree: no net $net_name"
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $::clock_cluster_size} {
+        set placed {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend placed [list $iterm [expr {int($y / $::fanout_tree_band)}] $x $y]
+        }
+        set placed [lsort -integer -index 2 $placed]
+        set placed [lsort -integer -index 1 $placed]
+        set next {}
+        for {set first 0} {$first < [llength $placed]} {incr first $::clock_cluster_size} {
+            set members [lrange $placed $first [expr {$first + $::clock_cluster_size - 1}]]
+            set x 0
+            set y 0
+            set pins {}
+            foreach member $members {
+                lassign $member iterm band member_x member_y
+                set x [expr {$x + $member_x}]
+                set y [expr {$y + $member_y}]
+                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+            # Find the buffer by the name that insert_buffer returns, since it appends a number
+            set name fanout_tree_${level}_$buffers
+            set buffer [insert_buffer -buffer_cell $buffer_cell -net [[[lindex $members 0 0] getNet] getName] \
+                -load_pins $pins -buffer_name $name -net_name ${name}_net]
+            set buffer [$block findInst [get_full_name $buffer]]
+            $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            lappend next [$buffer findITerm A]
+            incr buffers
+        }
+        set loads $next
+        incr level
+    }
+    puts "Fanout tree: $net_name behind $buffers buffers in $level levels"
 }
 
 # Split clock nets over the fanout limit

@@ -50,31 +50,41 @@ legalise $block
 
 # Route globally
 # Metal2 and Metal3 carry most local wiring, so they keep more spare tracks
-# than the upper layers. Adjustments of 0.65 and 0.5 on them left twice the
-# overflow of these after two rounds, at the always-on column and across the
-# middle macro row. Routing goes on past the last round with the overflow
-# reported, so that detailed routing and sign-off show where it lands.
+# than the upper layers.
 set routing_adjustments {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}
-
-# Take the tree's non-default rules off the clock nets
-# With congestion left, the router drops them one net at a time and starts
-# its rounds again for each, which does not end at this size.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/groute_congestion.rpt -verbose
 write_db $build_dir/6_groute_raw.odb
+estimate_parasitics -global_routing
+report_timing_summary $build_dir/groute_raw_timing.txt
 
-# Leave the antennas that the router's rules find to the routed check
-# With overflow left, the incremental reroute after the first round of
-# diodes had not ended after 30 minutes, so repair waits for a route without
-# overflow.
+# Repair on the global routes
+# Nets that cross the middle macro row detour to its channels, 700 to 1,000 um
+# of route for 170 um between pins, which placement's estimate cannot see.
+# Changed nets are routed again as they change, and those that legalisation
+# moves once it has run.
+repair_design
+global_route -start_incremental
+legalise $block
+global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 -repair_tns 100
+global_route -start_incremental
+legalise $block
+global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+global_route -start_incremental
+legalise $block
+global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
+count_hold_cells $block $build_dir/hold_cells_groute.txt
+
+# Repair antennas with diodes
+repair_antennas -iterations 3 -ratio_margin 10
+check_antennas -report_file $build_dir/groute_antenna.rpt
 
 # Fill the rows before detailed routing
 # Decap cells are left out, because they break Metal1 spacing beside some cells.

@@ -50,6 +50,13 @@ proc place_capture_registers {block} {
 
 place_capture_registers $block
 
+# Give the nets with loads across the die a tree of buffers
+# Their loads are macro pins, whose places are fixed, and the tree comes
+# before global placement, whose timing-driven passes keep their repairs.
+foreach net $fanout_tree_nets {
+    build_fanout_tree $block $net $fanout_tree_buffer
+}
+
 # Pad the always-on cells
 # The bus registers and crossings gather at the west ports, and packed at the
 # placer's density their wiring overflows the column.
