@@ -1,44 +1,343 @@
 Integration notes
 =================
 
-These notes are for the team that places ``falcon_siso`` on a chip beside
-the demodulator front end, the LDPC decoder and the bus fabric. The ports
-and registers are specified in the interface document, and the arithmetic
-in the specification.
+``falcon_siso`` is one flat hard block of 4,514.40 x 1,141.56 um in IHP
+SG13G2. It sits between the demodulator front end on its north edge and the
+LDPC decoder on its south edge, and it is controlled over AHB-Lite from the
+west. It has two supplies of its own, ``VDD_AON`` and ``VDD_SW``, and a
+shared ``VSS``, and it drives the enable of the board load switch that cuts
+``VDD_SW``. These notes tell you what you need to place it on a chip. The
+ports and registers are specified in the interface document, and the
+arithmetic, the floorplan and the budgets in the specification.
+
+The block is not signed off. Run 13 is the latest whole sign-off with a
+record (``runs/r13_clean_signoff.rst``), and ``signoff/pending`` lists every
+open figure. Figures below name the run that made them, and later runs
+replace them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/falcon_siso/handoff/`` from
+the final routed database. The project's own check,
+``scripts/check_handoff.tcl``, reads them back as you would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``falcon_siso.gds``
+     - the final layout, the same file as the flow's ``6_final.gds``
+   * - ``falcon_siso.lef``
+     - the abstract: outline, signal pins, one supply pin square at each
+       tap, and an obstruction over the core on every routing layer
+   * - ``falcon_siso.v``
+     - the netlist without physical cells (fill, decap, antenna diodes)
+   * - ``falcon_siso_pg.v``
+     - the netlist with supply connections and physical cells, for LVS and
+       power-aware simulation
+   * - ``falcon_siso.spef``
+     - extracted parasitics of the final database
+   * - ``falcon_siso.upf``
+     - power intent: the two domains, the supply ports and the power states
+   * - ``falcon_siso_func.sdc``, ``_off.sdc``, ``_shift.sdc``
+     - the block's constraints in each mode, as the block was timed
+   * - ``falcon_siso_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - late timing model of each corner
+   * - ``falcon_siso_slow_min.lib``, ``_fast_min.lib``, ``_typ_min.lib``
+     - early timing model of each corner
+
+The IR maps are not in this folder. See IR maps below.
+
+Pins
+----
+
+Every signal pin lies on the die edge. The north and south groups sit over
+macro channels, so that their wires reach the logic between the macro rows.
+Coordinates are from the die's lower left corner. The floorplan script
+computes the regions from the floorplan settings, and the abstract gives
+every pin's exact place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - region along the edge
+     - ports
+     - pins
+   * - north
+     - Metal2
+     - x = 1,828.00 to 1,928.00 um, over the channel between SMP1 and SMP2
+     - ``smp_valid``, ``smp_ready``, ``smp_head``, ``smp_data[31:0]``
+     - 35
+   * - south
+     - Metal2
+     - x = 1,664.75 to 1,764.75 um, over the gap between B1 and B2
+     - ``apr_valid``, ``apr_ready``, ``apr_first``, ``apr_data[23:0]``,
+       ``ext_valid``, ``ext_ready``, ``ext_first``, ``ext_last``,
+       ``ext_data[11:0]``
+     - 43
+   * - west
+     - Metal3
+     - y = 70.78 to 1,070.78 um, the middle 1,000 um of the edge
+     - ``det_clk``, ``det_rst_n``, ``hclk``, ``hresetn``, the AHB-Lite
+       slave, ``irq``, ``pwr_en``, ``pwr_good``, ``test_mode``,
+       ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - 115
+   * - east
+     -
+     -
+     - none
+     - 0
+
+Pins are at least two routing tracks apart. Signals inside the block use
+Metal1 to Metal5, and the supplies use Metal5, TopMetal1 and TopMetal2. The
+abstract obstructs every routing layer over the core, so no wire of yours
+may cross the block.
+
+Supplies
+--------
+
+The block has three supply nets, each fed from four taps on TopMetal2. The
+taps lie at the eighths of the die width, alternately in the north and south
+halves. In the abstract each supply pin is a square at a tap, as wide as the
+strap under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - taps (x, y in um)
+     - strap under the taps
+     - pin square
+   * - ``VDD_SW``
+     - (564.3, 871.16), (1,692.9, 341.96), (2,821.5, 871.16),
+       (3,950.1, 341.96)
+     - switched TopMetal2 straps, 10 um wide
+     - 10 x 10 um
+   * - ``VSS``
+     - (564.3, 859.16), (1,692.9, 329.96), (2,821.5, 859.16),
+       (3,950.1, 329.96)
+     - switched TopMetal2 straps, 10 um wide, 2 um south of ``VDD_SW``
+     - 10 x 10 um
+   * - ``VDD_AON``
+     - (564.3, 1,131.22), (1,692.9, 12.34), (2,821.5, 1,131.22),
+       (3,950.1, 12.34)
+     - the TopMetal2 straps along the north and south always-on strips,
+       2 um wide
+     - 2 x 2 um
+
+Your grid must join all twelve taps. It must not cross the block on any
+layer, since the block's own straps fill TopMetal1 and TopMetal2 over the
+core, so each connection ends on its tap square.
+
+- ``VSS`` is one net for both domains. Join all four of its taps to your
+  ground.
+- ``VDD_AON`` is the always-on supply, 1.2 V. It must be up whenever
+  ``det_clk`` runs.
+- ``VDD_SW`` comes from the board's load switch through pads of its own.
+  Never join it to ``VDD_AON`` on the chip, or the switch cannot cut it.
+
+The static IR-drop limit is 2% of the supply at 1.25 times the power of
+back-to-back four-pass detection. Static drop is linear in current, so the
+block is held to 1.6% (19.2 mV at 1.2 V) at the workload's power, with each
+tap held at the supply voltage. Your grid's drop up to the taps adds to the
+block's, so your grid must keep to its own share of the chip's budget at the
+taps. Run 13 measured 2.56% on ``VDD_SW``, 2.58% on ``VSS`` and 0.81% on
+``VDD_AON`` (an estimate, see Figures that are estimates). That run had
+2 um TopMetal2 straps on the switched grid, and the grid now has 10 um
+straps, which no whole run has measured yet.
+
+Load switch and power sequence
+------------------------------
+
+Connect ``pwr_en`` to the enable of the load switch, active high, and the
+switch's power-good output to ``pwr_good``. ``pwr_good`` is asynchronous and
+is synchronised inside the block. ``pwr_en`` is a register output on
+``det_clk``, timed with a 3.8 ns output budget, and it is low from
+``det_rst_n`` until the first power-up.
+
+Software powers the detector up and down with the ``CMD`` register. On
+``PWR_UP`` the block:
+
+#. raises ``pwr_en``;
+#. waits until ``pwr_good`` has been high for ``GOOD_COUNT`` ``det_clk``
+   cycles (``CFG_PWR[15:0]``, 64 after reset);
+#. starts the switched clock with the switched reset held;
+#. releases the switched reset on the fourth clock edge;
+#. opens the clamps one cycle later, and enables the ports one cycle after
+   that, which sets ``PWR_STATE`` to on and raises the ``PWR_ON`` event.
+
+Set ``GOOD_COUNT`` so that the rail has settled after your switch raises
+power-good. At 120 MHz the largest count, 65,535, waits 546 us.
+
+On ``PWR_DOWN`` the block stops taking blocks, lets the running pass end at
+its next slot boundary or waits at most ``DRAIN_COUNT`` cycles
+(``CFG_PWR[31:16]``, 1,024 after reset) if the pass is stalled, and then
+closes the clamps, stops the switched clock, asserts the switched reset and
+drops ``pwr_en``. A block in progress is dropped and gets no ``ext_last``.
+If ``pwr_good`` falls while the domain is on, the block takes the last step
+at once. While the domain is off the clamps hold every output of the
+switched domain at 0, so ``smp_ready``, ``apr_ready``, ``ext_valid``,
+``ext_first``, ``ext_last``, ``ext_data`` and ``scan_out[7:0]`` read 0.
 
 Clocks and resets
 -----------------
 
-``det_clk`` runs at 120 MHz and ``hclk`` at 75 MHz. The two are
-asynchronous, and every crossing between them is inside the block. In scan
-shift both run at 25 MHz. The front end and the LDPC decoder must be clocked
-by ``det_clk`` from the same tree as the block, because the streaming port
-budgets (3.3 ns for samples, 4.2 ns in and 3.8 ns out for the decoder ports)
-are counted from the mean clock arrival at the block's port registers.
+.. list-table::
+   :header-rows: 1
 
-``det_rst_n`` may be asserted and released at any time; the block
-synchronises its release. ``hresetn`` must be released synchronously to
-``hclk``, as AHB-Lite requires, because the bus logic uses it directly so
-that a transfer in the first cycle after the reset is served. A reset of one
-domain leaves the other running (see the specification's Clocks, resets and
-crossings section).
+   * - port
+     - frequency
+     - notes
+   * - ``det_clk``
+     - 120 MHz (8.333 ns), 25 MHz in scan shift
+     - the detector, the streaming ports, the sequencer and ``pwr_en``
+   * - ``hclk``
+     - 75 MHz (13.333 ns), 25 MHz in scan shift
+     - the AHB-Lite slave and ``irq``, asynchronous to ``det_clk``
+   * - ``det_rst_n``
+     - asynchronous
+     - active low, asserted at any time, released through a two-flop
+       synchroniser inside the block
+   * - ``hresetn``
+     - ``hclk``
+     - active low, asserted at any time, released synchronously to ``hclk``
 
-Power
------
+Every crossing between the two clocks is inside the block. ``hresetn`` must
+be released synchronously to ``hclk``, as AHB-Lite requires, because the bus
+logic uses it directly so that a transfer in the first cycle after the reset
+is served. It is timed like the other bus inputs.
 
-The switched domain ``VDD_SW`` is cut by a board load switch. Connect
-``pwr_en`` to the switch's enable and its power-good output to ``pwr_good``.
-The block waits ``GOOD_COUNT`` ``det_clk`` cycles of steady ``pwr_good``
-before it starts the switched clock, and releases the switched reset four
-clock edges later. ``VDD_AON`` must stay on whenever ``det_clk`` runs.
-``VSS`` is common.
+The front end and the LDPC decoder must be clocked by ``det_clk`` from the
+same tree as the block. The streaming port budgets (3.3 ns for samples,
+4.2 ns in and 3.8 ns out for the decoder ports) are counted from the mean
+clock arrival at the block's port registers, so the registers on your side
+must see ``det_clk`` at that time. The timing model includes the block's
+clock tree in its arcs, so timing the interfaces with the model checks this.
 
-The static IR-drop limit of the specification is 2% at 1.25 times the power
-of back-to-back four-pass detection. The block is held to 1.6% at the
-workload's power, which is the same limit, since static drop is linear in
-current. Drops of the block and of the chip's grid add, so the chip's grid
-must keep its own share within what is left of the chip's budget at the
-block's TopMetal2 taps.
+A reset of one domain leaves the other running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``det_rst_n`` alone
+     - The sequencer returns to its reset state: switched domain off, clamps
+       on, switched reset held, ``pwr_en`` low. A block in progress is lost,
+       both block counters clear, and the detector's configuration copy is
+       reloaded from the bus registers before a command is taken. The bus
+       keeps running and reads ``PWR_STATE`` as off. You must send
+       ``PWR_UP`` again.
+   * - ``hresetn`` alone
+     - The bus registers return to their defaults, and no command is sent.
+       The detector, its sequencer and its configuration copy keep running,
+       and the status registers show their real state. ``hreadyout`` stays
+       high. Write the configuration registers again, because they read
+       their defaults while the detector still runs with the old values.
+
+No port accepts a transfer while the logic behind it is in reset or off.
+``smp_ready`` and ``apr_ready`` stay low, and ``ext_valid`` stays low, until
+the ports are enabled after a power-up. After a detector reset or a
+power-up the a-priori port discards beats until one with ``apr_first``, and
+the decoder may finish sending a stale pass.
+
+Timing model
+------------
+
+Each corner has a late model and an early model, written from the routed
+and extracted block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells and macros
+     - late model
+     - early model
+   * - slow
+     - 1.08 V, 125 C
+     - ``falcon_siso_slow.lib``
+     - ``falcon_siso_slow_min.lib``
+   * - fast
+     - 1.32 V, -40 C (cells), -55 C (macros)
+     - ``falcon_siso_fast.lib``
+     - ``falcon_siso_fast_min.lib``
+   * - typical
+     - 1.2 V, 25 C
+     - ``falcon_siso_typ.lib``
+     - ``falcon_siso_typ_min.lib``
+
+Read the late model with ``read_liberty -max`` and the early one with
+``read_liberty -min`` at each corner. The early model's clock-to-output
+tables follow the shortest path to each output and the late model's the
+longest, so hold at your side is timed on the earliest change. A single
+model would hide hold misses: in run 13 the earliest path to ``hrdata[20]``
+was 6.2 ns shorter than the table that the tool wrote.
+
+Each corner's models are written in an OpenROAD session of their own,
+because with several corners loaded the fast model took the slow
+clock-to-output delays. Both models of a corner carry:
+
+- the setup and hold time of every clocked input against its clock port;
+- the latest and the earliest clock-to-output of every output, set to the
+  routed block's arrival at a 15 fF load plus the pin's own capacitance, the
+  load of the specification's port budgets.
+
+They carry no port budget, input driver, derate or clock uncertainty. Apply
+your own. The block was timed with 5% derate on cells and wires, 250 ps
+setup uncertainty on ``det_clk``, 400 ps on ``hclk`` and 50 ps hold
+uncertainty. ``det_rst_n`` and ``pwr_good`` go only to synchronisers, and
+``test_mode`` and ``scan_en`` are static, so these four need no clocked
+timing at the top.
+
+The hand-off check times a test top with every block port wired to a top
+port, once with the block's routed netlist and parasitics and once with the
+abstract and the models, as a pair and each alone. It requires every port's
+setup, hold and late and early clock-to-output to agree within 20 ps at the
+slow, fast and typical corners, less than half the hold uncertainty. On run
+13's database every figure agreed within 0.1 ps. At loads far from 15 fF
+the models' tables keep the slope that the tool wrote, so treat them as an
+estimate there.
+
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
+
+The SDC files give the block's own constraints in each mode, as the block
+was timed. Read them with the block's netlist and parasitics when you time
+the block flat inside the chip. Their port budgets are referred to one
+register clock pin inside the block, the one nearest the mean arrival
+(``-reference_pin``), so they do not apply to the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - file
+     - clocks
+     - held constant
+   * - ``func``
+     - ``falcon_siso_func.sdc``
+     - ``det_clk`` 8.333 ns, ``hclk`` 13.333 ns
+     - ``test_mode`` and ``scan_en`` at 0
+   * - ``off``
+     - ``falcon_siso_off.sdc``
+     - as ``func``
+     - as ``func``, and the sequencer's clamp and switched clock enables at
+       0, so only always-on paths are timed
+   * - ``shift``
+     - ``falcon_siso_shift.sdc``
+     - both 40 ns
+     - ``test_mode`` and ``scan_en`` at 1
+
+In every mode the crossings between ``det_clk`` and ``hclk`` and the paths
+from ``det_rst_n`` and ``pwr_good`` have an 8 ns delay limit in place of a
+clocked check. In ``func`` and ``off`` the memory BIST data is timed over
+two cycles into the macros, because the controller holds it for a whole
+March element.
 
 Front end
 ---------
@@ -58,7 +357,9 @@ The decoder takes 1,024 extrinsic beats a pass, marked by ``ext_first`` and
 marked by ``apr_first``, in the order of use (windows ascending, steps
 descending). To keep 50 Mbit/s the decoder must send the first a-priori beat
 within 38 cycles of taking the last extrinsic beat, and it must return its
-LLRs at twice the scale of the extrinsics.
+LLRs at twice the scale of the extrinsics. In the testbench's workload run,
+with that turnaround, a pass took at most 1,181 cycles and a block 4,686
+(at most 1,200 and 4,915 allowed).
 
 After a power-down or a detector reset the block drops the block in
 progress. The decoder must then discard its partial state when the next
@@ -72,3 +373,111 @@ The slave has a 4 KB window with nine registers. Every transfer completes
 without wait states except a ``CMD`` write, which takes one. Unmapped
 offsets, writes to read-only registers and non-word accesses get an ERROR
 response. ``irq`` is a level, high while an enabled event is pending.
+
+Scan test
+---------
+
+The block has ten scan chains. Each stays inside one domain and one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - clock
+     - flops a chain, run 3
+   * - 0 to 7
+     - switched (``u_core``)
+     - ``det_clk``
+     - 878 to 881
+   * - 8
+     - always-on (``u_aon``)
+     - ``det_clk``
+     - 202
+   * - 9
+     - always-on (``u_aon``)
+     - ``hclk``
+     - 143
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The switched chains
+are equal slices of the switched flops, ordered by place, so their lengths
+follow each synthesis. The placement stage writes the lengths of its own
+run to ``build/falcon_siso/scan_chains.txt``, and the scan-shift check reads
+them from there.
+
+To test:
+
+#. Power ``VDD_SW`` and hold ``test_mode`` at 1 for the whole test. It opens
+   the clamps, bypasses the sequencer's switched clock gate and reset, passes
+   ``det_rst_n`` to every ``det_clk`` register and holds ``pwr_en`` high, so
+   that shifting cannot close the clamps or cut the rail.
+#. Hold ``scan_en`` at 1 to shift. It also opens the unit clock gates of the
+   switched domain.
+#. Shift at 25 MHz at most. ``scan_in`` and ``scan_out`` each have 40% of the
+   clock period outside the block, 16 ns in shift.
+#. After the test, reset both domains and write the configuration again,
+   because shifting replaces the bus registers.
+
+The scan-shift check (``scripts/netlist_sim.sh scan``) shifts a pattern
+through every chain of the final netlist from reset. It passed on run 13's
+netlist.
+
+Memory BIST
+-----------
+
+A March C- controller tests all 15 macros in parallel through their BIST
+ports. Start it with the ``MBIST`` command while the switched domain is on
+and no block is held. It runs six March elements over 512 addresses with
+ten operations an address, one a cycle, so it takes about 5,120 ``det_clk``
+cycles (43 us). The streaming ports are disabled while it runs.
+
+When it ends the block raises the ``MBIST_END`` event. Then read
+``MBIST_RESULT``, with one fail bit per macro (SMP0 to SMP3, AP0, AP1, BM0
+to BM3, B0 to B4), and ``STATUS.MBIST_FAIL``. The memory BIST check
+(``scripts/netlist_sim.sh mbist``) passed on run 13's final netlist and
+fails with a stuck bit in a macro model.
+
+IR maps
+-------
+
+``scripts/ir_map.py`` draws a map of the static drop on ``VDD_SW``,
+``VDD_AON`` and ``VSS`` from sign-off's voltage files, into
+``build/ir_maps/ir_VDD_SW.png``, ``ir_VDD_AON.png`` and ``ir_VSS.png``.
+Each map names the workload run, mode, corner and power that gave it, and
+the script prints each rail's worst drop at that power and at 1.25 times it.
+``make signoff`` draws them after sign-off. Run 13's maps of the two supply
+rails are in ``runs/r13_ir_VDD_SW.png`` and ``runs/r13_ir_VDD_AON.png``.
+Its worst drop, 31 mV, lay near (3,205, 167) um in the switched domain.
+
+Figures that are estimates
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - why it is an estimate
+   * - power, 191.1 mW at the typical corner
+     - 13
+     - sign-off's per-instance power over the workload run, with activity
+       from a simulation without cell delays
+   * - static IR drop, 2.56% ``VDD_SW``, 2.58% ``VSS``, 0.81% ``VDD_AON``
+     - 13
+     - rests on that power; measured with the 2 um TopMetal2 straps that the
+       grid no longer has
+   * - drop with 10 um TopMetal2 straps, worst 25.1 to 16.6 mV
+     - 14
+     - OpenROAD's drop analysis of placed databases at a uniform activity of
+       0.1 (118 mW on ``VDD_SW``), not sign-off's
+   * - model clock-to-output at loads other than 15 fF
+     -
+     - the tables' slopes are the tool's, and the hand-off check compares
+       only at 15 fF
+   * - anything your tools measure on the abstract in place of the GDS
+     -
+     - the abstract obstructs the whole core on every layer and shows the
+       supplies only at their taps
+
+The kit has slow, fast and typical models of all three SRAM macros, so no
+figure here rests on a typical-only macro model.
