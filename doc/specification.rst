@@ -10,9 +10,7 @@ which returns a-priori LLRs for the next pass. The detector clock ``det_clk``
 runs at 120 MHz (8.333 ns). The AHB-Lite bus clock ``hclk`` runs at 75 MHz and
 is asynchronous to it.
 
-The ports and registers are specified in the interface document. This
-document gives the signal model, the bit-true arithmetic, the pass schedule,
-the memories, the clocks and power domains, and the floorplan.
+The ports and registers are specified in the interface document.
 
 Signal model
 ------------
@@ -416,6 +414,90 @@ A reset of one domain leaves the other running:
 ``hreadyout`` stays high in reset. No valid/ready port accepts a transfer
 while the logic behind it is in reset or off.
 
+Port budgets
+------------
+
+Every port budget is counted from the mean arrival of the port's clock at
+the block's port registers, and every port register must lie within 500 ps
+of that mean. Inputs are driven by an ``sg13g2_buf_4`` and outputs drive
+15 fF. The table gives the budget outside the block and what it leaves
+inside, which is the period less the outside budget and the setup
+uncertainty. The 5% derate, the register's own offset from the mean and its
+setup or clock-to-output come out of what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside, in / out (ns)
+     - inside, in / out (ns)
+   * - samples
+     - ``smp_valid``, ``smp_head``, ``smp_data`` / ``smp_ready``
+     - ``det_clk``
+     - 3.3 / 3.3
+     - 8.333 - 3.3 - 0.25 = 4.78 / 4.78
+   * - a-priori
+     - ``apr_valid``, ``apr_first``, ``apr_data`` / ``apr_ready``
+     - ``det_clk``
+     - 4.2 / 3.8
+     - 8.333 - 4.2 - 0.25 = 3.88 / 8.333 - 3.8 - 0.25 = 4.28
+   * - extrinsics
+     - ``ext_ready`` / ``ext_valid``, ``ext_first``, ``ext_last``,
+       ``ext_data``
+     - ``det_clk``
+     - 4.2 / 3.8
+     - 3.88 / 4.28
+   * - load switch
+     - ``pwr_en``
+     - ``det_clk``
+     - output 3.8
+     - 4.28
+   * - AHB-Lite
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready`` / ``hreadyout``, ``hresp``, ``hrdata``,
+       ``irq``
+     - ``hclk``
+     - 6.0 / 6.7
+     - 13.333 - 6.0 - 0.4 = 6.93 / 13.333 - 6.7 - 0.4 = 6.23
+   * - scan, chains 0 to 8
+     - ``scan_in[8:0]`` / ``scan_out[8:0]``
+     - ``det_clk``
+     - 40% of the period, 3.33 / 3.33 (16 / 16 in shift)
+     - 4.75 / 4.75 (23.6 / 23.6 in shift)
+   * - scan, chain 9
+     - ``scan_in[9]`` / ``scan_out[9]``
+     - ``hclk``
+     - 5.33 / 5.33 (16 / 16 in shift)
+     - 7.60 / 7.60 (23.6 / 23.6 in shift)
+
+Every input has a minimum delay of 0, so the path from a port to its
+register must be longer than the register's hold time plus the 50 ps hold
+uncertainty, counted from the mean arrival.
+
+The streaming budgets leave the inside too little for logic, so every
+streaming port is registered: a port buffer and a register right behind each
+input, and a register (through its clamp, for switched outputs) and a port
+buffer in front of each output. The wires are set by the floorplan. The
+sample pins lie 215.46 um above the north row's south edge
+(1,141.56 - 926.10 um), so their wires run at least that far down the
+channel to band A. The a-priori
+and extrinsic pins lie under the south row's gap, at least 159.65 um below
+band B. The bus ports reach the registers across the 166.56 um column.
+
+The bus clock's routed paths ran far longer than placement estimated,
+through the column's detours (run 12: ``hrdata`` +0.77 ns after the tree,
+-1.20 ns on the global routes, -2.57 ns extracted). Placement and the tree
+stage therefore repair ``hclk`` setup with 1.5 ns of uncertainty over the
+constraints' 0.4 ns, and take it off again before each report, so that every
+reported figure keeps the constraints' own budget.
+
+``det_rst_n``, ``pwr_good`` and every crossing between the two clocks have a
+delay limit of 8 ns, under one ``det_clk`` period, in place of a clocked
+check. Data held in a handshake then settles before its request is seen on
+the other side.
+
 Power domains
 -------------
 
@@ -552,104 +634,411 @@ decides the plan:
 
 .. code-block:: text
 
-    north edge: smp_* pins above the centre channel
-   +--------+---------------------- always-on strip ----------------------+
-   | AON    | SMP0   SMP1  |ch|  SMP2   SMP3   AP1        (pins south)    |
-   | column |              band A: sample ingress and capture            |
-   | bus    |  open  AP0   BM0   BM1 |ch| BM2   BM3     (pins south)   open |
-   | regs   |       band B: BMU, arrays, extrinsic unit, pass control     |
-   | seq    | B0   B1   |gap|   B2   B3   B4              (pins north)    |
-   +--------+---------------------- always-on strip ----------------------+
-    west edge: clocks, resets, AHB, irq, pwr_*, scan    south edge: apr_*, ext_* in the gap
+    north edge: smp_* pins over the channel between SMP1 and SMP2
+   +--------+------------------------ always-on strip ------------------------+
+   | AON    | SMP0  SMP1 |ch| SMP2  SMP3  AP1          (pins south)      open |
+   | column |           band A: sample ingress and capture                    |
+   | bus    |  open  AP0 | BM0 | BM1 |ch| BM2 | BM3    (pins south)      open |
+   | regs   |     band B: BMU, arrays, extrinsic unit, pass control           |
+   | seq    | B0  B1 |gap| B2  B3  B4                   (pins north)     open |
+   +--------+------------------------ always-on strip ------------------------+
+    west edge: clocks, resets, AHB-Lite, irq, pwr_*, scan
+    south edge: apr_*, ext_* over the gap between B1 and B2
 
-The core size follows from the synthesised netlist. Its cells and the
-macros (1.63 mm2) cover 52% of the core, and the width is four times the
-height:
+Every number in this section follows from the settings in
+``flow/common.tcl`` and the netlist, and the floorplan stage prints the
+results.
+
+Outline
+~~~~~~~
+
+The core was sized from the synthesised netlist at 52% utilisation of its
+cells and macros, four times as wide as it is high, and then fixed in
+numbers at RTL freeze, so that a change of synthesis cannot move it. The
+cells of run 13's netlist covered 0.999 mm2 (73,040 cells) and the 15
+macros cover 1.626 mm2:
 
 .. code-block:: text
 
-   core area = (cell area + macro area) / 0.52
-   height    = sqrt(core area / 4),   width = 4 x height
+   core area = (0.999 + 1.626) mm2 / 0.52          = 5.049 mm2
+   width     = sqrt(4 x 5.049 mm2)                  = 4,494.0 um
+             -> whole sites of 0.48 um              = 4,494.24 um (9,363 sites)
+   height    = 5.049 mm2 / 4,494.24 um              = 1,123.4 um = 297.2 rows of 3.78 um
+             -> an even number of rows              = 298 rows = 1,126.44 um
+   die       = core + 10.08 um a side in x and 7.56 um a side in y
+             = 4,514.40 x 1,141.56 um               = 5,153,458 um2
+
+The even row count makes both always-on strips end on a ground rail. The
+core's aspect is 3.99, and the die stays 6,542 um2 under the specification's
+die-area goal of 5,160,000 um2. Run 16's synthesis keeps register arrays by
+word and gives 0.991 mm2 in 72,137 cells, which starts the same core at
+51.7%. Scan, tie cells, port buffers and repair add about five points by the
+end of placement, and the floorplan check holds placed utilisation between
+50% and 62%. Run 13 ended routing at 59%.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (mm2)
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+     - 0.600
+   * - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+     - 416.64 x 191.34
+     - 0.159
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 9
+     - 702.83 x 136.97
+     - 0.866
+   * - total
+     - 15
+     -
+     - 1.626
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in three rows. Each row is placed west to east from the
+switched region's west edge, 1.92 um east of the always-on column
+(x = 178.56 um), after the row's west gap. Every IHP macro has its pins on its
+south edge in ``R0``. The north and middle rows keep ``R0``, and the south
+row is mirrored (``MX``), so that every row faces its pins toward band B or
+band A.
+
+The rows' places follow from the strips and the macros' heights. The switched rows
+run from y = 15.12 to 1,126.44 um, and 7.56 um (two rows) is kept between
+each outer macro row and its strip:
+
+.. code-block:: text
+
+   south row   y = 15.12 + 7.56                                  = 22.68 um
+   north row   y = 1,126.44 - 7.56 - 191.34 = 927.54, on a row   = 926.10 um
+   free height   = 926.10 - 22.68 - 136.97 - 191.34              = 575.11 um
+   middle row  y = 926.10 - 0.25 x 575.11 - 191.34 = 590.98, on a row = 589.68 um
+
+Band A, between the middle and north rows, is therefore 145.08 um high over
+AP0 and 199.45 um over the BM macros. Band B, between the south and middle
+rows, is 430.03 um high, because it holds the arrays, the BMU and the
+extrinsic unit.
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-     - source
-   * - logic cell area
-     - 0.989 mm2 (71,695 cells at ``SM_W`` = 9)
-     - synthesis of run record 7
-   * - core
-     - 4,494 x 1,126 um (aspect 3.99)
-     - floorplan of run record 7
-   * - utilisation
-     - 57% after placement
-     - run record 7
-   * - centre channels
-     - 100 um in the north row, 60 um in the middle row, 100 um south pin gap
-     - floorplan settings
-   * - other macro channels
-     - 40 um, with soft blockages at their mouths
-     - floorplan settings
-   * - always-on frame
-     - a west column drawn at 16% utilisation (about 185 um) and strips two
-       rows high along the north and south edges; always-on cells padded by
-       two sites on each side
-     - floorplan settings, run record 9
-   * - middle row offset
-     - the middle row starts 400 um east of the column
-     - floorplan settings, run record 8
+   * - row
+     - y (um)
+     - macros, west to east
+     - orientation
+     - west gap, then channels after each macro (um)
+     - east end (um)
+   * - north
+     - 926.10
+     - SMP0, SMP1, SMP2, SMP3, AP1
+     - ``R0``, pins south
+     - 40, then 40, 100, 40, 40
+     - 3,994.08
+   * - middle
+     - 589.68
+     - AP0, BM0, BM1, BM2, BM3
+     - ``R0``, pins south
+     - 300, then 100, 100, 140, 100
+     - 4,147.31
+   * - south
+     - 22.68
+     - B0, B1, B2, B3, B4
+     - ``MX``, pins north
+     - 40, then 40, 100, 40, 40
+     - 3,953.87
 
-The north and middle rows face their pins south, and the south row faces
-its pins north (``MX``), all toward band B. About 210 nets of the sample word
-and its control reach the BMU through the middle row's centre channel. The
-sample pins sit above the north row's centre channel, and the a-priori and
-extrinsic pins in the south row's gap, under the extrinsic unit. The bus,
-power, clock, reset and scan pins gather at the middle of the west edge, so
-that the always-on logic behind them stays together in its column.
+A channel is at least 40 um, wider where a bus or the ports pass:
 
-The middle row faces the west ports, so it starts 400 um in from the column
-and leaves an opening for the wires between the column and the core. With
-the row flush against the column, these wires crossed over AP0 and the
-global route overflowed there. The column's cells gather at the ports, so
-they are padded and the column is drawn wide, to keep its own wiring
-routable.
+- The north row's 100 um channel after SMP1 (x = 1,828.00 to 1,928.00 um)
+  holds the 35 sample pins and carries their wires down to band A.
+- The south row's 100 um gap after B1 (x = 1,664.75 to 1,764.75 um) holds
+  the 43 a-priori and extrinsic pins, under the extrinsic unit.
+- Every middle-row channel is 100 or 140 um. The wires between bands A and B
+  can cross that row only there or at its ends. Run 15 counted 488 nets
+  crossing it, 169 of them from the BMU. Its 440 um of channels hold about
+  917 vertical tracks of 0.48 um on each of Metal2 and Metal4. With 40 um
+  channels, run 9's global route left about 1,600 overflow on vertical
+  wires across that row.
+- The middle row starts 300 um east of the switched region's west edge,
+  because it faces the west ports. With the row near the column, the bus and control wires between
+  the column and the core crossed over AP0, where the global route
+  overflowed (run 8).
+
+The rows end 510, 357 and 550 um short of the core's east edge, which
+leaves each row an open end. A channel has no cell rows, the rows are cut
+4 um around every macro, and soft blockages 15.12 um deep keep the placer
+out of the channel mouths. Rows between an outer macro row and its strip
+are removed too.
+
+Always-on region and fences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The always-on region is a frame on three sides, one exclusive region of
+three boxes:
+
+- a west column over the whole core height, x = 10.08 to 176.64 um;
+- a south strip of two rows, y = 7.56 to 15.12 um, over the whole width;
+- a north strip of two rows, y = 1,126.44 to 1,134.00 um, over the whole
+  width.
+
+The column is drawn at 16% utilisation of its rows, and at least 40 um wide.
+With run 16's always-on cells:
+
+.. code-block:: text
+
+   width = 29,591 um2 / 0.16 / (1,126.44 - 2 x 7.56) um = 166.4 um
+         -> whole sites                                = 166.56 um (347 sites)
+
+The bus registers and crossings gather at the west ports. Drawn at 35%,
+the column's wiring overflowed (run 8), so from run 9 on it is drawn at 16%
+and its cells are padded by two sites on each side. A gap of
+1.92 um (four sites) without rows lies between the column and the switched
+rows, so that the two domains' Metal1 rails stay apart.
+
+The always-on group holds every cell of ``u_aon`` and every cell of the top
+that drives an always-on cell or an output port. It is found again after
+every repair, so a buffer that the flow adds on an always-on net or at an
+output is placed in the region, and each cell is then tied to its domain's
+rails. The switched cells have no fence of their own, and the exclusive
+region keeps them out of the frame. Fill, antenna and tap cells take the
+rail of the place where they land.
+
+Global placement sees the column alone as the always-on region. The placer
+spreads a region's cells over the region's bounding box, which for the whole
+frame is the whole core, and legalisation then packed run 13's column cells
+at 80 to 130% of its rows between y = 450 and 800 um, where the global route
+overflowed. The cells on a net to a north or south port stay free during
+global placement. The strips are put back and the group is found again
+before legalisation, which moves those cells into their strip. With the
+column alone, the global route of run 15's trial placement had no overflow,
+against 129 on run 13's placement.
+
+Placement
+~~~~~~~~~
+
+- Each macro's read capture registers are held 12 um outside its ``DOUT``
+  pins through global placement and released for legalisation, because the
+  slow read leaves time only for a short wire (608 registers, run 7).
+- The BIST data net drives 608 macro pins across the die. Before global
+  placement it is built as a buffer tree: its loads in groups of at most
+  eight, by 300 um bands of y and then by x, each group behind an
+  ``sg13g2_buf_4`` at its centre, level by level until the driver has eight
+  loads or fewer. Left to the placer's repair it became a chain of 28 single
+  buffers, about 10 ns long on placement's estimate, and the tree had 89
+  buffers in three levels (both in run 15's trials).
+- After the scan chains are stitched, an ``sg13g2_buf_4`` goes between every
+  port that switches and the logic (run 13 had 68 ports wired straight to
+  logic).
+- The global placer runs timing-driven at a target density of 60% and stops
+  at 10% overflow.
 
 Clock tree
 ~~~~~~~~~~
 
 ``det_clk`` enters on the west edge. The switched tree hangs behind the
-always-on clock gate, and the five unit clock gates in ``u_core`` hang behind
-it in turn. The tree builder balances every branch under ``det_clk``, so the
-always-on registers, the ungated switched registers and the gated ones reach
-the same mean arrival. Leaves are clusters of at most eight sinks, the kit's
-fanout limit, and a small tree that the builder leaves with wider leaves (the
-two ``hclk`` leaves of 16) is split behind one more buffer level.
+always-on clock gate, and the five unit clock gates of ``u_core`` hang
+behind it in turn. The tree builder balances every branch under
+``det_clk``, so the always-on registers, the ungated switched registers and
+the gated ones reach the same mean arrival. Port registers on all three
+edges must stay within 500 ps of that mean, because the port budgets count
+from it.
 
-The tree is an H-tree over the whole core, not the trunk along band B that
-the first plan named. Its insertion delay is large (about 6.2 ns at the slow
-corner), because the gated branch of the BMU pipeline is 17 levels deep and
-the builder delays the shallower branches to match. Setup and hold are met
-with it after repair, and the derates apply only to the part of the path
-after the common point.
+.. list-table::
+   :header-rows: 1
 
-The macro clock pins are clocked about 0.8 ns ahead of the registers around
-them at the slow corner, to cover input hold (see Memories). The main tree
-is built without them. Their own tree, ``macro_clk``, is fed from the
-switched clock through delay cells, added one at a time until the mean lead
-over the capture registers is within the target. Port registers on all
-three edges must stay within 500 ps of the mean arrival, because the port
-budgets count from it.
+   * - setting
+     - value
+     - reason
+   * - buffers
+     - ``sg13g2_buf_16`` at the root, ``buf_4``, ``buf_8`` and ``buf_16``
+       in the tree
+     -
+   * - leaf clusters
+     - at most eight sinks within 60 um
+     - the kit's fanout limit
+   * - distance between buffers
+     - 400 um
+     - at 100 um the gated BMU branch was 17 to 18 levels deep. At 400 um it
+       is 6 to 7, and the mean register insertion fell from 6.03 to 4.45 ns
+       before repair (run 10)
+   * - small trees
+     - a net over eight clock loads is split behind one more buffer level
+     - the builder leaves ``hclk``'s two leaves with 16 loads each
+   * - routing
+     - Metal3 to Metal5, with the builder's non-default rules
+     -
+
+The builder draws an H-tree over the whole core. Setup and hold are repaired
+after it, and the derates apply only to the part of a path after the common
+point.
+
+Macro clock tree
+~~~~~~~~~~~~~~~~
+
+The 24 macro clock pins (one on each single-port macro, two on each
+two-port macro) are clocked ahead of the registers around them. They are
+taken off the main tree before it is built. In the next session they get a
+tree of their own, ``macro_clk``, fed through delay cells from the switched
+clock's root, and then a trim buffer on each pin that leads its own
+registers by too much.
+
+The lead is about 0.8 ns at the slow corner. It follows from the macros'
+read and input hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity (slow corner)
+     - value
+   * - ``DOUT`` after the macro clock, 512x64 with 5% derate
+     - 6.42 x 1.05 = 6.74 ns
+   * - left for the wire to the capture register and its setup
+     - 8.333 - 0.25 - 6.74 = 1.34 ns, or 2.14 ns with a 0.8 ns lead
+   * - ``DIN`` and ``BM`` hold, with 0.05 ns uncertainty
+     - 1.05 + 0.05 = 1.10 ns
+   * - data delay still needed at those pins with a 0.8 ns lead
+     - 1.10 - 0.80 = 0.30 ns, from the launching register, its wire and
+       delay cells
+   * - ``DIN`` and ``BM`` setup
+     - -0.31 to -0.94 ns, which returns part of the lead to the write paths
+
+A larger lead would take more from the paths into the macros, and a smaller
+one would need delay cells on most of the macros' data and address pins.
+
+The tree stage sees wires only as placement estimates them, and run 13's
+routed macro pins led their registers by about 0.27 ns less than that
+estimate (0.658 ns estimated mean, 0.27 to 0.54 ns per macro extracted). The
+stage therefore aims at 0.8 + 0.25 = 1.05 ns, each pin against its own
+capture registers:
+
+#. Delay cells (``sg13g2_dlygate4sd1_1``, at most 12) go in ahead of the
+   macro tree while the smallest pin lead is at least 1.15 ns. A cell that
+   takes it under 1.05 ns comes out again.
+#. A pin that leads by 1.10 ns or more gets an ``sg13g2_buf_1`` between it
+   and its leaf net, one a round, for at most six rounds.
+
+In run 15's trial the pins led by 0.942 to 1.314 ns after the tree and 0.943
+to 1.085 ns after 26 trim buffers, with no delay cell. The clock-tree check
+holds each routed pin to 0.8 ns within 0.2 ns. Hold repair at the macro pins
+mends what is left, with the delay cells that the rest of the flow keeps
+out.
 
 Power grid
 ~~~~~~~~~~
 
-Each domain has its own Metal1 rails and its own straps on Metal5,
-TopMetal1 and TopMetal2. ``VSS`` is shared and joined in metal. The macros'
-supply pins on Metal4 are crossed by Metal5 straps. Each of the three nets
-is fed from four TopMetal2 taps. Every buffer that the flow adds on an
-always-on net is placed in the always-on region.
+Each domain has its own Metal1 rails on its own rows and its own straps on
+TopMetal1 and TopMetal2. ``VSS`` is shared and joined in metal. Each of the
+three nets is fed from four TopMetal2 taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - layer
+     - nets
+     - width / spacing / pitch (um)
+     - where
+   * - both
+     - Metal1
+     - the domain's supply and ``VSS``
+     - 0.44 rails
+     - every row, along the cells' supply pins
+   * - switched
+     - TopMetal1
+     - ``VDD_SW``, ``VSS``
+     - 2.2 / 2.0 / 75.6
+     - vertical pairs across the core, joined to the rails by via stacks
+   * - switched
+     - TopMetal2
+     - ``VDD_SW``, ``VSS``
+     - 10.0 / 2.0 / 75.6
+     - 15 horizontal pairs over the whole core width
+   * - macros
+     - Metal5
+     - ``VDD_SW``, ``VSS``
+     - 2.0 / 1.6 / 20.16
+     - over each macro, joined to its Metal4 supply pins and to TopMetal1
+   * - always-on
+     - TopMetal1
+     - ``VDD_AON``, ``VSS``
+     - 2.2 / 2.0 / 25.2
+     - two pairs down the column
+   * - always-on
+     - TopMetal1
+     - ``VDD_AON``
+     - 2.2 / 2.0 / 75.6
+     - across the switched rows from strip to strip, joined only to
+       always-on rows
+   * - always-on
+     - TopMetal2
+     - ``VDD_AON``, ``VSS``
+     - 2.0 / 2.0, one pair a strip
+     - along each strip
+
+The pitch of 75.6 um is 20 rows. Switched and always-on straps share
+TopMetal1 and TopMetal2, and the always-on TopMetal1 straps cross the
+switched rows without touching them. No signal uses TopMetal2. Outside the
+macros, Metal5 carries only the via stacks, because a Metal5 strap along
+each strip's rail made a wall of via stacks under the north and south port
+wires (89 of run 11's routing violations).
+
+The taps lie at the eighths of the die width (564.3, 1,692.9, 2,821.5 and
+3,950.1 um), alternately in the north and south halves. ``VDD_SW`` and
+``VSS`` are tapped on the fifth and the twelfth switched TopMetal2 pair
+from the south, and ``VDD_AON`` on the strips' TopMetal2 straps. The
+integration notes list the coordinates.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is a static drop of 2% on each rail at 1.25 times
+the power of back-to-back four-pass detection. Static drop is linear in
+current, and so in power at a fixed supply:
+
+.. code-block:: text
+
+   limit at 1.25 x workload power   2% of 1.2 V = 24 mV
+   limit at workload power          24 mV / 1.25 = 19.2 mV = 1.6%
+
+The specification's limits hold 1.6%, and sign-off measures at the
+workload's power. The drop of a chip's grid up to the taps adds to the
+block's, so the chip must keep its own share outside this figure.
+
+The switched TopMetal2 straps are 10 um wide because most of the budget
+went at the taps. Run 11's sign-off current file put 23 mA into one 2 um
+strap segment beside a tap, with 18 mV of drop between the tap and the
+cells beside it, nearly the whole 19.2 mV. TopMetal2 carries no signal,
+so a wider strap costs no tracks. At 10 um a strap has a fifth of the
+resistance, and each TopMetal1 crossing holds five times the TopVia2 cuts.
+The pairs then cover 15 x 22 um = 330 um of the 1,126 um core height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2 um straps
+     - 10 um straps
+   * - ``VDD_SW`` mean drop, run 14 (estimate)
+     - 16.2 mV
+     - 4.4 mV
+   * - ``VDD_SW`` worst drop, run 14 (estimate)
+     - 25.1 mV (2.09%)
+     - 16.6 mV (1.38%)
+   * - sign-off, run 13
+     - 2.56% ``VDD_SW``, 2.58% ``VSS``, 0.81% ``VDD_AON``
+     - not yet run
+
+Run 14's figures come from OpenROAD's drop analysis of placed databases at
+a uniform activity of 0.1 (118 mW on ``VDD_SW``), not from sign-off, and run
+13's rest on sign-off's workload power, which is an estimate from activity
+without cell delays.
 
 Partitions
 ----------
