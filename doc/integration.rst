@@ -129,9 +129,9 @@ strap under it.
        2 um wide
      - 2 x 2 um
 
-Your grid must join all twelve taps. It must not cross the block on any
-layer, since the block's own straps fill TopMetal1 and TopMetal2 over the
-core, so each connection ends on its tap square.
+Your grid must join all twelve taps. The block's own straps fill TopMetal1
+and TopMetal2 over the core, so your grid must not cross the block on any
+layer, and each connection ends on its tap square.
 
 - ``VSS`` is one net for both domains. Join all four of its taps to your
   ground.
@@ -287,12 +287,12 @@ clock-to-output delays. Both models of a corner carry:
   routed block's arrival at a 15 fF load plus the pin's own capacitance, the
   load of the specification's port budgets.
 
-They carry no port budget, input driver, derate or clock uncertainty. Apply
-your own. The block was timed with 5% derate on cells and wires, 250 ps
+Both are written from the ``func`` constraints. They carry no port budget,
+input driver, derate or clock uncertainty, so apply your own. The block was timed with 5% derate on cells and wires, 250 ps
 setup uncertainty on ``det_clk``, 400 ps on ``hclk`` and 50 ps hold
-uncertainty. ``det_rst_n`` and ``pwr_good`` go only to synchronisers, and
-``test_mode`` and ``scan_en`` are static, so these four need no clocked
-timing at the top.
+uncertainty. ``det_rst_n`` and ``pwr_good`` are synchronised inside the
+block, and ``test_mode`` and ``scan_en`` are static, so these four need no
+clocked timing at the top.
 
 The hand-off check times a test top with every block port wired to a top
 port, once with the block's routed netlist and parasitics and once with the
@@ -385,19 +385,19 @@ The block has ten scan chains. Each stays inside one domain and one clock.
    * - chains
      - domain
      - clock
-     - flops a chain, run 3
+     - flops a chain, run 16 (run 3)
    * - 0 to 7
      - switched (``u_core``)
      - ``det_clk``
-     - 878 to 881
+     - 880 or 881 (878 to 881)
    * - 8
      - always-on (``u_aon``)
      - ``det_clk``
-     - 202
+     - 202 (202)
    * - 9
      - always-on (``u_aon``)
      - ``hclk``
-     - 143
+     - 143 (143)
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The switched chains
 are equal slices of the switched flops, ordered by place, so their lengths
