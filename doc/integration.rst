@@ -92,7 +92,13 @@ every pin's exact place.
      - none
      - 0
 
-Pins are at least two routing tracks apart. Signals inside the block use
+Pins are at least two routing tracks apart. Within a region the pin placer
+packs the pins together. In run 16's floorplan, 104 of the 115 west pins lie
+between y = 567 and 654 um, and the eleven that have no load when the pins
+are placed (``scan_in[9:0]``, which the scan stitch connects later, and the
+unread ``htrans[0]``) lie between y = 1,062 and 1,070 um.
+
+Signals inside the block use
 Metal1 to Metal5, and the supplies use Metal5, TopMetal1 and TopMetal2. The
 abstract obstructs every routing layer over the core, so no wire of yours
 may cross the block.
