@@ -144,3 +144,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - not routed
      - as run 9
      - r14_repair_trials.rst
+   * - 15
+     - clean checkout, ``make signoff`` of commit 16b5e2a, stopped in global routing by a machine restart; trials t1 to t4 of the always-on column region, macro clock trims and the BIST data tree
+     - placement -1.00 ns (run 15), -0.14 ns (t1), 0.00 ns (t3); t1 -0.40 ns after the tree, -6.64 ns on the global routes
+     - placement +1.55 ns (run 15), +3.22 ns (t1)
+     - t1: 681 hold cells, 27 at macro pins; -0.62 ns slow, -0.59 ns fast on the global routes
+     - run 13's placement 129 after 30 rounds; t1 0 after 7 rounds
+     - not routed
+     - as run 9
+     - r15_column_region.rst
