@@ -27,5 +27,13 @@ create_pst falcon_siso_pst -supplies {VDD_AON VDD_SW VSS}
 add_pst_state func -pst falcon_siso_pst -state {on on ground}
 add_pst_state off -pst falcon_siso_pst -state {on off ground}
 
-# The clamps on every u_core output are AND gates instantiated in u_aon's RTL,
-# so no isolation strategy is declared here.
+# Isolation
+# The clamps exist already: AND gates on VDD_AON that u_aon's RTL instantiates
+# on every u_core output, outside u_core. No cell is to be inserted for these
+# strategies. The scan chain outputs have clamps of their own, open only in scan test.
+set_isolation iso_core -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -isolation_signal u_aon/isolate_n -isolation_sense low -location parent
+set_isolation iso_scan -domain PD_SW -elements {u_core/scan_out} -clamp_value 0 \
+    -isolation_power_net VDD_AON -isolation_ground_net VSS \
+    -isolation_signal test_mode -isolation_sense low -location parent
