@@ -660,6 +660,8 @@ proc build_fanout_tree {block net_name buffer_cell} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     set level 0
     set buffers 0
+    lappend ::fanout_tree_cells
+    lappend ::fanout_tree_wires $net_name
     while {[llength $loads] > $::clock_cluster_size} {
         set placed {}
         foreach iterm $loads {
@@ -685,6 +687,8 @@ proc build_fanout_tree {block net_name buffer_cell} {
             set buffer [insert_buffer -buffer_cell $buffer_cell -net [[[lindex $members 0 0] getNet] getName] \
                 -load_pins $pins -buffer_name $name -net_name ${name}_net]
             set buffer [$block findInst [get_full_name $buffer]]
+            lappend ::fanout_tree_cells [$buffer getName]
+            lappend ::fanout_tree_wires [[[$buffer findITerm X] getNet] getName]
             $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
             lappend next [$buffer findITerm A]
             incr buffers

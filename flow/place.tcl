@@ -53,9 +53,14 @@ place_capture_registers $block
 # Give the nets with loads across the die a tree of buffers
 # Their loads are macro pins, whose places are fixed, and the tree comes
 # before global placement, whose timing-driven passes keep their repairs.
+# The tree stays untouched through those passes, which otherwise take its
+# buffers out and chain the loads again (run 16: 45 single buffers in a row,
+# 8.5 ns short on the global routes).
 foreach net $fanout_tree_nets {
     build_fanout_tree $block $net $fanout_tree_buffer
 }
+set_dont_touch [get_cells $fanout_tree_cells]
+set_dont_touch [get_nets $fanout_tree_wires]
 
 # Pad the always-on cells
 # The bus registers and crossings gather at the west ports, and packed at the
@@ -132,6 +137,8 @@ proc restore_fence {block} {
 fence_column_only $block
 global_placement -timing_driven -density $place_density -overflow $place_overflow
 restore_fence $block
+unset_dont_touch [get_cells $fanout_tree_cells]
+unset_dont_touch [get_nets $fanout_tree_wires]
 foreach flop $::capture_registers {
     $flop setPlacementStatus PLACED
 }
