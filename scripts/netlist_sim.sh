@@ -84,14 +84,16 @@ simulate() {
         code=1
     fi
     seconds=$(($(date +%s) - start))
-    if [ $code -eq 0 ] && ! grep -q -e '^FAIL$' -e '^ERROR' "$folder/run.log"; then
+
+    # Fail on the macro models' own checks too
+    if [ $code -eq 0 ] && ! grep -q -e '^FAIL$' -e '^ERROR' -e '^BENCH FAIL' "$folder/run.log"; then
         echo "PASS $name ($seconds s, run $(($(date +%s) - built)) s)"
         return 0
     fi
     if [ "$(($(date +%s) - built))" -ge "$limit" ]; then
         echo "FAIL $name: no result within $limit s"
     else
-        echo "FAIL $name ($seconds s): $(grep -m 1 '^ERROR' "$folder/run.log" || tail -1 "$folder/run.log")"
+        echo "FAIL $name ($seconds s): $(grep -m 1 -e '^ERROR' -e '^BENCH FAIL' "$folder/run.log" || tail -1 "$folder/run.log")"
     fi
     return 1
 }
@@ -119,8 +121,9 @@ for name in $names; do
             if [ -f "$chains" ]; then
                 lengths=$(chain_lengths)
                 echo "chains from $chains: $lengths"
+                # Skip the macro models' BIST checks, since shift mode has no BIST multicycle
                 # shellcheck disable=SC2086
-                simulate scan scan_shift_tb $lengths || result=1
+                simulate scan scan_shift_tb $lengths +scan_shift || result=1
             else
                 echo "FAIL scan: $chains is missing"
                 result=1

@@ -49,12 +49,18 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     // Apply the bench's stuck bit
     assign A_DOUT = {stored[63:1], (stored[0] | memory_faults::sp512x64_stuck_at_one) & ~memory_faults::sp512x64_stuck_at_zero};
 
+    // Skip the BIST checks in scan shift
+    // Shift mode has no BIST multicycle, and the shifting flops drive the BIST pins at random.
+    bit bist_checked;
+
+    initial bist_checked = !$test$plusargs("scan_shift");
+
     // Check that BIST write data is two cycles old
     // The constraints time the BIST data into A_BIST_DIN over two cycles, so a
     // BIST write must find the data that the pins held one edge earlier.
     logic [63:0] bist_din_before;
     always @(posedge A_BIST_CLK) begin
-        if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1 && A_BIST_DIN !== bist_din_before)
+        if (bist_checked && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN === 1'b1 && A_BIST_DIN !== bist_din_before)
             $display("BENCH FAIL: %m: BIST write with data that changed at the edge before");
         bist_din_before <= A_BIST_DIN;
     end
