@@ -65,4 +65,50 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         bist_din_before <= A_BIST_DIN;
     end
 
+    // Check the row order of each March element
+    // An element visits every row once, upwards from row 0 or downwards from the
+    // last row, reading and then writing a row, so an access anywhere else means a wrong BIST address.
+    logic [8:0] bist_row = '0;
+    logic bist_row_write = 1'b1;
+    logic bist_in_element = 1'b0;
+    logic bist_down = 1'b0;
+    int bist_order_errors = 0;
+
+    always @(posedge A_BIST_CLK) begin : row_order
+        logic down;
+        logic wrong;
+        if (A_BIST_EN !== 1'b1) begin
+            if (bist_in_element || !bist_row_write) begin
+                if (bist_in_element)
+                    $display("BENCH FAIL: %m: BIST ended inside a March element, after row %0d", bist_row);
+                bist_in_element <= 1'b0;
+                bist_row_write <= 1'b1;
+            end
+        end else if (bist_checked && A_BIST_MEN === 1'b1) begin
+            if (A_BIST_ADDR === bist_row && !bist_row_write && A_BIST_WEN === 1'b1) begin
+                bist_row_write <= 1'b1;
+            end else begin
+                down = bist_in_element ? bist_down : A_BIST_ADDR === '1;
+                if (bist_in_element)
+                    wrong = A_BIST_ADDR !== (down ? bist_row - 1'b1 : bist_row + 1'b1);
+                else
+                    wrong = A_BIST_ADDR !== '0 && A_BIST_ADDR !== '1;
+
+                // Report the first few, and follow on from the wrong row
+                if (wrong) begin
+                    bist_order_errors = bist_order_errors + 1;
+                    if (bist_order_errors <= 3 && bist_in_element)
+                        $display("BENCH FAIL: %m: BIST row %0d after row %0d in a March element going %0s", A_BIST_ADDR, bist_row,
+                                 down ? "down" : "up");
+                    if (bist_order_errors <= 3 && !bist_in_element)
+                        $display("BENCH FAIL: %m: March element starting at BIST row %0d", A_BIST_ADDR);
+                end
+                bist_down <= down;
+                bist_in_element <= A_BIST_ADDR !== (down ? '0 : '1);
+                bist_row <= A_BIST_ADDR;
+                bist_row_write <= A_BIST_WEN === 1'b1;
+            end
+        end
+    end
+
 endmodule

@@ -136,4 +136,60 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         bist_din_before <= A_BIST_DIN;
     end
 
+    // Check the row order of each March element at each port
+    // An element visits every row once, upwards from row 0 or downwards from the
+    // last row, reading and then writing a row, so an access anywhere else means a wrong BIST address.
+    genvar port;
+    generate
+        for (port = 0; port < 2; port = port + 1) begin : g_order
+            wire clock = port ? B_BIST_CLK : A_BIST_CLK;
+            wire enable = port ? B_BIST_EN : A_BIST_EN;
+            wire select = port ? B_BIST_MEN : A_BIST_MEN;
+            wire write = port ? B_BIST_WEN : A_BIST_WEN;
+            wire [7:0] address = port ? B_BIST_ADDR : A_BIST_ADDR;
+            logic [7:0] bist_row = '0;
+            logic bist_row_write = 1'b1;
+            logic bist_in_element = 1'b0;
+            logic bist_down = 1'b0;
+            int bist_order_errors = 0;
+
+            always @(posedge clock) begin : row_order
+                logic down;
+                logic wrong;
+                if (enable !== 1'b1) begin
+                    if (bist_in_element || !bist_row_write) begin
+                        if (bist_in_element)
+                            $display("BENCH FAIL: %m: port %0s: BIST ended inside a March element, after row %0d", port ? "B" : "A", bist_row);
+                        bist_in_element <= 1'b0;
+                        bist_row_write <= 1'b1;
+                    end
+                end else if (bist_checked && select === 1'b1) begin
+                    if (address === bist_row && !bist_row_write && write === 1'b1) begin
+                        bist_row_write <= 1'b1;
+                    end else begin
+                        down = bist_in_element ? bist_down : address === '1;
+                        if (bist_in_element)
+                            wrong = address !== (down ? bist_row - 1'b1 : bist_row + 1'b1);
+                        else
+                            wrong = address !== '0 && address !== '1;
+
+                        // Report the first few, and follow on from the wrong row
+                        if (wrong) begin
+                            bist_order_errors = bist_order_errors + 1;
+                            if (bist_order_errors <= 3 && bist_in_element)
+                                $display("BENCH FAIL: %m: port %0s: BIST row %0d after row %0d in a March element going %0s", port ? "B" : "A",
+                                         address, bist_row, down ? "down" : "up");
+                            if (bist_order_errors <= 3 && !bist_in_element)
+                                $display("BENCH FAIL: %m: port %0s: March element starting at BIST row %0d", port ? "B" : "A", address);
+                        end
+                        bist_down <= down;
+                        bist_in_element <= address !== (down ? '0 : '1);
+                        bist_row <= address;
+                        bist_row_write <= write === 1'b1;
+                    end
+                end
+            end
+        end
+    endgenerate
+
 endmodule
