@@ -744,6 +744,11 @@ module falcon_siso_tb;
             if (cycle > 2 && det_rst_n === 1'b0 && pwr_en !== 1'b0) begin
                 fail("pwr_en high while det_rst_n is low");
             end
+
+            // Check the switched chain outputs, clamped in function whether on or off
+            if (cycle > 2 && scan_out[7:0] !== 8'd0) begin
+                fail($sformatf("scan_out[7:0] 0x%02x outside test_mode", scan_out[7:0]));
+            end
         end
 
         // Record the load switch edges
