@@ -1287,6 +1287,21 @@ module falcon_siso_tb;
         check_counts(2, 0);
     endtask
 
+    // Count det_clk edges from the release of det_rst_n until pwr_en is high
+    int release_edges = 0;
+
+    task automatic count_release_edges();
+        release_edges = 0;
+        while (release_edges < 1000) begin
+            @(posedge det_clk);
+            release_edges = release_edges + 1;
+            @(negedge det_clk);
+            if (pwr_en === 1'b1) begin
+                break;
+            end
+        end
+    endtask
+
     // Detector reset alone in mid-pass
     task automatic test_det_reset();
         int dropped;
@@ -1325,8 +1340,12 @@ module falcon_siso_tb;
         gap_max[2] = 2;
         wait_job_beats(first, EXTRINSIC_BEATS + 400, 6000);
 
-        // Assert det_rst_n between clock edges
+        // Assert det_rst_n between clock edges, with chained STATUS reads running on the bus
         bus_idle();
+        for (int count = 0; count < 6; count++) begin
+            bus_request(1'b0, ADDR_STATUS, 32'd0, 3'd2, OKAY, 1'b1, ticket);
+        end
+        @(negedge hclk);
         @(posedge det_clk);
         #1.3;
         det_rst_n = 1'b0;
@@ -1359,6 +1378,9 @@ module falcon_siso_tb;
         det_rst_n = 1'b1;
         bus_hold = 1'b0;
         note("det_rst_n released");
+        fork
+            count_release_edges();
+        join_none
         bus_wait(ticket);
         status = bus_rdata_slot[ticket % BUS_SLOTS];
         if (status[1:0] != STATE_OFF || (status & STATUS_CMD_PENDING) == 0) begin
@@ -1367,6 +1389,15 @@ module falcon_siso_tb;
 
         // The pending command powers up after the shadow reload
         wait_power_state(STATE_ON, 400, "power-up from the command written in reset");
+        note($sformatf("pwr_en rose on det_clk edge %0d after det_rst_n was released", release_edges));
+
+        // Check that the command waited for the reset synchroniser and the shadow reload
+        // The edges are two for the reset synchroniser, two for the request synchronisers
+        // (both requests were raised during the reset), the shadow load, shadow_valid,
+        // the command and pwr_en, so an earlier rise means a stage left reset early.
+        if (release_edges < 8) begin
+            fail($sformatf("pwr_en rose on det_clk edge %0d after det_rst_n was released, not before edge 8", release_edges));
+        end
         check_ports_open(power[15:0]);
         reg_check(ADDR_CFG_DET, case_shift[STRONG], 32'hFFFF_FFFF, "CFG_DET kept through detector reset");
         reg_check(ADDR_CFG_PWR, power, 32'hFFFF_FFFF, "CFG_PWR kept through detector reset");
