@@ -79,6 +79,7 @@ module falcon_siso_tb;
     real det_period_ns = 8.333;
     real bus_period_ns = 13.333;
     logic det_clk = 1'b0;
+    bit det_clock_held = 1'b0;
     logic hclk = 1'b0;
     logic det_rst_n = 1'b0;
     logic hresetn = 1'b0;
@@ -166,7 +167,9 @@ module falcon_siso_tb;
         end
         forever begin
             #(det_period_ns / 2.0);
-            det_clk = ~det_clk;
+            if (det_clk || !det_clock_held) begin
+                det_clk = ~det_clk;
+            end
         end
     end
 
@@ -2008,6 +2011,44 @@ module falcon_siso_tb;
         wait_blocks(1, 9000);
         check_irq(IRQ_BLOCK_DONE, IRQ_FRAME_ERR, "after scan");
         check_counts(-1, -1);
+
+        // Fail the rail in test_mode with a block started, then pulse det_rst_n with det_clk stopped
+        // In test_mode det_rst_n reaches the sequencer without its synchroniser, and with
+        // det_clk stopped only the asynchronous reset clears a register, so one that it
+        // misses passes the drop of the cycle before on at the first edge after the pulse.
+        note("scan: rail failure with a block started, then det_rst_n with det_clk stopped in test_mode");
+        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+        for (int beat = 0; beat < 16; beat++) begin
+            push_sample(sample_memory[block_of(STRONG, 0) * SAMPLE_BEATS + beat], 0, -1);
+        end
+        wait_cycles(40);
+        ext_exempt = 1'b1;
+        @(negedge det_clk);
+        test_mode = 1'b1;
+        wait_cycles(4);
+
+        // Drop pwr_good after an edge, so that after two synchroniser edges the third edge drops the block
+        @(posedge det_clk);
+        #1.0;
+        switch_fault = 1'b1;
+        repeat (3) @(posedge det_clk);
+        det_clock_held = 1'b1;
+        @(negedge det_clk);
+        #1.0;
+        det_rst_n = 1'b0;
+        repeat (6) @(negedge hclk);
+        det_rst_n = 1'b1;
+        #1.0;
+        det_clock_held = 1'b0;
+        wait_cycles(4);
+        @(negedge det_clk);
+        test_mode = 1'b0;
+        switch_fault = 1'b0;
+        ext_exempt = 1'b0;
+
+        // Check that the pulse cleared the drop's event and both counters
+        check_counts(0, 0);
+        check_irq(0, IRQ_BLOCK_DROPPED | IRQ_BLOCK_DONE, "after det_rst_n with det_clk stopped in test_mode");
     endtask
 
     // Early a-priori beats, long pauses in mid-window with ext_ready low at the same time
