@@ -950,6 +950,25 @@ module falcon_siso_tb;
         end
     end
 
+    // Abandon the transfers in flight, as the master does when hresetn asserts
+    task automatic bus_abort();
+        if (bus_data_ticket >= 0) begin
+            bus_done_slot[bus_data_ticket % BUS_SLOTS] = 1'b1;
+            note($sformatf("bus transfer to 0x%03x abandoned in its data phase", bus_address_slot[bus_data_ticket % BUS_SLOTS]));
+        end
+        if (bus_address_ticket >= 0) begin
+            bus_done_slot[bus_address_ticket % BUS_SLOTS] = 1'b1;
+            note($sformatf("bus transfer to 0x%03x abandoned in its address phase", bus_address_slot[bus_address_ticket % BUS_SLOTS]));
+        end
+        bus_data_ticket = -1;
+        bus_address_ticket = -1;
+        bus_error_first = 1'b0;
+        bus_wait_cycles = 0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+    endtask
+
     // Bus access tasks
     task automatic bus_request(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size,
                                input int expected, input bit chained, output int ticket);
@@ -1430,13 +1449,20 @@ module falcon_siso_tb;
         wait_job_beats(first, EXTRINSIC_BEATS + 300, 6000);
         falls = pwr_en_falls;
 
-        // Assert hresetn between clock edges
+        // Assert hresetn between clock edges, in the wait state of a PWR_DOWN write
+        // The slave takes a command at the edge that ends the wait state, so the reset
+        // must leave the command unsent and the detector running.
         bus_idle();
-        bus_hold = 1'b1;
-        @(posedge hclk);
-        #2.1;
+        bus_request(1'b1, ADDR_CMD, CMD_PWR_DOWN, 3'd2, OKAY, 1'b0, ticket);
+        do begin
+            @(negedge hclk);
+            #0.6;
+        end while (bus_data_ticket != ticket || bus_wait_cycles != 1);
+        #1.0;
         hresetn = 1'b0;
-        note("hresetn asserted");
+        bus_hold = 1'b1;
+        bus_abort();
+        note("hresetn asserted in the wait state of a PWR_DOWN write");
         repeat (6) @(negedge hclk);
 
         // Release hresetn with a read in the first hclk cycle after it
