@@ -33,6 +33,20 @@ module reset_x_tb;
         end
     endtask
 
+    // Read every register, which must be known and at its reset value
+    // The power state must read off, and the other STATUS bits only follow crossings.
+    task automatic check_registers(input string phase);
+        reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, {"ID ", phase});
+        reg_check(ADDR_CMD, 0, 32'hFFFF_FFFF, {"CMD ", phase});
+        reg_check(ADDR_STATUS, 0, STATUS_STATE, {"STATUS ", phase});
+        reg_check(ADDR_IRQ_STATUS, 0, 32'hFFFF_FFFF, {"IRQ_STATUS ", phase});
+        reg_check(12'h010, 0, 32'hFFFF_FFFF, {"IRQ_ENABLE ", phase});
+        reg_check(ADDR_CFG_DET, 32'h0000_000B, 32'hFFFF_FFFF, {"CFG_DET ", phase});
+        reg_check(12'h018, 32'h0400_0040, 32'hFFFF_FFFF, {"CFG_PWR ", phase});
+        reg_check(ADDR_BLOCK_COUNT, 0, 32'hFFFF_FFFF, {"BLOCK_COUNT ", phase});
+        reg_check(ADDR_MBIST_RESULT, 0, 32'hFFFF_FFFF, {"MBIST_RESULT ", phase});
+    endtask
+
     initial begin : main
         test_name = "reset";
         cycle_limit = 3000;
@@ -54,6 +68,7 @@ module reset_x_tb;
         #0.05;
         det_rst_n = 1'b1;
         check_outputs(64, "after det_rst_n");
+        check_registers("after det_rst_n");
 
         // Pulse the bus reset alone
         note("hresetn alone");
@@ -66,7 +81,7 @@ module reset_x_tb;
         #0.05;
         hresetn = 1'b1;
         check_outputs(64, "after hresetn");
-        reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after hresetn");
+        check_registers("after hresetn");
 
         // Power up, with the switched outputs behind open clamps
         power_up();
