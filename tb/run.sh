@@ -3,7 +3,7 @@
 set -eu
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${TB_BUILD_DIR:-build/tb}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 period=8.333
 limit=120
