@@ -39,6 +39,10 @@ check netlist_mbist scripts/netlist_sim.sh mbist
 check clock_tree env ODB=$build/6_final.odb SPEF=$build/6_final.spef $openroad scripts/check_clock_tree.tcl
 check floorplan $openroad scripts/check_floorplan.tcl
 check ir_maps python3 scripts/ir_map.py $signoff_out/ir $build/ir_maps
+check upf_final python3 scripts/check_upf.py --netlist $build/6_final_pg.v --logical $build/6_final.v
+check upf_handoff python3 scripts/check_upf.py --upf $build/handoff/falcon_siso.upf \
+    --netlist $build/handoff/falcon_siso_pg.v --logical $build/handoff/falcon_siso.v
+check handoff $openroad scripts/check_handoff.tcl
 
 if [ $failed -gt 0 ]; then
     echo "own checks: $failed failed"
