@@ -33,6 +33,13 @@ proc overlaps {box area} {
     return [expr {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]}]
 }
 
+# Read the flow's constraints, and miss each that matches nothing
+# The timer only warns about an unmatched object, and drops the constraint.
+tee -quiet -variable constraint_messages [list read_sdc $::env(SDC_FILE)]
+foreach line [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $constraint_messages] {
+    miss "$::env(SDC_FILE): $line"
+}
+
 # Check the settings against the targets
 if {$core_width_um != 4494.24 || $core_row_count != 298} {
     miss "core set at $core_width_um um and $core_row_count rows, not the frozen 4494.24 um and 298 rows"
@@ -102,6 +109,58 @@ if {!([lindex [dict get $row_y north] 0] > [lindex [dict get $row_y middle] 0] &
     miss "macro rows out of north, middle, south order"
 }
 
+# Check that each macro lies in the core, on the grid and rows, clear of the others
+set grid [$tech getManufacturingGrid]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        miss "$name reaches outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+        miss "$name at ([um [$box xMin]], [um [$box yMin]]) um is off the [um $grid] um grid"
+    }
+    if {([$box yMin] - [$core yMin]) % $row_height != 0} {
+        miss "$name at y [um [$box yMin]] um is not on a row boundary"
+    }
+    foreach {other area} $macro_boxes {
+        if {[overlaps $box $area]} {
+            miss "$name overlaps $other"
+        }
+    }
+    lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Check that every supply pin is on its domain's net
+set aon_group [$block findGroup AON]
+set aon_boxes [[$block findRegion AON] getBoundaries]
+set off_net 0
+foreach inst [$block getInsts] {
+    set power [expr {[$inst getGroup] eq $aon_group || [inside_fence $inst $aon_boxes] ? "VDD_AON" : "VDD_SW"}]
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER {set expected $power}
+            GROUND {set expected VSS}
+            default {continue}
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            incr off_net
+            if {$off_net <= 5} {
+                puts "Check: [$inst getName] pin [[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $expected"
+            }
+        }
+    }
+}
+if {$off_net > 0} {
+    miss "$off_net supply pins off their domain's net"
+}
+
 # Check the keep-outs: no cell in a macro's halo or a channel, soft blockages at the mouths
 set crowded 0
 foreach inst [$block getInsts] {
@@ -143,12 +202,13 @@ foreach inst [$block getInsts] {
         }
     }
     set power [[$inst findITerm VDD] getNet]
+    set power [expr {$power eq "NULL" ? "no net" : [$power getName]}]
     set expected [expr {$fenced ? "VDD_AON" : "VDD_SW"}]
     if {$fenced != $inside || ($fenced && [string match $switched_scope.* $name]) ||
-        (!$fenced && [string match $always_on_scope.* $name]) || [$power getName] ne $expected} {
+        (!$fenced && [string match $always_on_scope.* $name]) || $power ne $expected} {
         incr wrong
         if {$wrong <= 5} {
-            puts "Check: $name fenced $fenced, inside $inside, on [$power getName]"
+            puts "Check: $name fenced $fenced, inside $inside, on $power"
         }
     }
 }
