@@ -44,7 +44,7 @@ Closed:
 - the specification, interface, integration notes and review table in `doc/`;
 - the bit-true reference model and its cases, `model/` and `tests/cases/`;
 - the full-size RTL, which passes all twelve bench runs bit-true, on the
-  RTL and on the final netlist, with mutants (26 of 30, 20 of 20) and
+  RTL and on the final netlist, with mutants (29 of 30, 20 of 20) and
   coverage (100% of lines and branches) in CI;
 - constraints for the `func`, `off` and `shift` modes;
 - the flow from synthesis to GDS in the project's own scripts: scan,
@@ -101,10 +101,10 @@ Open, each with a row and its figure in `signoff/pending`:
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
   model alone (run 1);
-- four surviving mutants (26 of 30 caught, which meets the bar): a lost
-  reset on the sequencer's `dropped` flag and on the reset synchroniser's
-  first stage, a BIST address bit inverted at one macro, and a scan-output
-  clamp held open in function mode, which the bench does not read.
+- one surviving mutant (29 of 30 caught): a scan-output clamp held open in
+  function mode. The RTL ties the core's chain outputs to 0, so the mutant
+  changes no signal there, and the bench's check of `scan_out[7:0]` in
+  function mode applies to the scan-stitched netlists.
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
