@@ -212,12 +212,32 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # Test command of continuous integration
-# The functional checks, the flow through placement, the floorplan check and
-# the constraints and taps of the placed database.
+# The functional checks run beside the flow through placement, on cores of
+# their own: CI_JOBS sign-off jobs and NUM_THREADS flow threads. The floorplan
+# check and the early sign-off run then read the placed database side by
+# side. Every part runs to its end, and the target fails if any part fails.
+CI_JOBS ?= 6
+CI_OUT  := build/signoff
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS) --out build/signoff/ci_function
-	$(MAKE) $(BUILD_DIR)/4_place.odb
-	$(MAKE) check-floorplan
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -j $(NUM_THREADS) --out build/signoff/ci_early
+	@mkdir -p $(LOGS) $(CI_OUT)
+	@start=$$(date +%s); status=0; \
+	echo "ci: functional checks started beside the flow, log $(CI_OUT)/ci_function.log"; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	    --out $(CI_OUT)/ci_function > $(CI_OUT)/ci_function.log 2>&1 & functional=$$!; \
+	if $(MAKE) $(BUILD_DIR)/4_place.odb; then \
+	    echo "ci: placed after $$(( $$(date +%s) - start )) s; floorplan check and early sign-off started"; \
+	    $(MAKE) check-floorplan > $(CI_OUT)/ci_floorplan.log 2>&1 & floorplan=$$!; \
+	    signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb -j $(CI_JOBS) \
+	        --out $(CI_OUT)/ci_early || { status=1; echo "ci: early sign-off FAILED"; }; \
+	    wait $$floorplan || { status=1; echo "ci: floorplan check FAILED"; }; \
+	    tail -n 40 $(CI_OUT)/ci_floorplan.log; \
+	else \
+	    status=1; echo "ci: flow through placement FAILED"; \
+	fi; \
+	echo "ci: flow part done after $$(( $$(date +%s) - start )) s, waiting for the functional checks"; \
+	wait $$functional || { status=1; echo "ci: functional checks FAILED"; }; \
+	cat $(CI_OUT)/ci_function.log; \
+	echo "ci: done after $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
 
 FORCE:
