@@ -99,6 +99,12 @@ them always-on because they feed a clamp, so seven ``VDD_AON`` buffers read
 switched nets that float while the domain is off. Only one of the eight
 scan clamps is then fed straight from the switched domain.
 
+Run 16's clock-tree database (``5_cts.odb`` of its second placement) gives
+the same two faults, larger: 13,992 top-level cells on ``VDD_SW``, the clock
+tree's buffers among them (``clkbuf_0_core_clk``), and 8 always-on buffers
+on switched nets. There no scan clamp is fed straight from the switched
+domain any more, so ``iso_scan`` finds no clamp of its own.
+
 The bad inputs each add their own misses to these two:
 
 .. list-table::
@@ -167,8 +173,10 @@ The trial ran ``.ci/run`` in a fresh clone with ``CI_THREADS=4 CI_JOBS=2``,
 The trial took 16 minutes 14 seconds against 27 minutes 28 seconds for the
 last sequential CI. Run in sequence, the same parts would have taken about
 1,500 s (an estimate, the sum of the parts above). With the runner's 8 flow
-threads and 6 sign-off jobs, placement should come near run 16's 437 s, so
-CI should take about 12 minutes (an estimate; not measured).
+threads and 6 sign-off jobs, placement should take about as long as in run
+16, which placed twice at 8 threads, in 437 s and in 636 s beside the CI
+trial and other jobs. CI should then take 12 to 16 minutes (an estimate; not
+measured).
 
 In a second trial on the same build the floorplan check read the
 overlapping-macro database (``CHECK_DB``) while the other parts passed.
