@@ -89,6 +89,8 @@ set pins_west_span 1000.0
 # Switched and always-on scopes
 set switched_scope u_core
 set always_on_scope u_aon
+set clamp_cells $always_on_scope.*_clamp.g_bit*.u_and
+set clamp_data_pin A
 
 # Power grid: width, spacing, pitch and offset of each strap pair
 # TopMetal2 carries each rail's current from its four taps across the block.
@@ -215,6 +217,15 @@ proc fence_cell {group inst} {
     $inst setLocation {*}$target
 }
 
+# Tell whether a pin is a clamp's data input
+# A cell that feeds only clamps belongs to the switched side, which the clamps
+# isolate. Fenced, run 16's repair buffers ahead of the scan-output clamps had
+# always-on inputs that floated while the switched domain was off.
+proc is_clamp_input {iterm} {
+    return [expr {[string match $::clamp_cells [[$iterm getInst] getName]] &&
+        [[$iterm getMTerm] getName] eq $::clamp_data_pin}]
+}
+
 proc feeds_always_on {inst group} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -227,7 +238,7 @@ proc feeds_always_on {inst group} {
             }
         }
         foreach load [$net getITerms] {
-            if {[$load isInputSignal] && [[$load getInst] getGroup] eq $group} {
+            if {[$load isInputSignal] && [[$load getInst] getGroup] eq $group && ![is_clamp_input $load]} {
                 return 1
             }
         }
