@@ -15,6 +15,32 @@ foreach net {VDD_AON VDD_SW VSS} {
 }
 check_antennas -report_file $build_dir/final_antenna.rpt
 
+# Rename switched top-level cells into the switched scope
+# The UPF puts every cell outside u_core in the always-on domain, so the
+# repair, clock tree and hold cells that the flow adds at the top level on
+# VDD_SW take the u_core prefix.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $switched_scope.* $name] || [string match $always_on_scope.* $name]} {
+        continue
+    }
+    set supply ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+            set supply [[$iterm getNet] getName]
+        }
+    }
+    if {$supply ne "VDD_SW"} {
+        continue
+    }
+    if {![$inst rename $switched_scope.$name]} {
+        error "Final: cannot rename $name, since $switched_scope.$name exists"
+    }
+    incr renamed
+}
+puts "Final: $renamed switched top-level cells renamed into $switched_scope"
+
 # Write the database, the DEF for streaming and the netlists
 # They are written before extraction, which drops the router's patches.
 write_def $build_dir/6_final.def
