@@ -41,9 +41,20 @@ foreach inst [$block getInsts] {
 }
 puts "Final: $renamed switched top-level cells renamed into $switched_scope"
 
+# Find the fill, decap, tap and antenna masters by their LEF class
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+
 # Write the database, the DEF for streaming and the netlists
-# They are written before extraction, which drops the router's patches.
+# They are written before extraction, which drops the router's patches. The
+# netlist without supplies leaves out the physical cells, as the hand-off's does.
 write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 write_db $build_dir/6_final.odb
