@@ -71,7 +71,11 @@ global_route -start_incremental
 legalise $block
 global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 -repair_tns 100
+# Setup repair leaves buffer removal out and stops after 600 iterations.
+# Removal aborted the tool on run 16's routes (UnbufferMove), and past about
+# 300 iterations the worst slack stopped moving while the rest took minutes each.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -max_buffer_percent 5 \
+    -repair_tns 100 -max_iterations 600
 global_route -start_incremental
 legalise $block
 global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
@@ -95,6 +99,7 @@ check_placement -verbose
 # Report timing on the global routes
 estimate_parasitics -global_routing
 report_timing_summary $build_dir/groute_timing.txt
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 > $build_dir/groute_worst_path.txt
 
 write_guides $build_dir/6_groute.guide
 write_db $build_dir/6_groute.odb
