@@ -69,7 +69,7 @@ simulate() {
     echo "== $name: building $top"
     # shellcheck disable=SC2086
     if ! iverilog -g2012 -DFUNCTIONAL -s "$top" -I tb/netlist -I "$folder" -o "$folder/sim.vvp" \
-        tb/memory_faults.sv "tb/netlist/$top.sv" $models "$netlist" >"$folder/build.log" 2>&1; then
+        tb/bench_state.sv tb/memory_faults.sv "tb/netlist/$top.sv" $models "$netlist" >"$folder/build.log" 2>&1; then
         grep -v 'ifnone with an edge-sensitive path' "$folder/build.log" | head -20
         echo "FAIL $name: the testbench does not build; see $folder/build.log"
         return 1

@@ -13,15 +13,15 @@ gds = "build/falcon_siso/6_final.gds"
 # of the row that the other port writes in the same cycle, because the macro has no conflict handling.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/model_sp512x64.sv"]
+model = ["tb/bench_state.sv", "tb/model_sp512x64.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/model_sp512x32.sv"]
+model = ["tb/bench_state.sv", "tb/model_sp512x32.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/model_tp256x32.sv"]
+model = ["tb/bench_state.sv", "tb/model_tp256x32.sv"]
 
 # Modes
 [[mode]]

@@ -120,6 +120,11 @@ module falcon_siso_tb;
     logic [9:0] scan_in = 10'd0;
     wire [9:0] scan_out;
 
+    // Flag a scan shift to the macro models until the next detector reset
+    // The shift has no BIST multicycle and leaves the BIST controller in any state, so the models pause their BIST checks.
+    always @(posedge scan_en or negedge det_rst_n)
+        bench_state::scan_shifted = scan_en;
+
     // The detector is the only slave, so HREADY is its own HREADYOUT
     assign hready = hreadyout;
 

@@ -49,11 +49,13 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     // Apply the bench's stuck bit
     assign A_DOUT = {stored[63:1], (stored[0] | memory_faults::sp512x64_stuck_at_one) & ~memory_faults::sp512x64_stuck_at_zero};
 
-    // Skip the BIST checks in scan shift
-    // Shift mode has no BIST multicycle, and the shifting flops drive the BIST pins at random.
-    bit bist_checked;
+    // Skip the BIST checks after a scan shift
+    // Shift mode has no BIST multicycle, and the shift leaves the BIST pins random until the next
+    // detector reset. The main testbench flags that span, and the netlist scan simulation passes +scan_shift.
+    bit scan_plusarg;
+    wire bist_checked = !scan_plusarg && !bench_state::scan_shifted;
 
-    initial bist_checked = !$test$plusargs("scan_shift");
+    initial scan_plusarg = $test$plusargs("scan_shift");
 
     // Check that BIST write data is two cycles old
     // The constraints time the BIST data into A_BIST_DIN over two cycles, so a
@@ -77,14 +79,17 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     always @(posedge A_BIST_CLK) begin : row_order
         logic down;
         logic wrong;
-        if (A_BIST_EN !== 1'b1) begin
+        if (!bist_checked) begin
+            bist_in_element <= 1'b0;
+            bist_row_write <= 1'b1;
+        end else if (A_BIST_EN !== 1'b1) begin
             if (bist_in_element || !bist_row_write) begin
                 if (bist_in_element)
                     $display("BENCH FAIL: %m: BIST ended inside a March element, after row %0d", bist_row);
                 bist_in_element <= 1'b0;
                 bist_row_write <= 1'b1;
             end
-        end else if (bist_checked && A_BIST_MEN === 1'b1) begin
+        end else if (A_BIST_MEN === 1'b1) begin
             if (A_BIST_ADDR === bist_row && !bist_row_write && A_BIST_WEN === 1'b1) begin
                 bist_row_write <= 1'b1;
             end else begin

@@ -120,11 +120,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     assign A_DOUT = {word_a[31:1], bit_a};
     assign B_DOUT = {word_b[31:1], bit_b};
 
-    // Skip the BIST checks in scan shift
-    // Shift mode has no BIST multicycle, and the shifting flops drive the BIST pins at random.
-    bit bist_checked;
+    // Skip the BIST checks after a scan shift
+    // Shift mode has no BIST multicycle, and the shift leaves the BIST pins random until the next
+    // detector reset. The main testbench flags that span, and the netlist scan simulation passes +scan_shift.
+    bit scan_plusarg;
+    wire bist_checked = !scan_plusarg && !bench_state::scan_shifted;
 
-    initial bist_checked = !$test$plusargs("scan_shift");
+    initial scan_plusarg = $test$plusargs("scan_shift");
 
     // Check that BIST write data is two cycles old
     // The constraints time the BIST data into A_BIST_DIN over two cycles, so a
@@ -156,14 +158,17 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
             always @(posedge clock) begin : row_order
                 logic down;
                 logic wrong;
-                if (enable !== 1'b1) begin
+                if (!bist_checked) begin
+                    bist_in_element <= 1'b0;
+                    bist_row_write <= 1'b1;
+                end else if (enable !== 1'b1) begin
                     if (bist_in_element || !bist_row_write) begin
                         if (bist_in_element)
                             $display("BENCH FAIL: %m: port %0s: BIST ended inside a March element, after row %0d", port ? "B" : "A", bist_row);
                         bist_in_element <= 1'b0;
                         bist_row_write <= 1'b1;
                     end
-                end else if (bist_checked && select === 1'b1) begin
+                end else if (select === 1'b1) begin
                     if (address === bist_row && !bist_row_write && write === 1'b1) begin
                         bist_row_write <= 1'b1;
                     end else begin
