@@ -48,6 +48,44 @@ foreach inst [$block getInsts] {
 puts "Antennas: $diodes diodes at macro pins"
 legalise $block
 
+# Find chains of repair buffers
+# Setup repair strings single buffers one behind another on short nets and
+# leaves them when it gives up on a path: run 16's worst path on the global
+# routes ran through chains of 17 and 14 such buffers (about 3.7 ns), and
+# placement, the tree and the global routes had left 221 of them.
+proc buffer_chains {block} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set next [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set previous [lmap iterm [[[$inst findITerm A] getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {([llength $next] == 1 && [string match rebuffer* [[[lindex $next 0] getInst] getName]]) ||
+            ([llength $previous] == 1 && [string match rebuffer* [[[lindex $previous 0] getInst] getName]])} {
+            lappend chained [$inst getName]
+        }
+    }
+    return $chained
+}
+
+# Take the chains out and legalise
+# An empty list would make remove_buffers take out every buffer. Inside an
+# incremental global route the removal crashed the tool (signal 11), so the
+# global route is run again afterwards.
+proc remove_buffer_chains {block} {
+    set chained [buffer_chains $block]
+    puts "Repair: [llength $chained] chained repair buffers removed"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+        legalise $block
+    }
+}
+
+# Remove the chains that placement and the tree's repair left
+# Trial on run 16's routes: -1.87 to -1.58 ns, 221 buffers.
+remove_buffer_chains $block
+
 # Route globally
 # Metal2 and Metal3 carry most local wiring, so they keep more spare tracks
 # than the upper layers.
@@ -79,6 +117,17 @@ repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" 
 global_route -start_incremental
 legalise $block
 global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
+
+# Remove the chains that buffering left, route globally again and size
+remove_buffer_chains $block
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/groute_repair_congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
+global_route -start_incremental
+legalise $block
+global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
+
+# Repair hold on both corners
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_route -start_incremental
