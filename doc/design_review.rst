@@ -109,9 +109,11 @@ First review
      - Cell and area estimate low, so the first core would start near 57%.
      - medium
      - Core sized from the synthesised netlist at 52%; middle-row centre
-       channel at least 60 um.
+       channel at least 60 um, since widened to 100 and 140 um (run 10).
      - Runs 1 and 5 (71,151 cells at ``SM_W`` = 9 with the mixed mapping,
-       far above both estimates, core sized at 52%). The count stays open.
+       far above both estimates, core sized at 52%). The outline is fixed in
+       numbers under the specification's die-area goal (5,153,458 um2). The
+       count stays open.
 
 Second review
 -------------
