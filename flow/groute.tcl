@@ -70,9 +70,7 @@ proc buffer_chains {block} {
 }
 
 # Take the chains out and legalise
-# An empty list would make remove_buffers take out every buffer. Inside an
-# incremental global route the removal crashed the tool (signal 11), so the
-# global route is run again afterwards.
+# An empty list would make remove_buffers take out every buffer.
 proc remove_buffer_chains {block} {
     set chained [buffer_chains $block]
     puts "Repair: [llength $chained] chained repair buffers removed"
@@ -118,9 +116,11 @@ global_route -start_incremental
 legalise $block
 global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
 
-# Remove the chains that buffering left, route globally again and size
-remove_buffer_chains $block
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build_dir/groute_repair_congestion.rpt
+# Size once more
+# The chains that buffering leaves here stay: with the global routes in the
+# session, remove_buffers crashed the tool in the router's net removal
+# (run 16, signal 11 in GlobalRouter::removeNet, 57 chained buffers).
+puts "Repair: [llength [buffer_chains $block]] chained repair buffers left by buffering"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
 global_route -start_incremental
