@@ -195,7 +195,9 @@ set misread [count_misread_wires $block]
 if {$misread > 0} {
     error "ECO: $misread nets have wires that the detailed router misreads (DRT-1010)"
 }
-set eco_route_iterations 4
+# Run 16 left one violation after four rounds, where the trial had ended
+# clean after four; the router stops earlier once none is left.
+set eco_route_iterations 10
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     set eco_route_iterations $::env(ECO_ROUTE_ITERATIONS)
 }
@@ -208,6 +210,26 @@ puts "ECO: $repaired routing violations, against $routed after detailed routing"
 if {$repaired > $routed} {
     error "ECO: routing leaves $repaired violations, more than the $routed of the routed database"
 }
+
+# Repair the antennas of the final wires with diodes, and route again
+# Diodes need free sites, so the fill comes out first. Trial on run 16's
+# first routed database: 44 nets to 4, routed clean in 20 minutes.
+set antenna_nets [check_antennas -report_file $build_dir/eco_antenna_before.rpt]
+puts "ECO: $antenna_nets nets break antenna rules after routing"
+if {$antenna_nets > 0} {
+    remove_fillers
+    repair_antennas -ratio_margin 10
+    filler_placement $fill_cells
+    connect_supplies $block
+    check_placement -verbose
+    detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/eco_antenna_drc.rpt -verbose 1
+    set repaired [route_violations $build_dir/eco_antenna_drc.rpt]
+    puts "ECO: $repaired routing violations after antenna repair"
+    if {$repaired > $routed} {
+        error "ECO: antenna repair leaves $repaired routing violations, more than the $routed of the routed database"
+    }
+}
+puts "ECO: [check_antennas -report_file $build_dir/eco_antenna.rpt] nets break antenna rules"
 write_db $build_dir/6_eco.odb
 
 # Report timing on the extracted ECO wires
