@@ -45,6 +45,10 @@ proc clock_root {iterm} {
 }
 
 # Tell whether a flop samples another clock, an asynchronous port or a constant
+# The walk back passes buffers and inverters: a synchroniser that resets to 1
+# is mapped to a flop that resets to 0 between two inverters, and run 16's
+# chain 9 ended on such a first stage (u_cfg_sync's acknowledge), which
+# sign-off's crossings check failed.
 proc is_synchroniser_input {inst clock} {
     set net [[$inst findITerm D] getNet]
     while {1} {
@@ -59,7 +63,7 @@ proc is_synchroniser_input {inst clock} {
         }
         set source [$driver getInst]
         set master [[$source getMaster] getName]
-        if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
             break
         }
         set net [[$source findITerm A] getNet]
