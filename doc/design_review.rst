@@ -30,12 +30,14 @@ First review
        cells, and the tree stage puts the mean macro clock pin 0.60 to
        0.91 ns ahead of the mean capture register at the slow corner.
        Measured per macro against its own capture registers on run 13's
-       routed database (``scripts/check_clock_tree.tcl``), the lead is only
-       0.27 to 0.54 ns, and the check misses (pending list). Hold is repaired
-       at both corners with 1,010 to 1,242 hold cells, 144 to 183 of them at
-       macro pins. In run 13's sign-off, slow-corner hold misses at 27
-       endpoints, by up to 0.29 ns at macro data pins (run 11: 99, by up to
-       0.46 ns), and fast-corner hold at 51, by up to 0.13 ns.
+       routed database (``scripts/check_clock_tree.tcl``), the lead was only
+       0.27 to 0.54 ns, and run 13's sign-off missed hold at 27 endpoints
+       at slow, by up to 0.29 ns at macro data pins. Since then each macro
+       clock pin is trimmed to its own registers. Run 16 closes the row:
+       routed leads of 0.645 to 1.072 ns, 24 hold cells at macro pins, and
+       sign-off's hold passes in every mode at slow, fast and typical
+       (worst +0.049 ns). The clock-tree check still lists four pins more
+       than 0.2 ns over the 0.8 ns aim.
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

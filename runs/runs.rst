@@ -153,3 +153,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - not routed
      - as run 9
      - r15_column_region.rst
+   * - 16
+     - clean checkout, ``make signoff`` with ``--record``, restarted from the changed stage six times: routed, ECO, GDS, views, whole sign-off
+     - -0.61 ns after the tree; -1.34 ns on the global routes after repair; -1.85 ns extracted, -1.92 / -58.0 ns after the ECO; sign-off -2.19 ns (99 endpoints)
+     - +3.15 ns extracted; sign-off passes
+     - 987 hold cells (24 at macro pins at the global route); sign-off passes in every mode and corner (+0.049 ns)
+     - 0
+     - 0 router markers; sign-off: routing, DRC and LVS clean, 2 antenna nets
+     - 1,388,600 um2 of cells, 58.8% of the core after the tree
+     - r16_repair_on_routes.rst

@@ -10,108 +10,91 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Routed layout, run 13](runs/routed.png)
+![Cells of run 16 by unit and domain, routing hidden](runs/r16_units.png)
+
+The picture shows run 16's final placement: the always-on column and strips
+(`u_aon`, teal) at the west edge and along the north and south edges, the
+three rows of SRAM macros, and the switched units between them.
 
 ## Targets
 
-Run 13 is the first sign-off run that ended, one `make signoff` from a
-clean checkout; its record is `runs/r13_clean_signoff.rst`. Timing is at
-the slow corner in `func`, with 5% derate and the specification's
-uncertainty, from sign-off unless the row names the flow.
+Run 16 is the latest whole run, one `make signoff` from a clean checkout
+of main, restarted six times from the stage that a fix changed; its stages
+match commit a202a9a. Its record is `runs/r16_repair_on_routes.rst`, and
+`runs/signoff.csv` holds its figures. Timing is at the slow corner in
+`func`, with 5% derate and the specification's uncertainty, from sign-off
+unless the row names the flow.
 
-| target | specification | measured | run |
+| target | specification | run 16 | verdict |
 |---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -0.30 ns after the tree (flow), -3.44 ns on the global routes (flow), -3.71 ns extracted (flow); sign-off -4.65 ns (`u_aon.u_pwr_seq.count[1]` to `count[12]`, 316 endpoints) | run 13 |
-| bus clock | 13.333 ns (75 MHz) | -3.29 ns at the `hrdata` outputs (32 endpoints); recovery -0.06 ns from `hresetn` (6 endpoints) | run 13 |
-| hold, slow and fast | no negative slack | -0.29 ns slow (27 endpoints, the worst at macro data pins), -0.13 ns fast (51), -0.06 ns typical (9), with 1,010 hold cells (153 at macro pins) | run 13 |
-| macro clock lead | about 0.8 ns at slow | 0.658 ns mean after the tree; 0.27 to 0.54 ns per macro against its own capture registers, routed | run 13 |
-| port registers | within 0.5 ns of the mean arrival | 0.91 ns at slow on 4 of 203 (sign-off `clocks`) | run 13 |
-| pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`) | bench `workload` |
-| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`) | bench `workload` |
-| cells | about 32,000 (limits file 64,000) | 71,695 logic cells at `SM_W` = 9 | runs 7 and 13 |
-| outline | about 4:1, 52% at the start | 4,494 x 1,126 um core (aspect 3.99), 59% routed | run 13 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routing, Metal1 rails and pin access | flow settings |
-| global route overflow | none | 224 after 30 rounds | run 13 |
-| routing | no violation, no antenna | 296 violations (240 shorts) after seven router rounds; 188 antenna nets | run 13 |
-| static IR drop | 2% at 1.25 x workload power, 1.6% static in the limits file | 2.58% on `VSS`, 2.56% on `VDD_SW`, 0.81% on `VDD_AON` | run 13 |
-| power | no limit | 191.1 mW, the sum of sign-off's per-instance power at the typical corner from the workload run (estimate: activity without cell delays) | run 13 |
-| DRC, LVS | clean | DRC (main deck; the extra rule sets left out, as at a release): 38 spacing markers in the always-on column; LVS: 29 shorts, the other items pass | run 13 |
+| detector clock | 8.333 ns (120 MHz) | -2.19 ns, 99 of 16,292 endpoints, all `u_bm_unit` term registers (flow: -0.61 ns after the tree, -1.34 ns on the global routes, -1.92 ns after the ECO) | open |
+| bus clock | 13.333 ns (75 MHz) | met, with recovery from `hresetn` | pass |
+| hold, every mode and corner | no negative slack | +0.049 ns worst, 987 hold cells | pass |
+| macro clock lead | about 0.8 ns at slow | 0.645 to 1.072 ns per macro against its own capture registers, routed (own check: 4 pins over 1.0 ns) | hold passes, check open |
+| port registers | within 0.5 ns of the mean arrival | sign-off's port skew passes; the own check finds `u_pwr_seq.count[7]` 0.637 ns off | check open |
+| clock slew | at most 150 ps at typ | 191.7 ps on 4 of 7,391 clock pins | open |
+| slew and capacitance | kit limits | 26 slew and 14 capacitance pins over at slow | open |
+| pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`, bench `workload`) | pass |
+| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`, bench `workload`) | pass |
+| die area | at most 5,160,000 um2 | 5,153,460 um2, 4,514.4 x 1,141.6 um (aspect 3.95) | pass |
+| cells | about 32,000 (limits file 64,000) | 72,137 synthesised cells at `SM_W` = 9 (sign-off accepts up to 96,000) | open |
+| global route overflow | none | 0 | pass |
+| routing | no violation | 0 violations | pass |
+| antennas | no violation | 2 nets (ratios 221.5 and 249.1 against 200) | open |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | `VDD_SW` 0.80%, `VSS` 0.81%, `VDD_AON` 0.87% | pass |
+| DRC (main deck), LVS | clean | clean, clean | pass |
+| clock-domain crossings | every synchroniser clean | scan chain 9 ends on a synchroniser's first stage (fixed in the flow since, not yet run) | open |
+| power | no limit | 190.8 mW at typ from the workload run (estimate: activity without cell delays) | |
 
 ## Status
+
+The design is not signed off. Run 16's sign-off ended `SIGNOFF FAIL`, with
+the misses listed in `signoff/pending`: setup on the detector clock,
+antennas on two nets, clock slew on four pins, slew and capacitance pins,
+and the scan chain that ends on a synchroniser's first stage.
 
 Closed:
 
 - the specification, interface, integration notes and review table in `doc/`;
 - the bit-true reference model and its cases, `model/` and `tests/cases/`;
 - the full-size RTL, which passes all twelve bench runs bit-true, on the
-  RTL and on the final netlist, with mutants (29 of 30, 20 of 20) and
-  coverage (100% of lines and branches) in CI;
+  RTL and on the final netlist, with mutants (29 of 30 caught; the survivor
+  changes no signal in the RTL) and coverage in CI;
 - constraints for the `func`, `off` and `shift` modes;
 - the flow from synthesis to GDS in the project's own scripts: scan,
-  floorplan, power grid, placement, clock tree with the macros' own tree
-  ahead of the registers, hold repair at both corners, global and detailed
-  routing, stream-out, extraction and the hand-off views;
-- one whole sign-off run from a clean checkout to its end (run 13): design,
-  size, structure, bench, equiv, crossings, coverage, mutants, gatesim,
-  placement, grid, macros, power, corners, parasitics, constrained,
-  exceptions, sdc and goals pass; `runs/signoff.csv` holds its figures;
-- the project's own checks on run 13's netlist and database: scan shift,
-  four-state reset, power cycle, memory BIST, floorplan and IR maps pass;
-  the clock-tree check misses (in the pending list).
-
-Committed after run 13 and not yet through a whole run (trials in
-`runs/r14_repair_trials.rst`):
-
-- the switched rail's TopMetal2 straps widened from 2 to 10 um (the flow's
-  own drop analysis of a placed database, an estimate: worst 25.1 to
-  16.6 mV at the same power), and no Metal5 strap along the always-on
-  strips, where run 13's 82 strip shorts lay;
-- the memory BIST data timed over two cycles into the macros, checked at
-  every BIST write by the macro models;
-- 1.5 ns of extra `hclk` setup margin in the repairs of placement and the
-  tree;
-- the global placer stopped at 20% overflow, after two placements that did
-  not converge;
-- a buffer between every switching port and the logic (`buffer_ports` after
-  the scan chains are stitched: 125 input and 63 output buffers; run 13 had
-  68 ports wired straight to logic). Placement with it read `det_clk`
-  -1.00 ns, as without it, and the floorplan check and `signoff --early`
-  pass on it.
+  floorplan, power grid, placement, clock tree with each macro clock pin
+  trimmed to its own registers, repair on the global routes, detailed
+  routing, an ECO stage on the routed database (sizing, hold, antenna
+  repair, incremental routing), stream-out, extraction and the hand-off
+  views;
+- in run 16's sign-off, 18 groups pass, among them hold and the bus clock
+  in every mode and corner, `equiv`, `gatesim` and `macros`; `rtl`,
+  `routing`, `ir`, `drc` and `lvs` pass every item and failed only on their
+  pending rows from run 13, which are removed;
+- the project's own checks on run 16's netlist and database: scan shift,
+  four-state reset, power cycle, memory BIST, floorplan, IR maps, power
+  intent on the final and hand-off netlists, and the hand-off read-back.
 
 Open, each with a row and its figure in `signoff/pending`:
 
-- the always-on column: the global route's overflow, 214 of the 296
-  routing violations, the 38 DRC markers, most antenna nets and the worst
-  setup paths (the sequencer's counter, `hrdata`) lie there; placement's
-  estimates miss the router's detours there by a factor of two to five;
-- 82 shorts where port wires cross the always-on strips' `VDD_AON` straps
-  at the north and south edges (the committed grid removes the strap);
-- hold at macro data pins: each macro leads its own capture registers by
-  only 0.27 to 0.54 ns, not 0.8;
-- port-register skew of 0.91 ns on 4 of 203 registers, and clock slew of
-  226 ps at typical on 2 pins;
-- slew and capacitance (182 and 20 pins at slow) and 68 ports with no
-  buffer between port and logic;
-- IR drop of 2.58% against 1.6% on the switched rail and ground;
-- sign-off's `rtl` comparison, which pairs register-array flops by names
-  that synthesis gave to widened words (the bench passes on the netlist, and
-  `equiv` passes);
-- the cell count: 71,695 against the limits file's 64,000 (sign-off accepts
-  up to 96,000 synthesised cells);
+- setup on `det_clk` (-2.19 ns): the `u_bm_unit` term paths cross the
+  middle macro row, which splits the unit, and some of their long nets are
+  driven by cells with no stronger size;
+- the scan chain that ends on a synchroniser's first stage (crossings),
+  fixed in `flow/scan.tcl` after run 16;
+- two antenna nets, four clock pins over 150 ps of slew at typ, 26 slew and
+  14 capacitance pins at slow;
+- the clock-tree check: four macro clock pins lead by more than 1.0 ns, and
+  one port register lies 0.637 ns from the mean;
+- the cell count: 72,137 against the limits file's 64,000;
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
-  model alone (run 1);
-- one surviving mutant (29 of 30 caught): a scan-output clamp held open in
-  function mode. The RTL ties the core's chain outputs to 0, so the mutant
-  changes no signal there, and the bench's check of `scan_out[7:0]` in
-  function mode applies to the scan-stitched netlists.
+  model alone (run 1).
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
 a block of over 10,000 cells: run flat on one thread, two of them had not
 ended after 2 h 50 min on this block.
-
-The design is not signed off.
 
 ## RTL freeze
 
@@ -131,12 +114,12 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage; the flow through placement; the floorplan check; `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database; it fails if any part fails |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, then `scripts/own_checks.sh`; `ROUTE_ITERATIONS=N` stops the router after N + 1 rounds, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `make place`, `cts`, `groute`, `route`, `final`, `gds` | the flow up to the named stage, into `build/falcon_siso/` |
-| `make handoff` | abstract LEF, netlists, SPEF, SDC and one Liberty timing model a corner |
+| `make handoff` | GDS, abstract LEF, netlists with and without physical cells, UPF, SPEF, SDC by mode, and a late and an early Liberty timing model at each corner |
 | `scripts/netlist_sim.sh scan\|reset\|power\|mbist` | the netlist simulations in Icarus, on `build/falcon_siso/6_final.v` unless `NETLIST` names another |
 | `make synth-widths` | synthesis at `SM_W` = 9 and 10 with cell counts per unit |
 
@@ -152,6 +135,9 @@ what the `signoff` command does not measure:
 | `clock_tree` | `scripts/check_clock_tree.tcl` | insertion delay, skew, port-register spread, macro clock lead, aspect ratio and utilisation |
 | `floorplan` | `scripts/check_floorplan.tcl` | utilisation, keep-outs, pin sides, macro orientation, chains and routing layers |
 | `ir_maps` | `scripts/ir_map.py` | maps of the static drop on `VDD_SW`, `VDD_AON` and `VSS` from sign-off's voltage files, with the workload run that gave the power |
+| `upf_final` | `scripts/check_upf.py` | the UPF against the final netlist with supplies: domains and their cells' rails, supply ports and nets, every always-on reader of a switched net a clamp, each clamp's enable, sense and supply |
+| `upf_handoff` | `scripts/check_upf.py` | the same for the hand-off's UPF and netlists |
+| `handoff` | `scripts/check_handoff.tcl` | a test top reads the abstract and each corner's timing models; every port's setup, hold and clock-to-output within 20 ps of the routed block, pins by shape, edge and layer, supply pins at the taps |
 
 `build/` is a link or folder outside version control; every result is rebuilt
 from committed files.
