@@ -16,7 +16,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 detailed_route -droute_end_iter $route_end_iteration -output_drc $build_dir/route_drc.rpt -verbose 1
 
 # Report the antennas that the final wires break
-# Repair needs an incremental global route, which does not end while the
-# global route has overflow, so they are left to sign-off's antenna check.
+# The ECO stage repairs them with diodes and routes again.
 check_antennas -report_file $build_dir/route_antenna.rpt
 write_db $build_dir/6_route.odb
