@@ -175,8 +175,12 @@ last sequential CI. Run in sequence, the same parts would have taken about
 1,500 s (an estimate, the sum of the parts above). With the runner's 8 flow
 threads and 6 sign-off jobs, placement should take about as long as in run
 16, which placed twice at 8 threads, in 437 s and in 636 s beside the CI
-trial and other jobs. CI should then take 12 to 16 minutes (an estimate; not
-measured).
+trial and other jobs. CI should then take 12 to 16 minutes (an estimate).
+
+Two later clean-clone runs of ``.ci/run`` with an empty ``HOME`` passed: 792 s
+at 4 flow threads and 2 sign-off jobs, and 848 s at the runner's own 8 flow
+threads and 6 jobs (placement 737 s), both beside run 16 on the same
+machine.
 
 In a second trial on the same build the floorplan check read the
 overlapping-macro database (``CHECK_DB``) while the other parts passed.
