@@ -6,7 +6,8 @@ when placement ended), on netlists written from it, and on scratch copies
 of the constraints. The bad inputs come from
 ``tests/cases/bad_inputs/make_bad_inputs.sh`` and lie in a scratch build
 folder, never in the flow. The early sign-off runs were made in a scratch
-clone without ``../shared/lock``, so ``lock`` was not applicable there.
+clone, where sign-off found no locked limits to compare, so ``lock`` was
+not applicable there.
 
 What fails each class in CI
 ---------------------------
