@@ -141,12 +141,12 @@ Ports
    * - ``scan_in[9:0]``
      - in
      - 10
-     - see Test
+     - see Power and test
      - scan chain inputs
    * - ``scan_out[9:0]``
      - out
      - 10
-     - see Test
+     - see Power and test
      - scan chain outputs
 
 Samples
@@ -390,4 +390,6 @@ Power and test
 asynchronous status. ``test_mode`` and ``scan_en`` are held at 0 in function.
 In ``test_mode`` the clamps are open and ``pwr_en`` is high. Chains 0 to 7
 run through the switched domain and chain 8 through the always-on domain on
-``det_clk``, and chain 9 on ``hclk``.
+``det_clk``, and chain 9 on ``hclk``. Outside ``test_mode``,
+``scan_out[7:0]`` read 0, whether the switched domain is on or off, and
+``scan_out[9:8]``, which have no clamp, carry no defined value.
