@@ -112,12 +112,13 @@ read_extraction 6_route
 report_timing_summary $build_dir/eco_timing_before.txt
 
 # Repair slew, capacitance and fanout, setup by sizing and pin swaps, then hold
-# Setup repair with buffering did not end its first pass in six minutes on
-# this database.
+# Slew and capacitance keep a tenth of their limits for the changed nets'
+# new routes. Setup repair with buffering did not end its first pass in six
+# minutes on this database.
 set before [cell_states $block]
 global_route -start_incremental
 set_dont_use $dont_use_cells
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
 unset_dont_use $dont_use_cells
 set_dont_use $dont_use_after_hold
@@ -214,20 +215,25 @@ if {$repaired > $routed} {
 # Repair the antennas of the final wires with diodes, and route again
 # Diodes need free sites, so the fill comes out first. Trial on run 16's
 # first routed database: 44 nets to 4, routed clean in 20 minutes.
+# Run 16 left 2 of 43 nets after one round, so a second round takes those.
 set antenna_nets [check_antennas -report_file $build_dir/eco_antenna_before.rpt]
 puts "ECO: $antenna_nets nets break antenna rules after routing"
-if {$antenna_nets > 0} {
+set antenna_round 0
+while {$antenna_nets > 0 && $antenna_round < 2} {
+    incr antenna_round
     remove_fillers
-    repair_antennas -ratio_margin 10
+    repair_antennas -ratio_margin [expr {10 * $antenna_round}]
     filler_placement $fill_cells
     connect_supplies $block
     check_placement -verbose
     detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/eco_antenna_drc.rpt -verbose 1
     set repaired [route_violations $build_dir/eco_antenna_drc.rpt]
-    puts "ECO: $repaired routing violations after antenna repair"
+    puts "ECO: $repaired routing violations after antenna repair round $antenna_round"
     if {$repaired > $routed} {
         error "ECO: antenna repair leaves $repaired routing violations, more than the $routed of the routed database"
     }
+    set antenna_nets [check_antennas -report_file $build_dir/eco_antenna_round$antenna_round.rpt]
+    puts "ECO: $antenna_nets nets break antenna rules after round $antenna_round"
 }
 puts "ECO: [check_antennas -report_file $build_dir/eco_antenna.rpt] nets break antenna rules"
 write_db $build_dir/6_eco.odb
