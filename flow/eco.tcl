@@ -112,13 +112,15 @@ read_extraction 6_route
 report_timing_summary $build_dir/eco_timing_before.txt
 
 # Repair slew, capacitance and fanout, setup by sizing and pin swaps, then hold
-# Slew and capacitance keep a tenth of their limits for the changed nets'
-# new routes. Setup repair with buffering did not end its first pass in six
+# Capacitance keeps a tenth of its limit for the changed nets' new routes,
+# and slew three tenths, 1.75 ns at the slow corner, which buffers the
+# single-drive gates on long nets (run 16: 2.2 ns on a crossing net, 1.7 ns
+# of setup). Setup repair with buffering did not end its first pass in six
 # minutes on this database.
 set before [cell_states $block]
 global_route -start_incremental
 set_dont_use $dont_use_cells
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
 unset_dont_use $dont_use_cells
 set_dont_use $dont_use_after_hold

@@ -101,11 +101,12 @@ report_timing_summary $build_dir/groute_raw_timing.txt
 # Nets that cross the middle macro row detour to its channels, 700 to 1,000 um
 # of route for 170 um between pins, which placement's estimate cannot see.
 # Changed nets are routed again as they change, and those that legalisation
-# moves once it has run. Slew and capacitance keep a fifth of their limits in
-# reserve for what detailed routing adds: in run 16 a capture register's net
-# read 324 fF extracted against 300, and single-drive gates on crossing nets
-# kept slews of 1.9 to 2.2 ns, under the limit but 1.7 ns slower than buffered.
-repair_design -slew_margin 20 -cap_margin 20
+# moves once it has run. Capacitance keeps a fifth of its limit in reserve for
+# what detailed routing adds: in run 16 a capture register's net read 324 fF
+# extracted against 300. Slew keeps two fifths, 1.5 ns at the slow corner:
+# single-drive gates on run 16's crossing nets kept slews of 1.85 ns here and
+# 2.2 ns extracted, under the limit but 1.7 ns slower than buffered.
+repair_design -slew_margin 40 -cap_margin 20
 global_route -start_incremental
 legalise $block
 global_route -end_incremental -congestion_report_file $build_dir/groute_repair_congestion.rpt
