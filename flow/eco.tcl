@@ -103,6 +103,84 @@ set block [ord::get_db_block]
 set_wire_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# Take out chains of repair buffers that only add delay
+# Setup repair on the global routes strings single-load buffers side by side:
+# run 16's worst path ran through twelve sg13g2_buf_1 in a row within 30 um,
+# 1.3 ns. remove_buffers stopped the tool in the global router's net removal,
+# so each chain's loads move to its input net here, before the router is
+# loaded, and the chain's cells and nets are deleted. A chain that spans more
+# than the limit may be repeating a long wire and stays.
+set chain_span_limit 40000
+proc chain_next {inst} {
+    if {![string match rebuffer* [$inst getName]]} {
+        return ""
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return ""
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![string match rebuffer* [$next getName]]} {
+        return ""
+    }
+    return $next
+}
+proc delay_chains {block span_limit} {
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [chain_next [$driver getInst]] eq $inst} {
+            continue
+        }
+        set chain [list $inst]
+        set cell $inst
+        while {[set cell [chain_next $cell]] ne ""} {
+            lappend chain $cell
+        }
+        if {[llength $chain] < 3} {
+            continue
+        }
+        set xs [lmap cell $chain {lindex [$cell getLocation] 0}]
+        set ys [lmap cell $chain {lindex [$cell getLocation] 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $span_limit} {
+            lappend chains $chain
+        }
+    }
+    return $chains
+}
+set removed_cells {}
+set chain_nets {}
+set chains [delay_chains $block $chain_span_limit]
+foreach chain $chains {
+    set input_net [[[lindex $chain 0] findITerm A] getNet]
+    set output_net [[[lindex $chain end] findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    set dead_nets {}
+    foreach cell $chain {
+        lappend dead_nets [[$cell findITerm X] getNet]
+        lappend removed_cells [$cell getName]
+        odb::dbInst_destroy $cell
+    }
+    foreach net $dead_nets {
+        odb::dbNet_destroy $net
+    }
+    lappend chain_nets [$input_net getName]
+}
+puts "ECO: [llength $chains] chains of repair buffers removed, [llength $removed_cells] cells"
+
 # Time the extracted wires, and a net that repair changes on its pins' places
 # A changed net is estimated as placement estimates it, short of the detours
 # that the router may take again; the extraction of the final database shows them.
@@ -111,14 +189,187 @@ estimate_parasitics -placement
 read_extraction 6_route
 report_timing_summary $build_dir/eco_timing_before.txt
 
+# Find the registers that a clock port reaches, through buffers and gates
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$iterm isInputSignal] || [$master isBlock]} {
+                continue
+            }
+            if {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+                lappend sinks $iterm
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Pull the always-on registers toward the mean clock arrival
+# The tree balances the always-on branch, a chain of delay buffers from the
+# det_clk port, against the core clock gate's branch on the placement
+# estimate. Routed, run 16's always-on registers arrived 0.64 ns after the
+# mean of all registers at the slow corner, over the 0.5 ns that a port
+# register may lie from it. Buffers come out of the chain until its latest
+# register is within 0.35 ns, and its earliest no more than 0.4 ns ahead.
+set port_net [[$block findBTerm det_clk] getNet]
+set delay_chain {}
+set net $port_net
+while 1 {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} {
+        break
+    }
+    lappend delay_chain $next
+    set net [[$next findITerm X] getNet]
+    if {[llength [$net getITerms]] != 2} {
+        break
+    }
+}
+sta::find_timing
+set all_arrivals [lmap iterm [clock_sinks $port_net] {pin_arrival $iterm}]
+set mean_all [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+set chain_arrivals [lmap iterm [clock_sinks [[[lindex $delay_chain end] findITerm X] getNet]] {pin_arrival $iterm}]
+set late [expr {[tcl::mathfunc::max {*}$chain_arrivals] - $mean_all}]
+set early [expr {[tcl::mathfunc::min {*}$chain_arrivals] - $mean_all}]
+set chain_delay [expr {([pin_arrival [[lindex $delay_chain end] findITerm X]] - [pin_arrival [[lindex $delay_chain 0] findITerm A]]) / [llength $delay_chain]}]
+set removable [expr {max(0, int(ceil(($late - 0.35) / $chain_delay)))}]
+while {$removable > 0 && $early - $removable * $chain_delay < -0.4} {
+    incr removable -1
+}
+set removable [expr {min($removable, [llength $delay_chain] - 2)}]
+puts [format "ECO: always-on registers %.3f to %.3f ns from the mean arrival, %d delay buffers of %.3f ns, %d taken out" \
+    $early $late [llength $delay_chain] $chain_delay $removable]
+if {$removable > 0} {
+    set keep [lindex $delay_chain 0]
+    set survivor [[$keep findITerm X] getNet]
+    set resume [lindex $delay_chain [expr {$removable + 1}]]
+    [$resume findITerm A] disconnect
+    foreach cell [lrange $delay_chain 1 $removable] {
+        set net [[$cell findITerm X] getNet]
+        lappend removed_cells [$cell getName]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    [$resume findITerm A] connect $survivor
+    lappend chain_nets [$survivor getName]
+}
+
+# Note the cells, and load the global routes for incremental routing
+set before [cell_states $block]
+global_route -start_incremental
+
+# Mark the chains' input nets for the router
+# Their loads moved before the router was loaded, so one load of each is
+# connected again to tell it.
+foreach name $chain_nets {
+    set net [$block findNet $name]
+    set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    $load disconnect
+    $load connect $net
+}
+
+# Put a buffer between a clock net and some of its loads
+# The resizer's insert_buffer stops on the extracted parasitics (EST-0104),
+# so the cell and its net are made here and timed on the placement estimate.
+proc buffer_clock_loads {block master_name net iterms name x y} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Delay the macro clock pins that lead their registers by too much
+# Routing adds less delay to some macro branches than the tree's allowance:
+# run 16's routed u_bm0 and u_bm3 pins led by 1.02 to 1.07 ns against 0.8.
+# A buffer goes between each such pin and its leaf net.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend macro_clock_pins [list $inst $iterm]
+        }
+    }
+}
+sta::find_timing
+set trims 0
+foreach entry $macro_clock_pins {
+    lassign $entry inst iterm
+    set lead [expr {[mean_arrival [capture_registers $inst]] - [pin_arrival $iterm]}]
+    if {$lead - $macro_clock_lead > 0.15} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        set offset [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? -6000 : 6000}]
+        buffer_clock_loads $block $macro_trim_cell [$iterm getNet] [list $iterm] eco_macro_clock_trim_$trims \
+            $pin_x [expr {$pin_y + $offset}]
+        puts [format "ECO: %s %s led by %.3f ns, trim buffer added" [$inst getName] [[$iterm getMTerm] getName] $lead]
+        incr trims
+    }
+}
+
+# Buffer the clock sinks whose slew is over the aim
+# Some leaf clusters spread wide enough that their far registers see over
+# 150 ps at the typical corner (run 16: 192 ps); the slow corner's slew over
+# 170 ps marks them. A buffer amid those sinks drives them.
+set clock_slew_aim 0.170
+set slow_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $clock_slew_aim} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+    }
+}
+set sink_buffers 0
+dict for {net_name iterms} $slow_sinks {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set count [llength $iterms]
+    buffer_clock_loads $block sg13g2_buf_8 [$block findNet $net_name] $iterms eco_clock_sink_buffer_$sink_buffers \
+        [expr {round(([join $xs +]) / $count)}] [expr {round(([join $ys +]) / $count)}]
+    puts "ECO: $count clock sinks on $net_name over [format %.3f $clock_slew_aim] ns of slew, buffered"
+    incr sink_buffers
+}
+
+# Time the new clock nets on the placement estimate, the rest as extracted
+estimate_parasitics -placement
+read_extraction 6_route
+
 # Repair slew, capacitance and fanout, setup by sizing and pin swaps, then hold
 # Capacitance keeps a tenth of its limit for the changed nets' new routes,
 # and slew three tenths, 1.75 ns at the slow corner, which buffers the
 # single-drive gates on long nets (run 16: 2.2 ns on a crossing net, 1.7 ns
 # of setup). Setup repair with buffering did not end its first pass in six
 # minutes on this database.
-set before [cell_states $block]
-global_route -start_incremental
 set_dont_use $dont_use_cells
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
@@ -147,7 +398,7 @@ foreach inst $locked {
 # net that a pin left or joined
 set after [cell_states $block]
 dict for {name state} $before {
-    if {![dict exists $after $name]} {
+    if {![dict exists $after $name] && $name ni $removed_cells} {
         error "ECO: repair removed cell $name"
     }
 }
@@ -178,6 +429,9 @@ dict for {name state} $after {
             }
         }
     }
+}
+foreach name $chain_nets {
+    dict set touched $name 1
 }
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
