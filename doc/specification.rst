@@ -930,6 +930,49 @@ holds each routed pin to 0.8 ns within 0.2 ns. Hold repair at the macro pins
 mends what is left, with the delay cells that the rest of the flow keeps
 out.
 
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage times the routed database on its own extraction and makes
+four changes to the clock and the repair buffers before it sizes, buffers
+and routes again. Each counts from what the extraction shows, not from a
+fixed list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - rule
+     - on run 16's routed database (trial)
+   * - repair-buffer chains
+     - three or more single-load ``rebuffer`` cells in a row within 40 um
+       come out, and their loads join the chain's input net
+     - 3 chains, 32 cells; twelve of them, 1.3 ns, lay on the worst term path
+   * - always-on branch
+     - delay buffers come out of the chain from the ``det_clk`` port until
+       its registers arrive within 0.35 ns of the mean of all ``det_clk``
+       registers, and none more than 0.4 ns ahead of it
+     - registers 0.63 to 0.67 ns after the mean, 4 of 43 buffers of
+       0.105 ns out
+   * - macro clock pins
+     - a pin that leads its own capture registers by more than 0.95 ns gets
+       an ``sg13g2_buf_1`` between it and its leaf net
+     - 12 pins of ``u_bm0``, ``u_bm1``, ``u_bm3`` and ``u_smp1``, which led
+       by 1.00 to 1.14 ns
+   * - clock sinks
+     - the sinks of a leaf net over 170 ps of slew at the slow corner (about
+       150 ps at typical) get an ``sg13g2_buf_8`` amid them
+     - 6 leaf nets, one sink each
+
+The tree stage balances the always-on branch against the switched clock
+gate's branch on placement's estimate, and routing then slows the delay
+chain more than the gate's branch. The macro trims correct the lead
+allowance of the tree stage per pin, where routing added less than 0.25 ns.
+
+Slew repair in the ECO keeps three tenths of the slew limit, and slew repair
+on the global routes two fifths, so that single-drive gates on long nets
+are buffered. Capacitance keeps a tenth and a fifth.
+
 Power grid
 ~~~~~~~~~~
 
