@@ -21,10 +21,52 @@ proc extract_in_child {name} {
     unset ::env(ECO_EXTRACT)
 }
 
-proc read_extraction {name} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build_dir/$name.spef
+proc read_extraction {name {changed_nets {}}} {
+    set file $::build_dir/$name.spef
+    if {[llength $changed_nets] > 0} {
+        set file $::build_dir/${name}_unchanged.spef
+        spef_without $::build_dir/$name.spef $file $changed_nets
     }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $file
+    }
+}
+
+# Copy an extraction without some nets
+# A net whose pins changed keeps its old wire in the extraction, which would
+# load its driver as before, so it is left out and estimated instead.
+proc spef_without {source target names} {
+    set dropped [dict create]
+    foreach name [lsort -unique $names] {
+        dict set dropped $name 1
+        dict set dropped [string map {\\ ""} $name] 1
+    }
+    set input [open $source]
+    set output [open $target w]
+    set in_name_map 0
+    set skip 0
+    set count 0
+    while {[gets $input line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_name_map 1
+        } elseif {$in_name_map && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+            if {[dict exists $dropped $name] || [dict exists $dropped [string map {\\ ""} $name]]} {
+                dict set dropped $index 1
+            }
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set in_name_map 0
+            set skip [dict exists $dropped $net]
+            incr count $skip
+        }
+        if {!$skip} {
+            puts $output $line
+        } elseif {$line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $input
+    close $output
+    puts "ECO: [llength [lsort -unique $names]] changed nets estimated, $count left out of the extraction"
 }
 
 # Count the wires that the detailed router would misread
@@ -283,6 +325,7 @@ foreach name $chain_nets {
     $load disconnect
     $load connect $net
 }
+set changed_nets $chain_nets
 
 # Put a buffer between a clock net and some of its loads
 # The resizer's insert_buffer stops on the extracted parasitics (EST-0104),
@@ -325,6 +368,7 @@ foreach entry $macro_clock_pins {
         lassign [$iterm getAvgXY] found pin_x pin_y
         set box [$inst getBBox]
         set offset [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? -6000 : 6000}]
+        lappend changed_nets [[$iterm getNet] getName]
         buffer_clock_loads $block $macro_trim_cell [$iterm getNet] [list $iterm] eco_macro_clock_trim_$trims \
             $pin_x [expr {$pin_y + $offset}]
         puts [format "ECO: %s %s led by %.3f ns, trim buffer added" [$inst getName] [[$iterm getMTerm] getName] $lead]
@@ -354,15 +398,65 @@ dict for {net_name iterms} $slow_sinks {
         lappend ys $y
     }
     set count [llength $iterms]
+    lappend changed_nets $net_name
     buffer_clock_loads $block sg13g2_buf_8 [$block findNet $net_name] $iterms eco_clock_sink_buffer_$sink_buffers \
         [expr {round(([join $xs +]) / $count)}] [expr {round(([join $ys +]) / $count)}]
     puts "ECO: $count clock sinks on $net_name over [format %.3f $clock_slew_aim] ns of slew, buffered"
     incr sink_buffers
 }
 
-# Time the new clock nets on the placement estimate, the rest as extracted
+# Time the changed nets on the placement estimate, the rest as extracted
 estimate_parasitics -placement
-read_extraction 6_route
+read_extraction 6_route $changed_nets
+
+# Buffer the weak drivers of long nets on failing paths
+# The term paths of run 17's routed database ran through sg13g2_xor2_1
+# cells, which have no stronger size, each driving one long net: 185 fF
+# across the middle macro row (2.37 ns of slew, 1.85 ns) and 118 fF along
+# the row (1.51 ns, 1.24 ns). A buffer beside such a driver takes the wire.
+# A second round takes the drivers that the first one leaves on the paths
+# that still fail.
+set weak_slew 0.6
+set weak_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+    set weak_nets [dict create]
+    foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach pin [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            if {[string match {*_[12]} [[[$iterm getInst] getMaster] getName]] && [get_property $pin slew_max] > $weak_slew} {
+                dict set weak_nets [$net getName] 1
+            }
+        }
+    }
+    foreach net_name [dict keys $weak_nets] {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set name eco_weak_driver_buffer_$weak_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend changed_nets $net_name
+        incr weak_buffers
+    }
+    puts "ECO: round $round buffered [dict size $weak_nets] weak drivers of long nets on failing paths"
+    estimate_parasitics -placement
+    read_extraction 6_route $changed_nets
+}
 
 # Repair slew, capacitance and fanout, setup by sizing and pin swaps, then hold
 # Capacitance keeps a tenth of its limit for the changed nets' new routes,
