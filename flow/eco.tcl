@@ -463,13 +463,17 @@ for {set round 1} {$round <= 2} {incr round} {
 # and slew three tenths, 1.75 ns at the slow corner, which buffers the
 # single-drive gates on long nets (run 16: 2.2 ns on a crossing net, 1.7 ns
 # of setup). Setup repair with buffering did not end its first pass in six
-# minutes on this database.
+# minutes on this database. Hold keeps 0.15 ns, against 0.05 ns before
+# routing: the new clock buffers are timed on the placement estimate, and on
+# run 16's database the trimmed u_bm1 pins' data inputs then missed hold by
+# up to 0.06 ns once routed.
+set eco_hold_margin 0.15
 set_dont_use $dont_use_cells
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
 unset_dont_use $dont_use_cells
 set_dont_use $dont_use_after_hold
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
 # Legalise new and resized cells around the others
 set locked {}
