@@ -162,3 +162,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers; sign-off: routing, DRC and LVS clean, 2 antenna nets
      - 1,388,600 um2 of cells, 58.8% of the core after the tree
      - r16_repair_on_routes.rst
+   * - 17
+     - clean clone, ``make signoff`` to the hand-off views, stopped before sign-off; slew reserve on the global routes, ECO clock changes
+     - -0.61 ns after the tree; -0.78 / -21.4 ns on the global routes after repair; -1.92 ns extracted, -1.89 / -28.2 ns after the ECO
+     - +3.15 ns extracted
+     - -0.03 ns slow (7 endpoints at ``u_bm1``), -0.02 ns fast after the ECO
+     - 0
+     - 0 router markers, 0 antenna nets after the ECO
+     - as run 16
+     - r17_eco_clock_and_weak_drivers.rst
