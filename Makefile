@@ -40,7 +40,7 @@ place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
 cts: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/6_eco.odb
+eco: $(BUILD_DIR)/6_eco2.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/6_final_units.png
 
@@ -97,6 +97,9 @@ $(BUILD_DIR)/6_route.inputs: FORCE
 $(BUILD_DIR)/6_eco.inputs: FORCE
 	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS))
 
+$(BUILD_DIR)/6_eco2.inputs: FORCE
+	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS) second pass)
+
 $(BUILD_DIR)/6_final.inputs: FORCE
 	$(call record,$(FINAL_INPUTS),)
 
@@ -133,7 +136,11 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/6_groute.odb $(BUILD_DIR)/6_route.inputs
 $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco.inputs
 	$(call stage,6_eco,$(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_final.inputs
+# Repair once more on the first ECO's own extraction
+$(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco2.inputs
+	$(call stage,6_eco2,ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco2.odb $(BUILD_DIR)/6_final.inputs
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl

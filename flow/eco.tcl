@@ -131,13 +131,28 @@ proc route_violations {report} {
     return $count
 }
 
+# Name the pass, its databases and reports
+# The first pass reads the routed database, and a second one the first's,
+# timed on its own extraction. The second leaves the clock as the first set it.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
+set eco_first_pass [expr {$eco_input eq "6_route"}]
+regsub {^6_} $eco_output {} eco_name
+if {$eco_first_pass} {
+    set eco_input_drc route_drc.rpt
+} elseif {[file exists $build_dir/eco_antenna_drc.rpt]} {
+    set eco_input_drc eco_antenna_drc.rpt
+} else {
+    set eco_input_drc eco_drc.rpt
+}
+
 # Extract the routed wires
 set start [clock seconds]
-extract_in_child 6_route
+extract_in_child $eco_input
 puts "ECO: extraction took [expr {[clock seconds] - $start}] s"
 
 read_corner_libraries
-read_db $build_dir/6_route.odb
+read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -228,8 +243,8 @@ puts "ECO: [llength $chains] chains of repair buffers removed, [llength $removed
 # that the router may take again; the extraction of the final database shows them.
 remove_fillers
 estimate_parasitics -placement
-read_extraction 6_route
-report_timing_summary $build_dir/eco_timing_before.txt
+read_extraction $eco_input
+report_timing_summary $build_dir/${eco_name}_timing_before.txt
 
 # Find the registers that a clock port reaches, through buffers and gates
 proc clock_sinks {net} {
@@ -359,6 +374,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+if {!$eco_first_pass} {
+    set macro_clock_pins {}
+}
 sta::find_timing
 set trims 0
 foreach entry $macro_clock_pins {
@@ -407,7 +425,7 @@ dict for {net_name iterms} $slow_sinks {
 
 # Time the changed nets on the placement estimate, the rest as extracted
 estimate_parasitics -placement
-read_extraction 6_route $changed_nets
+read_extraction $eco_input $changed_nets
 
 # Buffer the weak drivers of long nets on failing paths
 # The term paths of run 17's routed database ran through sg13g2_xor2_1
@@ -455,7 +473,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     puts "ECO: round $round buffered [dict size $weak_nets] weak drivers of long nets on failing paths"
     estimate_parasitics -placement
-    read_extraction 6_route $changed_nets
+    read_extraction $eco_input $changed_nets
 }
 
 # Repair slew, capacitance and fanout, setup by sizing and pin swaps, then hold
@@ -538,7 +556,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts "ECO: $changed_cells cells new, resized, moved or rewired; [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco_name}_congestion.rpt
 
 # Fill the rows again
 filler_placement $fill_cells
@@ -556,11 +574,11 @@ set eco_route_iterations 10
 if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
     set eco_route_iterations $::env(ECO_ROUTE_ITERATIONS)
 }
-detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
 
 # Keep the ECO only if routing is no worse than before
-set routed [route_violations $build_dir/route_drc.rpt]
-set repaired [route_violations $build_dir/eco_drc.rpt]
+set routed [route_violations $build_dir/$eco_input_drc]
+set repaired [route_violations $build_dir/${eco_name}_drc.rpt]
 puts "ECO: $repaired routing violations, against $routed after detailed routing"
 if {$repaired > $routed} {
     error "ECO: routing leaves $repaired violations, more than the $routed of the routed database"
@@ -570,7 +588,7 @@ if {$repaired > $routed} {
 # Diodes need free sites, so the fill comes out first. Trial on run 16's
 # first routed database: 44 nets to 4, routed clean in 20 minutes.
 # Run 16 left 2 of 43 nets after one round, so a second round takes those.
-set antenna_nets [check_antennas -report_file $build_dir/eco_antenna_before.rpt]
+set antenna_nets [check_antennas -report_file $build_dir/${eco_name}_antenna_before.rpt]
 puts "ECO: $antenna_nets nets break antenna rules after routing"
 set antenna_round 0
 while {$antenna_nets > 0 && $antenna_round < 2} {
@@ -580,19 +598,19 @@ while {$antenna_nets > 0 && $antenna_round < 2} {
     filler_placement $fill_cells
     connect_supplies $block
     check_placement -verbose
-    detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/eco_antenna_drc.rpt -verbose 1
-    set repaired [route_violations $build_dir/eco_antenna_drc.rpt]
+    detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/${eco_name}_antenna_drc.rpt -verbose 1
+    set repaired [route_violations $build_dir/${eco_name}_antenna_drc.rpt]
     puts "ECO: $repaired routing violations after antenna repair round $antenna_round"
     if {$repaired > $routed} {
         error "ECO: antenna repair leaves $repaired routing violations, more than the $routed of the routed database"
     }
-    set antenna_nets [check_antennas -report_file $build_dir/eco_antenna_round$antenna_round.rpt]
+    set antenna_nets [check_antennas -report_file $build_dir/${eco_name}_antenna_round$antenna_round.rpt]
     puts "ECO: $antenna_nets nets break antenna rules after round $antenna_round"
 }
-puts "ECO: [check_antennas -report_file $build_dir/eco_antenna.rpt] nets break antenna rules"
-write_db $build_dir/6_eco.odb
+puts "ECO: [check_antennas -report_file $build_dir/${eco_name}_antenna.rpt] nets break antenna rules"
+write_db $build_dir/$eco_output.odb
 
 # Report timing on the extracted ECO wires
-extract_in_child 6_eco
-read_extraction 6_eco
-report_timing_summary $build_dir/eco_timing_after.txt
+extract_in_child $eco_output
+read_extraction $eco_output
+report_timing_summary $build_dir/${eco_name}_timing_after.txt
