@@ -933,10 +933,12 @@ out.
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage times the routed database on its own extraction and makes
-four changes to the clock and the repair buffers before it sizes, buffers
-and routes again. Each counts from what the extraction shows, not from a
-fixed list.
+The ECO stage runs in two passes. The first times the routed database on
+its own extraction and makes four changes to the clock and the repair
+buffers, then buffers weak drivers, sizes, repairs hold and routes again.
+The second pass does the same on the first pass's routed result and its
+extraction, except that it leaves the clock as the first pass set it. Each
+change counts from what the extraction shows, not from a fixed list.
 
 .. list-table::
    :header-rows: 1
@@ -963,6 +965,12 @@ fixed list.
      - the sinks of a leaf net over 170 ps of slew at the slow corner (about
        150 ps at typical) get an ``sg13g2_buf_8`` amid them
      - 6 leaf nets, one sink each
+   * - weak drivers
+     - a single- or double-drive cell on a failing path with over 0.6 ns of
+       output slew at slow gets an ``sg13g2_buf_8`` beside it, which takes
+       its loads; two rounds a pass
+     - on run 17's routed database: 52 and 7 drivers, estimated
+       ``det_clk`` slack -1.89 to -0.25 ns
 
 The tree stage balances the always-on branch against the switched clock
 gate's branch on placement's estimate, and routing then slows the delay
@@ -971,7 +979,10 @@ allowance of the tree stage per pin, where routing added less than 0.25 ns.
 
 Slew repair in the ECO keeps three tenths of the slew limit, and slew repair
 on the global routes two fifths, so that single-drive gates on long nets
-are buffered. Capacitance keeps a tenth and a fifth.
+are buffered. Capacitance keeps a tenth and a fifth. Hold is repaired with
+0.15 ns of margin in each pass. Nets whose pins a pass changes are left out
+of the extraction that it reads and are timed on placement's estimate until
+the next extraction.
 
 Power grid
 ~~~~~~~~~~
