@@ -131,7 +131,7 @@ proc route_violations {report} {
     return $count
 }
 
-# Name the pass, its databases and reports
+# Name the pass, its databases, reports and new cells
 # The first pass reads the routed database, and a second one the first's,
 # timed on its own extraction. The second leaves the clock as the first set it.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
@@ -417,7 +417,7 @@ dict for {net_name iterms} $slow_sinks {
     }
     set count [llength $iterms]
     lappend changed_nets $net_name
-    buffer_clock_loads $block sg13g2_buf_8 [$block findNet $net_name] $iterms eco_clock_sink_buffer_$sink_buffers \
+    buffer_clock_loads $block sg13g2_buf_8 [$block findNet $net_name] $iterms ${eco_name}_clock_sink_buffer_$sink_buffers \
         [expr {round(([join $xs +]) / $count)}] [expr {round(([join $ys +]) / $count)}]
     puts "ECO: $count clock sinks on $net_name over [format %.3f $clock_slew_aim] ns of slew, buffered"
     incr sink_buffers
@@ -457,7 +457,7 @@ for {set round 1} {$round <= 2} {incr round} {
         set net [$block findNet $net_name]
         set driver [$net getFirstOutput]
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        set name eco_weak_driver_buffer_$weak_buffers
+        set name ${eco_name}_weak_driver_buffer_$weak_buffers
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set output [odb::dbNet_create $block ${name}_net]
         foreach iterm $loads {
