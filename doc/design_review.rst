@@ -36,8 +36,10 @@ First review
        clock pin is trimmed to its own registers. Run 16 closes the row:
        routed leads of 0.645 to 1.072 ns, 24 hold cells at macro pins, and
        sign-off's hold passes in every mode at slow, fast and typical
-       (worst +0.049 ns). The clock-tree check still lists four pins more
-       than 0.2 ns over the 0.8 ns aim.
+       (worst +0.049 ns). Since run 17 the ECO trims each routed pin that
+       leads by more than 0.95 ns; in run 18 the leads are 0.671 to
+       0.981 ns, the clock-tree check finds no miss, and sign-off's hold
+       passes in every mode and corner (worst +0.015 ns).
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

@@ -10,8 +10,8 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is not signed off. Run 16 is the latest whole sign-off with a
-record (``runs/r16_repair_on_routes.rst``), and ``signoff/pending`` lists
+The block is not signed off. Run 18 is the latest whole sign-off with a
+record (``runs/r18_weak_drivers.rst``), and ``signoff/pending`` lists
 every open figure. Figures below name the run that made them, and later runs
 replace them.
 
@@ -93,7 +93,7 @@ every pin's exact place.
      - 0
 
 Pins are at least two routing tracks apart. Within a region the pin placer
-packs the pins together. In run 16's floorplan, 104 of the 115 west pins lie
+packs the pins together. In the floorplan of runs 16 to 18, 104 of the 115 west pins lie
 between y = 567 and 654 um, and the eleven that have no load when the pins
 are placed (``scan_in[9:0]``, which the scan stitch connects later, and the
 unread ``htrans[0]``) lie between y = 1,062 and 1,070 um.
@@ -151,7 +151,7 @@ back-to-back four-pass detection. Static drop is linear in current, so the
 block is held to 1.6% (19.2 mV at 1.2 V) at the workload's power, with each
 tap held at the supply voltage. Your grid's drop up to the taps adds to the
 block's, so your grid must keep to its own share of the chip's budget at the
-taps. Run 16 measured 0.80% on ``VDD_SW``, 0.81% on ``VSS`` and 0.87% on
+taps. Run 18 measured 0.81% on ``VDD_SW``, 0.81% on ``VSS`` and 0.85% on
 ``VDD_AON`` (an estimate, see Figures that are estimates), with 10 um
 TopMetal2 straps on the switched grid. Run 13, with 2 um straps, had
 measured 2.56% and 2.58% on the switched rail and ground.
@@ -391,7 +391,7 @@ The block has ten scan chains. Each stays inside one domain and one clock.
    * - chains
      - domain
      - clock
-     - flops a chain, run 16 (run 3)
+     - flops a chain, run 18 (run 3)
    * - 0 to 7
      - switched (``u_core``)
      - ``det_clk``
@@ -425,7 +425,7 @@ To test:
    because shifting replaces the bus registers.
 
 The scan-shift check (``scripts/netlist_sim.sh scan``) shifts a pattern
-through every chain of the final netlist from reset. It passed on run 16's
+through every chain of the final netlist from reset. It passed on run 18's
 netlist.
 
 Memory BIST
@@ -440,7 +440,7 @@ cycles (43 us). The streaming ports are disabled while it runs.
 When it ends the block raises the ``MBIST_END`` event. Then read
 ``MBIST_RESULT``, with one fail bit per macro (SMP0 to SMP3, AP0, AP1, BM0
 to BM3, B0 to B4), and ``STATUS.MBIST_FAIL``. The memory BIST check
-(``scripts/netlist_sim.sh mbist``) passed on run 16's final netlist and
+(``scripts/netlist_sim.sh mbist``) passed on run 18's final netlist and
 fails with a stuck bit in a macro model.
 
 IR maps
@@ -451,11 +451,11 @@ IR maps
 ``build/ir_maps/ir_VDD_SW.png``, ``ir_VDD_AON.png`` and ``ir_VSS.png``.
 Each map names the workload run, mode, corner and power that gave it, and
 the script prints each rail's worst drop at that power and at 1.25 times it.
-``make signoff`` draws them after sign-off. Run 16's maps are in
-``runs/r16_ir_VDD_SW.png``, ``runs/r16_ir_VSS.png`` and
-``runs/r16_ir_VDD_AON.png``. Its worst drops were 9.65 mV on ``VDD_SW`` near
-(2,908, 208) um, 9.73 mV on ``VSS`` near (2,751, 234) um and 10.43 mV on
-``VDD_AON`` in the always-on column near (70, 638) um, at 190.8 mW from the
+``make signoff`` draws them after sign-off. Run 18's maps are in
+``runs/r18_ir_VDD_SW.png``, ``runs/r18_ir_VSS.png`` and
+``runs/r18_ir_VDD_AON.png``. Its worst drops were 9.67 mV on ``VDD_SW`` near
+(2,925, 208) um, 9.76 mV on ``VSS`` near (2,751, 234) um and 10.22 mV on
+``VDD_AON`` in the always-on column near (11, 639) um, at 191.4 mW from the
 workload run at the typical corner.
 
 Figures that are estimates

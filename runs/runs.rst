@@ -171,3 +171,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers, 0 antenna nets after the ECO
      - as run 16
      - r17_eco_clock_and_weak_drivers.rst
+   * - 18
+     - clean clone, ``make signoff`` with ``--record``: ECO with weak drivers buffered, GDS, views, whole sign-off, own checks
+     - -1.92 ns routed; -0.42 / -3.14 ns after the ECO; sign-off -0.47 ns (31 endpoints, -5.18 ns)
+     - +3.15 ns extracted; sign-off passes
+     - sign-off passes in every mode and corner (+0.015 ns); 199 hold buffers in the ECO
+     - 0
+     - 0 router markers; sign-off: routing, DRC and LVS clean, 1 antenna net
+     - 1,404,630 um2 of cells
+     - r18_weak_drivers.rst

@@ -1,0 +1,145 @@
+Run 18: weak drivers buffered in the ECO, and a second ECO pass
+================================================================
+
+Run 18 is a whole ``make signoff`` from a clean clone of main at 8 threads
+(``ROUTE_ITERATIONS=6``, ``SIGNOFF_ARGS=--record``), with the sign-off and
+the project's own checks. The ECO fix of run 17 was pulled into its clone
+before the ECO stage ran. Run 18b restarts a copy of run 18's build folder
+from the stage that the next fix added, a second ECO pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stages
+     - commit
+   * - 18
+     - synthesis to detailed routing
+     - 862b626 (the same stages as run 17's from global routing)
+   * - 18
+     - ECO, final database, GDS, extraction, views, sign-off, own checks
+     - a985c9a
+   * - 18b
+     - second ECO pass onward, with the pending list of 9e4d1a1
+     - 57beb22
+
+Placement, the tree, the global routes and the routed database are the
+same as run 17's, figure for figure (``det_clk`` -1.92 / -43.08 ns extracted
+before the ECO). The layout picture of run 16, ``runs/r16_units.png``, holds
+for both.
+
+ECO with the weak drivers buffered
+----------------------------------
+
+The ECO buffered 52 and then 7 weak drivers on the failing paths, repaired
+hold with 0.15 ns of margin (199 hold buffers) and routed 1,910 changed nets
+to 0 violations. Its two antenna rounds took the antenna nets from 60 to 8
+to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``det_clk``, slow corner
+     - run 17 (ECO without the rule)
+     - run 18
+   * - setup after the ECO, extracted (flow)
+     - -1.89 / -28.2 ns, 45 endpoints
+     - -0.42 / -3.14 ns, 16 endpoints
+   * - setup, sign-off (``func``, 5% derate)
+     - not run
+     - -0.47 ns, 31 of 16,292 endpoints, -5.18 ns in all
+   * - hold after the ECO, extracted (flow)
+     - -0.03 ns slow, -0.02 ns fast
+     - -0.05 ns slow (6 ``u_bm1`` ``A_DIN``), -0.01 ns fast
+   * - hold, sign-off
+     - not run
+     - +0.015 ns worst, every mode and corner
+
+Sign-off's hold passes (+0.015 ns) where the flow's report on its own
+extraction reads -0.05 ns at ``u_bm1``. The cause of the difference was not
+looked into, and the verdict is sign-off's.
+
+Run 18's sign-off
+-----------------
+
+``SIGNOFF FAIL``: 23 groups pass. ``crossings``, ``clocks`` and
+``electrical`` fail only on their pending rows from run 16, which sign-off
+asks to remove, because nothing fails under them any more: scan chain 9 ends
+on the synchroniser's second stage, the worst clock slew is 88 ps at typical
+(run 16: 191.7 ps), and no pin is over the slew or capacitance limits.
+``antenna`` is open with one net (``u_core.smp_dout3[58]`` on Metal3,
+209.65 against 200), and ``slack`` with the setup miss above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 16
+     - run 18
+   * - setup, ``func`` slow
+     - -2.19 ns, 99 endpoints
+     - -0.47 ns, 31 endpoints
+   * - hold, worst of every mode and corner
+     - +0.049 ns
+     - +0.015 ns
+   * - clock slew, typical
+     - 191.7 ps
+     - 88.1 ps
+   * - register clock skew
+     - 0.715 ns
+     - 0.528 ns
+   * - port skew
+     - 0.457 ns
+     - 0.206 ns
+   * - slew and capacitance pins over the limits
+     - 26 and 14
+     - 0 and 0
+   * - antenna nets
+     - 2
+     - 1
+   * - static IR drop, worst rail
+     - 0.87%
+     - 0.85%
+   * - power at typical, workload
+     - 190.8 mW
+     - 191.4 mW
+   * - cell area
+     - 1,388,600 um2
+     - 1,404,630 um2
+   * - routing, DRC, LVS
+     - clean
+     - clean
+
+Own checks
+----------
+
+``scripts/own_checks.sh`` after run 18's sign-off: all ten pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan_shift``, ``reset_unknowns``, ``power_cycle``, ``netlist_mbist``
+     - pass (``power_cycle`` 822 s)
+   * - ``clock_tree``
+     - pass: port registers within 0.254 ns of the mean at slow, macro pin
+       leads 0.671 to 0.981 ns, ``det_clk`` skew 0.517 ns at slow
+   * - ``floorplan``, ``upf_final``, ``upf_handoff``, ``handoff``
+     - pass
+   * - ``ir_maps``
+     - pass: ``VDD_SW`` 9.67 mV (0.81%), ``VSS`` 9.76 mV (0.81%),
+       ``VDD_AON`` 10.22 mV (0.85%) at 191.4 mW, maps in
+       ``runs/r18_ir_*.png``
+
+Second ECO pass
+---------------
+
+The first pass times its changes on placement's estimate, and routing then
+moves them: the worst path after it read -0.25 ns in the pass and -0.42 ns
+extracted, and ``u_bm1``'s ``A_DIN`` had 0.15 ns of hold in the pass and
+-0.05 ns extracted. A second pass (57beb22) repeats the weak-driver rounds,
+the repair and hold on the first pass's routed result and its own
+extraction, and leaves the clock as the first pass set it: on run 18's
+database it took out no buffer chain and no delay buffer (the always-on
+registers lay 0.23 to 0.27 ns after the mean), and trimmed no macro pin.

@@ -10,48 +10,50 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 16 by unit and domain, routing hidden](runs/r16_units.png)
+![Cells by unit and domain, routing hidden](runs/r16_units.png)
 
-The picture shows run 16's final placement: the always-on column and strips
-(`u_aon`, teal) at the west edge and along the north and south edges, the
-three rows of SRAM macros, and the switched units between them.
+The picture shows the final placement of runs 16 to 18, which share it: the
+always-on column and strips (`u_aon`, teal) at the west edge and along the
+north and south edges, the three rows of SRAM macros, and the switched units
+between them.
 
 ## Targets
 
-Run 16 is the latest whole run, one `make signoff` from a clean checkout
-of main, restarted six times from the stage that a fix changed; its stages
-match commit a202a9a. Its record is `runs/r16_repair_on_routes.rst`, and
-`runs/signoff.csv` holds its figures. Timing is at the slow corner in
-`func`, with 5% derate and the specification's uncertainty, from sign-off
-unless the row names the flow.
+Run 18 is the latest whole run, one `make signoff` from a clean clone of
+main with the sign-off and the project's own checks; its stages match
+commit a985c9a (the ECO fix was pulled into the clone before the ECO ran).
+Its record is `runs/r18_weak_drivers.rst`, and `runs/signoff.csv` holds its
+figures. Timing is at the slow corner in `func`, with 5% derate and the
+specification's uncertainty, from sign-off unless the row names the flow.
 
-| target | specification | run 16 | verdict |
+| target | specification | run 18 | verdict |
 |---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -2.19 ns, 99 of 16,292 endpoints, all `u_bm_unit` term registers (flow: -0.61 ns after the tree, -1.34 ns on the global routes, -1.92 ns after the ECO) | open |
+| detector clock | 8.333 ns (120 MHz) | -0.47 ns, 31 of 16,292 endpoints, all `u_bm_unit` term registers (flow: -0.78 ns on the global routes, -1.92 ns routed, -0.42 ns after the ECO) | open |
 | bus clock | 13.333 ns (75 MHz) | met, with recovery from `hresetn` | pass |
-| hold, every mode and corner | no negative slack | +0.049 ns worst, 987 hold cells | pass |
-| macro clock lead | about 0.8 ns at slow | 0.645 to 1.072 ns per macro against its own capture registers, routed (own check: 4 pins over 1.0 ns) | hold passes, check open |
-| port registers | within 0.5 ns of the mean arrival | sign-off's port skew passes; the own check finds `u_pwr_seq.count[7]` 0.637 ns off | check open |
-| clock slew | at most 150 ps at typ | 191.7 ps on 4 of 7,391 clock pins | open |
-| slew and capacitance | kit limits | 26 slew and 14 capacitance pins over at slow | open |
+| hold, every mode and corner | no negative slack | +0.015 ns worst | pass |
+| macro clock lead | about 0.8 ns at slow | 0.671 to 0.981 ns per macro against its own capture registers (clock-tree check) | pass |
+| port registers | within 0.5 ns of the mean arrival | 0.254 ns at slow (clock-tree check); sign-off's port skew 0.206 ns | pass |
+| clock slew | at most 150 ps at typ | 88.1 ps | pass |
+| slew and capacitance | kit limits | no pin over | pass |
 | pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`, bench `workload`) | pass |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`, bench `workload`) | pass |
-| die area | at most 5,160,000 um2 | 5,153,460 um2, 4,514.4 x 1,141.6 um (aspect 3.95) | pass |
+| die area | at most 5,160,000 um2 | 5,153,458 um2, 4,514.4 x 1,141.6 um (aspect 3.95) | pass |
 | cells | about 32,000 (limits file 64,000) | 72,137 synthesised cells at `SM_W` = 9 (sign-off accepts up to 96,000) | open |
 | global route overflow | none | 0 | pass |
 | routing | no violation | 0 violations | pass |
-| antennas | no violation | 2 nets (ratios 221.5 and 249.1 against 200) | open |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | `VDD_SW` 0.80%, `VSS` 0.81%, `VDD_AON` 0.87% | pass |
+| antennas | no violation | 1 net (ratio 209.65 against 200) | open |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.85% on the worst rail | pass |
 | DRC (main deck), LVS | clean | clean, clean | pass |
-| clock-domain crossings | every synchroniser clean | scan chain 9 ends on a synchroniser's first stage (fixed in the flow since, not yet run) | open |
-| power | no limit | 190.8 mW at typ from the workload run (estimate: activity without cell delays) | |
+| clock-domain crossings | every synchroniser clean | clean | pass |
+| power | no limit | 191.4 mW at typ from the workload run (estimate: activity without cell delays) | |
 
 ## Status
 
-The design is not signed off. Run 16's sign-off ended `SIGNOFF FAIL`, with
-the misses listed in `signoff/pending`: setup on the detector clock,
-antennas on two nets, clock slew on four pins, slew and capacitance pins,
-and the scan chain that ends on a synchroniser's first stage.
+The design is not signed off. Run 18's sign-off ended `SIGNOFF FAIL`: 23
+groups pass, setup on the detector clock (-0.47 ns) and one antenna net are
+open, and `crossings`, `clocks` and `electrical` failed only on their
+pending rows from run 16, which nothing fails under any more and which are
+removed since.
 
 Closed:
 
@@ -64,32 +66,28 @@ Closed:
 - the flow from synthesis to GDS in the project's own scripts: scan,
   floorplan, power grid, placement, clock tree with each macro clock pin
   trimmed to its own registers, repair on the global routes, detailed
-  routing, an ECO stage on the routed database (sizing, hold, antenna
-  repair, incremental routing), stream-out, extraction and the hand-off
-  views;
-- in run 16's sign-off, 18 groups pass, among them hold and the bus clock
-  in every mode and corner, `equiv`, `gatesim` and `macros`; `rtl`,
-  `routing`, `ir`, `drc` and `lvs` pass every item and failed only on their
-  pending rows from run 13, which are removed;
-- the project's own checks on run 16's netlist and database: scan shift,
-  four-state reset, power cycle, memory BIST, floorplan, IR maps, power
-  intent on the final and hand-off netlists, and the hand-off read-back.
+  routing, a two-pass ECO stage on the routed database (repair-buffer
+  chains, clock changes, weak drivers, sizing, hold, antenna repair,
+  incremental routing), stream-out, extraction and the hand-off views;
+- in run 18's sign-off: hold in every mode and corner, the bus clock, clock
+  slew and skew, slew and capacitance, crossings, `rtl`, `equiv`,
+  `gatesim`, `routing`, `ir`, `drc`, `lvs` and `macros`;
+- the project's own checks on run 18's netlist and database (see its
+  record).
 
 Open, each with a row and its figure in `signoff/pending`:
 
-- setup on `det_clk` (-2.19 ns): the `u_bm_unit` term paths cross the
-  middle macro row, which splits the unit, and some of their long nets are
-  driven by cells with no stronger size;
-- the scan chain that ends on a synchroniser's first stage (crossings),
-  fixed in `flow/scan.tcl` after run 16;
-- two antenna nets, four clock pins over 150 ps of slew at typ, 26 slew and
-  14 capacitance pins at slow;
-- the clock-tree check: four macro clock pins lead by more than 1.0 ns, and
-  one port register lies 0.637 ns from the mean;
+- setup on `det_clk` (-0.47 ns, 31 endpoints): the `u_bm_unit` term paths
+  take operands from correlators up to 900 um apart north of the middle
+  macro row to term registers south of it; three attempts (runs 16, 17 and
+  18) took it from -2.19 ns to -0.47 ns, and a second ECO pass is the next;
+- one antenna net after the ECO's two antenna rounds;
 - the cell count: 72,137 against the limits file's 64,000;
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
   model alone (run 1).
+
+Release 1.0 is not marked: closure has not ended.
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
