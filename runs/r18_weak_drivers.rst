@@ -5,7 +5,13 @@ Run 18 is a whole ``make signoff`` from a clean clone of main at 8 threads
 (``ROUTE_ITERATIONS=6``, ``SIGNOFF_ARGS=--record``), with the sign-off and
 the project's own checks. The ECO fix of run 17 was pulled into its clone
 before the ECO stage ran. Run 18b restarts a copy of run 18's build folder
-from the stage that the next fix added, a second ECO pass.
+from the stage that the next fix added, a second ECO pass. The first pass's
+script changed with it only in its report and cell names and in switches
+that the first pass does not take, so the first pass's hash was renewed by
+hand (``make build/falcon_siso/6_eco.inputs``, then ``touch`` on its
+database) and the first pass was not run again. A first attempt of run 18b
+stopped in the second pass on a cell name that the first pass had used
+(ODB-0440), fixed in b528ceb.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +26,8 @@ from the stage that the next fix added, a second ECO pass.
      - ECO, final database, GDS, extraction, views, sign-off, own checks
      - a985c9a
    * - 18b
-     - second ECO pass onward, with the pending list of 9e4d1a1
-     - 57beb22
+     - second ECO pass onward
+     - b528ceb
 
 Placement, the tree, the global routes and the routed database are the
 same as run 17's, figure for figure (``det_clk`` -1.92 / -43.08 ns extracted
@@ -143,3 +149,23 @@ the repair and hold on the first pass's routed result and its own
 extraction, and leaves the clock as the first pass set it: on run 18's
 database it took out no buffer chain and no delay buffer (the always-on
 registers lay 0.23 to 0.27 ns after the mean), and trimmed no macro pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 18b, second pass
+     - figure
+   * - weak drivers buffered
+     - 8, then 2
+   * - setup after repair, in the pass (estimate)
+     - +0.003 ns
+   * - hold buffers
+     - 160
+   * - cells changed, nets routed again
+     - 565, 429; 0 routing violations
+   * - antenna nets
+     - 3 after routing, 0 after one round
+   * - ``det_clk`` setup, extracted (flow)
+     - -0.16 / -0.78 ns, 10 endpoints (run 18: -0.42 / -3.14 ns, 16)
+   * - ``det_clk`` hold, extracted (flow)
+     - +0.15 ns slow, +0.14 ns fast (run 18: -0.05 / -0.01 ns)
