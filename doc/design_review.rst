@@ -39,7 +39,8 @@ First review
        (worst +0.049 ns). Since run 17 the ECO trims each routed pin that
        leads by more than 0.95 ns; in run 18 the leads are 0.671 to
        0.981 ns, the clock-tree check finds no miss, and sign-off's hold
-       passes in every mode and corner (worst +0.015 ns).
+       passes in every mode and corner (worst +0.015 ns; +0.135 ns in run
+       18b after the second ECO pass).
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

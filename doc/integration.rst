@@ -10,7 +10,7 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is not signed off. Run 18 is the latest whole sign-off with a
+The block is not signed off. Run 18b is the latest whole sign-off with a
 record (``runs/r18_weak_drivers.rst``), and ``signoff/pending`` lists
 every open figure. Figures below name the run that made them, and later runs
 replace them.

@@ -169,3 +169,52 @@ registers lay 0.23 to 0.27 ns after the mean), and trimmed no macro pin.
      - -0.16 / -0.78 ns, 10 endpoints (run 18: -0.42 / -3.14 ns, 16)
    * - ``det_clk`` hold, extracted (flow)
      - +0.15 ns slow, +0.14 ns fast (run 18: -0.05 / -0.01 ns)
+
+Run 18b's sign-off
+------------------
+
+``SIGNOFF FAIL``: 26 groups pass. ``antenna`` passes and failed only on its
+pending row from run 18, which sign-off asks to remove. ``slack`` is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 18
+     - run 18b
+   * - setup, ``func`` slow
+     - -0.47 ns, 31 endpoints, -5.18 ns
+     - -0.35 ns, 25 endpoints, -2.52 ns
+   * - hold, worst of every mode and corner
+     - +0.015 ns
+     - +0.135 ns
+   * - antenna nets
+     - 1
+     - 0
+   * - clock slew at typical, register skew, port skew
+     - 88.1 ps, 0.528 ns, 0.206 ns
+     - 88.1 ps, 0.512 ns, 0.209 ns
+   * - static IR drop, worst rail
+     - 0.85%
+     - 0.85%
+   * - power at typical, workload
+     - 191.4 mW
+     - 191.5 mW
+   * - cell area
+     - 1,404,630 um2
+     - 1,407,827 um2
+   * - routing, DRC, LVS
+     - clean
+     - clean
+
+The 25 endpoints that miss setup in run 18b are 16 ``u_bm_unit`` term
+registers (worst -0.20 ns), 5 backward-array metric registers (worst
+-0.35 ns, ``metric_reg[130]`` to ``metric_reg[48]``), 2 ``u_ext_unit``
+``output_llr`` bits, one ``output_word`` bit and one BIST compare register.
+The flow read -0.16 ns and 10 endpoints on its own extraction. Sign-off
+notes that its maximum RC is the rule file's capacitance times 1.12, while
+the flow extracts at nominal; that is the likely cause of the difference,
+and it has not been tried as a repair margin.
+
+Run 18b's layout picture is ``runs/r18b_units.png`` (``flow/unit_image.py``
+on the final DEF, scaled to 1,100 pixels).

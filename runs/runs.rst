@@ -180,3 +180,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers; sign-off: routing, DRC and LVS clean, 1 antenna net
      - 1,404,630 um2 of cells
      - r18_weak_drivers.rst
+   * - 18b
+     - run 18 restarted from the second ECO pass: final database, views, whole sign-off, own checks
+     - -0.16 / -0.78 ns after the second pass; sign-off -0.35 ns (25 endpoints, -2.52 ns)
+     - +3.15 ns extracted; sign-off passes
+     - sign-off passes in every mode and corner (+0.135 ns); 160 more hold buffers in the second pass
+     - 0
+     - 0 router markers; sign-off: routing, DRC, LVS and antennas clean
+     - 1,407,827 um2 of cells
+     - r18_weak_drivers.rst

@@ -10,29 +10,28 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells by unit and domain, routing hidden](runs/r16_units.png)
+![Cells of run 18b by unit and domain, routing hidden](runs/r18b_units.png)
 
-The picture shows the final placement of runs 16 to 18, which share it: the
-always-on column and strips (`u_aon`, teal) at the west edge and along the
-north and south edges, the three rows of SRAM macros, and the switched units
-between them.
+The picture shows run 18b's final placement: the always-on column and
+strips (`u_aon`, teal) at the west edge and along the north and south edges,
+the three rows of SRAM macros, and the switched units between them.
 
 ## Targets
 
-Run 18 is the latest whole run, one `make signoff` from a clean clone of
-main with the sign-off and the project's own checks; its stages match
-commit a985c9a (the ECO fix was pulled into the clone before the ECO ran).
-Its record is `runs/r18_weak_drivers.rst`, and `runs/signoff.csv` holds its
-figures. Timing is at the slow corner in `func`, with 5% derate and the
+Run 18b is the latest run with a whole sign-off: run 18, one `make signoff`
+from a clean clone of main, restarted from the second ECO pass that
+commit b528ceb adds. Its stages match b528ceb. Its record is
+`runs/r18_weak_drivers.rst`, and `runs/signoff.csv` holds its figures.
+Timing is at the slow corner in `func`, with 5% derate and the
 specification's uncertainty, from sign-off unless the row names the flow.
 
-| target | specification | run 18 | verdict |
+| target | specification | run 18b | verdict |
 |---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -0.47 ns, 31 of 16,292 endpoints, all `u_bm_unit` term registers (flow: -0.78 ns on the global routes, -1.92 ns routed, -0.42 ns after the ECO) | open |
+| detector clock | 8.333 ns (120 MHz) | -0.35 ns, 25 of 16,292 endpoints (16 `u_bm_unit` term paths, 5 backward-array metric paths, 4 others); flow: -0.16 ns after the second ECO pass | open |
 | bus clock | 13.333 ns (75 MHz) | met, with recovery from `hresetn` | pass |
-| hold, every mode and corner | no negative slack | +0.015 ns worst | pass |
-| macro clock lead | about 0.8 ns at slow | 0.671 to 0.981 ns per macro against its own capture registers (clock-tree check) | pass |
-| port registers | within 0.5 ns of the mean arrival | 0.254 ns at slow (clock-tree check); sign-off's port skew 0.206 ns | pass |
+| hold, every mode and corner | no negative slack | +0.135 ns worst | pass |
+| macro clock lead | about 0.8 ns at slow | 0.671 to 0.981 ns per macro against its own capture registers (run 18's clock-tree check; the second pass leaves the clock) | pass |
+| port registers | within 0.5 ns of the mean arrival | 0.254 ns at slow (run 18's clock-tree check); sign-off's port skew 0.209 ns | pass |
 | clock slew | at most 150 ps at typ | 88.1 ps | pass |
 | slew and capacitance | kit limits | no pin over | pass |
 | pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`, bench `workload`) | pass |
@@ -41,19 +40,18 @@ specification's uncertainty, from sign-off unless the row names the flow.
 | cells | about 32,000 (limits file 64,000) | 72,137 synthesised cells at `SM_W` = 9 (sign-off accepts up to 96,000) | open |
 | global route overflow | none | 0 | pass |
 | routing | no violation | 0 violations | pass |
-| antennas | no violation | 1 net (ratio 209.65 against 200) | open |
+| antennas | no violation | none | pass |
 | static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.85% on the worst rail | pass |
 | DRC (main deck), LVS | clean | clean, clean | pass |
 | clock-domain crossings | every synchroniser clean | clean | pass |
-| power | no limit | 191.4 mW at typ from the workload run (estimate: activity without cell delays) | |
+| power | no limit | 191.5 mW at typ from the workload run (estimate: activity without cell delays) | |
 
 ## Status
 
-The design is not signed off. Run 18's sign-off ended `SIGNOFF FAIL`: 23
-groups pass, setup on the detector clock (-0.47 ns) and one antenna net are
-open, and `crossings`, `clocks` and `electrical` failed only on their
-pending rows from run 16, which nothing fails under any more and which are
-removed since.
+The design is not signed off. Run 18b's sign-off ended `SIGNOFF FAIL`: 26
+groups pass, setup on the detector clock (-0.35 ns) is open, and `antenna`
+failed only on its pending row from run 18, which nothing fails under any
+more and which is removed since.
 
 Closed:
 
@@ -69,25 +67,30 @@ Closed:
   routing, a two-pass ECO stage on the routed database (repair-buffer
   chains, clock changes, weak drivers, sizing, hold, antenna repair,
   incremental routing), stream-out, extraction and the hand-off views;
-- in run 18's sign-off: hold in every mode and corner, the bus clock, clock
-  slew and skew, slew and capacitance, crossings, `rtl`, `equiv`,
-  `gatesim`, `routing`, `ir`, `drc`, `lvs` and `macros`;
-- the project's own checks on run 18's netlist and database (see its
-  record).
+- in run 18b's sign-off: hold in every mode and corner, the bus clock,
+  clock slew and skew, slew and capacitance, antennas, crossings, `rtl`,
+  `equiv`, `gatesim`, `routing`, `ir`, `drc`, `lvs` and `macros`;
+- the project's own checks on run 18's netlist and database, and on run
+  18b's (see the record).
 
-Open, each with a row and its figure in `signoff/pending`:
+Open, with its row and figure in `signoff/pending`:
 
-- setup on `det_clk` (-0.47 ns, 31 endpoints): the `u_bm_unit` term paths
-  take operands from correlators up to 900 um apart north of the middle
-  macro row to term registers south of it; three attempts (runs 16, 17 and
-  18) took it from -2.19 ns to -0.47 ns, and a second ECO pass is the next;
-- one antenna net after the ECO's two antenna rounds;
+- setup on `det_clk` (-0.35 ns, 25 endpoints). Three attempts (runs 16,
+  17 and 18 with 18b) took it from -2.19 ns. The flow reads -0.16 ns on its
+  own nominal extraction, and sign-off's maximum RC is that capacitance
+  times 1.12, which the flow's repair does not yet allow for.
+
+Also open, outside sign-off:
+
 - the cell count: 72,137 against the limits file's 64,000;
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
   model alone (run 1).
 
-Release 1.0 is not marked: closure has not ended.
+Release 1.0 is not marked. The setup miss stays in `signoff/pending` after
+three attempts, so closure may end there, but the release run (a whole
+`make signoff` from a clean checkout of the release commit, then
+`signoff run signoff/falcon_siso.toml --release`) has not been made.
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
