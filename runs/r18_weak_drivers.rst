@@ -218,3 +218,15 @@ and it has not been tried as a repair margin.
 
 Run 18b's layout picture is ``runs/r18b_units.png`` (``flow/unit_image.py``
 on the final DEF, scaled to 1,100 pixels).
+
+Trial: a third pass
+-------------------
+
+The same ECO script run once more on run 18b's database (``ECO_INPUT=6_eco2
+ECO_OUTPUT=6_eco3``, 4 threads, outside the flow) buffered 3 weak drivers,
+changed 121 cells and routed them to 0 violations and 0 antenna nets. The
+flow's ``det_clk`` setup went only from -0.16 to -0.13 ns (7 endpoints),
+with hold at +0.16 ns slow and +0.15 ns fast. More passes of the same rule
+gain little. The next step is to repair against what sign-off times: the
+slow corner's wires with the capacitance that sign-off uses, 1.12 times
+the rule file's, which the flow does not yet do.
