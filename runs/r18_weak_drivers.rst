@@ -219,6 +219,15 @@ and it has not been tried as a repair margin.
 Run 18b's layout picture is ``runs/r18b_units.png`` (``flow/unit_image.py``
 on the final DEF, scaled to 1,100 pixels).
 
+Run 18b's own checks
+--------------------
+
+All ten pass on run 18b's final netlist and database. The clock-tree check
+finds the port registers within 0.251 ns of the mean at slow and the macro
+pins leading by 0.671 to 0.965 ns. The IR maps give 9.68 mV (0.81%) on
+``VDD_SW``, 9.76 mV (0.81%) on ``VSS`` and 10.23 mV (0.85%) on ``VDD_AON``
+at 191.5 mW. ``power_cycle`` took 812 s.
+
 Trial: a third pass
 -------------------
 

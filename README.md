@@ -30,8 +30,8 @@ specification's uncertainty, from sign-off unless the row names the flow.
 | detector clock | 8.333 ns (120 MHz) | -0.35 ns, 25 of 16,292 endpoints (16 `u_bm_unit` term paths, 5 backward-array metric paths, 4 others); flow: -0.16 ns after the second ECO pass | open |
 | bus clock | 13.333 ns (75 MHz) | met, with recovery from `hresetn` | pass |
 | hold, every mode and corner | no negative slack | +0.135 ns worst | pass |
-| macro clock lead | about 0.8 ns at slow | 0.671 to 0.981 ns per macro against its own capture registers (run 18's clock-tree check; the second pass leaves the clock) | pass |
-| port registers | within 0.5 ns of the mean arrival | 0.254 ns at slow (run 18's clock-tree check); sign-off's port skew 0.209 ns | pass |
+| macro clock lead | about 0.8 ns at slow | 0.671 to 0.965 ns per macro against its own capture registers (clock-tree check) | pass |
+| port registers | within 0.5 ns of the mean arrival | 0.251 ns at slow (clock-tree check); sign-off's port skew 0.209 ns | pass |
 | clock slew | at most 150 ps at typ | 88.1 ps | pass |
 | slew and capacitance | kit limits | no pin over | pass |
 | pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`, bench `workload`) | pass |
@@ -70,8 +70,8 @@ Closed:
 - in run 18b's sign-off: hold in every mode and corner, the bus clock,
   clock slew and skew, slew and capacitance, antennas, crossings, `rtl`,
   `equiv`, `gatesim`, `routing`, `ir`, `drc`, `lvs` and `macros`;
-- the project's own checks on run 18's netlist and database, and on run
-  18b's (see the record).
+- the project's own checks, all ten, on run 18's and on run 18b's netlist
+  and database (see the record).
 
 Open, with its row and figure in `signoff/pending`:
 
