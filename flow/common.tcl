@@ -9,7 +9,14 @@ set num_threads $::env(NUM_THREADS)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set slow_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Standard-cell timing: sign-off times the cells with the flow platform's
+# Liberty (revision 0.1.3), not the kit's libs.ref copy (0.1.4), and the two
+# differ in delay tables and pin capacitance. The flow times with the same
+# files from placement on, so that its slack is sign-off's. Synthesis keeps
+# mapping against the kit's copy, with which the netlist was fixed.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set slow_lib $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set synth_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macro_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -151,15 +158,70 @@ proc read_libraries {} {
     set_thread_count $::num_threads
 }
 
-# Estimate wires with resistance and capacitance per micron correlated to extraction
+# Wire capacitance of each corner against the nominal extraction
+# Sign-off extracts with the kit's nominal rules and scales the capacitance
+# for its corners: its slow SPEF carries *C_UNIT 1.12 PF (max RC) and its fast
+# one 0.88 PF (min RC), resistance unscaled. The flow reads and estimates
+# each corner alike, so that repair sees sign-off's slow wires. Run 18b read
+# -0.16 ns on the nominal extraction and the kit's cell Liberty, where
+# sign-off read -0.35 ns; read with this scale and sign-off's cell Liberty,
+# its final database gave -0.350 ns and -2.52 ns in all, sign-off's figures.
+set corner_cap_scale {default 1.12 slow 1.12 fast 0.88 typ 1.0}
+
+# Estimate wires with resistance and capacitance per micron correlated to
+# extraction, the capacitance scaled for each loaded corner
 proc set_wire_parasitics {} {
-    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    set layers {
+        Metal1 8.54576E-03 1e-10
+        Metal2 2.53519E-03 1.69121E-04
+        Metal3 1.54329E-03 1.82832E-04
+        Metal4 6.31424E-04 1.66454E-04
+        Metal5 6.84051E-04 8.57431E-05
+    }
+    foreach corner $::corner_names {
+        set scale [dict get $::corner_cap_scale $corner]
+        set flag [expr {$corner eq "default" ? {} : [list -corner $corner]}]
+        foreach {layer resistance capacitance} $layers {
+            set_layer_rc {*}$flag -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        }
+        set_wire_rc {*}$flag -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+        set_wire_rc {*}$flag -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+    }
+}
+
+# Read a nominal SPEF for one corner, its capacitance scaled as sign-off's
+# The copy differs from the source only in its *C_UNIT line, and is named by
+# the process, since several stages may read one SPEF at once.
+proc read_corner_spef {file corner} {
+    set scale [dict get $::corner_cap_scale $corner]
+    set input [open $file]
+    set target [file rootname $file]_${corner}_[pid].spef
+    set output [open $target w]
+    set found 0
+    for {set count 0} {$count < 40 && [gets $input line] >= 0} {incr count} {
+        if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+            set line "*C_UNIT $scale PF"
+            set found 1
+        }
+        puts $output $line
+        if {$found} {
+            break
+        }
+    }
+    if {!$found} {
+        close $input
+        close $output
+        error "SPEF: no '*C_UNIT 1 PF' line in the header of $file"
+    }
+    fcopy $input $output
+    close $input
+    close $output
+    if {$corner eq "default"} {
+        read_spef $target
+    } else {
+        read_spef -corner $corner $target
+    }
+    file delete $target
 }
 
 # Fence the always-on cells: the always-on scope, and the cells outside both
@@ -311,7 +373,7 @@ proc legalise {block} {
 
 # Corners for the clock tree and later stages
 # Setup is repaired at the slow corner, hold at both.
-set fast_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_lib $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_fast_libs {}
 foreach master $macro_masters {
     lappend macro_fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib

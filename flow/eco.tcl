@@ -28,7 +28,7 @@ proc read_extraction {name {changed_nets {}}} {
         spef_without $::build_dir/$name.spef $file $changed_nets
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $file
+        read_corner_spef $file $corner
     }
 }
 

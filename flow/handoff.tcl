@@ -124,7 +124,7 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
 }
-set typ_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set typ_lib $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 set macro_typ_libs [lmap master $macro_masters {file join $kit sg13g2_sram lib ${master}_typ_1p20V_25C.lib}]
 switch $corner {
     slow {set libraries [list $slow_lib {*}$macro_slow_libs]}
@@ -140,7 +140,7 @@ foreach library $libraries {
 if {![file exists $spef]} {
     error "Hand-off: no parasitics $spef"
 }
-read_spef $spef
+read_corner_spef $spef $corner
 set ::clock_tree_built 1
 
 if {$view eq "constraints"} {

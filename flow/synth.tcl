@@ -5,7 +5,7 @@ source flow/common.tcl
 file mkdir $build_dir
 
 # Read kit cells and macros as black boxes
-read_liberty -lib -overwrite $slow_lib
+read_liberty -lib -overwrite $synth_lib
 foreach lib $macro_slow_libs {
     read_liberty -lib -overwrite $lib
 }
@@ -41,7 +41,7 @@ set dont_use_args {}
 foreach cell $dont_use_cells {
     lappend dont_use_args -dont_use $cell
 }
-dfflibmap -liberty $slow_lib {*}$dont_use_args
+dfflibmap -liberty $synth_lib {*}$dont_use_args
 opt
 
 # Write the drive and load that ABC assumes
@@ -59,13 +59,13 @@ close $file
 set delay_script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 set clock_period_ps 8333
 if {$mapping eq "delay"} {
-    abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -script $delay_script
+    abc -liberty $synth_lib {*}$dont_use_args -constr $constraints -script $delay_script
 } elseif {$mapping eq "mixed"} {
     set delay_modules {bm_unit* booth_product_sum* cross_unit* falcon_aon* ahb_regs* pwr_seq* handshake_sync* sync_2ff* reset_sync* falcon_siso}
-    abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -script $delay_script {*}$delay_modules
-    abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps {*}$delay_modules %n
+    abc -liberty $synth_lib {*}$dont_use_args -constr $constraints -script $delay_script {*}$delay_modules
+    abc -liberty $synth_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps {*}$delay_modules %n
 } else {
-    abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps
+    abc -liberty $synth_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps
 }
 
 # Tie constants, one cell per polarity and module
@@ -93,7 +93,7 @@ write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
 
 # Read cell areas from the liberty
 set cell_area {}
-set file [open $slow_lib]
+set file [open $synth_lib]
 foreach {- cell value} [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)} [read $file]] {
     dict set cell_area $cell $value
 }

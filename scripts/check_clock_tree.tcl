@@ -39,8 +39,10 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     set spef_files $::env(SPEF)
     if {[llength $spef_files] == 1} {
-        puts "Clock tree: reading $spef_files for both corners"
-        read_spef $spef_files
+        puts "Clock tree: reading $spef_files for both corners, each with its capacitance scale"
+        foreach corner $::corner_names {
+            read_corner_spef $spef_files $corner
+        }
     } elseif {[llength $spef_files] == 2} {
         foreach corner {slow fast} file $spef_files {
             puts "Clock tree: reading $file for the $corner corner"

@@ -76,7 +76,7 @@ proc measure_ports {file} {
 }
 
 # Kit libraries of each corner
-set typ_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set typ_lib $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
 set macro_typ_libs [lmap master $macro_masters {file join $kit sg13g2_sram lib ${master}_typ_1p20V_25C.lib}]
 set corner_libraries [dict create \
     slow [list $slow_lib {*}$macro_slow_libs] \
@@ -96,7 +96,7 @@ if {[info exists ::env(CHECK_SIDE)] && $::env(CHECK_SIDE) eq "block"} {
     }
     set_thread_count $num_threads
     read_db $build_dir/6_final.odb
-    read_spef $build_dir/6_final.spef
+    read_corner_spef $build_dir/6_final.spef $corner
     set block [ord::get_db_block]
     set file [open $out/block_$corner.txt w]
 
