@@ -38,7 +38,11 @@ the final routed database. The project's own check,
      - the netlist with supply connections and physical cells, for LVS and
        power-aware simulation
    * - ``falcon_siso.spef``
-     - extracted parasitics of the final database
+     - extracted parasitics of the final database, with the kit's nominal
+       rules (``*C_UNIT 1 PF``); the block was timed with this capacitance
+       times 1.12 at the slow corner and times 0.88 at the fast one, as
+       sign-off extracts its corners, so edit the ``*C_UNIT`` line alike
+       when you time the block flat
    * - ``falcon_siso.upf``
      - power intent: the two domains, the supply ports and the power states
    * - ``falcon_siso_func.sdc``, ``_off.sdc``, ``_shift.sdc``
@@ -314,7 +318,9 @@ Constraints by mode
 
 The SDC files give the block's own constraints in each mode, as the block
 was timed. Read them with the block's netlist and parasitics when you time
-the block flat inside the chip. Their port budgets are referred to one
+the block flat inside the chip, with the parasitics' capacitance scaled for
+the corner as above and the standard cells' Liberty from the flow platform's
+``lib`` folder (revision 0.1.3), with which the block was timed. Their port budgets are referred to one
 register clock pin inside the block, the one nearest the mean arrival
 (``-reference_pin``), so they do not apply to the model.
 

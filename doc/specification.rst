@@ -930,6 +930,25 @@ holds each routed pin to 0.8 ns within 0.2 ns. Hold repair at the macro pins
 mends what is left, with the delay cells that the rest of the flow keeps
 out.
 
+Timing views of the flow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From placement on, the flow times the standard cells with the flow
+platform's Liberty (revision 0.1.3), which sign-off reads, rather than the
+kit's ``libs.ref`` copy (revision 0.1.4), whose delay tables and pin
+capacitances differ. Synthesis still maps against the kit's copy, so the
+netlist is the one that fixed the outline. Wires are timed at sign-off's
+corners: sign-off extracts with the kit's nominal rules and scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one (the
+``*C_UNIT`` lines of its SPEF files). The flow scales its wire estimates and
+every SPEF that it reads alike.
+
+Up to run 18b the flow timed on the kit's Liberty and the nominal
+capacitance. Run 18b's final database read -0.16 ns there and -0.35 ns in
+sign-off; read again with sign-off's Liberty and scale, it gives -0.350 ns
+and -2.52 ns in all, sign-off's own figures, so the flow's repair from run
+20 on aims at the slack that sign-off judges.
+
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -418,7 +418,7 @@ dict for {net_name iterms} $slow_sinks {
     set count [llength $iterms]
     lappend changed_nets $net_name
     buffer_clock_loads $block sg13g2_buf_8 [$block findNet $net_name] $iterms ${eco_name}_clock_sink_buffer_$sink_buffers \
-        [expr {round(([join $xs +]) / $count)}] [expr {round(([join $ys +]) / $count)}]
+        [expr {round([tcl::mathop::+ {*}$xs] / double($count))}] [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
     puts "ECO: $count clock sinks on $net_name over [format %.3f $clock_slew_aim] ns of slew, buffered"
     incr sink_buffers
 }
