@@ -956,7 +956,9 @@ The ECO stage runs in two passes. The first times the routed database on
 its own extraction and makes four changes to the clock and the repair
 buffers, then buffers weak drivers, sizes, repairs hold and routes again.
 The second pass does the same on the first pass's routed result and its
-extraction, except that it leaves the clock as the first pass set it. Each
+extraction, except that it leaves the tree as the first pass set it and
+delays the clock of each capture register that still fails (useful skew,
+below). Each
 change counts from what the extraction shows, not from a fixed list.
 
 .. list-table::
@@ -990,6 +992,18 @@ change counts from what the extraction shows, not from a fixed list.
        its loads; two rounds a pass
      - on run 17's routed database: 52 and 7 drivers, estimated
        ``det_clk`` slack -1.89 to -0.25 ns
+
+The second pass's useful skew puts an ``sg13g2_buf_1`` between a capture
+register's clock pin and its leaf net, one a register a round for at most
+six rounds, while the register's setup slack is under 0.05 ns and the paths
+that it launches keep at least 0.3 ns. Registers on port paths, behind
+macro outputs or in the always-on domain keep their clock, so the port
+budgets and the macro leads stand. On run 18b's second-pass database, read
+as sign-off reads it, each of the 25 failing ``det_clk`` endpoints was such
+a register, with 0.25 to 5.6 ns of slack on its launched paths and at least
+0.166 ns of hold slack; four rounds there, before hold repair and routing,
+added 42 buffers and took ``det_clk`` from -0.35 ns (25 endpoints) to
+-0.03 ns (one).
 
 The tree stage balances the always-on branch against the switched clock
 gate's branch on placement's estimate, and routing then slows the delay

@@ -133,7 +133,8 @@ proc route_violations {report} {
 
 # Name the pass, its databases, reports and new cells
 # The first pass reads the routed database, and a second one the first's,
-# timed on its own extraction. The second leaves the clock as the first set it.
+# timed on its own extraction. The second leaves the tree as the first set it,
+# and delays the clock pins of the capture registers that still fail.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "6_eco"}]
 set eco_first_pass [expr {$eco_input eq "6_route"}]
@@ -490,6 +491,95 @@ set_dont_use $dont_use_cells
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -sequence "sizeup,swap" -repair_tns 100 -max_iterations 600
 unset_dont_use $dont_use_cells
+
+# Delay the clock of the capture registers that still fail (second pass)
+# On run 18b's final database, read as sign-off reads it, each of the 25
+# failing det_clk endpoints was a register whose own launched paths had
+# 0.25 to 5.6 ns of setup slack and whose inputs had at least 0.166 ns of
+# hold slack at the fast corner. An sg13g2_buf_1 between such a register's
+# clock pin and its leaf net moves its capture later by one buffer's delay,
+# paid from the slack of its launched paths, which must keep 0.15 ns after a
+# step of up to 0.15 ns. One buffer a register a round, at most six rounds,
+# each on the timing of the last, until the register's setup slack reaches
+# 0.05 ns, which is left for the new wires. The registers on port paths,
+# behind macro outputs and outside the switched domain keep their clock, so
+# that the port budgets and macro leads stay as the tree set them. Hold
+# repair follows. Tried on that database alone (before hold repair and
+# routing, changed nets estimated), four rounds added 42 buffers and took
+# det_clk from -0.35 ns and 25 endpoints to -0.03 ns and one.
+set skew_rounds 6
+set skew_step 0.15
+set skew_keep 0.15
+set skew_target 0.05
+set skew_buffers 0
+if {!$eco_first_pass} {
+    set budgeted_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {test_mode scan_en pwr_good det_rst_n} &&
+            ![sta::is_clock_src [sta::get_port_pin_error port [get_full_name $port]]]} {
+            lappend budgeted_inputs $port
+        }
+    }
+    set kept_registers [dict create]
+    foreach inst [concat \
+        [get_fanout -from $budgeted_inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set kept_registers [get_full_name $inst] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach flop [capture_registers $inst] {
+                dict set kept_registers [string map {\\ ""} [$flop getName]] 1
+            }
+        }
+    }
+    for {set round 1} {$round <= $skew_rounds} {incr round} {
+        set failing {}
+        foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $skew_target -path_group [lmap clock [all_clocks] {get_name $clock}]] {
+            set pin [$path_end pin]
+            if {![$pin is_top_level_port]} {
+                lappend failing [$pin instance] [$path_end slack]
+            }
+        }
+        set added 0
+        set delayed [dict create]
+        foreach {sta_inst slack} $failing {
+            set inst [sta::sta_to_db_inst $sta_inst]
+            set name [get_full_name $sta_inst]
+            if {$inst eq "NULL" || [dict exists $delayed $name] || [dict exists $kept_registers $name] ||
+                ![string match $::switched_scope.* $name] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            set clock_pin [$inst findITerm CLK]
+            set sta_clock_pin [$sta_inst find_pin CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || $sta_clock_pin eq "NULL"} {
+                continue
+            }
+            set launched [find_timing_paths -corner slow -path_delay max -group_path_count 1 -endpoint_path_count 1 \
+                -from [list $sta_clock_pin]]
+            set launched_slack [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e9 : 1e3}]
+            if {$launched_slack < $skew_step + $skew_keep} {
+                continue
+            }
+            set net [$clock_pin getNet]
+            lappend changed_nets [$net getName]
+            buffer_clock_loads $block $macro_trim_cell $net [list $clock_pin] ${eco_name}_useful_skew_$skew_buffers \
+                {*}[$inst getLocation]
+            lappend changed_nets ${eco_name}_useful_skew_${skew_buffers}_net
+            dict set delayed $name 1
+            incr skew_buffers
+            incr added
+        }
+        puts [format "ECO: useful skew round %d, %d endpoints under %.2f ns, %d capture clocks delayed" \
+            $round [expr {[llength $failing] / 2}] $skew_target $added]
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        read_extraction $eco_input $changed_nets
+    }
+}
 set_dont_use $dont_use_after_hold
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
