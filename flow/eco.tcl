@@ -697,6 +697,81 @@ while {$antenna_nets > 0 && $antenna_round < 2} {
     set antenna_nets [check_antennas -report_file $build_dir/${eco_name}_antenna_round$antenna_round.rpt]
     puts "ECO: $antenna_nets nets break antenna rules after round $antenna_round"
 }
+
+# Put a diode beside each gate that diode repair leaves over the rule
+# In run 20's second pass, repair_antennas reported two diodes a round for
+# smp_data[2], whose port wire runs 245 um on Metal4 to a hold buffer's
+# input (cumulative ratio 443 against 200), yet none joined the net. An
+# sg13g2_antennanp (diffusion 2.0 um2, over the 0.16 um2 that raises the
+# limit to 3,200) goes beside each gate pin that the check still names, is
+# legalised with the other cells locked, and the net is routed again.
+if {$antenna_nets > 0} {
+    check_antennas -report_file $build_dir/${eco_name}_antenna_left.rpt
+    set left_pins [dict create]
+    set net_name ""
+    set pin ""
+    set file [open $build_dir/${eco_name}_antenna_left.rpt]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> inst_name mterm_name]} {
+            set pin [list $net_name $inst_name $mterm_name]
+        } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+            dict set left_pins $pin 1
+        }
+    }
+    close $file
+    if {[dict size $left_pins] == 0} {
+        error "ECO: $antenna_nets nets break antenna rules, and no pin was read from the report"
+    }
+    remove_fillers
+    global_route -start_incremental
+    set diodes {}
+    foreach pin [dict keys $left_pins] {
+        lassign $pin net_name inst_name mterm_name
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "ECO: antenna report names $net_name and $inst_name, not in the database"
+        }
+        set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${eco_name}_antenna_diode_[llength $diodes]]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        lappend diodes $diode
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: diode [$diode getName] beside $inst_name/$mterm_name on $net_name"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalise $block
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/${eco_name}_antenna_congestion.rpt
+    filler_placement $fill_cells
+    connect_supplies $block
+    check_placement -verbose
+    detailed_route -droute_end_iter $eco_route_iterations -output_drc $build_dir/${eco_name}_antenna_drc.rpt -verbose 1
+    set repaired [route_violations $build_dir/${eco_name}_antenna_drc.rpt]
+    puts "ECO: $repaired routing violations after the diodes beside [llength $diodes] gates"
+    if {$repaired > $routed} {
+        error "ECO: the diodes leave $repaired routing violations, more than the $routed of the routed database"
+    }
+}
 puts "ECO: [check_antennas -report_file $build_dir/${eco_name}_antenna.rpt] nets break antenna rules"
 write_db $build_dir/$eco_output.odb
 
