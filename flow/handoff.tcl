@@ -140,7 +140,10 @@ foreach library $libraries {
 if {![file exists $spef]} {
     error "Hand-off: no parasitics $spef"
 }
-read_corner_spef $spef $corner
+# The session defines no corners, so the SPEF goes in as the default corner's
+# with this corner's capacitance scale.
+dict set corner_cap_scale default [dict get $corner_cap_scale $corner]
+read_corner_spef $spef default
 set ::clock_tree_built 1
 
 if {$view eq "constraints"} {

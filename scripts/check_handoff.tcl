@@ -96,7 +96,8 @@ if {[info exists ::env(CHECK_SIDE)] && $::env(CHECK_SIDE) eq "block"} {
     }
     set_thread_count $num_threads
     read_db $build_dir/6_final.odb
-    read_corner_spef $build_dir/6_final.spef $corner
+    dict set ::corner_cap_scale default [dict get $::corner_cap_scale $corner]
+    read_corner_spef $build_dir/6_final.spef default
     set block [ord::get_db_block]
     set file [open $out/block_$corner.txt w]
 
