@@ -40,7 +40,10 @@ First review
        leads by more than 0.95 ns; in run 18 the leads are 0.671 to
        0.981 ns, the clock-tree check finds no miss, and sign-off's hold
        passes in every mode and corner (worst +0.015 ns; +0.135 ns in run
-       18b after the second ECO pass).
+       18b after the second ECO pass). In run 20b, the closing run, the
+       leads are 0.742 to 0.909 ns at slow with 15 hold cells at macro
+       pins, the clock-tree check finds no miss, and sign-off's hold passes
+       in every mode and corner (worst +0.108 ns).
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

@@ -10,10 +10,9 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is not signed off. Run 18b is the latest whole sign-off with a
-record (``runs/r18_weak_drivers.rst``), and ``signoff/pending`` lists
-every open figure. Figures below name the run that made them, and later runs
-replace them.
+The block is signed off: run 20b's sign-off passed, and so did the release
+run on its results (``runs/r20_signoff_timing.rst``). Figures below name
+the run that made them.
 
 Hand-off views
 --------------
@@ -155,7 +154,7 @@ back-to-back four-pass detection. Static drop is linear in current, so the
 block is held to 1.6% (19.2 mV at 1.2 V) at the workload's power, with each
 tap held at the supply voltage. Your grid's drop up to the taps adds to the
 block's, so your grid must keep to its own share of the chip's budget at the
-taps. Run 18 measured 0.81% on ``VDD_SW``, 0.81% on ``VSS`` and 0.85% on
+taps. Run 20b measured 0.82% on ``VDD_SW``, 0.80% on ``VSS`` and 0.84% on
 ``VDD_AON`` (an estimate, see Figures that are estimates), with 10 um
 TopMetal2 straps on the switched grid. Run 13, with 2 um straps, had
 measured 2.56% and 2.58% on the switched rail and ground.
@@ -309,7 +308,7 @@ port, once with the block's routed netlist and parasitics and once with the
 abstract and the models, as a pair and each alone. It requires every port's
 setup, hold and late and early clock-to-output to agree within 20 ps at the
 slow, fast and typical corners, less than half the hold uncertainty. On run
-13's database every figure agreed within 0.1 ps. At loads far from 15 fF
+13's and on run 20b's databases every figure agreed within 0.1 ps. At loads far from 15 fF
 the models' tables keep the slope that the tool wrote, so treat them as an
 estimate there.
 
@@ -397,7 +396,7 @@ The block has ten scan chains. Each stays inside one domain and one clock.
    * - chains
      - domain
      - clock
-     - flops a chain, run 18 (run 3)
+     - flops a chain, run 20b (run 3)
    * - 0 to 7
      - switched (``u_core``)
      - ``det_clk``
@@ -431,7 +430,7 @@ To test:
    because shifting replaces the bus registers.
 
 The scan-shift check (``scripts/netlist_sim.sh scan``) shifts a pattern
-through every chain of the final netlist from reset. It passed on run 18's
+through every chain of the final netlist from reset. It passed on run 20b's
 netlist.
 
 Memory BIST
@@ -446,7 +445,7 @@ cycles (43 us). The streaming ports are disabled while it runs.
 When it ends the block raises the ``MBIST_END`` event. Then read
 ``MBIST_RESULT``, with one fail bit per macro (SMP0 to SMP3, AP0, AP1, BM0
 to BM3, B0 to B4), and ``STATUS.MBIST_FAIL``. The memory BIST check
-(``scripts/netlist_sim.sh mbist``) passed on run 18's final netlist and
+(``scripts/netlist_sim.sh mbist``) passed on run 20b's final netlist and
 fails with a stuck bit in a macro model.
 
 IR maps
@@ -457,11 +456,11 @@ IR maps
 ``build/ir_maps/ir_VDD_SW.png``, ``ir_VDD_AON.png`` and ``ir_VSS.png``.
 Each map names the workload run, mode, corner and power that gave it, and
 the script prints each rail's worst drop at that power and at 1.25 times it.
-``make signoff`` draws them after sign-off. Run 18's maps are in
-``runs/r18_ir_VDD_SW.png``, ``runs/r18_ir_VSS.png`` and
-``runs/r18_ir_VDD_AON.png``. Its worst drops were 9.67 mV on ``VDD_SW`` near
-(2,925, 208) um, 9.76 mV on ``VSS`` near (2,751, 234) um and 10.22 mV on
-``VDD_AON`` in the always-on column near (11, 639) um, at 191.4 mW from the
+``make signoff`` draws them after sign-off. Run 20b's maps are in
+``runs/r20b_ir_VDD_SW.png``, ``runs/r20b_ir_VSS.png`` and
+``runs/r20b_ir_VDD_AON.png``. Its worst drops were 9.81 mV on ``VDD_SW`` near
+(2,511, 246) um, 9.64 mV on ``VSS`` near (2,918, 325) um and 10.11 mV on
+``VDD_AON`` in the always-on column near (66, 638) um, at 191.2 mW from the
 workload run at the typical corner.
 
 Figures that are estimates

@@ -1017,6 +1017,13 @@ are buffered. Capacitance keeps a tenth and a fifth. Hold is repaired with
 of the extraction that it reads and are timed on placement's estimate until
 the next extraction.
 
+Each pass then checks the antenna rule and repairs it with diodes from the
+router, in up to two rounds with a ratio margin of 10% and 20%, and routes
+again. A gate that still breaks the rule gets an ``sg13g2_antennanp`` beside
+it by script, and its net is routed once more: in run 20's second pass the
+router's repair left ``smp_data[2]`` at a cumulative ratio of 443 on
+Metal4, and one such diode cleared it in run 20b.
+
 Power grid
 ~~~~~~~~~~
 

@@ -182,7 +182,10 @@ Two later clean-clone runs of ``.ci/run`` with an empty ``HOME`` passed: 792 s
 at 4 flow threads and 2 sign-off jobs, and 848 s at the runner's own 8 flow
 threads and 6 jobs (placement 737 s), both beside run 16 on the same
 machine. A clean clone of ff149db passed in 911 s at 4 flow threads and 2
-jobs with an empty ``HOME``, beside run 18b's ECO (placement 723 s).
+jobs with an empty ``HOME``, beside run 18b's ECO (placement 723 s). A
+clean clone of 5c6457d, whose placement times with sign-off's cell Liberty
+and corner scale, passed in 540 s at 4 flow threads and 3 jobs with an empty
+``HOME``, beside run 20's second ECO pass.
 
 In a second trial on the same build the floorplan check read the
 overlapping-macro database (``CHECK_DB``) while the other parts passed.

@@ -189,3 +189,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers; sign-off: routing, DRC, LVS and antennas clean
      - 1,407,827 um2 of cells
      - r18_weak_drivers.rst
+   * - 20
+     - clean clone, ``make signoff``: the flow timed with sign-off's Liberty and corner scale, useful skew in the second ECO pass; sign-off without ``--record``, own checks not run
+     - -0.29 ns at placement; -1.14 ns after the tree; -0.86 / -20.6 ns on the global routes after repair; -1.72 / -60.99 ns extracted; -0.21 / -1.89 ns after the first ECO pass; +0.030 ns after the second; sign-off +0.033 ns
+     - +3.13 ns extracted; sign-off passes
+     - sign-off passes in every mode and corner (+0.108 ns); 359 hold buffers after the tree, 111 and 10 in the ECO passes
+     - 0
+     - 0 router markers after the ECO; sign-off: routing, DRC and LVS clean, 1 antenna net
+     - 1,404,362 um2 of cells
+     - r20_signoff_timing.rst
+   * - 20b
+     - run 20 restarted from the second ECO pass with the diode step: final database, views, sign-off with ``--record``, own checks; then ``signoff run --release``
+     - +0.030 ns after the second pass; sign-off +0.033 ns, every mode and corner met; ``SIGNOFF PASS``, release ``SIGNOFF PASS``
+     - +3.13 ns extracted; sign-off passes
+     - sign-off passes in every mode and corner (+0.108 ns); 10 hold buffers in the second pass
+     - 0
+     - 0 router markers; sign-off: routing, DRC, LVS and antennas clean
+     - 1,404,367 um2 of cells
+     - r20_signoff_timing.rst

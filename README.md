@@ -10,29 +10,32 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 18b by unit and domain, routing hidden](runs/r18b_units.png)
+![Cells of run 20b by unit and domain, routing hidden](runs/r20b_units.png)
 
-The picture shows run 18b's final placement: the always-on column and
+The picture shows run 20b's final placement: the always-on column and
 strips (`u_aon`, teal) at the west edge and along the north and south edges,
 the three rows of SRAM macros, and the switched units between them.
 
 ## Targets
 
-Run 18b is the latest run with a whole sign-off: run 18, one `make signoff`
-from a clean clone of main, restarted from the second ECO pass that
-commit b528ceb adds. Its stages match b528ceb. Its record is
-`runs/r18_weak_drivers.rst`, and `runs/signoff.csv` holds its figures.
-Timing is at the slow corner in `func`, with 5% derate and the
-specification's uncertainty, from sign-off unless the row names the flow.
+Run 20b is the closing run and the release run: run 20, one `make signoff`
+from a clean clone of main at 8 threads, restarted from its second ECO
+pass in a copy of its build folder at commit a669752, whose flow scripts
+are those of every stage's run. `signoff run --record` renewed
+`runs/signoff.csv` from it, and `signoff run --release` then passed on its
+results at commit 27fb68e (a669752 and that record). Its record is
+`runs/r20_signoff_timing.rst`. Timing is at the slow corner in `func`, with
+5% derate and the specification's uncertainty, from sign-off unless the
+row names another source.
 
-| target | specification | run 18b | verdict |
+| target | specification | run 20b | verdict |
 |---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -0.35 ns, 25 of 16,292 endpoints (16 `u_bm_unit` term paths, 5 backward-array metric paths, 4 others); flow: -0.16 ns after the second ECO pass | open |
+| detector clock | 8.333 ns (120 MHz) | +0.033 ns, every mode and corner met | pass |
 | bus clock | 13.333 ns (75 MHz) | met, with recovery from `hresetn` | pass |
-| hold, every mode and corner | no negative slack | +0.135 ns worst | pass |
-| macro clock lead | about 0.8 ns at slow | 0.671 to 0.965 ns per macro against its own capture registers (clock-tree check) | pass |
-| port registers | within 0.5 ns of the mean arrival | 0.251 ns at slow (clock-tree check); sign-off's port skew 0.209 ns | pass |
-| clock slew | at most 150 ps at typ | 88.1 ps | pass |
+| hold, every mode and corner | no negative slack | +0.108 ns worst (fast corner) | pass |
+| macro clock lead | about 0.8 ns at slow | 0.742 to 0.909 ns per macro against its own capture registers (clock-tree check) | pass |
+| port registers | within 0.5 ns of the mean arrival | 0.322 ns at slow (clock-tree check); sign-off's port skew 0.322 ns | pass |
+| clock slew | at most 150 ps at typ | 95.0 ps | pass |
 | slew and capacitance | kit limits | no pin over | pass |
 | pass length | at most 1,200 cycles | 1,181 cycles (`FIGURE pass_cycles`, bench `workload`) | pass |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (`FIGURE block_cycles`, bench `workload`) | pass |
@@ -41,17 +44,17 @@ specification's uncertainty, from sign-off unless the row names the flow.
 | global route overflow | none | 0 | pass |
 | routing | no violation | 0 violations | pass |
 | antennas | no violation | none | pass |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.85% on the worst rail | pass |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.84% on the worst rail | pass |
 | DRC (main deck), LVS | clean | clean, clean | pass |
 | clock-domain crossings | every synchroniser clean | clean | pass |
-| power | no limit | 191.5 mW at typ from the workload run (estimate: activity without cell delays) | |
+| power | no limit | 191.2 mW at typ from the workload run (estimate: activity without cell delays) | |
 
 ## Status
 
-The design is not signed off. Run 18b's sign-off ended `SIGNOFF FAIL`: 26
-groups pass, setup on the detector clock (-0.35 ns) is open, and `antenna`
-failed only on its pending row from run 18, which nothing fails under any
-more and which is removed since.
+The block is signed off: run 20b's sign-off ended `SIGNOFF PASS` (28
+groups pass; `lock`, `frozen`, `rebuilt`, `levels`, `faults` and `record`
+had nothing to judge there), and `signoff run --release` passed on the same
+results with the locked limits compared. `signoff/pending` is empty.
 
 Closed:
 
@@ -65,32 +68,32 @@ Closed:
   floorplan, power grid, placement, clock tree with each macro clock pin
   trimmed to its own registers, repair on the global routes, detailed
   routing, a two-pass ECO stage on the routed database (repair-buffer
-  chains, clock changes, weak drivers, sizing, hold, antenna repair,
-  incremental routing), stream-out, extraction and the hand-off views;
-- in run 18b's sign-off: hold in every mode and corner, the bus clock,
-  clock slew and skew, slew and capacitance, antennas, crossings, `rtl`,
-  `equiv`, `gatesim`, `routing`, `ir`, `drc`, `lvs` and `macros`;
-- the project's own checks, all ten, on run 18's and on run 18b's netlist
-  and database (see the record).
+  chains, clock changes, weak drivers, sizing, useful skew, hold, antenna
+  repair, incremental routing), stream-out, extraction and the hand-off
+  views, all timed with sign-off's cell Liberty and corner capacitance;
+- every sign-off group, in every mode and corner;
+- the project's own checks, all ten, on run 20b's netlist and database
+  (see the record).
 
-Open, with its row and figure in `signoff/pending`:
-
-- setup on `det_clk` (-0.35 ns, 25 endpoints). Three attempts (runs 16,
-  17 and 18 with 18b) took it from -2.19 ns. The flow reads -0.16 ns on its
-  own nominal extraction, and sign-off's maximum RC is that capacitance
-  times 1.12, which the flow's repair does not yet allow for.
-
-Also open, outside sign-off:
+Open, outside sign-off:
 
 - the cell count: 72,137 against the limits file's 64,000;
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
   model alone (run 1).
 
-Release 1.0 is not marked. The setup miss stays in `signoff/pending` after
-three attempts, so closure may end there, but the release run (a whole
-`make signoff` from a clean checkout of the release commit, then
-`signoff run signoff/falcon_siso.toml --release`) has not been made.
+## Release 1.0
+
+Release 1.0 is commit 27fb68e with run 20b: `SIGNOFF PASS` with
+`--record`, then `signoff run signoff/falcon_siso.toml --release` passed on
+its results from the main checkout, where the locked limits are compared
+(`lock` passes). Run 20b is not a second whole run from a clean checkout
+of the release commit: it is run 20, a whole run from a clean clone,
+restarted from its second ECO pass. Its stages up to routing ran at
+commit 50d5eda with the release's scripts, and its first ECO pass at
+1826d9d, whose ECO script lacks only the useful skew and the diode step,
+which the first pass did not reach. The run record lists each stage's
+commit.
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
