@@ -20,8 +20,8 @@ the three rows of SRAM macros, and the switched units between them.
 
 Run 20b is the closing run and the release run: run 20, one `make signoff`
 from a clean clone of main at 8 threads, restarted from its second ECO
-pass in a copy of its build folder at commit a669752, whose flow scripts
-are those of every stage's run. `signoff run --record` renewed
+pass in a copy of its build folder at commit a669752 (the record lists
+each stage's commit). `signoff run --record` renewed
 `runs/signoff.csv` from it, and `signoff run --release` then passed on its
 results at commit 27fb68e (a669752 and that record). Its record is
 `runs/r20_signoff_timing.rst`. Timing is at the slow corner in `func`, with
