@@ -185,7 +185,9 @@ machine. A clean clone of ff149db passed in 911 s at 4 flow threads and 2
 jobs with an empty ``HOME``, beside run 18b's ECO (placement 723 s). A
 clean clone of 5c6457d, whose placement times with sign-off's cell Liberty
 and corner scale, passed in 540 s at 4 flow threads and 3 jobs with an empty
-``HOME``, beside run 20's second ECO pass.
+``HOME``, beside run 20's second ECO pass. A clean clone of 16f550e, the
+commit that records run 20b, passed in 679 s at the runner's own 8 flow
+threads and 6 jobs with an empty ``HOME``, alone on the machine.
 
 In a second trial on the same build the floorplan check read the
 overlapping-macro database (``CHECK_DB``) while the other parts passed.
@@ -200,4 +202,3 @@ Not run
 - The bad-input trials through a whole placement: the unconstrained-endpoint
   case ran the ``check_setup`` lines of ``flow/place.tcl`` on the placed
   database with the bad constraints, not the whole stage.
-- ``.ci/run`` at its own 8 threads and 6 jobs.
