@@ -958,8 +958,8 @@ buffers, then buffers weak drivers, sizes, repairs hold and routes again.
 The second pass does the same on the first pass's routed result and its
 extraction, except that it leaves the tree as the first pass set it and
 delays the clock of each capture register that still fails (useful skew,
-below). Each
-change counts from what the extraction shows, not from a fixed list.
+below). Each change counts from what the extraction shows, not from a fixed
+list.
 
 .. list-table::
    :header-rows: 1
@@ -1003,7 +1003,8 @@ as sign-off reads it, each of the 25 failing ``det_clk`` endpoints was such
 a register, with 0.25 to 5.6 ns of slack on its launched paths and at least
 0.166 ns of hold slack; four rounds there, before hold repair and routing,
 added 42 buffers and took ``det_clk`` from -0.35 ns (25 endpoints) to
--0.03 ns (one).
+-0.03 ns (one). In run 20b the second pass added 24 such buffers in three
+rounds, and sign-off read +0.033 ns with hold at +0.108 ns.
 
 The tree stage balances the always-on branch against the switched clock
 gate's branch on placement's estimate, and routing then slows the delay
