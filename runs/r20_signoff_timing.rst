@@ -233,6 +233,26 @@ The IR maps from run 20b's voltage files are ``runs/r20b_ir_VDD_SW.png``,
 12 passes, 137.7 us) at the typical corner. The layout picture is
 ``runs/r20b_units.png``.
 
-Not done: a second whole ``make signoff`` from a clean checkout of the
-release commit. Run 20b reuses run 20's stages up to the first ECO pass,
-whose commits are listed above.
+Run 21: the whole release run
+-----------------------------
+
+Run 21 is a whole ``make signoff`` from a clean clone of 61d50c7 at 8
+threads (``ROUTE_ITERATIONS=6``, ``SIGNOFF_ARGS=--record``), started from
+an empty build folder, every stage at that commit. Its databases equal run
+20b's byte for byte: the global routes, the routed database, both ECO
+passes, the final database, its DEF and netlist; its SPEF differs only in
+the ``*DATE`` line and its GDS only in the library's and structures' date
+records (compared record by record, dates left out). Stage times alone on
+the machine: placement 431 s, tree 633 s, global route 494 s, routing
+1,432 s.
+
+Sign-off (``make signoff`` with ``--record``): ``SIGNOFF PASS falcon_siso:
+28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``.
+Its 103 figures equal run 20b's, all but the RTL simulation's run time, and
+its ``runs/signoff.csv`` equals the committed one. The project's own checks
+after it: ``own checks: none failed`` (scan_shift 69 s, reset_unknowns
+11 s, power_cycle 599 s, netlist_mbist 113 s, clock_tree 65 s, floorplan,
+ir_maps, upf_final, upf_handoff, handoff 154 s). ``signoff run
+signoff/falcon_siso.toml --release -j 8`` was then started on run 21's
+results from the main checkout at 100fc44 (61d50c7 and a text change to the
+specification). Its verdict follows below once it has ended.

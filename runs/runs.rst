@@ -207,3 +207,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers; sign-off: routing, DRC, LVS and antennas clean
      - 1,404,367 um2 of cells
      - r20_signoff_timing.rst
+   * - 21
+     - clean clone of 61d50c7, whole ``make signoff`` with ``--record`` and own checks; then ``signoff run --release``: the release run
+     - as run 20b, database for database (byte-identical); sign-off +0.033 ns
+     - as run 20b
+     - as run 20b (+0.108 ns)
+     - 0
+     - as run 20b
+     - 1,404,367 um2 of cells
+     - r20_signoff_timing.rst

@@ -18,12 +18,14 @@ the three rows of SRAM macros, and the switched units between them.
 
 ## Targets
 
-Run 20b is the closing run and the release run: run 20, one `make signoff`
-from a clean clone of main at 8 threads, restarted from its second ECO
-pass in a copy of its build folder at commit a669752 (the record lists
-each stage's commit). `signoff run --record` renewed
-`runs/signoff.csv` from it, and `signoff run --release` then passed on its
-results at commit 27fb68e (a669752 and that record). Its record is
+Run 20b is the closing run: run 20, one `make signoff` from a clean clone
+of main at 8 threads, restarted from its second ECO pass in a copy of its
+build folder at commit a669752 (the record lists each stage's commit).
+`signoff run --record` renewed `runs/signoff.csv` from it, and `signoff run
+--release` then passed on its results at commit 27fb68e (a669752 and that
+record). Run 21, a whole `make signoff` from a clean clone of the release
+commit 61d50c7, reproduced run 20b's databases byte for byte, so the
+figures below are run 21's as well. The record of both is
 `runs/r20_signoff_timing.rst`. Timing is at the slow corner in `func`, with
 5% derate and the specification's uncertainty, from sign-off unless the
 row names another source.
@@ -54,7 +56,9 @@ row names another source.
 The block is signed off: run 20b's sign-off ended `SIGNOFF PASS` (28
 groups pass; `lock`, `frozen`, `rebuilt`, `levels`, `faults` and `record`
 had nothing to judge there), and `signoff run --release` passed on the same
-results with the locked limits compared. `signoff/pending` is empty.
+results with the locked limits compared; run 21, from a clean clone of
+the release commit, passed sign-off and every own check. `signoff/pending`
+is empty.
 
 Closed:
 
@@ -84,16 +88,13 @@ Open, outside sign-off:
 
 ## Release 1.0
 
-Release 1.0 is commit 27fb68e with run 20b: `SIGNOFF PASS` with
-`--record`, then `signoff run signoff/falcon_siso.toml --release` passed on
-its results from the main checkout, where the locked limits are compared
-(`lock` passes). Run 20b is not a second whole run from a clean checkout
-of the release commit: it is run 20, a whole run from a clean clone,
-restarted from its second ECO pass. Its stages up to routing ran at
-commit 50d5eda with the release's scripts, and its first ECO pass at
-1826d9d, whose ECO script lacks only the useful skew and the diode step,
-which the first pass did not reach. The run record lists each stage's
-commit.
+Release 1.0 is commit 61d50c7 with run 21, a whole `make signoff` from a
+clean clone of that commit at 8 threads with `--record`: `SIGNOFF PASS`,
+and the project's own checks after it. Run 21's databases equal run 20b's
+byte for byte (its GDS and SPEF differ only in their date records), so the
+figures above hold for it. `signoff run signoff/falcon_siso.toml --release`
+passed on run 20b's results from the main checkout, where the locked limits
+are compared; its run on run 21's results is in the record.
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
