@@ -255,4 +255,6 @@ after it: ``own checks: none failed`` (scan_shift 69 s, reset_unknowns
 ir_maps, upf_final, upf_handoff, handoff 154 s). ``signoff run
 signoff/falcon_siso.toml --release -j 8`` was then started on run 21's
 results from the main checkout at 100fc44 (61d50c7 and a text change to the
-specification). Its verdict follows below once it has ended.
+specification), and passed in 1,162 s: ``SIGNOFF PASS falcon_siso: 30
+passed; not applicable: frozen, rebuilt, levels, faults``, with ``lock``
+compared.

@@ -93,8 +93,8 @@ clean clone of that commit at 8 threads with `--record`: `SIGNOFF PASS`,
 and the project's own checks after it. Run 21's databases equal run 20b's
 byte for byte (its GDS and SPEF differ only in their date records), so the
 figures above hold for it. `signoff run signoff/falcon_siso.toml --release`
-passed on run 20b's results from the main checkout, where the locked limits
-are compared; its run on run 21's results is in the record.
+then passed on run 21's results from the main checkout, where the locked
+limits are compared, as it had on run 20b's.
 
 The kit's extra DRC rule sets are left out of every sign-off run
 (`decks.extra_rules = false`), as sign-off's release run leaves them out for
