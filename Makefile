@@ -4,6 +4,7 @@ DESIGN      := falcon_siso
 SM_W        ?= 9
 SYNTH_MAPPING ?= mixed
 NUM_THREADS ?= 8
+ROUTE_ITERATIONS ?= 10
 BUILD_DIR   ?= build/$(DESIGN)
 RTL_FILES   ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE    ?= constraints/flow.sdc
@@ -11,7 +12,7 @@ SDC_INPUTS  := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 
 # Yosys's ABC can hang with a long temporary path
 export TMPDIR := /tmp
-export SM_W SYNTH_MAPPING NUM_THREADS BUILD_DIR RTL_FILES SDC_FILE
+export SM_W SYNTH_MAPPING NUM_THREADS ROUTE_ITERATIONS BUILD_DIR RTL_FILES SDC_FILE
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -408,6 +408,13 @@ set macro_delay_limit 12
 set macro_trim_cell sg13g2_buf_1
 set macro_trim_limit 6
 
+# Macro leaf clusters
+# The builder's default let a leaf span 1,569 um of macro row. Run 21's long
+# leaf wires then took four antenna diodes on one leaf, ten loads against the
+# kit's fanout of eight.
+set macro_cluster_size 4
+set macro_cluster_diameter 300
+
 # Lead allowance for routing
 # Run 13's routed macro pins led their registers by 0.27 ns less than the
 # tree stage's estimate (0.658 ns estimated, 0.27 to 0.54 ns extracted): the
@@ -485,6 +492,7 @@ proc build_macro_clock {block macro_clock_pins} {
     clock_tree_synthesis -clk_nets macro_clk -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
         -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
         -sink_clustering_max_diameter $::clock_cluster_diameter \
+        -macro_clustering_size $::macro_cluster_size -macro_clustering_max_diameter $::macro_cluster_diameter \
         -distance_between_buffers $::clock_buffer_distance
     set_propagated_clock [all_clocks]
 

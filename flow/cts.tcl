@@ -35,6 +35,36 @@ if {[llength $macro_clock_nets] != 1} {
 }
 odb::dbStringProperty_create $block macro_clock_root [lindex $macro_clock_nets 0]
 
+# Give each clock gate a strong buffer beside it
+# The gate is the kit's only clock gate, a single-drive cell. Driving its
+# tree's root wire itself, run 21's core gate saw 0.26 pF and a 1.65 ns
+# transition. The gate now drives only the short net into the buffer, which
+# takes over the gate's output net and its name.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set name [$inst getName]_root
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set short [odb::dbNet_create $block ${name}_input]
+    $short setSigType CLOCK
+    $output disconnect
+    $output connect $short
+    [$buffer findITerm A] connect $short
+    [$buffer findITerm X] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    incr gate_buffers
+}
+puts "Clock tree: $gate_buffers clock gates given a $clock_root_buffer beside them"
+
 # Build the tree
 # Leaves drive at most eight sinks, the kit's fanout limit.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

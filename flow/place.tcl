@@ -146,12 +146,285 @@ foreach flop $::capture_registers {
 # Stitch the scan chains by location
 stitch_scan_chains $block $build_dir/scan_chains.txt
 
+# Spread spare cell groups over the units
+# A later metal-only change draws on these. Each group holds its own tie
+# cells, at most eight inputs on each, the kit's fanout limit. Gates, ties and
+# tie nets are kept out of every repair. The flops stay free, since a
+# dont_touch flop stops the tree builder.
+set spare_share 0.0175
+set spare_reach 200.0
+set spare_cells {
+    inv sg13g2_inv_1 2 buf sg13g2_buf_1 1 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2
+    and2 sg13g2_and2_1 1 or2 sg13g2_or2_1 1 xor2 sg13g2_xor2_1 1 xnor2 sg13g2_xnor2_1 1
+    mux2 sg13g2_mux2_1 2 a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 dff sg13g2_sdfrbpq_1 3
+}
+set spare_tie sg13g2_tielo
+
+proc is_logic_cell {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        return 0
+    }
+    return [expr {![regexp {^sg13g2_(buf|inv|tie|fill|decap|antenna|dlygate)} $name]}]
+}
+
+# Group the logic cells by switched unit and by always-on box
+proc spare_areas {block} {
+    set boxes [[$block findRegion AON] getBoundaries]
+    set areas [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_logic_cell $inst]} {
+            continue
+        }
+        set parts [split [$inst getName] .]
+        lassign [$inst getLocation] x y
+        if {[lindex $parts 0] eq $::switched_scope} {
+            set key [expr {[llength $parts] > 2 ? "$::switched_scope.[lindex $parts 1]" : $::switched_scope}]
+            set domain switched
+        } else {
+            set key ""
+            foreach box $boxes index [lsearch -all $boxes *] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set key always_on_$index
+                }
+            }
+            if {$key eq ""} {
+                continue
+            }
+            set domain always_on
+        }
+        dict set areas $key domain $domain
+        dict lappend areas $key cells [list $x $y]
+    }
+    return $areas
+}
+
+proc place_spare_groups {block report} {
+    set areas [spare_areas $block]
+    set logic 0
+    dict for {key area} $areas {
+        incr logic [llength [dict get $area cells]]
+    }
+    set per_group 0
+    foreach {kind master count} $::spare_cells {
+        incr per_group $count
+    }
+    set total [expr {round($::spare_share * $logic / $per_group)}]
+
+    # Apportion the groups by cell count, at least one in any area of 1% or more
+    set centres {}
+    dict for {key area} $areas {
+        set cells [dict get $area cells]
+        set count [expr {round(double($total) * [llength $cells] / $logic)}]
+        if {$count == 0 && [llength $cells] >= 0.01 * $logic} {
+            set count 1
+        }
+        if {$count == 0} {
+            continue
+        }
+        # Slice the area's cells along its longer side, a group at each slice's median
+        set xs [lsort -integer [lmap cell $cells {lindex $cell 0}]]
+        set ys [lsort -integer [lmap cell $cells {lindex $cell 1}]]
+        set last [expr {[llength $cells] - 1}]
+        set span_x [expr {[lindex $xs [expr {$last * 9 / 10}]] - [lindex $xs [expr {$last / 10}]]}]
+        set span_y [expr {[lindex $ys [expr {$last * 9 / 10}]] - [lindex $ys [expr {$last / 10}]]}]
+        set axis [expr {$span_x >= $span_y ? 0 : 1}]
+        set cells [lsort -integer -index $axis $cells]
+        for {set slice 0} {$slice < $count} {incr slice} {
+            set members [lrange $cells [expr {$slice * [llength $cells] / $count}] \
+                [expr {($slice + 1) * [llength $cells] / $count - 1}]]
+            set middle [expr {[llength $members] / 2}]
+            set x [lindex [lsort -integer [lmap cell $members {lindex $cell 0}]] $middle]
+            set y [lindex [lsort -integer [lmap cell $members {lindex $cell 1}]] $middle]
+            lappend centres [list $key [dict get $area domain] $x $y]
+        }
+    }
+
+    # Make each group in rows of about 36 um around its centre
+    set db [ord::get_db]
+    set tie_master [$db findMaster $::spare_tie]
+    set row_height [$tie_master getHeight]
+    set gates {}
+    set ties {}
+    set tie_nets {}
+    set file [open $report w]
+    puts $file [format "%-8s %-10s %-22s %9s %9s %6s %6s %5s" group domain area x_um y_um gates flops ties]
+    set index 0
+    foreach centre $centres {
+        lassign $centre key domain centre_x centre_y
+        set scope [expr {$domain eq "switched" ? $::switched_scope : $::always_on_scope}]
+        set group [format "g%02d" $index]
+        set prefix $scope.spare_$group
+        set members {}
+        set inputs {}
+        foreach {kind master_name count} $::spare_cells {
+            set master [$db findMaster $master_name]
+            for {set n 0} {$n < $count} {incr n} {
+                set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$n]
+                lappend members $inst
+                foreach mterm [$master getMTerms] {
+                    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                        lappend inputs [$inst findITerm [$mterm getName]]
+                    }
+                }
+                if {$kind ne "dff"} {
+                    lappend gates $inst
+                }
+            }
+        }
+        set tie_count [expr {([llength $inputs] + 7) / 8}]
+        for {set n 0} {$n < $tie_count} {incr n} {
+            set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo_$n]
+            set net [odb::dbNet_create $block ${prefix}_tie_$n]
+            [$tie findITerm L_LO] connect $net
+            foreach iterm [lrange $inputs [expr {$n * 8}] [expr {$n * 8 + 7}]] {
+                $iterm connect $net
+            }
+            lappend members $tie
+            lappend ties $tie
+            lappend tie_nets $net
+        }
+        set x0 [expr {$centre_x - 18000}]
+        set x $x0
+        set y [expr {$centre_y - $row_height}]
+        foreach inst $members {
+            if {$x - $x0 > 36000} {
+                set x $x0
+                set y [expr {$y + $row_height}]
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+        puts $file [format "%-8s %-10s %-22s %9.1f %9.1f %6d %6d %5d" $group $domain $key \
+            [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}] \
+            [expr {[llength $members] - $tie_count - 3}] 3 $tie_count]
+        incr index
+    }
+    set_dont_touch [get_cells [lmap inst [concat $gates $ties] {$inst getName}]]
+    set_dont_touch [get_nets [lmap net $tie_nets {$net getName}]]
+    legalise $block
+    puts $file ""
+    puts $file "groups $index, logic cells $logic, spare logic cells [expr {$index * $per_group}]"
+    close $file
+    puts "Placement: $index spare groups of $per_group cells for $logic logic cells, see $report"
+}
+
+# Count the spares within reach of every register of each domain
+proc report_spare_reach {block report} {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(\S+)\.spare_(g\d+)_(\w+?)_\d+$} [$inst getName] -> scope group kind]} {
+            continue
+        }
+        if {$kind eq "tielo"} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set groups $scope.$group scope $scope
+        dict set groups $scope.$group x $x
+        dict set groups $scope.$group y $y
+        dict incr groups $scope.$group [expr {$kind eq "dff" ? "flops" : "gates"}]
+    }
+    set reach [expr {$::spare_reach * 1000}]
+    set file [open $report a]
+    puts $file ""
+    puts $file "Spares within $::spare_reach um of each register (fewest over the domain's registers)"
+    foreach scope [list $::switched_scope $::always_on_scope] {
+        set fewest_gates ""
+        set fewest_flops ""
+        set registers 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] || [string match *spare_* [$inst getName]] ||
+                [lindex [split [$inst getName] .] 0] ne $scope} {
+                continue
+            }
+            incr registers
+            lassign [$inst getLocation] x y
+            set gates 0
+            set flops 0
+            dict for {key group} $groups {
+                if {[dict get $group scope] ne $scope} {
+                    continue
+                }
+                if {hypot([dict get $group x] - $x, [dict get $group y] - $y) <= $reach} {
+                    incr gates [dict get $group gates]
+                    incr flops [dict get $group flops]
+                }
+            }
+            if {$fewest_gates eq "" || $gates < $fewest_gates} {
+                set fewest_gates $gates
+            }
+            if {$fewest_flops eq "" || $flops < $fewest_flops} {
+                set fewest_flops $flops
+            }
+        }
+        puts $file [format "%-6s registers %5d  gates %3d  flops %3d" $scope $registers $fewest_gates $fewest_flops]
+    }
+    close $file
+}
+
+place_spare_groups $block $build_dir/spare_cells.txt
+
 # Buffer every port that switches, between the port and the logic
 # Run 13's sign-off found 68 ports wired straight to logic (apr_data and
 # others that placement's repair left alone). The buffers start at their
 # ports; legalisation fences those that feed the always-on logic or drive an
 # output. Clock ports keep their tree's own root buffers.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Hold each port buffer at its pin
+# Left to the placer, run 21's port buffers ended 240 to 340 um inside the
+# core, and the hold cells that later went on the port nets stood up to 670 um
+# away. The long port wires broke the antenna rule on smp_data[2]. Each buffer
+# is moved to its pin and legalised, then fixed, and its port net is kept out
+# of every repair.
+proc place_port_buffers {block} {
+    set core [$block getCoreArea]
+    set buffers {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {[[$inst getMaster] getName] ne $::port_buffer} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set master [$inst getMaster]
+        set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend buffers $inst
+        lappend nets $net
+    }
+    legalise $block
+    set worst 0
+    foreach inst $buffers net $nets {
+        $inst setPlacementStatus FIRM
+        set bterm [lindex [$net getBTerms] 0]
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+        set worst [expr {max($worst, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
+    set_dont_touch [get_nets [lmap net $nets {$net getName}]]
+    puts [format "Placement: %d port buffers fixed at their pins, farthest %.1f um" \
+        [llength $buffers] [expr {$worst / 1000.0}]]
+}
+place_port_buffers $block
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
@@ -180,6 +453,7 @@ if {[string trim $unconstrained] ne ""} {
     error "Placement: unconstrained endpoints, see $build_dir/unconstrained.txt"
 }
 
+report_spare_reach $block $build_dir/spare_cells.txt
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
 

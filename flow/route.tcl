@@ -5,7 +5,7 @@ read_corner_libraries
 read_db $build_dir/6_groute.odb
 set block [ord::get_db_block]
 
-# Stop after fewer rounds when ROUTE_ITERATIONS asks, for a quick first pass
+# Stop after the rounds that ROUTE_ITERATIONS gives, since the ECO stage routes again
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_end_iteration $::env(ROUTE_ITERATIONS)
 }

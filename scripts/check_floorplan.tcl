@@ -322,14 +322,18 @@ proc driving_port {iterm} {
 }
 set scan_flops 0
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && [string match *spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[is_scan_flop $inst]} {
         incr scan_flops
         if {[driving_port [$inst findITerm $scan_enable_pin]] ne $scan_enable_port} {
             incr loose
         }
     }
 }
+puts "Check: $spare_flops spare flops left out of the chains"
 if {$stitched != $scan_flops} {
     miss "$stitched flops in chains of $scan_flops scan flops"
 }
