@@ -151,7 +151,7 @@ stitch_scan_chains $block $build_dir/scan_chains.txt
 # cells, at most eight inputs on each, the kit's fanout limit. Gates, ties and
 # tie nets are kept out of every repair. The flops stay free, since a
 # dont_touch flop stops the tree builder.
-set spare_share 0.0175
+set spare_share 0.012
 set spare_reach 200.0
 set spare_cells {
     inv sg13g2_inv_1 2 buf sg13g2_buf_1 1 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2
@@ -172,7 +172,8 @@ proc is_logic_cell {inst} {
 # Group the logic cells by switched unit and by always-on box
 proc spare_areas {block} {
     set boxes [[$block findRegion AON] getBoundaries]
-    set areas [dict create]
+    set domains [dict create]
+    set cells [dict create]
     foreach inst [$block getInsts] {
         if {![is_logic_cell $inst]} {
             continue
@@ -194,8 +195,12 @@ proc spare_areas {block} {
             }
             set domain always_on
         }
-        dict set areas $key domain $domain
-        dict lappend areas $key cells [list $x $y]
+        dict set domains $key $domain
+        dict lappend cells $key [list $x $y]
+    }
+    set areas [dict create]
+    dict for {key domain} $domains {
+        dict set areas $key [dict create domain $domain cells [dict get $cells $key]]
     }
     return $areas
 }
@@ -212,12 +217,13 @@ proc place_spare_groups {block report} {
     }
     set total [expr {round($::spare_share * $logic / $per_group)}]
 
-    # Apportion the groups by cell count, at least one in any area of 1% or more
+    # Apportion the groups by cell count
+    # Every always-on box and every unit of 1% or more gets one at least.
     set centres {}
     dict for {key area} $areas {
         set cells [dict get $area cells]
         set count [expr {round(double($total) * [llength $cells] / $logic)}]
-        if {$count == 0 && [llength $cells] >= 0.01 * $logic} {
+        if {$count == 0 && ([llength $cells] >= 0.01 * $logic || [dict get $area domain] eq "always_on")} {
             set count 1
         }
         if {$count == 0} {
@@ -238,6 +244,56 @@ proc place_spare_groups {block report} {
             set x [lindex [lsort -integer [lmap cell $members {lindex $cell 0}]] $middle]
             set y [lindex [lsort -integer [lmap cell $members {lindex $cell 1}]] $middle]
             lappend centres [list $key [dict get $area domain] $x $y]
+        }
+    }
+
+    # Add groups until every register has one of its domain within reach
+    # The proportional groups follow the logic, and left registers by the
+    # macros and the edges without a spare near them.
+    set cover [expr {0.9 * $::spare_reach * 1000}]
+    foreach domain {switched always_on} {
+        set registers {}
+        foreach inst [$block getInsts] {
+            set in_domain [string match $::switched_scope.* [$inst getName]]
+            if {![[$inst getMaster] isSequential] || $in_domain != ($domain eq "switched")} {
+                continue
+            }
+            lappend registers [$inst getLocation]
+        }
+        set nearest {}
+        foreach register $registers {
+            lassign $register x y
+            set best 1e12
+            foreach centre $centres {
+                if {[lindex $centre 1] eq $domain} {
+                    set best [expr {min($best, hypot([lindex $centre 2] - $x, [lindex $centre 3] - $y))}]
+                }
+            }
+            lappend nearest $best
+        }
+        while 1 {
+            set far [tcl::mathfunc::max {*}$nearest]
+            if {$far <= $cover} {
+                break
+            }
+            lassign [lindex $registers [lsearch -exact -real $nearest $far]] far_x far_y
+            set xs {}
+            set ys {}
+            foreach register $registers distance $nearest {
+                lassign $register x y
+                if {$distance > $cover && hypot($x - $far_x, $y - $far_y) <= $cover} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            set middle [expr {[llength $xs] / 2}]
+            set centre_x [lindex [lsort -integer $xs] $middle]
+            set centre_y [lindex [lsort -integer $ys] $middle]
+            lappend centres [list reach $domain $centre_x $centre_y]
+            set nearest [lmap register $registers distance $nearest {
+                lassign $register x y
+                expr {min($distance, hypot($centre_x - $x, $centre_y - $y))}
+            }]
         }
     }
 
@@ -302,9 +358,9 @@ proc place_spare_groups {block report} {
             [expr {[llength $members] - $tie_count - 3}] 3 $tie_count]
         incr index
     }
+    legalise $block
     set_dont_touch [get_cells [lmap inst [concat $gates $ties] {$inst getName}]]
     set_dont_touch [get_nets [lmap net $tie_nets {$net getName}]]
-    legalise $block
     puts $file ""
     puts $file "groups $index, logic cells $logic, spare logic cells [expr {$index * $per_group}]"
     close $file
@@ -321,46 +377,53 @@ proc report_spare_reach {block report} {
         if {$kind eq "tielo"} {
             continue
         }
+        set key $scope.$group
+        if {![dict exists $groups $key]} {
+            dict set groups $key [dict create scope $scope x 0 y 0 cells 0 gates 0 flops 0]
+        }
         lassign [$inst getLocation] x y
-        dict set groups $scope.$group scope $scope
-        dict set groups $scope.$group x $x
-        dict set groups $scope.$group y $y
-        dict incr groups $scope.$group [expr {$kind eq "dff" ? "flops" : "gates"}]
+        foreach {field value} [list x $x y $y cells 1 [expr {$kind eq "dff" ? "flops" : "gates"}] 1] {
+            dict set groups $key $field [expr {[dict get $groups $key $field] + $value}]
+        }
     }
-    set reach [expr {$::spare_reach * 1000}]
+    dict for {key group} $groups {
+        dict set groups $key x [expr {[dict get $group x] / [dict get $group cells]}]
+        dict set groups $key y [expr {[dict get $group y] / [dict get $group cells]}]
+    }
     set file [open $report a]
-    puts $file ""
-    puts $file "Spares within $::spare_reach um of each register (fewest over the domain's registers)"
-    foreach scope [list $::switched_scope $::always_on_scope] {
-        set fewest_gates ""
-        set fewest_flops ""
-        set registers 0
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isSequential] || [string match *spare_* [$inst getName]] ||
-                [lindex [split [$inst getName] .] 0] ne $scope} {
-                continue
-            }
-            incr registers
-            lassign [$inst getLocation] x y
-            set gates 0
-            set flops 0
-            dict for {key group} $groups {
-                if {[dict get $group scope] ne $scope} {
+    foreach reach_um [list $::spare_reach [expr {2 * $::spare_reach}]] {
+        set reach [expr {$reach_um * 1000}]
+        puts $file ""
+        puts $file "Spares within $reach_um um of each register (fewest over the domain's registers)"
+        foreach scope [list $::switched_scope $::always_on_scope] {
+            set fewest_gates ""
+            set fewest_flops ""
+            set registers 0
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isSequential] || [string match *spare_* [$inst getName]] ||
+                    [lindex [split [$inst getName] .] 0] ne $scope} {
                     continue
                 }
-                if {hypot([dict get $group x] - $x, [dict get $group y] - $y) <= $reach} {
-                    incr gates [dict get $group gates]
-                    incr flops [dict get $group flops]
+                incr registers
+                lassign [$inst getLocation] x y
+                set gates 0
+                set flops 0
+                dict for {key group} $groups {
+                    if {[dict get $group scope] eq $scope &&
+                        hypot([dict get $group x] - $x, [dict get $group y] - $y) <= $reach} {
+                        incr gates [dict get $group gates]
+                        incr flops [dict get $group flops]
+                    }
+                }
+                if {$fewest_gates eq "" || $gates < $fewest_gates} {
+                    set fewest_gates $gates
+                }
+                if {$fewest_flops eq "" || $flops < $fewest_flops} {
+                    set fewest_flops $flops
                 }
             }
-            if {$fewest_gates eq "" || $gates < $fewest_gates} {
-                set fewest_gates $gates
-            }
-            if {$fewest_flops eq "" || $flops < $fewest_flops} {
-                set fewest_flops $flops
-            }
+            puts $file [format "%-6s registers %5d  gates %3d  flops %3d" $scope $registers $fewest_gates $fewest_flops]
         }
-        puts $file [format "%-6s registers %5d  gates %3d  flops %3d" $scope $registers $fewest_gates $fewest_flops]
     }
     close $file
 }

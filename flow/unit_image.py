@@ -13,6 +13,7 @@ kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 
 # Legend entries, first match wins
 units = [
+    ("spare cells", 0xE6007E, r"u_(core|aon)\.spare_"),
     ("u_smp_ingress", 0x8C564B, r"u_core\.u_smp_ingress\."),
     ("u_apr_ingress", 0xE377C2, r"u_core\.u_apr_ingress\."),
     ("u_bm_unit", 0x1F77B4, r"u_core\.u_bm_unit\."),
@@ -82,6 +83,8 @@ patterns = [re.compile(pattern) for _, _, pattern in units]
 counts = [0] * len(units)
 macro_layer = layout.layer(100, 0)
 fence_layer = layout.layer(101, 0)
+spare_layer = layout.layer(104, 0)
+spare_groups = {}
 text_layer = layout.layer(102, 0)
 die_layer = layout.layer(103, 0)
 
@@ -101,9 +104,22 @@ for name, master, x, y, orientation in components:
         label.halign, label.valign = db.HAlign.HAlignCenter, db.VAlign.VAlignCenter
         top.shapes(text_layer).insert(label)
         continue
+    group = re.match(r"u_(?:core|aon)\.spare_(g\d+)_", name)
+    if group:
+        spare_groups[group.group(1)] = spare_groups.get(group.group(1), db.Box()) + box
     unit = next(index for index, pattern in enumerate(patterns) if pattern.match(name))
     top.shapes(layers[unit]).insert(box)
     counts[unit] += 1
+
+# Ring each spare group with its name
+for group, box in sorted(spare_groups.items()):
+    ring = box.enlarged(12 * microns, 12 * microns)
+    top.shapes(spare_layer).insert(db.Region(ring) - db.Region(ring.enlarged(-4 * microns, -4 * microns)))
+    label = db.Text(group, db.Trans(db.Point(ring.center().x, ring.top + 20 * microns)), 28 * microns, -1)
+    label.halign = db.HAlign.HAlignCenter
+    top.shapes(text_layer).insert(label)
+if spare_groups:
+    print(f"Unit image: {len(spare_groups)} spare groups ringed")
 
 # Outline the die and the always-on fence
 top.shapes(die_layer).insert(die)
@@ -115,7 +131,7 @@ step_x = die.width() // columns
 step_y = 70 * microns
 swatch = 40 * microns
 entries = [(label, layers[index]) for index, (label, _, _) in enumerate(units)]
-entries += [("SRAM macro", macro_layer), ("AON fence", fence_layer)]
+entries += [("SRAM macro", macro_layer), ("AON fence", fence_layer), ("spare group", spare_layer)]
 for index, (label, layer) in enumerate(entries):
     x = die.left + (index % columns) * step_x
     y = die.bottom - (index // columns + 1) * step_y - 20 * microns
@@ -130,6 +146,7 @@ for (label, colour, _), count in zip(units, counts):
     print(f"  #{colour:06X} {count:6d}  {label}")
 print("  black outline  SRAM macro, with its wrapper name")
 print("  teal outline   AON fence")
+print("  magenta ring   spare group, with its name")
 
 # Set colours and line widths
 view = lay.LayoutView()
@@ -138,6 +155,7 @@ view.clear_layers()
 styles = [(number, colour, colour, 0, 1) for number, (_, colour, _) in enumerate(units)]
 styles += [(100, 0xFFFFFF, 0x000000, 1, 2), (101, 0xFFFFFF, 0x00897B, 1, 3)]
 styles += [(102, 0x000000, 0x000000, 0, 1), (103, 0xFFFFFF, 0x808080, 1, 1)]
+styles += [(104, 0xE6007E, 0xE6007E, 0, 1)]
 for number, fill, frame, pattern, line_width in styles:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0"
