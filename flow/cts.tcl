@@ -35,6 +35,38 @@ if {[llength $macro_clock_nets] != 1} {
 }
 odb::dbStringProperty_create $block macro_clock_root [lindex $macro_clock_nets 0]
 
+# Give each clock port a strong buffer at its pin
+# Driven from the port, the root wire of run 21's det_clk tree reached 0.37 ns
+# of transition at the slow corner behind the constraints' driving cell.
+set core [$block getCoreArea]
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+}
+foreach port_name [lsort -unique $clock_ports] {
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set name [$net getName]_port_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set box [$bterm getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "Clock tree: $port_buffers clock ports given a $clock_root_buffer at their pins"
+
 # Give each clock gate a strong buffer beside it
 # The gate is the kit's only clock gate, a single-drive cell. Driving its
 # tree's root wire itself, run 21's core gate saw 0.26 pF and a 1.65 ns

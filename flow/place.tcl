@@ -320,7 +320,7 @@ proc place_spare_groups {block report} {
                 set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$n]
                 lappend members $inst
                 foreach mterm [$master getMTerms] {
-                    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+                    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
                         lappend inputs [$inst findITerm [$mterm getName]]
                     }
                 }
