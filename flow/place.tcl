@@ -442,7 +442,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # core, and the hold cells that later went on the port nets stood up to 670 um
 # away. The long port wires broke the antenna rule on smp_data[2]. Each buffer
 # is moved to its pin and legalised, then fixed, and its port net is kept out
-# of every repair.
+# of every repair. Every edge of the core is always-on (the west column and
+# the north and south strips), so the buffers join that domain.
 proc place_port_buffers {block} {
     set core [$block getCoreArea]
     set buffers {}
@@ -468,6 +469,9 @@ proc place_port_buffers {block} {
         set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        if {[$inst getGroup] eq "NULL"} {
+            [$block findGroup AON] addInst $inst
+        }
         lappend buffers $inst
         lappend nets $net
     }
