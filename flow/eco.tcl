@@ -424,6 +424,54 @@ dict for {net_name iterms} $slow_sinks {
     incr sink_buffers
 }
 
+# Split the clock tree nets whose far loads see over the net limit
+# Every clock net is held to 0.30 ns of transition at the slow corner. A few
+# branches of the tree span 450 um with eight buffer loads (run 21: 0.31 ns
+# at the far ones). Their loads go behind two buffers, one for each half
+# along the longer side, so that every load keeps the same depth.
+set clock_net_slew_limit 0.28
+set split_nets {}
+if {$eco_first_pass} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $loads {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $clock_net_slew_limit} {
+            lappend split_nets [list $net $loads $worst]
+        }
+    }
+}
+foreach entry $split_nets {
+    lassign $entry net loads worst
+    set placed [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set half [expr {[llength $placed] / 2}]
+    set index 0
+    foreach members [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
+        set count [llength $members]
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double($count))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double($count))}]
+        buffer_clock_loads $block $clock_root_buffer $net [lmap item $members {lindex $item 0}] \
+            ${eco_name}_clock_split_[llength $changed_nets]_$index $x $y
+        incr index
+    }
+    lappend changed_nets [$net getName]
+    puts [format "ECO: clock net %s split, %d loads, worst transition %.3f ns" [$net getName] [llength $loads] $worst]
+}
+
 # Time the changed nets on the placement estimate, the rest as extracted
 estimate_parasitics -placement
 read_extraction $eco_input $changed_nets
