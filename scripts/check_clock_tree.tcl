@@ -11,6 +11,8 @@ source flow/common.tcl
 # judges both.
 set port_spread_bound 0.5
 set fanout_limit 8
+# The limit is held on every clock net, not only at the sinks
+set clock_slew_limit 0.30
 set aspect_range {3.5 4.5}
 set lead_tolerance 0.2
 
@@ -116,6 +118,8 @@ proc mean {values} {
 }
 
 # Measure every register clock pin; macros and clock gates apart
+# Spare cells (named spare_*) are left out, since a spare flop's clock pin is
+# tied off and has no arrival.
 puts "Clock tree: measuring clock pin arrivals"
 set register_latency {}
 set macro_latency {}
@@ -123,6 +127,9 @@ set macro_insts {}
 foreach pin [sta::all_registers -clock_pins] {
     set inst [$pin instance]
     set name [get_full_name $inst]
+    if {[string match *spare_* $name]} {
+        continue
+    }
     if {[get_property $inst ref_name] in $macro_masters} {
         dict set macro_latency $name [$pin port_name] [rise_latency $pin]
         dict set macro_insts $name $inst
@@ -130,7 +137,14 @@ foreach pin [sta::all_registers -clock_pins] {
         dict set register_latency $name [rise_latency $pin]
     }
 }
-puts "Clock tree: [dict size $register_latency] registers, [dict size $macro_latency] macros"
+# Count the spare flops left out
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match *spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        incr spare_flops
+    }
+}
+puts "Clock tree: [dict size $register_latency] registers, [dict size $macro_latency] macros, $spare_flops spare flip-flops left out"
 
 # Gather each clock's register latencies by corner
 set clocks {det_clk hclk}
@@ -211,6 +225,8 @@ foreach clock $clocks {
     }
 }
 
+say "Spare flip-flops left out: $spare_flops"
+
 # Relate each macro's clock pins to the mean of its capture registers
 say ""
 say [format "Macro clock pins against their capture registers (ns, negative is ahead; about -%.1f at slow)" $macro_clock_lead]
@@ -275,11 +291,30 @@ if {[info exists lead_misses]} {
         [llength $lead_misses] $macro_clock_lead $lead_tolerance [lindex $lead_misses 0]]
 }
 
-# Count the loads of every net of the clock trees
+# Find the worst slow-corner transition at a pin, rising or falling, in ns
+# The figure is read from the slew report string of the slow scene, since a
+# vertex's own slew is the worst over both corners.
+set slow_scene [sta::find_scenes slow]
+proc slow_transition {pin} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [$vertex slew_scenes_string $edge $::slow_scene max 0 6])}]
+        }
+    }
+    return $worst
+}
+
+# Walk every net of the clock trees
+# Each tree is traced from its port along the nets and through every cell
+# whose output carries the clock (buffers, inverters, delay cells, clock
+# gates), down to the register and macro clock pins. Each net's transition is
+# the worst of its driver and load pins.
 set clock_nets 0
 set widest 0
 set widest_net ""
 set crowded {}
+set net_transitions {}
 foreach clock $clocks {
     set drivers [list [sta::get_port_pin_error port $clock]]
     set visited {}
@@ -290,6 +325,7 @@ foreach clock $clocks {
         }
         dict set visited $driver 1
         set loads 0
+        set transition [slow_transition $driver]
         set connected [$driver connected_pin_iterator]
         while {[$connected has_next]} {
             set pin [$connected next]
@@ -297,6 +333,7 @@ foreach clock $clocks {
                 continue
             }
             incr loads
+            set transition [expr {max($transition, [slow_transition $pin])}]
             set inst [$pin instance]
             if {[get_property $inst ref_name] ni $macro_masters && [drives_clock $inst]} {
                 set outputs [$inst pin_iterator]
@@ -311,6 +348,8 @@ foreach clock $clocks {
         }
         $connected finish
         set net [expr {[$driver net] eq "NULL" ? [get_full_name $driver] : [get_full_name [$driver net]]}]
+        set cell [expr {[$driver is_top_level_port] ? "port" : [get_property [$driver instance] ref_name]}]
+        lappend net_transitions [list $net $clock $transition $loads $cell [get_full_name $driver]]
         incr clock_nets
         if {$loads > $widest} {
             set widest $loads
@@ -327,19 +366,71 @@ if {[llength $crowded] > 0} {
     say "note: [llength $crowded] clock nets over a fanout of $fanout_limit, such as [lrange $crowded 0 4]"
 }
 
-# Measure the outline and the core utilisation
+# Report the worst transition of each tree
+set net_transitions [lsort -real -decreasing -index 2 $net_transitions]
+say ""
+say [format "Clock net transition at the slow corner, driver and load pins (ns, limit %.2f)" $clock_slew_limit]
+say [format "%-8s %6s %10s %-40s %s" clock nets transition worst_net driver_cell]
+foreach clock $clocks {
+    set members [lsearch -all -inline -exact -index 1 $net_transitions $clock]
+    if {[llength $members] == 0} {
+        miss "$clock tree has no nets"
+        continue
+    }
+    lassign [lindex $members 0] net - transition - cell
+    say [format "%-8s %6d %10.3f %-40s %s" $clock [llength $members] $transition $net $cell]
+}
+
+say ""
+say "Worst clock nets (ns)"
+say [format "%-40s %-8s %10s %6s %s" net clock transition loads driver_cell]
+foreach entry [lrange $net_transitions 0 9] {
+    say [format "%-40s %-8s %10.3f %6d %s" {*}[lrange $entry 0 4]]
+}
+
+# Hold the transition limit
+set slow_nets {}
+foreach entry $net_transitions {
+    lassign $entry net clock transition - cell driver
+    if {$transition > $clock_slew_limit} {
+        lappend slow_nets [format "%s from %s (%s) at %.3f ns" $net $driver $cell $transition]
+    }
+}
+if {[llength $slow_nets] > 0} {
+    miss [format "%d clock nets over a transition of %.2f ns: %s" \
+        [llength $slow_nets] $clock_slew_limit [join [lrange $slow_nets 0 4] ", "]]
+}
+
+# Measure the outline and the utilisation of cells and macros
+# Fill and decap cells (LEF class CORE SPACER), well taps and end caps are
+# physical only and left out. Antenna diodes count as cells, as sign-off
+# counts them. The utilisation is reported only.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-set used 0.0
+set cell_area 0.0
+set macro_area 0.0
+set physical_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set type [$master getType]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        set physical_area [expr {$physical_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+say ""
 say [format "Die: %.1f x %.1f um, aspect %.2f (about 4, bounds %.1f to %.1f)" \
     [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $aspect {*}$aspect_range]
-say [format "Core utilisation: %.1f%% (52%% of the synthesised netlist when the outline was fixed)" [expr {100.0 * $used / $core_area}]]
+say [format "Core: %.0f um2, cells %.0f um2, macros %.0f um2, fill and decap %.0f um2 left out" \
+    $core_area $cell_area $macro_area $physical_area]
+say [format "Core utilisation: %.1f%% by cells and macros (52%% of the synthesised netlist when the outline was fixed)" \
+    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
     miss [format "die aspect %.2f outside %.1f to %.1f" $aspect {*}$aspect_range]
 }
