@@ -403,7 +403,7 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 400
 set macro_clock_lead 0.8
-set macro_delay_cell sg13g2_dlygate4sd1_1
+set macro_delay_cell sg13g2_buf_4
 set macro_delay_limit 12
 set macro_trim_cell sg13g2_buf_1
 set macro_trim_limit 6

@@ -442,8 +442,10 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # core, and the hold cells that later went on the port nets stood up to 670 um
 # away. The long port wires broke the antenna rule on smp_data[2]. Each buffer
 # is moved to its pin and legalised, then fixed, and its port net is kept out
-# of every repair. Every edge of the core is always-on (the west column and
-# the north and south strips), so the buffers join that domain.
+# of repair. The buffer itself stays free, since hold repair stops on a net
+# whose only load is a dont_touch cell (RSZ-3009). Every edge of the core is
+# always-on (the west column and the north and south strips), so the buffers
+# join that domain.
 proc place_port_buffers {block} {
     set core [$block getCoreArea]
     set buffers {}
@@ -486,7 +488,6 @@ proc place_port_buffers {block} {
         lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
         set worst [expr {max($worst, abs($x - $pin_x) + abs($y - $pin_y))}]
     }
-    set_dont_touch [get_cells [lmap inst $buffers {$inst getName}]]
     set_dont_touch [get_nets [lmap net $nets {$net getName}]]
     puts [format "Placement: %d port buffers fixed at their pins, farthest %.1f um" \
         [llength $buffers] [expr {$worst / 1000.0}]]
