@@ -53,13 +53,26 @@ repair_design
 legalise $block
 estimate_parasitics -placement
 
-# Repair setup with the bus clock's extra margin, then hold at both corners
-# Hold repair may use the delay cells, which the rest of the flow keeps out.
+# Repair setup with the bus clock's extra margin
 hclk_margin 1
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 -repair_tns 100
 hclk_margin 0
 legalise $block
 estimate_parasitics -placement
+
+# Repair setup again on the legal placement
+# Setup repair stacks a chain's buffers on one site, so it counts no wire
+# between them until legalisation spreads them. In run 21 a chain of 23 on
+# u_core.u_bm_unit.term[6][6] read -0.22 ns at repair's end and -1.14 ns
+# once legalised; hold repair, which had been blamed, changed no setup path.
+hclk_margin 1
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 5 -repair_tns 100
+hclk_margin 0
+legalise $block
+estimate_parasitics -placement
+
+# Repair hold at both corners
+# Hold repair may use the delay cells, which the rest of the flow keeps out.
 unset_dont_use $dont_use_cells
 set_dont_use $dont_use_after_hold
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
