@@ -441,11 +441,12 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # Left to the placer, run 21's port buffers ended 240 to 340 um inside the
 # core, and the hold cells that later went on the port nets stood up to 670 um
 # away. The long port wires broke the antenna rule on smp_data[2]. Each buffer
-# is moved to its pin and legalised, then fixed, and its port net is kept out
-# of repair. The buffer itself stays free, since hold repair stops on a net
-# whose only load is a dont_touch cell (RSZ-3009). Every edge of the core is
-# always-on (the west column and the north and south strips), so the buffers
-# join that domain.
+# is moved to its pin and legalised there, and its port net is kept out of
+# repair. The buffer stays free to be sized and legalised again: hold repair
+# stops on a net whose only load is a dont_touch cell (RSZ-3009), and a fixed
+# buffer sized up overlaps its neighbours (DPL-0033). Every edge of the core
+# is always-on (the west column and the north and south strips), so the
+# buffers join that domain.
 proc place_port_buffers {block} {
     set core [$block getCoreArea]
     set buffers {}
@@ -480,7 +481,6 @@ proc place_port_buffers {block} {
     legalise $block
     set worst 0
     foreach inst $buffers net $nets {
-        $inst setPlacementStatus FIRM
         set bterm [lindex [$net getBTerms] 0]
         set box [$bterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -489,7 +489,7 @@ proc place_port_buffers {block} {
         set worst [expr {max($worst, abs($x - $pin_x) + abs($y - $pin_y))}]
     }
     set_dont_touch [get_nets [lmap net $nets {$net getName}]]
-    puts [format "Placement: %d port buffers fixed at their pins, farthest %.1f um" \
+    puts [format "Placement: %d port buffers at their pins, farthest %.1f um" \
         [llength $buffers] [expr {$worst / 1000.0}]]
 }
 place_port_buffers $block
