@@ -29,7 +29,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/runtimes.txt
 endef
 
-.PHONY: flow synth floorplan pdn place cts groute route eco final gds handoff synth-widths ci check-floorplan check-clock-tree bench signoff FORCE
+.PHONY: flow synth floorplan pdn place cts groute route eco final gds handoff metal-eco synth-widths ci check-floorplan check-clock-tree bench signoff FORCE
 .DELETE_ON_ERROR:
 
 flow: gds
@@ -155,6 +155,35 @@ $(BUILD_DIR)/6_final.png: $(BUILD_DIR)/6_final.odb flow/layout_image.py
 
 $(BUILD_DIR)/6_final_units.png: $(BUILD_DIR)/6_final.odb flow/unit_image.py
 	$(PYTHON_EXE) flow/unit_image.py $(BUILD_DIR)/6_final.def $@
+
+# Metal-only ECO on the final database
+# ECO_CHANGE names a change description in eco/, which rewires spare cells
+# alone. The ECO's folder holds the final views under the same names.
+ECO_CHANGE ?=
+ECO_DIR    ?= $(BUILD_DIR)_eco
+METAL_ECO_INPUTS := flow/metal_eco.tcl flow/common.tcl $(ECO_CHANGE)
+
+define eco_stage
+	@mkdir -p $(ECO_DIR)/logs
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(ECO_DIR)/logs/$(1).log && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/runtimes.txt
+endef
+
+metal-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/6_final.inputs: FORCE
+	$(call record,$(METAL_ECO_INPUTS),$(NUM_THREADS) $(ECO_CHANGE))
+
+$(ECO_DIR)/6_final.odb: $(BUILD_DIR)/6_final.odb $(ECO_DIR)/6_final.inputs
+	@test -f "$(ECO_CHANGE)" || { echo "metal-eco: ECO_CHANGE must name a change description"; exit 1; }
+	$(call eco_stage,6_metal_eco,ECO_DIR=$(ECO_DIR) ECO_CHANGE=$(ECO_CHANGE) $(OPENROAD) flow/metal_eco.tcl)
+
+$(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb flow/extract.tcl
+	$(call eco_stage,6_extract,BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/extract.tcl)
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream.py
+	$(call eco_stage,6_gds,$(PYTHON_EXE) flow/stream.py $(ECO_DIR)/6_final.def $@ $(DESIGN))
 
 # Hand-off views
 # Each corner's timing models are written in a session of their own, because
