@@ -280,7 +280,12 @@ proc clock_sinks {net} {
 # mean of all registers at the slow corner, over the 0.5 ns that a port
 # register may lie from it. Buffers come out of the chain until its latest
 # register is within 0.35 ns, and its earliest no more than 0.4 ns ahead.
+# The chain starts behind the port's own buffer.
 set port_net [[$block findBTerm det_clk] getNet]
+set port_loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] == 1 && [[$port_loads getInst] findITerm X] ne "NULL"} {
+    set port_net [[[$port_loads getInst] findITerm X] getNet]
+}
 set delay_chain {}
 set net $port_net
 while 1 {
