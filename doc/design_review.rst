@@ -121,7 +121,10 @@ First review
      - Runs 1 and 5 (71,151 cells at ``SM_W`` = 9 with the mixed mapping,
        far above both estimates, core sized at 52%). The outline is fixed in
        numbers under the specification's die-area goal (5,153,458 um2). The
-       count stays open.
+       statement of work's 32,000 cells was an estimate, and run 1 corrected
+       the planned size to the synthesised netlist with ``SM_W`` set within
+       its range. Sign-off's size check passes: 70,983 logic cells against
+       its ceiling of 96,000 (1.5 times the limits file's 64,000).
 
 Second review
 -------------
@@ -225,3 +228,102 @@ Later findings
      - The interface document tells software to read the result after
        ``MBIST_END``.
      - ``mbist``.
+
+Release 1.0 records
+-------------------
+
+A read of release 1.0's records (run 21) found the cases below. Run 22 is
+release 1.1's run; its record is ``runs/r22_release_1_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - The core clock gate (``sg13g2_slgcp_1``) drove the root wire of the
+       whole switched tree: 0.26 pF and a 1.665 ns transition at slow. The
+       ``det_clk`` port net reached 0.369 ns, and two branches of the tree
+       0.313 and 0.304 ns.
+     - medium
+     - A ``sg13g2_buf_16`` beside every clock gate and at every clock port.
+       The ECO splits any clock net whose loads see over 0.28 ns.
+     - Clock-tree check, which holds every clock net to 0.30 ns at slow and
+       fails on run 21's database: it fails on run 22 too, where ``core_clk`` runs from the gate's buffer in the south strip to the tree's root and reads 0.559 ns. Open.
+   * - 22
+     - The tree builder spent 66 ``buf_16`` on latency balancing: 46 in a
+       chain from the ``det_clk`` port to the 202 ungated always-on
+       registers, 11 ahead of the ungated switched registers and 9 among
+       the unit gates. The macro tree's feed was not balanced by the builder.
+     - low
+     - The always-on branch is needed: 298 switched endpoints are reached
+       from always-on ``det_clk`` registers, and none the other way, so the
+       always-on registers must not clock early. The chain follows the
+       gated tree's latency, which the gate's buffer shortens.
+     - Run 22's tree stage: 43 delay buffers (31 on the always-on branch,
+       12 ahead of the ungated switched registers, none among the unit
+       gates).
+   * - 23
+     - ``clknet_3_6_0_macro_clk`` drove ten loads against the kit's fanout of
+       eight: six macro pins and trims and four antenna diodes on a leaf
+       that spanned most of a macro row.
+     - low
+     - Macro leaf clusters of at most four pins within 300 um.
+     - Clock-tree check on run 22: worst clock fanout 8, at the kit's limit, in sign-off's electrical group.
+   * - 24
+     - Release 1.0 closed setup at +0.033 ns, after 24 useful-skew buffers
+       that carried about 0.14 ns (-0.103 ns estimated before them in the
+       second ECO pass).
+     - medium
+     - No constraint, margin or bar eased.
+     - Run 22: -0.0398 ns at sign-off on seven endpoints, 0.073 ns short of release 1.0. Open, listed in ``signoff/pending``.
+   * - 25
+     - In the tree stage setup fell from -0.29 to -1.14 ns on
+       ``u_bm_unit``'s term paths, which looked like the cost of hold
+       repair.
+     - medium
+     - Setup repair stacks chains of up to 23 repair buffers on one site
+       and times them without wire. Legalisation spreads them, and the
+       slack falls at the next estimate. Hold repair changed no setup path.
+       The tree stage repairs setup once more on the legal placement.
+     - Trial from run 21's tree database: -0.66 ns after the stage, hold
+       unchanged. Run 22: -0.93 ns after the stage against run 21's
+       -1.14 ns.
+   * - 26
+     - The port buffer of ``smp_data[2]`` stood 256 um from its pin, and its
+       long Metal4 port wire broke the antenna rule until the diode step
+       mended it. 164 of 193 ports had their first cell over 20 um away.
+     - medium
+     - Port buffers are placed at their pins in the always-on fence, and the
+       port nets are kept out of repair. ``repair_antennas`` had put its
+       diodes on ``smp_data[13]``, ``[21]`` and ``[30]``: it judges the
+       global-route guides, where those nets broke the rule, while only the
+       routed wires of ``smp_data[2]`` did.
+     - Run 22's placement: farthest port buffer 41.5 um (Manhattan) from
+       its pin. Sign-off on run 22: no antenna net.
+   * - 27
+     - The README called run 21 a whole ``make signoff``, but it ran with
+       ``ROUTE_ITERATIONS=6``.
+     - low
+     - The Makefile's defaults are the release's settings
+       (``ROUTE_ITERATIONS`` = 10, 8 threads), and the README gives the
+       command.
+     - Run 22, ``make signoff SIGNOFF_ARGS=--record``.
+   * - 28
+     - The clock-tree check printed 93.0% utilisation, counting fill and
+       decap.
+     - low
+     - The check reports cells and macros without physical-only cells
+       (59.9% on run 21), and holds no bound on it.
+     - Clock-tree check.
+   * - 29
+     - Release 1.0 had no spare cells, so no change could be made in metal
+       alone.
+     - high
+     - 83 spare groups (1,494 logic cells) and a metal-only ECO stage.
+     - Run 22's placement (15 gates and 3 flops within 200 um of every
+       register); the ECO stage's trial on run 22 (``eco/trial_inverter_pair.tcl``), see the run record.

@@ -53,6 +53,110 @@ the final routed database. The project's own check,
 
 The IR maps are not in this folder. See IR maps below.
 
+Spare cells
+-----------
+
+The block holds 83 groups of spare cells for a later change on the metal
+layers alone, 1,494 logic cells and 498 tie cells in all. Each group has two
+inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an XNOR2,
+two MUX2, an AOI21, an OAI21, three scan flops with reset
+(``sg13g2_sdfrbpq_1``) and six tie-low cells. Every input is tied low and
+every output is open, and no spare is in a scan chain. A change must use
+the spares of the domain whose logic it changes, because each group sits on
+its own domain's rail. The specification gives the group's make-up and
+what one change can draw on.
+
+The list gives each group's centre as placement set it in run 22, in um
+from the die's lower left corner. The cells of a group lie within about
+40 um of it.
+
+.. csv-table::
+   :header: "cells", "domain", "placed for", "x", "y"
+
+   ``u_aon.spare_g00_*``, always-on, column, 87.4, 609.3
+   ``u_aon.spare_g01_*``, always-on, north strip, 782.2, 1126.4
+   ``u_aon.spare_g02_*``, always-on, south strip, 585.3, 11.3
+   ``u_core.spare_g03_*``, switched, u_core registers, 2122.6, 433.0
+   ``u_core.spare_g04_*``, switched, u_bm_unit, 1250.4, 776.3
+   ``u_core.spare_g05_*``, switched, u_bm_unit, 1481.1, 768.5
+   ``u_core.spare_g06_*``, switched, u_bm_unit, 1648.8, 771.1
+   ``u_core.spare_g07_*``, switched, u_bm_unit, 1813.0, 563.7
+   ``u_core.spare_g08_*``, switched, u_bm_unit, 1948.0, 779.6
+   ``u_core.spare_g09_*``, switched, u_bm_unit, 2100.2, 772.3
+   ``u_core.spare_g10_*``, switched, u_bm_unit, 2255.5, 749.3
+   ``u_core.spare_g11_*``, switched, u_bm_unit, 2401.5, 781.0
+   ``u_core.spare_g12_*``, switched, u_bm_unit, 2666.6, 802.4
+   ``u_core.spare_g13_*``, switched, u_bm_unit, 2843.1, 794.9
+   ``u_core.spare_g14_*``, switched, u_bm_unit, 3032.2, 770.1
+   ``u_core.spare_g15_*``, switched, u_bm_unit, 3229.4, 792.7
+   ``u_core.spare_g16_*``, switched, u_bm_unit, 3434.9, 801.4
+   ``u_core.spare_g17_*``, switched, u_bm_unit, 3747.2, 804.2
+   ``u_core.spare_g18_*``, switched, u_bm_unit, 4109.9, 801.0
+   ``u_core.spare_g19_*``, switched, u_bm_unit, 4327.7, 790.9
+   ``u_core.spare_g20_*``, switched, u_bwd_array, 999.9, 332.0
+   ``u_core.spare_g21_*``, switched, u_bwd_array, 1227.5, 332.2
+   ``u_core.spare_g22_*``, switched, u_bwd_array, 1402.1, 330.1
+   ``u_core.spare_g23_*``, switched, u_bwd_array, 1571.7, 320.7
+   ``u_core.spare_g24_*``, switched, u_bwd_array, 1767.6, 322.1
+   ``u_core.spare_g25_*``, switched, u_bwd_array, 1968.9, 299.5
+   ``u_core.spare_g26_*``, switched, u_cross_unit, 1014.5, 494.3
+   ``u_core.spare_g27_*``, switched, u_ext_unit, 2298.6, 288.2
+   ``u_core.spare_g28_*``, switched, u_ext_unit, 2499.2, 334.0
+   ``u_core.spare_g29_*``, switched, u_ext_unit, 2669.7, 336.1
+   ``u_core.spare_g30_*``, switched, u_ext_unit, 2848.7, 336.2
+   ``u_core.spare_g31_*``, switched, u_ext_unit, 3028.2, 321.3
+   ``u_core.spare_g32_*``, switched, u_ext_unit, 3223.2, 326.5
+   ``u_core.spare_g33_*``, switched, u_ext_unit, 3457.1, 299.4
+   ``u_core.spare_g34_*``, switched, u_ext_unit, 3686.1, 296.1
+   ``u_core.spare_g35_*``, switched, u_ext_unit, 4036.5, 258.9
+   ``u_core.spare_g36_*``, switched, u_fwd_array, 3517.0, 465.2
+   ``u_core.spare_g37_*``, switched, u_fwd_array, 3795.6, 449.7
+   ``u_core.spare_g38_*``, switched, u_fwd_array, 4024.3, 448.5
+   ``u_core.spare_g39_*``, switched, u_fwd_array, 4198.7, 468.0
+   ``u_core.spare_g40_*``, switched, u_fwd_array, 4317.6, 482.2
+   ``u_core.spare_g41_*``, switched, u_fwd_array, 4423.5, 487.4
+   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 741.5, 383.0
+   ``u_core.spare_g43_*``, switched, u_smp_ingress, 1176.6, 876.8
+   ``u_core.spare_g44_*``, switched, reach of registers, 308.7, 914.2
+   ``u_core.spare_g45_*``, switched, reach of registers, 256.6, 171.5
+   ``u_core.spare_g46_*``, switched, reach of registers, 776.3, 867.8
+   ``u_core.spare_g47_*``, switched, reach of registers, 1777.3, 1128.5
+   ``u_core.spare_g48_*``, switched, reach of registers, 233.9, 481.9
+   ``u_core.spare_g49_*``, switched, reach of registers, 2096.7, 1129.1
+   ``u_core.spare_g50_*``, switched, reach of registers, 1418.5, 1128.7
+   ``u_core.spare_g51_*``, switched, reach of registers, 901.8, 171.5
+   ``u_core.spare_g52_*``, switched, reach of registers, 2581.1, 171.5
+   ``u_core.spare_g53_*``, switched, reach of registers, 3324.2, 171.5
+   ``u_core.spare_g54_*``, switched, reach of registers, 1765.0, 22.7
+   ``u_core.spare_g55_*``, switched, reach of registers, 514.0, 494.0
+   ``u_core.spare_g56_*``, switched, reach of registers, 534.1, 237.5
+   ``u_core.spare_g57_*``, switched, reach of registers, 544.8, 809.0
+   ``u_core.spare_g58_*``, switched, reach of registers, 2536.2, 544.6
+   ``u_core.spare_g59_*``, switched, reach of registers, 1216.5, 1128.5
+   ``u_core.spare_g60_*``, switched, reach of registers, 3123.0, 549.5
+   ``u_core.spare_g61_*``, switched, reach of registers, 2845.5, 555.6
+   ``u_core.spare_g62_*``, switched, reach of registers, 1281.7, 540.9
+   ``u_core.spare_g63_*``, switched, reach of registers, 1535.9, 528.1
+   ``u_core.spare_g64_*``, switched, reach of registers, 4245.8, 276.6
+   ``u_core.spare_g65_*``, switched, reach of registers, 2303.1, 558.1
+   ``u_core.spare_g66_*``, switched, reach of registers, 981.8, 862.4
+   ``u_core.spare_g67_*``, switched, reach of registers, 3932.1, 914.2
+   ``u_core.spare_g68_*``, switched, reach of registers, 795.0, 577.8
+   ``u_core.spare_g69_*``, switched, reach of registers, 3324.3, 566.2
+   ``u_core.spare_g70_*``, switched, reach of registers, 1792.1, 914.2
+   ``u_core.spare_g71_*``, switched, reach of registers, 3845.6, 171.5
+   ``u_core.spare_g72_*``, switched, reach of registers, 2124.4, 179.5
+   ``u_core.spare_g73_*``, switched, reach of registers, 4461.6, 302.1
+   ``u_core.spare_g74_*``, switched, reach of registers, 1108.8, 171.5
+   ``u_core.spare_g75_*``, switched, reach of registers, 3588.6, 914.2
+   ``u_core.spare_g76_*``, switched, reach of registers, 707.3, 171.5
+   ``u_core.spare_g77_*``, switched, reach of registers, 2013.1, 577.8
+   ``u_core.spare_g78_*``, switched, reach of registers, 1369.4, 914.2
+   ``u_core.spare_g79_*``, switched, reach of registers, 3659.0, 577.8
+   ``u_core.spare_g80_*``, switched, reach of registers, 2775.6, 171.5
+   ``u_aon.spare_g81_*``, always-on, reach of registers, 58.1, 403.5
+   ``u_aon.spare_g82_*``, always-on, reach of registers, 90.2, 836.5
+
 Pins
 ----
 

@@ -835,9 +835,129 @@ Placement
   buffers in three levels (both in run 15's trials).
 - After the scan chains are stitched, an ``sg13g2_buf_4`` goes between every
   port that switches and the logic (run 13 had 68 ports wired straight to
-  logic).
+  logic). See Port buffers below.
 - The global placer runs timing-driven at a target density of 60% and stops
   at 10% overflow.
+
+Port buffers
+~~~~~~~~~~~~
+
+Each port buffer is moved to its pin and legalised into the always-on
+fence there, and its port net is kept out of every repair, so that no hold
+cell can go between the port and its buffer. The buffer itself may still be
+sized, and later legalisation moves it only as far as a larger size needs. Every edge
+of the core belongs to the always-on domain (the west column and the north
+and south strips), so a buffer on the switched logic's input sits on
+``VDD_AON`` and drives into the switched domain. Left to the placer, run 21's
+port buffers stood 240 to 340 um inside the core, and the hold cells that
+later went on the port nets up to 670 um away, so that long Metal4 port
+wires broke the antenna rule on ``smp_data[2]``. In run 22 the farthest
+port buffer is 41.5 um from its pin (Manhattan), most of it the depth of
+the strip.
+
+Spare cells
+~~~~~~~~~~~
+
+A functional change after the base layers are fixed must be made on the
+metal layers alone, so placement adds groups of spare cells once global
+placement has put the units in their places. Each group holds the cells
+below, and its own tie cells.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - count
+     - use
+   * - ``sg13g2_inv_1``, ``sg13g2_buf_1``
+     - 2, 1
+     - polarity and drive
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+     - enables and address decode
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1, 1
+     - qualifiers without an inversion
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+     - a sign, a compare or an adder bit in the datapath
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a register read-mux bit or a select in the datapath
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1
+     - a read-mux bit or a hold term in one cell
+   * - ``sg13g2_sdfrbpq_1``
+     - 3
+     - a register bit with its reset, or a two-stage synchroniser and one
+       bit; the design's own scan flop, so that it can join a chain
+   * - ``sg13g2_tielo``
+     - 6
+     - ties, at most eight inputs each (the kit's fanout limit)
+
+The mix follows the two changes that this design is expected to need. A new
+register field of four bits in ``u_ahb_regs`` takes four flops, two or three
+decode gates, four read-mux bits, and four more flops with their enables
+where the field crosses to ``det_clk``. A small change in the extrinsic
+path takes a few XOR, AND-OR and mux cells on one LLR of six bits.
+
+Every input of a spare is tied low, so each flop is held in reset with its
+clock tied. The outputs are open, no spare is in a scan chain, and each
+group sits on its own domain's rail: ``u_core.spare_*`` on ``VDD_SW`` and
+``u_aon.spare_*`` on ``VDD_AON``. The gates, the tie cells and the tie nets
+are marked ``dont_touch``, so no repair sizes, buffers, removes or uses
+them. The flops are left free, because a ``dont_touch`` flop stops the tree
+builder, and no repair touches a flop without a timing path.
+
+The groups are placed in two passes:
+
+#. 1.2% of the logic cells (buffers, inverters and ties aside), in groups of
+   18 logic cells, are shared out among the switched units and the three
+   always-on boxes by their logic cells. Every box and every unit of 1% or
+   more gets one group at least. A unit's groups go at the medians of
+   equal slices of its cells along its longer side.
+#. While a register is farther than 180 um from every group of its own
+   domain, one more group goes at the median of the registers around the
+   farthest one. These groups cover the capture registers beside the
+   macros and the ports.
+
+.. list-table:: Spare groups in run 22
+   :header-rows: 1
+
+   * - area
+     - domain
+     - groups
+   * - ``u_bm_unit``
+     - switched
+     - 16
+   * - ``u_ext_unit``
+     - switched
+     - 9
+   * - ``u_fwd_array``, ``u_bwd_array``
+     - switched
+     - 6, 6
+   * - ``u_cross_unit``, ``u_pass_ctrl``, ``u_smp_ingress``, ``u_core``
+     - switched
+     - 1 each
+   * - reach of registers
+     - switched
+     - 37
+   * - column, north strip, south strip
+     - always-on
+     - 1 each
+   * - reach of registers
+     - always-on
+     - 2
+   * - total
+     -
+     - 83 groups, 1,494 spare logic cells (2.1% of sign-off's 70,983
+       logic cells)
+
+One change can draw on these spares, in both domains: within 200 um of any
+register there are at least 15 gates and 3 flops of its own domain, and
+within 400 um at least 30 gates and 6 flops (run 22's placement,
+``spare_cells.txt`` in the build folder, measured from each group's
+centre). The integration notes list every group with its place.
 
 Clock tree
 ~~~~~~~~~~
@@ -918,7 +1038,7 @@ estimate (0.658 ns estimated mean, 0.27 to 0.54 ns per macro extracted). The
 stage therefore aims at 0.8 + 0.25 = 1.05 ns, each pin against its own
 capture registers:
 
-#. Delay cells (``sg13g2_dlygate4sd1_1``, at most 12) go in ahead of the
+#. Delay steps (``sg13g2_buf_4``, at most 12) go in ahead of the
    macro tree while the smallest pin lead is at least 1.15 ns. A cell that
    takes it under 1.05 ns comes out again.
 #. A pin that leads by 1.10 ns or more gets an ``sg13g2_buf_1`` between it

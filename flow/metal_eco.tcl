@@ -194,13 +194,26 @@ namespace eval eco {
     }
 
     # Connect a pin to a net, taking it off its tie or old net
+    # Spares, their tie nets and the port nets are dont_touch against repair,
+    # which the database also enforces on edits, so lift it for this edit.
     proc connect {pin net_name} {
         set iterm [find_pin $pin]
         set net [find_net $net_name]
-        if {[$iterm getNet] ne "NULL"} {
+        set inst [$iterm getInst]
+        set inst_kept [$inst isDoNotTouch]
+        $inst setDoNotTouch false
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            set old_kept [$old isDoNotTouch]
+            $old setDoNotTouch false
             $iterm disconnect
+            $old setDoNotTouch $old_kept
         }
+        set net_kept [$net isDoNotTouch]
+        $net setDoNotTouch false
         $iterm connect $net
+        $net setDoNotTouch $net_kept
+        $inst setDoNotTouch $inst_kept
         puts "ECO: connect [pin_name $iterm] to [$net getName]"
     }
 
@@ -210,7 +223,15 @@ namespace eval eco {
             error "ECO: [pin_name $iterm] is not connected"
         }
         puts "ECO: disconnect [pin_name $iterm] from [[$iterm getNet] getName]"
+        set inst [$iterm getInst]
+        set net [$iterm getNet]
+        set inst_kept [$inst isDoNotTouch]
+        set net_kept [$net isDoNotTouch]
+        $inst setDoNotTouch false
+        $net setDoNotTouch false
         $iterm disconnect
+        $net setDoNotTouch $net_kept
+        $inst setDoNotTouch $inst_kept
     }
 
     # Put a spare between a net's driver and some of its loads

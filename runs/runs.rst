@@ -216,3 +216,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - as run 20b
      - 1,404,367 um2 of cells
      - r20_signoff_timing.rst
+   * - 22
+     - clean clone of 9fed1c5, whole ``make signoff`` with ``--record`` (8 threads, 10 router rounds): spare groups, port buffers at their pins, clock root buffers; ``SIGNOFF FAIL`` on slack and clocks
+     - -0.29 ns at placement; -0.93 ns after the tree; -0.86 / -28.65 ns on the global routes; -2.42 / -80.79 ns extracted; -0.42 ns after the first ECO pass, -0.040 ns after the second; sign-off -0.0398 ns (7 endpoints)
+     - +3.07 ns after the ECO; sign-off passes
+     - sign-off passes in every mode and corner (+0.115 ns); 751 hold buffers after the tree, 91 on the global routes, 261 and 149 in the ECO passes
+     - 0
+     - 0 router markers after the ECO; sign-off: routing, DRC, LVS and antennas clean
+     - 1,445,217 um2 of cells
+     - r22_release_1_1.rst
