@@ -163,3 +163,32 @@ Not run
 -------
 
 ``signoff run --release`` was not run, since sign-off failed.
+
+Metal-only ECO trial
+--------------------
+
+``eco/trial_inverter_pair.tcl`` puts two spare inverters of group
+``u_aon.spare_g00`` between ``u_ahb_regs.irq_enable[6]`` and its one gate
+load, on run 22's final database. The stage ran at 4 threads in 2,287 s
+(``ECO: 3 cells rewired, 4 nets to route again``, 0 routing violations,
+0 antenna nets), then extraction and stream-out. The first try stopped at
+``ODB-0369``, because the database refuses edits on the spares' dont_touch
+mark; the stage now lifts the mark for its own edits alone.
+
+.. code-block:: text
+
+   signoff run signoff/falcon_siso_eco.toml --only frozen
+   PASS  frozen       11 of 11 items passed, 288 s
+
+The same ECO database with the spare inverter moved by 4.8 um fails, as it
+must:
+
+.. code-block:: text
+
+   FAIL  frozen       9 of 11 items passed, 300 s
+           fail base_layers: 2 changes: u_aon.spare_g00_inv_0 (sg13g2_inv_1 gone from 69.6 597.24 R0), u_aon.spare_g00_inv_0 (sg13g2_inv_1 new at 74.4 597.24 R0)
+           fail placement: 1 changes: u_aon.spare_g00_inv_0 (was 69.6 597.24 R0, is 74.4 597.24 R0)
+
+The stage was run with its environment set by hand from the Makefile's
+exports (``make metal-eco`` at 4 threads would have renewed the placement
+stage's hash in the shared build folder). Only ``frozen`` ran on the ECO.

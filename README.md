@@ -97,7 +97,8 @@ SIGNOFF_ARGS=--record` from a clean clone) passed 26 sign-off groups and
 failed `slack` and `clocks`; the scan shift and reset checks passed. Its
 picture is at the top. The metal-only ECO stage was tried on run 22's final
 database with `eco/trial_inverter_pair.tcl`, which puts two spare
-inverters into one bus register bit.
+inverters into one bus register bit: sign-off's `frozen` group passed on
+it and failed on a copy with one spare moved (run record).
 
 ## Release 1.0
 
