@@ -159,6 +159,13 @@ estimates is needed at all when the global-route and ECO stages repair hold
 again on better parasitics. The port registers need a skew bound in the
 ECO's clock step.
 
+Own checks
+----------
+
+Nine of the ten own checks passed (scan shift, reset unknowns, power cycle,
+netlist memory self-test, floorplan, IR maps, both UPF checks, hand-off);
+``clock_tree`` failed with the three misses above.
+
 Not run
 -------
 

@@ -94,7 +94,8 @@ Open, outside sign-off:
 
 Release 1.1 is not reached. Run 22 (9fed1c5, `make signoff
 SIGNOFF_ARGS=--record` from a clean clone) passed 26 sign-off groups and
-failed `slack` and `clocks`; the scan shift and reset checks passed. Its
+failed `slack` and `clocks`. Of the ten own checks nine passed, and the
+clock-tree check failed on the three misses above. Its
 picture is at the top. The metal-only ECO stage was tried on run 22's final
 database with `eco/trial_inverter_pair.tcl`, which puts two spare
 inverters into one bus register bit: sign-off's `frozen` group passed on
