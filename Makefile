@@ -68,7 +68,7 @@ CTS_INPUTS       := flow/cts.tcl flow/common.tcl $(SDC_INPUTS)
 REPAIR_INPUTS    := flow/cts_repair.tcl flow/common.tcl $(SDC_INPUTS)
 GROUTE_INPUTS    := flow/groute.tcl flow/common.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     := flow/route.tcl flow/common.tcl
-ECO_INPUTS       := flow/eco.tcl flow/common.tcl $(SDC_INPUTS)
+ECO_INPUTS       := flow/eco.tcl flow/eco_bounds.tcl flow/common.tcl $(SDC_INPUTS)
 FINAL_INPUTS     := flow/final.tcl flow/common.tcl $(SDC_INPUTS)
 
 $(BUILD_DIR)/1_synth.inputs: FORCE
@@ -231,13 +231,17 @@ check-clock-tree: $(BUILD_DIR)/5_cts.odb
 	$(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
 
 # Whole sign-off from the sources
-# The project's own checks run after sign-off, whose voltage files the IR
-# maps read, and run even when sign-off fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The project's own checks run beside sign-off, each on one process, except
+# the IR maps, which read sign-off's voltage files and run after it. All run
+# even when sign-off fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds final handoff
+	@mkdir -p build/own_checks
 	status=0; \
+	scripts/own_checks.sh layout > build/own_checks/layout.log 2>&1 & layout=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
-	scripts/own_checks.sh || status=1; \
+	scripts/own_checks.sh ir || status=1; \
+	wait $$layout || status=1; \
+	cat build/own_checks/layout.log; \
 	exit $$status
 
 # Run the testbench alone

@@ -402,6 +402,9 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 400
+# Repeaters on a clock gate's root wire: a sg13g2_buf_16 drives 350 um of
+# wire and the next one's input well within the 0.30 ns net limit.
+set clock_repeater_distance 350
 set macro_clock_lead 0.8
 set macro_delay_cell sg13g2_buf_4
 set macro_delay_limit 12

@@ -97,6 +97,69 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $gate_buffers clock gates given a $clock_root_buffer beside them"
 
+# Repeat each gated clock's root wire up to its sinks
+# The core clock gate is an always-on cell, so it stands in the always-on
+# frame, about 1 mm from the middle of the switched registers that it clocks.
+# In run 22 the buffer beside it drove that whole wire into the tree's first
+# level: 0.414 ns of transition at slow, 0.559 ns once the ECO had split its
+# loads, over the 0.30 ns that every clock net keeps. A chain of strong
+# buffers now carries the clock from the gate's buffer to the centre of the
+# gate's sinks, at most the repeater distance apart, and the last one takes
+# over the gate's net and its name, so the tree builder starts its tree at
+# the sinks and balances the chain's delay with the rest of the gated branch.
+# A chain serves only a gate whose sinks all lie in the switched scope, where
+# its repeaters stand with the sinks on the switched supply.
+set repeaters 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        continue
+    }
+    set root [$block findInst [$inst getName]_root]
+    if {$root eq "NULL"} {
+        continue
+    }
+    set net [[$root findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 ||
+        [llength [lmap iterm $loads {expr {[string match $switched_scope.* [[$iterm getInst] getName]] ? [continue] : 1}}]] > 0} {
+        continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+    set count [expr {int(ceil($distance / double([ord::microns_to_dbu $clock_repeater_distance])))}]
+    if {$count < 2} {
+        continue
+    }
+    set input [odb::dbNet_create $block [$net getName]_repeated_0]
+    $input setSigType CLOCK
+    [$root findITerm X] disconnect
+    [$root findITerm X] connect $input
+    for {set index 1} {$index <= $count} {incr index} {
+        set name [$inst getName]_repeater_$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [string map {. _} $name]]
+        [$buffer findITerm A] connect $input
+        if {$index < $count} {
+            set input [odb::dbNet_create $block [$net getName]_repeated_$index]
+            $input setSigType CLOCK
+            [$buffer findITerm X] connect $input
+        } else {
+            [$buffer findITerm X] connect $net
+        }
+        set fraction [expr {double($index) / $count}]
+        $buffer setLocation [expr {round($root_x + $fraction * ($centre_x - $root_x))}] \
+            [expr {round($root_y + $fraction * ($centre_y - $root_y))}]
+        $buffer setPlacementStatus PLACED
+        incr repeaters
+    }
+    puts [format "Clock tree: %s drives %d sinks %.0f um away through %d repeaters" [$net getName] \
+        [llength $loads] [ord::dbu_to_microns $distance] $count]
+}
+puts "Clock tree: $repeaters clock repeaters on gated root wires"
+
 # Build the tree
 # Leaves drive at most eight sinks, the kit's fanout limit.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

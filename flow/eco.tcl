@@ -365,6 +365,64 @@ proc buffer_clock_loads {block master_name net iterms name x y} {
     $buffer setPlacementStatus PLACED
 }
 
+# Split the clock tree nets whose far loads see over the net limit
+# Every clock net is held to 0.30 ns of transition at the slow corner. A few
+# branches of the tree span 450 um with eight buffer loads (run 21: 0.31 ns
+# at the far ones). Their loads go behind two buffers, one for each half
+# along the longer side, so that every load keeps the same depth.
+set clock_net_slew_limit 0.28
+set split_nets {}
+if {$eco_first_pass} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm $loads {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $clock_net_slew_limit} {
+            lappend split_nets [list $net $loads $worst]
+        }
+    }
+}
+foreach entry $split_nets {
+    lassign $entry net loads worst
+    set placed [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -integer -index $axis $placed]
+    set half [expr {[llength $placed] / 2}]
+    set index 0
+    foreach members [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
+        set count [llength $members]
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double($count))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double($count))}]
+        buffer_clock_loads $block $clock_root_buffer $net [lmap item $members {lindex $item 0}] \
+            ${eco_name}_clock_split_[llength $changed_nets]_$index $x $y
+        incr index
+    }
+    lappend changed_nets [$net getName]
+    puts [format "ECO: clock net %s split, %d loads, worst transition %.3f ns" [$net getName] [llength $loads] $worst]
+}
+
+# Time the split nets before the macro pins' leads are read
+# In run 22 the first pass trimmed the macro pins on the timing before the
+# split of clknet_3_6_0_macro_clk, whose new level then delayed them again:
+# u_bm1's A_CLK ended 0.584 ns ahead of its registers, under the 0.6 ns that
+# the lead keeps.
+if {[llength $split_nets] > 0} {
+    estimate_parasitics -placement
+    read_extraction $eco_input $changed_nets
+}
+
 # Delay the macro clock pins that lead their registers by too much
 # Routing adds less delay to some macro branches than the tree's allowance:
 # run 16's routed u_bm0 and u_bm3 pins led by 1.02 to 1.07 ns against 0.8.
@@ -427,54 +485,6 @@ dict for {net_name iterms} $slow_sinks {
         [expr {round([tcl::mathop::+ {*}$xs] / double($count))}] [expr {round([tcl::mathop::+ {*}$ys] / double($count))}]
     puts "ECO: $count clock sinks on $net_name over [format %.3f $clock_slew_aim] ns of slew, buffered"
     incr sink_buffers
-}
-
-# Split the clock tree nets whose far loads see over the net limit
-# Every clock net is held to 0.30 ns of transition at the slow corner. A few
-# branches of the tree span 450 um with eight buffer loads (run 21: 0.31 ns
-# at the far ones). Their loads go behind two buffers, one for each half
-# along the longer side, so that every load keeps the same depth.
-set clock_net_slew_limit 0.28
-set split_nets {}
-if {$eco_first_pass} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
-            continue
-        }
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] < 2} {
-            continue
-        }
-        set worst 0.0
-        foreach iterm $loads {
-            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst > $clock_net_slew_limit} {
-            lappend split_nets [list $net $loads $worst]
-        }
-    }
-}
-foreach entry $split_nets {
-    lassign $entry net loads worst
-    set placed [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
-    set xs [lmap item $placed {lindex $item 1}]
-    set ys [lmap item $placed {lindex $item 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set placed [lsort -integer -index $axis $placed]
-    set half [expr {[llength $placed] / 2}]
-    set index 0
-    foreach members [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
-        set count [llength $members]
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double($count))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double($count))}]
-        buffer_clock_loads $block $clock_root_buffer $net [lmap item $members {lindex $item 0}] \
-            ${eco_name}_clock_split_[llength $changed_nets]_$index $x $y
-        incr index
-    }
-    lappend changed_nets [$net getName]
-    puts [format "ECO: clock net %s split, %d loads, worst transition %.3f ns" [$net getName] [llength $loads] $worst]
 }
 
 # Time the changed nets on the placement estimate, the rest as extracted
@@ -633,6 +643,8 @@ if {!$eco_first_pass} {
         read_extraction $eco_input $changed_nets
     }
 }
+source flow/eco_bounds.tcl
+
 set_dont_use $dont_use_after_hold
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 

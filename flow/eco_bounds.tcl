@@ -1,0 +1,137 @@
+# Falcon-SISO ECO: clock bounds, sourced by the ECO stage before hold repair
+
+# Hold the macro leads and the port registers to their bounds
+# The clock edits above move arrivals that the tree had set. In run 22 the
+# port register u_smp_ingress.tail_data[21] ended 0.50008 ns after the mean
+# of det_clk's 203 port registers at slow (sign-off's bound 0.5 ns) and
+# u_bm1's A_CLK 0.584 ns ahead of its registers (0.8 +/- 0.2 ns), and no
+# step after the tree looked at either. On this pass's timing:
+# - a macro clock pin that leads by less than the lead's floor and its
+#   margin, behind a trim buffer, loses that buffer;
+# - a port register over the port bound from its clock's mean arrival moves
+#   to the nearby leaf net of its own clock and supply whose registers arrive
+#   nearest the mean, one with a free load within the fanout limit.
+set lead_floor [expr {$macro_clock_lead - 0.2 + 0.05}]
+set port_bound 0.38
+set port_reach [ord::microns_to_dbu 150]
+set bound_changes 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match *CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set lead [expr {[mean_arrival [capture_registers $inst]] - [pin_arrival $iterm]}]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$lead >= $lead_floor || $driver eq "NULL" || ![string match *macro_clock_trim_* [[$driver getInst] getName]] ||
+            [llength [[$iterm getNet] getITerms]] != 2} {
+            continue
+        }
+        set trim [$driver getInst]
+        set feed [[$trim findITerm A] getNet]
+        set trim_net [$iterm getNet]
+        lappend changed_nets [$trim_net getName]
+        $iterm disconnect
+        lappend removed_cells [$trim getName]
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $trim_net
+        $iterm connect $feed
+        lappend changed_nets [$feed getName]
+        incr bound_changes
+        puts [format "ECO: %s %s led by %.3f ns, its trim buffer taken out" [$inst getName] [[$iterm getMTerm] getName] $lead]
+    }
+}
+set budgeted_ports {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {test_mode scan_en pwr_good det_rst_n} &&
+        ![sta::is_clock_src [sta::get_port_pin_error port [get_full_name $port]]]} {
+        lappend budgeted_ports $port
+    }
+}
+set port_registers [dict create]
+foreach inst [concat [get_fanout -from $budgeted_ports -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {$db_inst ne "NULL" && [[$db_inst getMaster] isSequential] && [$db_inst findITerm CLK] ne "NULL"} {
+        dict set port_registers [$db_inst getName] $db_inst
+    }
+}
+foreach clock [all_clocks] {
+    set members {}
+    foreach register [all_registers -clock $clock] {
+        set name [string map {\\ ""} [get_full_name $register]]
+        if {[dict exists $port_registers $name]} {
+            lappend members [dict get $port_registers $name]
+        }
+    }
+    if {[llength $members] < 2} {
+        continue
+    }
+    set arrivals [dict create]
+    foreach member $members {
+        dict set arrivals [$member getName] [pin_arrival [$member findITerm CLK]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    # Leaf nets of this clock: their registers' mean arrival and free loads
+    set leaves [dict create]
+    foreach register [all_registers -clock $clock] {
+        set db_inst [sta::sta_to_db_inst $register]
+        if {$db_inst eq "NULL" || [$db_inst findITerm CLK] eq "NULL" || [[$db_inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        set net [[$db_inst findITerm CLK] getNet]
+        if {[dict exists $leaves [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $sinks] >= 8} {
+            continue
+        }
+        dict set leaves [$net getName] [list $net [$net getFirstOutput] [mean_arrival_pins $sinks]]
+    }
+    foreach member $members {
+        set offset [expr {[dict get $arrivals [$member getName]] - $mean}]
+        if {abs($offset) <= $port_bound} {
+            continue
+        }
+        set clock_pin [$member findITerm CLK]
+        lassign [$member getLocation] x y
+        set best ""
+        dict for {name leaf} $leaves {
+            lassign $leaf net driver arrival
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {$net eq [$clock_pin getNet] || abs($driver_x - $x) + abs($driver_y - $y) > $port_reach ||
+                [[$driver getInst] getGroup] ne [$member getGroup]} {
+                continue
+            }
+            set distance [expr {abs($arrival - $mean)}]
+            if {$distance < abs($offset) - 0.05 && ($best eq "" || $distance < [lindex $best 1])} {
+                set best [list $name $distance $arrival]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "ECO: port register %s %.3f ns from %s's mean arrival, no nearer leaf in reach" \
+                [$member getName] $offset [get_name $clock]]
+            continue
+        }
+        lassign $best name distance arrival
+        set old [$clock_pin getNet]
+        set new [lindex [dict get $leaves $name] 0]
+        $clock_pin disconnect
+        $clock_pin connect $new
+        lappend changed_nets [$old getName] $name
+        if {[llength [$new getITerms]] >= 9} {
+            dict unset leaves $name
+        }
+        incr bound_changes
+        puts [format "ECO: port register %s %.3f ns from %s's mean arrival, moved to leaf %s at %.3f" \
+            [$member getName] $offset [get_name $clock] $name [expr {$arrival - $mean}]]
+    }
+}
+puts "ECO: $bound_changes clock pins moved to hold the macro leads and port registers"
+if {$bound_changes > 0} {
+    estimate_parasitics -placement
+    read_extraction $eco_input $changed_nets
+}
