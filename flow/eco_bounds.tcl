@@ -9,12 +9,31 @@
 # - a macro clock pin that leads by less than the lead's floor and its
 #   margin, behind a trim buffer, loses that buffer;
 # - a port register over the port bound from its clock's mean arrival moves
-#   to the nearby leaf net of its own clock and supply whose registers arrive
-#   nearest the mean, one with a free load within the fanout limit.
+#   to the leaf net within 200 um, of its own gated branch and supply, whose
+#   registers arrive nearest the mean, one with a free load within the
+#   fanout limit.
 set lead_floor [expr {$macro_clock_lead - 0.2 + 0.05}]
 set port_bound 0.38
-set port_reach [ord::microns_to_dbu 150]
+set port_reach [ord::microns_to_dbu 200]
 set bound_changes 0
+
+# The clock gate or port at the head of a clock net's branch
+# A register may only move to a leaf of its own gated branch, since another
+# gate's leaf would clock it on another enable.
+proc branch_head {net} {
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [lmap bterm [$net getBTerms] {$bterm getName}]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] in $::clock_gate_cells || [$inst findITerm A] eq "NULL" ||
+            [[$inst findITerm A] getNet] eq "NULL"} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -55,7 +74,8 @@ foreach inst [concat [get_fanout -from $budgeted_ports -endpoints_only -only_cel
         [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
     set db_inst [sta::sta_to_db_inst $inst]
     if {$db_inst ne "NULL" && [[$db_inst getMaster] isSequential] && [$db_inst findITerm CLK] ne "NULL"} {
-        dict set port_registers [$db_inst getName] $db_inst
+        # The database escapes a name's brackets, the timer does not
+        dict set port_registers [string map {\\ ""} [$db_inst getName]] $db_inst
     }
 }
 foreach clock [all_clocks] {
@@ -89,7 +109,7 @@ foreach clock [all_clocks] {
         if {[llength $sinks] >= 8} {
             continue
         }
-        dict set leaves [$net getName] [list $net [$net getFirstOutput] [mean_arrival_pins $sinks]]
+        dict set leaves [$net getName] [list $net [$net getFirstOutput] [mean_arrival_pins $sinks] [branch_head $net]]
     }
     foreach member $members {
         set offset [expr {[dict get $arrivals [$member getName]] - $mean}]
@@ -98,11 +118,12 @@ foreach clock [all_clocks] {
         }
         set clock_pin [$member findITerm CLK]
         lassign [$member getLocation] x y
+        set head [branch_head [$clock_pin getNet]]
         set best ""
         dict for {name leaf} $leaves {
-            lassign $leaf net driver arrival
+            lassign $leaf net driver arrival leaf_head
             lassign [$driver getAvgXY] found driver_x driver_y
-            if {$net eq [$clock_pin getNet] || abs($driver_x - $x) + abs($driver_y - $y) > $port_reach ||
+            if {$net eq [$clock_pin getNet] || $leaf_head ne $head || abs($driver_x - $x) + abs($driver_y - $y) > $port_reach ||
                 [[$driver getInst] getGroup] ne [$member getGroup]} {
                 continue
             }
