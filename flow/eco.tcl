@@ -369,12 +369,24 @@ proc buffer_clock_loads {block master_name net iterms name x y} {
 # Every clock net is held to 0.30 ns of transition at the slow corner. A few
 # branches of the tree span 450 um with eight buffer loads (run 21: 0.31 ns
 # at the far ones). Their loads go behind two buffers, one for each half
-# along the longer side, so that every load keeps the same depth.
+# along the longer side, so that every load keeps the same depth. Each
+# buffer stands halfway between the net's driver and its half's centre, so
+# that a long trunk is cut as well as the spread of the loads: in run 22 the
+# buffers stood at the halves' centres and left core_clk's trunk from the
+# south strip whole (0.559 ns). A second round splits what the first left
+# over the limit, on the timing of the first.
+# The split nets are timed before the macro pins' leads are read: in run 22
+# the first pass trimmed the macro pins on the timing before the split of
+# clknet_3_6_0_macro_clk, whose new level then delayed them again, and
+# u_bm1's A_CLK ended 0.584 ns ahead of its registers, under the 0.6 ns that
+# the lead keeps.
 set clock_net_slew_limit 0.28
-set split_nets {}
-if {$eco_first_pass} {
+for {set split_round 1} {$eco_first_pass && $split_round <= 2} {incr split_round} {
+    # The pins' slews are read from the timer's cache, so time first
+    sta::find_timing
+    set split_nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || [$net getFirstOutput] eq "NULL"} {
             continue
         }
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -390,35 +402,33 @@ if {$eco_first_pass} {
             lappend split_nets [list $net $loads $worst]
         }
     }
-}
-foreach entry $split_nets {
-    lassign $entry net loads worst
-    set placed [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
-    set xs [lmap item $placed {lindex $item 1}]
-    set ys [lmap item $placed {lindex $item 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set placed [lsort -integer -index $axis $placed]
-    set half [expr {[llength $placed] / 2}]
-    set index 0
-    foreach members [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
-        set count [llength $members]
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double($count))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double($count))}]
-        buffer_clock_loads $block $clock_root_buffer $net [lmap item $members {lindex $item 0}] \
-            ${eco_name}_clock_split_[llength $changed_nets]_$index $x $y
-        incr index
+    foreach entry $split_nets {
+        lassign $entry net loads worst
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set placed [lmap iterm $loads {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]
+        set xs [lmap item $placed {lindex $item 1}]
+        set ys [lmap item $placed {lindex $item 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set placed [lsort -integer -index $axis $placed]
+        set half [expr {[llength $placed] / 2}]
+        set index 0
+        foreach members [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
+            set count [llength $members]
+            set x [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 1}]] / double($count)}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 2}]] / double($count)}]
+            buffer_clock_loads $block $clock_root_buffer $net [lmap item $members {lindex $item 0}] \
+                ${eco_name}_clock_split_[llength $changed_nets]_$index \
+                [expr {round(($driver_x + $x) / 2)}] [expr {round(($driver_y + $y) / 2)}]
+            incr index
+        }
+        lappend changed_nets [$net getName]
+        puts [format "ECO: round %d, clock net %s split, %d loads, worst transition %.3f ns" \
+            $split_round [$net getName] [llength $loads] $worst]
     }
-    lappend changed_nets [$net getName]
-    puts [format "ECO: clock net %s split, %d loads, worst transition %.3f ns" [$net getName] [llength $loads] $worst]
-}
-
-# Time the split nets before the macro pins' leads are read
-# In run 22 the first pass trimmed the macro pins on the timing before the
-# split of clknet_3_6_0_macro_clk, whose new level then delayed them again:
-# u_bm1's A_CLK ended 0.584 ns ahead of its registers, under the 0.6 ns that
-# the lead keeps.
-if {[llength $split_nets] > 0} {
+    if {[llength $split_nets] == 0} {
+        break
+    }
     estimate_parasitics -placement
     read_extraction $eco_input $changed_nets
 }

@@ -16,6 +16,8 @@ set lead_floor [expr {$macro_clock_lead - 0.2 + 0.05}]
 set port_bound 0.38
 set port_reach [ord::microns_to_dbu 200]
 set bound_changes 0
+# Arrivals are read from the timer's cache, so time first
+sta::find_timing
 
 # The clock gate or port at the head of a clock net's branch
 # A register may only move to a leaf of its own gated branch, since another
