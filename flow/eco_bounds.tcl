@@ -9,7 +9,7 @@
 # - a macro clock pin that leads by less than the lead's floor and its
 #   margin, behind a trim buffer, loses that buffer;
 # - a port register over the port bound from its clock's mean arrival moves
-#   to the leaf net within 200 um, of its own gated branch and supply, whose
+#   to the leaf net within 200 um (else 400 um), of its own gated branch and supply, whose
 #   registers arrive nearest the mean, one with a free load within the
 #   fanout limit.
 set lead_floor [expr {$macro_clock_lead - 0.2 + 0.05}]
@@ -122,16 +122,21 @@ foreach clock [all_clocks] {
         lassign [$member getLocation] x y
         set head [branch_head [$clock_pin getNet]]
         set best ""
-        dict for {name leaf} $leaves {
-            lassign $leaf net driver arrival leaf_head
-            lassign [$driver getAvgXY] found driver_x driver_y
-            if {$net eq [$clock_pin getNet] || $leaf_head ne $head || abs($driver_x - $x) + abs($driver_y - $y) > $port_reach ||
-                [[$driver getInst] getGroup] ne [$member getGroup]} {
-                continue
+        foreach reach [list $port_reach [expr {2 * $port_reach}]] {
+            dict for {name leaf} $leaves {
+                lassign $leaf net driver arrival leaf_head
+                lassign [$driver getAvgXY] found driver_x driver_y
+                if {$net eq [$clock_pin getNet] || $leaf_head ne $head || abs($driver_x - $x) + abs($driver_y - $y) > $reach ||
+                    [[$driver getInst] getGroup] ne [$member getGroup]} {
+                    continue
+                }
+                set distance [expr {abs($arrival - $mean)}]
+                if {$distance < abs($offset) - 0.05 && ($best eq "" || $distance < [lindex $best 1])} {
+                    set best [list $name $distance $arrival]
+                }
             }
-            set distance [expr {abs($arrival - $mean)}]
-            if {$distance < abs($offset) - 0.05 && ($best eq "" || $distance < [lindex $best 1])} {
-                set best [list $name $distance $arrival]
+            if {$best ne ""} {
+                break
             }
         }
         if {$best eq ""} {
