@@ -369,19 +369,21 @@ proc buffer_clock_loads {block master_name net iterms name x y} {
 # Every clock net is held to 0.30 ns of transition at the slow corner. A few
 # branches of the tree span 450 um with eight buffer loads (run 21: 0.31 ns
 # at the far ones). Their loads go behind two buffers, one for each half
-# along the longer side, so that every load keeps the same depth. Each
+# along the longer side, so that every load keeps the same depth. The cut
+# falls where the wider half is narrowest: run 23's first pass cut four
+# loads two and two and left one half 570 um wide (0.376 ns). Each
 # buffer stands halfway between the net's driver and its half's centre, so
 # that a long trunk is cut as well as the spread of the loads: in run 22 the
 # buffers stood at the halves' centres and left core_clk's trunk from the
 # south strip whole (0.559 ns). A second round splits what the first left
-# over the limit, on the timing of the first.
+# over the limit, on the timing of the first. Both ECO passes split.
 # The split nets are timed before the macro pins' leads are read: in run 22
 # the first pass trimmed the macro pins on the timing before the split of
 # clknet_3_6_0_macro_clk, whose new level then delayed them again, and
 # u_bm1's A_CLK ended 0.584 ns ahead of its registers, under the 0.6 ns that
 # the lead keeps.
 set clock_net_slew_limit 0.28
-for {set split_round 1} {$eco_first_pass && $split_round <= 2} {incr split_round} {
+for {set split_round 1} {$split_round <= 2} {incr split_round} {
     # The pins' slews are read from the timer's cache, so time first
     sta::find_timing
     set split_nets {}
@@ -411,7 +413,22 @@ for {set split_round 1} {$eco_first_pass && $split_round <= 2} {incr split_round
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
             [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set placed [lsort -integer -index $axis $placed]
-        set half [expr {[llength $placed] / 2}]
+        # Cut the sorted loads where the wider half is narrowest
+        set half 1
+        set narrowest ""
+        for {set cut 1} {$cut < [llength $placed]} {incr cut} {
+            set width 0
+            foreach members [list [lrange $placed 0 $cut-1] [lrange $placed $cut end]] {
+                set xs [lmap item $members {lindex $item 1}]
+                set ys [lmap item $members {lindex $item 2}]
+                set width [expr {max($width, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+            }
+            if {$narrowest eq "" || $width < $narrowest} {
+                set narrowest $width
+                set half $cut
+            }
+        }
         set index 0
         foreach members [list [lrange $placed 0 $half-1] [lrange $placed $half end]] {
             set count [llength $members]
