@@ -7,7 +7,13 @@
 # u_bm1's A_CLK 0.584 ns ahead of its registers (0.8 +/- 0.2 ns), and no
 # step after the tree looked at either. On this pass's timing:
 # - a macro clock pin that leads by less than the lead's floor and its
-#   margin, behind a trim buffer, loses that buffer;
+#   margin, behind a trim buffer, loses that buffer. The first pass reads
+#   the leads with its new clock buffers on the placement estimate and takes
+#   out one trim a pin at most; the second reads every clock net as routed
+#   and takes out trims one by one, each adding its own delay to the lead,
+#   until the lead reaches the floor. In run 23 one trim out of u_smp3's
+#   A_CLK took the lead from 0.508 ns only to 0.599 ns, with three trims of
+#   the tree stage left ahead of it;
 # - a port register over the port bound from its clock's mean arrival moves
 #   to the leaf net within 200 um (else 400 um), of its own gated branch and supply, whose
 #   registers arrive nearest the mean, one with a free load within the
@@ -45,23 +51,33 @@ foreach inst [$block getInsts] {
             continue
         }
         set lead [expr {[mean_arrival [capture_registers $inst]] - [pin_arrival $iterm]}]
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$lead >= $lead_floor || $driver eq "NULL" || ![string match *macro_clock_trim_* [[$driver getInst] getName]] ||
-            [llength [[$iterm getNet] getITerms]] != 2} {
-            continue
+        set removals 0
+        while {$lead < $lead_floor && ($removals == 0 || !$eco_first_pass)} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match *macro_clock_trim_* [[$driver getInst] getName]] ||
+                [llength [[$iterm getNet] getITerms]] != 2} {
+                break
+            }
+            set trim [$driver getInst]
+            if {!$eco_first_pass} {
+                set step [expr {[pin_arrival [$trim findITerm X]] - [pin_arrival [$trim findITerm A]]}]
+            }
+            set feed [[$trim findITerm A] getNet]
+            set trim_net [$iterm getNet]
+            lappend changed_nets [$trim_net getName]
+            $iterm disconnect
+            lappend removed_cells [$trim getName]
+            odb::dbInst_destroy $trim
+            odb::dbNet_destroy $trim_net
+            $iterm connect $feed
+            lappend changed_nets [$feed getName]
+            incr bound_changes
+            puts [format "ECO: %s %s led by %.3f ns, its trim buffer taken out" [$inst getName] [[$iterm getMTerm] getName] $lead]
+            incr removals
+            if {!$eco_first_pass} {
+                set lead [expr {$lead + $step}]
+            }
         }
-        set trim [$driver getInst]
-        set feed [[$trim findITerm A] getNet]
-        set trim_net [$iterm getNet]
-        lappend changed_nets [$trim_net getName]
-        $iterm disconnect
-        lappend removed_cells [$trim getName]
-        odb::dbInst_destroy $trim
-        odb::dbNet_destroy $trim_net
-        $iterm connect $feed
-        lappend changed_nets [$feed getName]
-        incr bound_changes
-        puts [format "ECO: %s %s led by %.3f ns, its trim buffer taken out" [$inst getName] [[$iterm getMTerm] getName] $lead]
     }
 }
 set budgeted_ports {}
