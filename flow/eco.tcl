@@ -465,9 +465,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {!$eco_first_pass} {
-    set macro_clock_pins {}
-}
+# Both passes trim: in run 23b the first pass's splits and trims left
+# u_ap1's A_CLK 1.006 ns ahead of its registers once routed, over the 1.0 ns
+# that the lead keeps, and only the second pass could mend it. A trim that
+# overshoots comes out again in the clock bounds step.
 sta::find_timing
 set trims 0
 foreach entry $macro_clock_pins {
