@@ -232,8 +232,10 @@ Later findings
 Release 1.0 records
 -------------------
 
-A read of release 1.0's records (run 21) found the cases below. Run 22 is
-release 1.1's run; its record is ``runs/r22_release_1_1.rst``.
+A read of release 1.0's records (run 21) found cases 21 to 29 below, and
+release 1.1's runs found cases 30 and 31. Runs 22, 23, 23b and 23c are
+release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
+``runs/r23_release_1_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +252,18 @@ release 1.1's run; its record is ``runs/r22_release_1_1.rst``.
        ``det_clk`` port net reached 0.369 ns, and two branches of the tree
        0.313 and 0.304 ns.
      - medium
-     - A ``sg13g2_buf_16`` beside every clock gate and at every clock port.
-       The ECO splits any clock net whose loads see over 0.28 ns.
+     - A ``sg13g2_buf_16`` beside every clock gate and at every clock port,
+       and a chain of ``buf_16`` repeaters at most 350 um apart from each
+       gate's buffer to the centre of its sinks, built before the tree (run
+       23: five on ``core_clk`` over 1,443 um). The ECO splits any clock net
+       whose loads see over 0.28 ns, in both passes, where the wider half is
+       narrowest, with each new buffer halfway between the driver and its
+       half's centre.
      - Clock-tree check, which holds every clock net to 0.30 ns at slow and
-       fails on run 21's database: it fails on run 22 too, where ``core_clk`` runs from the gate's buffer in the south strip to the tree's root and reads 0.559 ns. Open.
+       fails on run 21's database. Run 22: ``core_clk`` 0.559 ns (miss).
+       Run 23: ``core_clk`` under 0.24 ns, and one split half at 0.376 ns
+       (miss), which the narrowest cut removed. Run 23b's first pass: worst
+       clock net 0.278 ns. Run 23c: see its record.
    * - 22
      - The tree builder spent 66 ``buf_16`` on latency balancing: 46 in a
        chain from the ``det_clk`` port to the 202 ungated always-on
@@ -279,8 +289,12 @@ release 1.1's run; its record is ``runs/r22_release_1_1.rst``.
        that carried about 0.14 ns (-0.103 ns estimated before them in the
        second ECO pass).
      - medium
-     - No constraint, margin or bar eased.
-     - Run 22: -0.0398 ns at sign-off on seven endpoints, 0.073 ns short of release 1.0. Open, listed in ``signoff/pending``.
+     - No constraint, margin or bar eased. The repeated clock roots left
+       the routed design 0.64 ns better than run 22's (-1.78 against
+       -2.42 ns before the ECO).
+     - Run 22: -0.0398 ns at sign-off (miss). Run 23: +0.060053 ns at
+       sign-off, 0.027 ns over release 1.0, with 31 useful-skew buffers
+       that carry about 0.08 ns (estimate in the run record).
    * - 25
      - In the tree stage setup fell from -0.29 to -1.14 ns on
        ``u_bm_unit``'s term paths, which looked like the cost of hold
@@ -292,7 +306,10 @@ release 1.1's run; its record is ``runs/r22_release_1_1.rst``.
        The tree stage repairs setup once more on the legal placement.
      - Trial from run 21's tree database: -0.66 ns after the stage, hold
        unchanged. Run 22: -0.93 ns after the stage against run 21's
-       -1.14 ns.
+       -1.14 ns. Run 23's tree database: none of the 34 failing endpoints
+       has a hold cell on its worst path; the stage goes from -0.49 to
+       -0.68 ns when the legaliser makes room for 510 hold buffers in the
+       term paths' rows.
    * - 26
      - The port buffer of ``smp_data[2]`` stood 256 um from its pin, and its
        long Metal4 port wire broke the antenna rule until the diode step
@@ -327,3 +344,25 @@ release 1.1's run; its record is ``runs/r22_release_1_1.rst``.
      - 83 spare groups (1,494 logic cells) and a metal-only ECO stage.
      - Run 22's placement (15 gates and 3 flops within 200 um of every
        register); the ECO stage's trial on run 22 (``eco/trial_inverter_pair.tcl``), see the run record.
+   * - 30
+     - Run 22's port register ``u_smp_ingress.tail_data[21]`` clocked
+       0.50008 ns after the mean of ``det_clk``'s 203 port registers at
+       slow, over sign-off's 0.5 ns: no stage after the tree bounded it.
+     - medium
+     - The ECO's clock bounds step moves a port register over 0.38 ns from
+       its clock's mean to a leaf of its own gated branch, within 200 um
+       (else 400 um), whose registers arrive nearer the mean.
+     - Run 23: worst port register 0.256 ns at sign-off. Tried on run 23's
+       tree database with a 0.10 ns bound, where it first found only 14 of
+       208 port registers and moved two across clock gates, both mended.
+   * - 31
+     - Run 22's ``u_bm1`` A_CLK led its registers by 0.584 ns, under the
+       0.6 ns that the lead keeps: the first ECO pass trimmed it on timing
+       read before its own split of the macro tree.
+     - low
+     - The ECO times its splits before it trims; a trim whose pin ends
+       under 0.65 ns comes out, one a pin in the first pass and one by one
+       in the second; the second pass trims leads over 0.95 ns too.
+     - Clock-tree check. Run 23: ``u_smp3`` A_CLK 0.599 ns (miss). Run
+       23b's first pass: ``u_ap1`` A_CLK 1.006 ns and ``u_smp3`` 0.542 ns.
+       Run 23c: see its record.

@@ -225,3 +225,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers after the ECO; sign-off: routing, DRC, LVS and antennas clean
      - 1,445,217 um2 of cells
      - r22_release_1_1.rst
+   * - 23
+     - clean clone of 625c849, fast-forwarded to 2486dc8 before its ECO stage (later commits change only the ECO's scripts), whole ``make signoff`` with ``--record``: repeated clock roots, ECO clock bounds; ``SIGNOFF FAIL`` only on run 22's stale pending rows
+     - -0.68 ns after the tree; -1.04 / -32.02 ns on the global routes; -1.78 / -56.91 ns extracted; -0.35 ns after the first ECO pass, +0.060 ns after the second; sign-off +0.060053 ns
+     - +3.12 ns after the ECO; sign-off passes
+     - sign-off passes in every mode and corner (+0.102 ns); 510 hold buffers after the tree, 88 on the global routes, 47 and 28 in the ECO passes
+     - 0
+     - 0 router markers after the ECO; sign-off: routing, DRC, LVS and antennas clean
+     - 1,441,519 um2 of cells
+     - r23_release_1_1.rst
