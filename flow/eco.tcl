@@ -467,19 +467,22 @@ foreach inst [$block getInsts] {
 }
 # Both passes trim: in run 23b the first pass's splits and trims left
 # u_ap1's A_CLK 1.006 ns ahead of its registers once routed, over the 1.0 ns
-# that the lead keeps, and only the second pass could mend it. A trim that
-# overshoots comes out again in the clock bounds step.
+# that the lead keeps, and only the second pass could mend it. The second
+# pass reads every clock net as routed, so it trims only a lead within
+# 0.02 ns of that bound. A trim that overshoots comes out again in the
+# clock bounds step.
+set trim_above [expr {$eco_first_pass ? 0.15 : 0.18}]
 sta::find_timing
 set trims 0
 foreach entry $macro_clock_pins {
     lassign $entry inst iterm
     set lead [expr {[mean_arrival [capture_registers $inst]] - [pin_arrival $iterm]}]
-    if {$lead - $macro_clock_lead > 0.15} {
+    if {$lead - $macro_clock_lead > $trim_above} {
         lassign [$iterm getAvgXY] found pin_x pin_y
         set box [$inst getBBox]
         set offset [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? -6000 : 6000}]
         lappend changed_nets [[$iterm getNet] getName]
-        buffer_clock_loads $block $macro_trim_cell [$iterm getNet] [list $iterm] eco_macro_clock_trim_$trims \
+        buffer_clock_loads $block $macro_trim_cell [$iterm getNet] [list $iterm] ${eco_name}_macro_clock_trim_$trims \
             $pin_x [expr {$pin_y + $offset}]
         puts [format "ECO: %s %s led by %.3f ns, trim buffer added" [$inst getName] [[$iterm getMTerm] getName] $lead]
         incr trims
