@@ -595,7 +595,9 @@ unset_dont_use $dont_use_cells
 # paid from the slack of its launched paths, which must keep 0.15 ns after a
 # step of up to 0.15 ns. One buffer a register a round, at most six rounds,
 # each on the timing of the last, until the register's setup slack reaches
-# 0.05 ns, which is left for the new wires. The registers on port paths,
+# 0.10 ns, which is left for the new wires: with 0.05 ns, run 23b's second
+# pass ended at +0.020 ns once its skew and hold buffers were routed (run 23
+# at +0.060 ns). The registers on port paths,
 # behind macro outputs and outside the switched domain keep their clock, so
 # that the port budgets and macro leads stay as the tree set them. Hold
 # repair follows. Tried on that database alone (before hold repair and
@@ -604,7 +606,7 @@ unset_dont_use $dont_use_cells
 set skew_rounds 6
 set skew_step 0.15
 set skew_keep 0.15
-set skew_target 0.05
+set skew_target 0.10
 set skew_buffers 0
 if {!$eco_first_pass} {
     set budgeted_inputs {}
