@@ -10,9 +10,9 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 22 by unit and domain, spare groups ringed, routing hidden](runs/r22_units.png)
+![Cells of run 23 by unit and domain, spare groups ringed, routing hidden](runs/r23_units.png)
 
-The picture shows run 22's final placement: the always-on column and
+The picture shows run 23's final placement: the always-on column and
 strips (`u_aon`, teal) at the west edge and along the north and south edges,
 the three rows of SRAM macros, the switched units between them, and the 83
 spare cell groups (magenta rings).
@@ -20,33 +20,34 @@ spare cell groups (magenta rings).
 ## Targets
 
 Release 1.0 is run 21 (`runs/r20_signoff_timing.rst`) and is the signed-off
-release. Run 22 is the first attempt at release 1.1, one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of 9fed1c5 (the record is
-`runs/r22_release_1_1.rst`). It is not signed off. Timing is at the slow corner in `func`,
-with 5% derate and the specification's uncertainty, from sign-off unless
-the row names another source.
+release. Run 23 is the latest whole attempt at release 1.1, one `make
+signoff SIGNOFF_ARGS=--record` from a clean clone (record
+`runs/r23_release_1_1.rst`); run 22 was the first. Neither is signed off.
+Timing is at the slow corner in `func`, with 5% derate and the
+specification's uncertainty, from sign-off unless the row names another
+source.
 
-| target | specification | run 22 (release 1.1 attempt) | release 1.0 (run 21) |
-|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -0.0398 ns, 7 endpoints (miss) | +0.033 ns |
-| bus clock | 13.333 ns (75 MHz) | met | met |
-| hold, every mode and corner | no negative slack | +0.115 ns | +0.108 ns |
-| macro clock lead | about 0.8 ns at slow | 0.584 ns at `u_bm1` A_CLK (clock-tree check, miss) | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.50008 ns (miss) | 0.322 ns |
-| clock slew at the sinks | at most 150 ps at typ | 133.1 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.559 ns (`core_clk`, miss) | 1.665 ns (`core_clk`) |
-| slew and capacitance | kit limits | no pin over | no pin over |
-| pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles |
-| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles |
-| die area | at most 5,160,000 um2 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same |
-| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
-| spare cells | none specified | 83 groups, 1,494 logic cells | none |
-| utilisation, cells and macros | 52% at the start | 60.7% | 59.9% |
-| routing, antennas | no violation | none | none |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.86% | 0.84% |
-| DRC (main deck), LVS | clean | clean, clean | clean, clean |
-| clock-domain crossings | every synchroniser clean | clean | clean |
-| power | no limit | 191.9 mW | 191.2 mW |
+| target | specification | run 23 (release 1.1 attempt) | run 22 | release 1.0 (run 21) |
+|---|---|---|---|---|
+| detector clock | 8.333 ns (120 MHz) | +0.060 ns | -0.0398 ns (miss) | +0.033 ns |
+| bus clock | 13.333 ns (75 MHz) | met | met | met |
+| hold, every mode and corner | no negative slack | +0.102 ns | +0.115 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.599 ns at `u_smp3` A_CLK (miss) | 0.584 ns (miss) | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.256 ns | 0.50008 ns (miss) | 0.322 ns |
+| clock slew at the sinks | at most 150 ps at typ | 130.9 ps | 133.1 ps | 95.0 ps |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.376 ns, one ECO split half (miss); `core_clk` under 0.24 ns | 0.559 ns (`core_clk`, miss) | 1.665 ns (`core_clk`) |
+| slew and capacitance | kit limits | no pin over | no pin over | no pin over |
+| pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
+| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
+| die area | at most 5,160,000 um2 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same | the same |
+| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 70,983 logic cells with 1,494 spares | the same | 70,983 logic cells |
+| spare cells | none specified | 83 groups, 1,494 logic cells | the same | none |
+| utilisation, cells and macros | 52% at the start | 60.6% | 60.7% | 59.9% |
+| routing, antennas | no violation | none | none | none |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.86% | 0.86% | 0.84% |
+| DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean |
+| clock-domain crossings | every synchroniser clean | clean | clean | clean |
+| power | no limit | 192.1 mW | 191.9 mW | 191.2 mW |
 
 Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
@@ -58,12 +59,14 @@ netlist to 1.5 times the limits file's 64,000 cells.
 ## Status
 
 Release 1.0 is signed off. Release 1.1 (spare cells, the new clock root and
-the findings of release 1.0's records) is not: run 22 ended `SIGNOFF FAIL`
-on setup (-0.0398 ns on seven endpoints) and on one port register's clock
-arrival (0.50008 ns against 0.5 ns), and the clock-tree check fails on the
-`core_clk` net (0.559 ns against 0.30 ns) and one macro lead (0.584 ns).
-These misses stand in `signoff/pending`, with their causes in the run
-record.
+the findings of release 1.0's records) is not yet. Run 23 met every
+sign-off bound, with setup at +0.060 ns; it ended `SIGNOFF FAIL` only
+because run 22's two pending rows no longer matched a failure, and they were
+then taken out. The clock-tree check missed on one clock net that the first
+ECO pass had cut badly (0.376 ns) and on one macro lead (0.599 ns). Both
+causes are mended in the ECO (commits 8308ec7 to 886e168), and runs 23b to
+23d test the mends from run 23's routed database; see Release 1.1. The
+clock-tree row stands in `signoff/pending` until a whole run passes it.
 
 Closed:
 
@@ -92,14 +95,30 @@ Open, outside sign-off:
 
 ## Release 1.1
 
-Release 1.1 is not reached. Run 22 (9fed1c5, `make signoff
-SIGNOFF_ARGS=--record` from a clean clone) passed 26 sign-off groups and
-failed `slack` and `clocks`. Of the ten own checks nine passed, and the
-clock-tree check failed on the three misses above. Its
-picture is at the top. The metal-only ECO stage was tried on run 22's final
-database with `eco/trial_inverter_pair.tcl`, which puts two spare
-inverters into one bus register bit: sign-off's `frozen` group passed on
-it and failed on a copy with one spare moved (run record).
+Release 1.1 is not reached. What it still needs is one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of the release commit with
+SIGNOFF PASS and all ten own checks, then `signoff run --release`.
+
+- Run 22 (9fed1c5): the first attempt; setup -0.0398 ns, a port register at
+  0.50008 ns, and `core_clk` at 0.559 ns.
+- Run 23 (clean clone, ECO from 2486dc8): clock repeaters on each gate's root
+  wire and the ECO's clock bounds step; every sign-off bound met (+0.060 ns),
+  two clock-tree misses (above).
+- Run 23b (8308ec7, then ad68085 for its second ECO pass, from run 23's
+  routed database): the narrowest split cut; after its first ECO pass every
+  clock net was within 0.278 ns, but `u_ap1`'s A_CLK led by 1.006 ns, and
+  its second pass ended at +0.020 ns. It was stopped in sign-off to free the
+  cores for run 23d.
+- Runs 23c (121d9fd) and 23d (886e168) reuse run 23b's first ECO pass,
+  whose inputs the later commits change only in the second pass's
+  behaviour; 23c trims leads over 0.98 ns in the second pass, and 23d also
+  leaves 0.10 ns, not 0.05 ns, of setup slack for the useful skew's new
+  wires. Their results are in the run record.
+
+The metal-only ECO stage was tried on run 22's final database with
+`eco/trial_inverter_pair.tcl`, which puts two spare inverters into one bus
+register bit: sign-off's `frozen` group passed on it and failed on a copy
+with one spare moved (run 22's record).
 
 ## Release 1.0
 
@@ -135,7 +154,7 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database; it fails if any part fails |
-| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, then `scripts/own_checks.sh`; the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, with `scripts/own_checks.sh` beside it (the IR maps after it); the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make metal-eco ECO_CHANGE=eco/NAME.tcl` | a metal-only change on the final database by rewiring spare cells, into `build/falcon_siso_eco/`; judged with `signoff/falcon_siso_eco.toml` |
 | `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -144,7 +163,8 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 | `scripts/netlist_sim.sh scan\|reset\|power\|mbist` | the netlist simulations in Icarus, on `build/falcon_siso/6_final.v` unless `NETLIST` names another |
 | `make synth-widths` | synthesis at `SM_W` = 9 and 10 with cell counts per unit |
 
-The project's own checks, which `make signoff` runs after sign-off, cover
+The project's own checks, which `make signoff` runs side by side and beside
+sign-off (the IR maps once sign-off has written its voltage files), cover
 what the `signoff` command does not measure:
 
 | check | script | what it shows |
