@@ -175,3 +175,23 @@ stage repair 1,187, global routes 437, routing 1,559, first ECO pass 3,041,
 second 1,674, final 131, extraction 81, hand-off views 220. Sign-off took
 26 min (``drc`` last, at 1,563 s); the own checks beside it ended with
 ``power_cycle`` at 904 s.
+
+Run 23b
+-------
+
+Run 23b copied run 23's build folder through ``6_route.odb`` with each
+stage's recorded inputs, so that ``make`` resumed at the first ECO pass, and
+ran that pass with 8308ec7's scripts: the narrowest split cut and splits in
+both passes. Its clone was fast-forwarded to f93405e before the second pass
+recorded its inputs; ad68085 takes trims out one by one in the second pass
+only, and f93405e changes ``signoff/pending`` only.
+
+After the first pass, read by the clock-tree check on the pass's own
+extraction (a trial beside the run, not a stage of it): every clock net at
+most 0.278 ns (``clknet_1_0__leaf_core_clk``), port registers within
+0.258 ns, and two macro leads out of bounds, ``u_ap1`` A_CLK at 1.006 ns and
+``u_smp3`` A_CLK at 0.542 ns. The first ECO pass ended at -0.35 / -3.03 ns.
+The second pass took ``u_smp3``'s trim out (one sufficed) and delayed 30
+capture clocks, and ended at +0.020 ns by the flow's own timing, under
+release 1.0's +0.033 ns. Run 23b was stopped during sign-off to free the
+cores for run 23d; it has no sign-off result.
