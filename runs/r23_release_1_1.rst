@@ -195,3 +195,26 @@ The second pass took ``u_smp3``'s trim out (one sufficed) and delayed 30
 capture clocks, and ended at +0.020 ns by the flow's own timing, under
 release 1.0's +0.033 ns. Run 23b was stopped during sign-off to free the
 cores for run 23d; it has no sign-off result.
+
+Runs 23c and 23d
+----------------
+
+Both copy run 23b's build folder through its first ECO pass and run the
+second pass and everything after it. The first pass's recorded inputs were
+set by hand to the new commit's hash, with the file's date kept, because
+the commits after 8308ec7 change the first pass in no step: each change is
+guarded by the pass (ad68085, 121d9fd, bc74c3d) or lies in a step that only
+the second pass runs (886e168). This was read in the scripts, not measured
+by a repeat of the first pass.
+
+- Run 23c (121d9fd): the second pass also trims macro pins that lead by
+  over 0.98 ns. It trimmed seven pins (``u_ap1``, ``u_bm2`` and ``u_bm3``,
+  leads 1.006 to 1.056 ns on its timing), took ``u_smp3``'s trim out,
+  delayed 30 capture clocks and added 26 hold buffers, and ended at
+  +0.010 ns by the flow's timing. A first try of 121d9fd's predecessor
+  bc74c3d stopped at its first trim, whose name the first pass had already
+  used.
+- Run 23d (886e168): as 23c, and the useful skew leaves 0.10 ns for the new
+  wires. It delayed 50 capture clocks in five rounds, added 26 hold
+  buffers, and ended at +0.100 ns by the flow's timing, hold +0.10 ns at
+  fast.
