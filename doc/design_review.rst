@@ -263,7 +263,8 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
        fails on run 21's database. Run 22: ``core_clk`` 0.559 ns (miss).
        Run 23: ``core_clk`` under 0.24 ns, and one split half at 0.376 ns
        (miss), which the narrowest cut removed. Run 23b's first pass: worst
-       clock net 0.278 ns. Run 23c: see its record.
+       clock net 0.278 ns. Runs 23c and 23d: the check passes, worst clock net
+       0.278 ns.
    * - 22
      - The tree builder spent 66 ``buf_16`` on latency balancing: 46 in a
        chain from the ``det_clk`` port to the 202 ungated always-on
@@ -293,8 +294,9 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
        the routed design 0.64 ns better than run 22's (-1.78 against
        -2.42 ns before the ECO).
      - Run 22: -0.0398 ns at sign-off (miss). Run 23: +0.060053 ns at
-       sign-off, 0.027 ns over release 1.0, with 31 useful-skew buffers
-       that carry about 0.08 ns (estimate in the run record).
+       sign-off, with 31 useful-skew buffers that carry about 0.08 ns
+       (estimate in the run record). Run 23d: +0.096651 ns at sign-off,
+       with 50 useful-skew buffers that leave 0.10 ns for their wires.
    * - 25
      - In the tree stage setup fell from -0.29 to -1.14 ns on
        ``u_bm_unit``'s term paths, which looked like the cost of hold
@@ -365,4 +367,4 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
        in the second; the second pass trims leads over 0.95 ns too.
      - Clock-tree check. Run 23: ``u_smp3`` A_CLK 0.599 ns (miss). Run
        23b's first pass: ``u_ap1`` A_CLK 1.006 ns and ``u_smp3`` 0.542 ns.
-       Run 23c: see its record.
+       Run 23d: leads 0.650 to 0.905 ns, the check passes.

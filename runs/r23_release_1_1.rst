@@ -218,3 +218,48 @@ by a repeat of the first pass.
   wires. It delayed 50 capture clocks in five rounds, added 26 hold
   buffers, and ended at +0.100 ns by the flow's timing, hold +0.10 ns at
   fast.
+
+Sign-off of runs 23c and 23d:
+
+.. code-block:: text
+
+   run 23c: SIGNOFF PASS falcon_siso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   run 23d: SIGNOFF PASS falcon_siso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 23c
+     - run 23d
+   * - setup at slow in ``func``
+     - +0.006715 ns
+     - +0.096651 ns
+   * - hold
+     - +0.117534 ns
+     - +0.103368 ns
+   * - worst port register from its clock's mean
+     - 0.262 ns
+     - 0.264 ns
+   * - clock slew at the sinks, typ
+     - 130.4 ps
+     - 130.4 ps
+   * - worst clock net at slow (clock-tree check)
+     - 0.278 ns
+     - 0.278 ns (``clknet_1_0__leaf_core_clk``)
+   * - macro clock leads at slow
+     - 0.648 to 0.906 ns
+     - 0.650 to 0.905 ns
+   * - IR drop, power at typ (estimate)
+     - 0.85%, 192.0 mW
+     - 0.85%, 192.0 mW
+   * - cells, utilisation
+     - 1,441,385 um2, 60.6%
+     - 1,441,644 um2, 60.6%
+   * - own checks
+     - ten of ten pass
+     - ten of ten pass
+
+Run 23d is release 1.1's candidate. It is not a whole run from a clean
+clone: that run, and ``signoff run --release`` after it, are still owed.
+``runs/signoff.csv`` keeps release 1.0's figures until then.

@@ -234,3 +234,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 0 router markers after the ECO; sign-off: routing, DRC, LVS and antennas clean
      - 1,441,519 um2 of cells
      - r23_release_1_1.rst
+   * - 23c
+     - run 23b's build through the first ECO pass, second pass and the rest from 121d9fd (``make signoff`` with ``--record``): second-pass trims; ``SIGNOFF PASS``, ten own checks pass
+     - +0.010 ns after the second ECO pass; sign-off +0.006715 ns
+     - sign-off passes
+     - sign-off passes (+0.118 ns); 26 hold buffers in the second pass
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean
+     - 1,441,385 um2 of cells
+     - r23_release_1_1.rst
+   * - 23d
+     - as run 23c, from 886e168: the useful skew leaves 0.10 ns for its wires; ``SIGNOFF PASS``, ten own checks pass; release 1.1's candidate
+     - +0.100 ns after the second ECO pass; sign-off +0.096651 ns
+     - sign-off passes
+     - sign-off passes (+0.103 ns); 26 hold buffers in the second pass
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean
+     - 1,441,644 um2 of cells
+     - r23_release_1_1.rst

@@ -20,22 +20,23 @@ spare cell groups (magenta rings).
 ## Targets
 
 Release 1.0 is run 21 (`runs/r20_signoff_timing.rst`) and is the signed-off
-release. Run 23 is the latest whole attempt at release 1.1, one `make
-signoff SIGNOFF_ARGS=--record` from a clean clone (record
-`runs/r23_release_1_1.rst`); run 22 was the first. Neither is signed off.
+release. Run 23d is release 1.1's candidate: `SIGNOFF PASS` and all ten own
+checks, on run 23's databases through routing and run 23b's first ECO pass
+(record `runs/r23_release_1_1.rst`), so not yet a whole run from a clean
+clone. Run 22 was the first attempt.
 Timing is at the slow corner in `func`, with 5% derate and the
 specification's uncertainty, from sign-off unless the row names another
 source.
 
-| target | specification | run 23 (release 1.1 attempt) | run 22 | release 1.0 (run 21) |
+| target | specification | run 23d (release 1.1 candidate) | run 22 | release 1.0 (run 21) |
 |---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | +0.060 ns | -0.0398 ns (miss) | +0.033 ns |
+| detector clock | 8.333 ns (120 MHz) | +0.0967 ns | -0.0398 ns (miss) | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met |
-| hold, every mode and corner | no negative slack | +0.102 ns | +0.115 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.599 ns at `u_smp3` A_CLK (miss) | 0.584 ns (miss) | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.256 ns | 0.50008 ns (miss) | 0.322 ns |
-| clock slew at the sinks | at most 150 ps at typ | 130.9 ps | 133.1 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.376 ns, one ECO split half (miss); `core_clk` under 0.24 ns | 0.559 ns (`core_clk`, miss) | 1.665 ns (`core_clk`) |
+| hold, every mode and corner | no negative slack | +0.103 ns | +0.115 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.650 to 0.905 ns | 0.584 ns (miss) | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.264 ns | 0.50008 ns (miss) | 0.322 ns |
+| clock slew at the sinks | at most 150 ps at typ | 130.4 ps | 133.1 ps | 95.0 ps |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 0.559 ns (`core_clk`, miss) | 1.665 ns (`core_clk`) |
 | slew and capacitance | kit limits | no pin over | no pin over | no pin over |
 | pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
@@ -44,10 +45,10 @@ source.
 | spare cells | none specified | 83 groups, 1,494 logic cells | the same | none |
 | utilisation, cells and macros | 52% at the start | 60.6% | 60.7% | 59.9% |
 | routing, antennas | no violation | none | none | none |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.86% | 0.86% | 0.84% |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.85% | 0.86% | 0.84% |
 | DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean |
 | clock-domain crossings | every synchroniser clean | clean | clean | clean |
-| power | no limit | 192.1 mW | 191.9 mW | 191.2 mW |
+| power | no limit | 192.0 mW | 191.9 mW | 191.2 mW |
 
 Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
@@ -59,14 +60,14 @@ netlist to 1.5 times the limits file's 64,000 cells.
 ## Status
 
 Release 1.0 is signed off. Release 1.1 (spare cells, the new clock root and
-the findings of release 1.0's records) is not yet. Run 23 met every
-sign-off bound, with setup at +0.060 ns; it ended `SIGNOFF FAIL` only
-because run 22's two pending rows no longer matched a failure, and they were
-then taken out. The clock-tree check missed on one clock net that the first
-ECO pass had cut badly (0.376 ns) and on one macro lead (0.599 ns). Both
-causes are mended in the ECO (commits 8308ec7 to 886e168), and runs 23b to
-23d test the mends from run 23's routed database; see Release 1.1. The
-clock-tree row stands in `signoff/pending` until a whole run passes it.
+the findings of release 1.0's records) has a candidate, run 23d:
+`SIGNOFF PASS` with setup at +0.0967 ns (release 1.0: +0.033 ns) and all
+ten own checks, the clock-tree check with its 0.30 ns net limit among them.
+It is not yet released: run 23d reuses run 23's databases through routing
+and run 23b's first ECO pass, so one whole `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of the release commit, and
+`signoff run --release` after it, are still to be run. `signoff/pending` is
+empty.
 
 Closed:
 
@@ -95,9 +96,10 @@ Open, outside sign-off:
 
 ## Release 1.1
 
-Release 1.1 is not reached. What it still needs is one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of the release commit with
-SIGNOFF PASS and all ten own checks, then `signoff run --release`.
+Release 1.1 is not reached. Its candidate commit is the one that holds
+886e168's flow (the later commits change records only), and its command is
+`make signoff SIGNOFF_ARGS=--record` with the Makefile's defaults, from a
+clean clone, then `signoff run --release`; neither has been run on it.
 
 - Run 22 (9fed1c5): the first attempt; setup -0.0398 ns, a port register at
   0.50008 ns, and `core_clk` at 0.559 ns.
@@ -113,7 +115,9 @@ SIGNOFF PASS and all ten own checks, then `signoff run --release`.
   whose inputs the later commits change only in the second pass's
   behaviour; 23c trims leads over 0.98 ns in the second pass, and 23d also
   leaves 0.10 ns, not 0.05 ns, of setup slack for the useful skew's new
-  wires. Their results are in the run record.
+  wires. Both ended `SIGNOFF PASS` with all ten own checks: run 23c at
+  +0.0067 ns of setup, under release 1.0's margin, and run 23d at
+  +0.0967 ns, hold +0.103 ns, IR drop 0.85%, 192.0 mW.
 
 The metal-only ECO stage was tried on run 22's final database with
 `eco/trial_inverter_pair.tcl`, which puts two spare inverters into one bus
