@@ -105,7 +105,8 @@ clean clone, then `signoff run --release`; neither has been run on it.
   0.50008 ns, and `core_clk` at 0.559 ns.
 - Run 23 (clean clone, ECO from 2486dc8): clock repeaters on each gate's root
   wire and the ECO's clock bounds step; every sign-off bound met (+0.060 ns),
-  two clock-tree misses (above).
+  two clock-tree misses (one split half at 0.376 ns, one macro lead at
+  0.599 ns).
 - Run 23b (8308ec7, then ad68085 for its second ECO pass, from run 23's
   routed database): the narrowest split cut; after its first ECO pass every
   clock net was within 0.278 ns, but `u_ap1`'s A_CLK led by 1.006 ns, and
@@ -122,7 +123,8 @@ clean clone, then `signoff run --release`; neither has been run on it.
 The metal-only ECO stage was tried on run 22's final database with
 `eco/trial_inverter_pair.tcl`, which puts two spare inverters into one bus
 register bit: sign-off's `frozen` group passed on it and failed on a copy
-with one spare moved (run 22's record).
+with one spare moved (run 22's record). It has not yet been tried on run
+23d's final database.
 
 ## Release 1.0
 
