@@ -233,9 +233,10 @@ Release 1.0 records
 -------------------
 
 A read of release 1.0's records (run 21) found cases 21 to 29 below, and
-release 1.1's runs found cases 30 and 31. Runs 22, 23, 23b and 23c are
-release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
-``runs/r23_release_1_1.rst``.
+release 1.1's runs found cases 30 and 31. Runs 22, 23, 23b, 23c, 23d and
+25 are release 1.1's runs; their records are ``runs/r22_release_1_1.rst``,
+``runs/r23_release_1_1.rst`` and ``runs/r25_release_1_1.rst``. Run 25, the
+release run, repeats run 23d's databases byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +264,8 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
        fails on run 21's database. Run 22: ``core_clk`` 0.559 ns (miss).
        Run 23: ``core_clk`` under 0.24 ns, and one split half at 0.376 ns
        (miss), which the narrowest cut removed. Run 23b's first pass: worst
-       clock net 0.278 ns. Runs 23c and 23d: the check passes, worst clock net
-       0.278 ns.
+       clock net 0.278 ns. Runs 23c, 23d and 25 (release 1.1): the check passes,
+       worst clock net 0.278 ns.
    * - 22
      - The tree builder spent 66 ``buf_16`` on latency balancing: 46 in a
        chain from the ``det_clk`` port to the 202 ungated always-on
@@ -295,8 +296,9 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
        -2.42 ns before the ECO).
      - Run 22: -0.0398 ns at sign-off (miss). Run 23: +0.060053 ns at
        sign-off, with 31 useful-skew buffers that carry about 0.08 ns
-       (estimate in the run record). Run 23d: +0.096651 ns at sign-off,
-       with 50 useful-skew buffers that leave 0.10 ns for their wires.
+       (estimate in the run record). Runs 23d and 25 (release 1.1): +0.096651 ns at
+       sign-off, with 50 useful-skew buffers that leave 0.10 ns for their
+       wires and carry about 0.12 ns (estimate in run 25's record).
    * - 25
      - In the tree stage setup fell from -0.29 to -1.14 ns on
        ``u_bm_unit``'s term paths, which looked like the cost of hold
@@ -323,7 +325,7 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
        global-route guides, where those nets broke the rule, while only the
        routed wires of ``smp_data[2]`` did.
      - Run 22's placement: farthest port buffer 41.5 um (Manhattan) from
-       its pin. Sign-off on run 22: no antenna net.
+       its pin. Sign-off on runs 22 and 25 (release 1.1): no antenna net.
    * - 27
      - The README called run 21 a whole ``make signoff``, but it ran with
        ``ROUTE_ITERATIONS=6``.
@@ -331,7 +333,8 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
      - The Makefile's defaults are the release's settings
        (``ROUTE_ITERATIONS`` = 10, 8 threads), and the README gives the
        command.
-     - Run 22, ``make signoff SIGNOFF_ARGS=--record``.
+     - Run 22, ``make signoff SIGNOFF_ARGS=--record``; run 25, release
+       1.1, the same command from a clean clone of 821dfdc.
    * - 28
      - The clock-tree check printed 93.0% utilisation, counting fill and
        decap.
@@ -345,7 +348,10 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
      - high
      - 83 spare groups (1,494 logic cells) and a metal-only ECO stage.
      - Run 22's placement (15 gates and 3 flops within 200 um of every
-       register); the ECO stage's trial on run 22 (``eco/trial_inverter_pair.tcl``), see the run record.
+       register); the ECO stage's trial (``eco/trial_inverter_pair.tcl``)
+       on run 22 and on release 1.1's final database, with sign-off's
+       ``frozen`` group passing on it and failing on a moved spare (run
+       25's record).
    * - 30
      - Run 22's port register ``u_smp_ingress.tail_data[21]`` clocked
        0.50008 ns after the mean of ``det_clk``'s 203 port registers at
@@ -354,7 +360,8 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
      - The ECO's clock bounds step moves a port register over 0.38 ns from
        its clock's mean to a leaf of its own gated branch, within 200 um
        (else 400 um), whose registers arrive nearer the mean.
-     - Run 23: worst port register 0.256 ns at sign-off. Tried on run 23's
+     - Run 23: worst port register 0.256 ns at sign-off; run 25
+       (release 1.1): 0.264 ns. Tried on run 23's
        tree database with a 0.10 ns bound, where it first found only 14 of
        208 port registers and moved two across clock gates, both mended.
    * - 31
@@ -364,7 +371,9 @@ release 1.1's runs; their records are ``runs/r22_release_1_1.rst`` and
      - low
      - The ECO times its splits before it trims; a trim whose pin ends
        under 0.65 ns comes out, one a pin in the first pass and one by one
-       in the second; the second pass trims leads over 0.95 ns too.
+       in the second. The first pass trims leads over 0.95 ns, the second
+       over 0.98 ns, where every clock net is routed.
      - Clock-tree check. Run 23: ``u_smp3`` A_CLK 0.599 ns (miss). Run
        23b's first pass: ``u_ap1`` A_CLK 1.006 ns and ``u_smp3`` 0.542 ns.
-       Run 23d: leads 0.650 to 0.905 ns, the check passes.
+       Runs 23d and 25 (release 1.1): leads 0.650 to 0.905 ns, the check
+       passes.

@@ -66,7 +66,8 @@ the spares of the domain whose logic it changes, because each group sits on
 its own domain's rail. The specification gives the group's make-up and
 what one change can draw on.
 
-The list gives each group's centre as placement set it in run 22, in um
+The list gives each group's centre as placement set it in run 22 and
+again in run 25 (release 1.1), in um
 from the die's lower left corner. The cells of a group lie within about
 40 um of it.
 

@@ -921,7 +921,7 @@ The groups are placed in two passes:
    farthest one. These groups cover the capture registers beside the
    macros and the ports.
 
-.. list-table:: Spare groups in run 22
+.. list-table:: Spare groups in runs 22 and 25 (release 1.1)
    :header-rows: 1
 
    * - area
@@ -955,7 +955,8 @@ The groups are placed in two passes:
 
 One change can draw on these spares, in both domains: within 200 um of any
 register there are at least 15 gates and 3 flops of its own domain, and
-within 400 um at least 30 gates and 6 flops (run 22's placement,
+within 400 um at least 30 gates and 6 flops (the placements of run 22 and
+of run 25, release 1.1, which give the same figures,
 ``spare_cells.txt`` in the build folder, measured from each group's
 centre). The integration notes list every group with its place.
 

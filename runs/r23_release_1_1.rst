@@ -260,6 +260,6 @@ Sign-off of runs 23c and 23d:
      - ten of ten pass
      - ten of ten pass
 
-Run 23d is release 1.1's candidate. It is not a whole run from a clean
-clone: that run, and ``signoff run --release`` after it, are still owed.
-``runs/signoff.csv`` keeps release 1.0's figures until then.
+Run 23d was release 1.1's candidate. It is not a whole run from a clean
+clone; run 25 is, and repeats its databases byte for byte
+(``runs/r25_release_1_1.rst``).

@@ -252,3 +252,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - sign-off: routing, DRC, LVS and antennas clean
      - 1,441,644 um2 of cells
      - r23_release_1_1.rst
+   * - 25
+     - clean clone of 821dfdc (886e168's flow), whole ``make signoff SIGNOFF_ARGS=--record`` with the Makefile's defaults; databases equal run 23d's byte for byte; ``SIGNOFF PASS``, ten own checks pass, ``--release`` passes (30 groups, ``lock`` and ``record`` among them); release 1.1
+     - -0.68 ns after the tree; -1.04 ns on the global routes; -1.78 / -56.91 ns extracted; -0.35 ns after the first ECO pass, +0.100 ns after the second; sign-off +0.096651 ns
+     - sign-off passes
+     - sign-off passes (+0.103 ns); 510 hold buffers after the tree, 26 in the second ECO pass
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean
+     - 1,441,644 um2 of cells
+     - r25_release_1_1.rst

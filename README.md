@@ -10,25 +10,24 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 23 by unit and domain, spare groups ringed, routing hidden](runs/r23_units.png)
+![Cells of run 25 (release 1.1) by unit and domain, spare groups ringed, routing hidden](runs/r25_units.png)
 
-The picture shows run 23's final placement: the always-on column and
-strips (`u_aon`, teal) at the west edge and along the north and south edges,
-the three rows of SRAM macros, the switched units between them, and the 83
-spare cell groups (magenta rings).
+The picture shows the final placement of run 25, release 1.1: the
+always-on column and strips (`u_aon`, teal) at the west edge and along the
+north and south edges, the three rows of SRAM macros, the switched units
+between them, and the 83 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.0 is run 21 (`runs/r20_signoff_timing.rst`) and is the signed-off
-release. Run 23d is release 1.1's candidate: `SIGNOFF PASS` and all ten own
-checks, on run 23's databases through routing and run 23b's first ECO pass
-(record `runs/r23_release_1_1.rst`), so not yet a whole run from a clean
-clone. Run 22 was the first attempt.
+Release 1.1 is run 25 (`runs/r25_release_1_1.rst`), a whole run from a
+clean clone of 821dfdc, and release 1.0 is run 21
+(`runs/r20_signoff_timing.rst`). Run 25's databases equal run 23d's byte for
+byte. Run 22 was release 1.1's first attempt.
 Timing is at the slow corner in `func`, with 5% derate and the
 specification's uncertainty, from sign-off unless the row names another
 source.
 
-| target | specification | run 23d (release 1.1 candidate) | run 22 | release 1.0 (run 21) |
+| target | specification | release 1.1 (run 25) | run 22 | release 1.0 (run 21) |
 |---|---|---|---|---|
 | detector clock | 8.333 ns (120 MHz) | +0.0967 ns | -0.0398 ns (miss) | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met |
@@ -59,15 +58,13 @@ netlist to 1.5 times the limits file's 64,000 cells.
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1 (spare cells, the new clock root and
-the findings of release 1.0's records) has a candidate, run 23d:
-`SIGNOFF PASS` with setup at +0.0967 ns (release 1.0: +0.033 ns) and all
-ten own checks, the clock-tree check with its 0.30 ns net limit among them.
-It is not yet released: run 23d reuses run 23's databases through routing
-and run 23b's first ECO pass, so one whole `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of the release commit, and
-`signoff run --release` after it, are still to be run. `signoff/pending` is
-empty.
+Release 1.1 (spare cells, the new clock root and the findings of release
+1.0's records) is signed off: one `make signoff SIGNOFF_ARGS=--record` from
+a clean clone of 821dfdc (run 25) ended `SIGNOFF PASS` with all ten own
+checks, the clock-tree check with its 0.30 ns net limit among them, and
+`signoff run --release` passed after it. Setup is at +0.0967 ns, against
+release 1.0's +0.033 ns. `signoff/pending` is empty. Release 1.0 stays
+signed off and still builds from its commit.
 
 Closed:
 
@@ -96,35 +93,45 @@ Open, outside sign-off:
 
 ## Release 1.1
 
-Release 1.1 is not reached. Its candidate commit is the one that holds
-886e168's flow (the later commits change records only), and its command is
-`make signoff SIGNOFF_ARGS=--record` with the Makefile's defaults, from a
-clean clone, then `signoff run --release`; neither has been run on it.
+Release 1.1 is commit 821dfdc with run 25, made from a clean clone of that
+commit with
 
-- Run 22 (9fed1c5): the first attempt; setup -0.0398 ns, a port register at
-  0.50008 ns, and `core_clk` at 0.559 ns.
-- Run 23 (clean clone, ECO from 2486dc8): clock repeaters on each gate's root
-  wire and the ECO's clock bounds step; every sign-off bound met (+0.060 ns),
-  two clock-tree misses (one split half at 0.376 ns, one macro lead at
-  0.599 ns).
-- Run 23b (8308ec7, then ad68085 for its second ECO pass, from run 23's
-  routed database): the narrowest split cut; after its first ECO pass every
-  clock net was within 0.278 ns, but `u_ap1`'s A_CLK led by 1.006 ns, and
-  its second pass ended at +0.020 ns. It was stopped in sign-off to free the
-  cores for run 23d.
-- Runs 23c (121d9fd) and 23d (886e168) reuse run 23b's first ECO pass,
-  whose inputs the later commits change only in the second pass's
-  behaviour; 23c trims leads over 0.98 ns in the second pass, and 23d also
-  leaves 0.10 ns, not 0.05 ns, of setup slack for the useful skew's new
-  wires. Both ended `SIGNOFF PASS` with all ten own checks: run 23c at
-  +0.0067 ns of setup, under release 1.0's margin, and run 23d at
-  +0.0967 ns, hold +0.103 ns, IR drop 0.85%, 192.0 mW.
+    make signoff SIGNOFF_ARGS=--record
 
-The metal-only ECO stage was tried on run 22's final database with
-`eco/trial_inverter_pair.tcl`, which puts two spare inverters into one bus
-register bit: sign-off's `frozen` group passed on it and failed on a copy
-with one spare moved (run 22's record). It has not yet been tried on run
-23d's final database.
+and the Makefile's defaults, which are the release's settings (8 threads,
+`ROUTE_ITERATIONS` = 10): `SIGNOFF PASS falcon_siso: 28 passed`, and all
+ten own checks passed beside and after it. Its `runs/signoff.csv` was
+committed as 0bde216, and `signoff run signoff/falcon_siso.toml --release
+-j 8` then passed on run 25's results from the main checkout at that
+commit, with the locked limits compared (`lock` and `record` among its 30
+passed groups). The record is
+`runs/r25_release_1_1.rst`; the figures are in the Targets table beside
+release 1.0's. About 0.12 ns of the +0.097 ns setup margin rests on the
+second ECO pass's 50 useful-skew buffers (an estimate in the record;
+release 1.0: about 0.14 ns on 24 buffers).
+
+Release 1.1 adds to release 1.0, on the same frozen RTL:
+
+- 83 spare cell groups (1,494 logic cells) in both domains, tied through
+  their own tie cells, and a metal-only ECO stage;
+- a `sg13g2_buf_16` at each clock port and clock gate, with repeaters to the
+  centre of each gate's sinks, so that every clock net is within 0.30 ns at
+  slow (0.278 ns at worst, against release 1.0's 1.665 ns on `core_clk`);
+- the fixes of the findings from release 1.0's records, listed in the review
+  table of the integration notes (cases 21 to 31).
+
+The runs that led there: run 22 (9fed1c5, setup -0.0398 ns, a port register
+at 0.50008 ns, `core_clk` at 0.559 ns), run 23 (every sign-off bound met at
++0.060 ns, two clock-tree misses), and runs 23b, 23c and 23d, which reused
+run 23's stages with later ECO scripts; run 23d was the candidate that run
+25 repeats. Their records are `runs/r22_release_1_1.rst` and
+`runs/r23_release_1_1.rst`.
+
+The metal-only ECO stage was tried on release 1.1's final database (run
+23d's, equal to run 25's) with `eco/trial_inverter_pair.tcl`, which puts two
+spare inverters into one bus register bit: sign-off's `frozen` group passed
+on it and failed on a copy with one spare moved by 4.8 um (run 25's record).
+Only `frozen` was run on that ECO.
 
 ## Release 1.0
 
