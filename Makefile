@@ -188,7 +188,7 @@ define eco_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/runtimes.txt
 endef
 
-.PHONY: eco-src eco-synth eco-change eco-build eco-handoff signoff-release signoff-eco
+.PHONY: eco-src eco-synth eco-change eco-build eco-handoff signoff-release signoff-eco prove-shadow-reset
 
 # Build release 1.2 on the release's final database
 metal-eco:
@@ -254,6 +254,18 @@ $(ECO_DIR)/6_final_units.png: $(ECO_DIR)/6_final.odb flow/unit_image.py $(ECO_CH
 $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/change_report.txt &: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef eco/report_ext_clip.tcl
 	$(call eco_stage,6_report,BUILD_DIR=$(ECO_DIR) RELEASE_CHAINS=$(BUILD_DIR)/scan_chains.txt \
 	    SDC_FILE=$(ECO_SRC)/constraints/func.sdc ECO_CHANGE=$(ECO_CHANGE) $(OPENROAD) eco/report_ext_clip.tcl)
+
+# Prove the clip mutant that no bench run catches equivalent at the ports
+# The patched copy's check_clip_mutants.sh runs the same proof on its own
+# mutant tree; this target runs it alone, for CI.
+SHADOW_PROOF := build/shadow_reset_proof
+prove-shadow-reset: $(ECO_SRC)/design.json
+	rm -rf $(SHADOW_PROOF)
+	mkdir -p $(SHADOW_PROOF)/mutant
+	cp -R $(ECO_SRC)/rtl $(SHADOW_PROOF)/mutant/rtl
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(SHADOW_PROOF)/mutant \
+	    < $(ECO_SRC)/tests/cases/clip_mutants/shadow_reset_one.patch
+	$(ECO_SRC)/scripts/prove_shadow_reset.sh $(ECO_SRC)/rtl $(SHADOW_PROOF)/mutant/rtl $(SHADOW_PROOF)/work
 
 # Write release 1.2's hand-off views inside the copy, from its constraints
 eco-handoff: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.gds
@@ -383,6 +395,12 @@ ci:
 	if $(MAKE) ECO_ONLY=1 eco-src > $(CI_OUT)/ci_eco_src.log 2>&1; then \
 	    signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
 	        --out $(CI_OUT)/ci_eco_function || { status=1; echo "ci: release 1.2's functional checks FAILED"; }; \
+	    if $(MAKE) ECO_ONLY=1 prove-shadow-reset > $(CI_OUT)/ci_shadow_proof.log 2>&1; then \
+	        tail -6 $(CI_OUT)/ci_shadow_proof.log; \
+	    else \
+	        status=1; echo "ci: release 1.2's proof of the clip mutant shadow_reset_one FAILED"; \
+	        tail -20 $(CI_OUT)/ci_shadow_proof.log; \
+	    fi; \
 	else \
 	    status=1; echo "ci: release 1.2's patched copy FAILED"; tail -20 $(CI_OUT)/ci_eco_src.log; \
 	fi; \
