@@ -31,8 +31,8 @@ Releases
      - spare cells for changes on the metal layers alone, clock-tree and
        other fixes
    * - 1.2
-     - commit d405cbd, on release 1.1's final database, on the metal layers
-       alone (run 27)
+     - commit ce25f41, on release 1.1's final database, on the metal layers
+       alone (run 28)
      - the ``EXT_CLIP`` field of ``CFG_DET``
 
 Releases 1.0 and 1.1 stay signed off, and each still builds from a checkout

@@ -279,3 +279,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - sign-off: routing, DRC, LVS and antennas clean
      - 1,441,644 um2 of cells, 0 added, moved or removed by release 1.2
      - r27_release_1_2.rst
+   * - 28
+     - clean clone of ce25f41 (the proof of the clip mutant ``shadow_reset_one`` added to the patch), whole ``make signoff SIGNOFF_ARGS=--record``: databases equal run 27's; ``SIGNOFF PASS`` on both configurations, ten own checks pass on both and ``clip_mutants`` on release 1.2 (9 caught, 1 proved equivalent); ``--release`` passes on both on run 28's results; release 1.2
+     - sign-off +0.096651 ns (1.1), +0.096662 ns (1.2)
+     - sign-off passes
+     - sign-off passes (+0.103 ns)
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean
+     - 1,441,644 um2 of cells, 0 added, moved or removed by release 1.2
+     - r28_release_1_2.rst

@@ -59,10 +59,12 @@ netlist to 1.5 times the limits file's 64,000 cells.
 ## Status
 
 Release 1.2 (the `EXT_CLIP` field, on the metal layers alone) is signed
-off: run 27, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-d405cbd, passed sign-off on release 1.1 and on release 1.2 with all ten own
-checks on both, and `signoff run --release` passed on both. Its patched
-copy lists one open own check, `clip_mutants` (see Release 1.2).
+off: run 28, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+ce25f41, passed sign-off on release 1.1 and on release 1.2, with all ten own
+checks on both and release 1.2's own mutant check `clip_mutants` (9 of 10
+caught, the tenth proved equivalent at the ports), and `signoff run
+--release` passed on both. Neither configuration lists anything in its
+`signoff/pending`.
 
 Release 1.1 (spare cells, the new clock root and the findings of release
 1.0's records) is signed off: one `make signoff SIGNOFF_ARGS=--record` from
@@ -115,24 +117,28 @@ existing release 1.1 build. Its sign-off configuration is
 
 ![Release 1.2 (run 26): cells by unit, spare groups ringed, the spares that EXT_CLIP uses in black](runs/r26_units.png)
 
-Release 1.2 is commit d405cbd with run 27 (`runs/r27_release_1_2.rst`),
+Release 1.2 is commit ce25f41 with run 28 (`runs/r28_release_1_2.rst`),
 made from a clean clone of that commit with
 
     make signoff SIGNOFF_ARGS=--record
 
-and the Makefile's defaults: `SIGNOFF PASS falcon_siso` (release 1.1,
-whose databases again equal run 25's) and `SIGNOFF PASS falcon_siso_eco`
-(release 1.2, whose database equals run 26's), with all ten own checks
-passing on both. `signoff run --release` then passed on both configurations
-from the main checkout, on databases equal to run 27's (30 and 31 passed,
-`lock` and `record` among them). One own check of release 1.2's copy
-stays open in its `signoff/pending`: `clip_mutants` catches 9 of its 10
-mutants of the new logic, and the survivor changes the shadow bit's reset
-value, which no port sees because the shadow is reloaded before any block
-runs. Run 26 (`runs/r26_release_1_2.rst`) holds the plan, the four trials
-of the change file and the change's report.
+and the Makefile's defaults: `SIGNOFF PASS falcon_siso` (release 1.1, whose
+databases again equal run 25's) and `SIGNOFF PASS falcon_siso_eco` (release
+1.2, whose database equals runs 26's and 27's), with all ten own checks
+passing on both and `clip_mutants` passing on release 1.2. `signoff run
+--release` then passed on both configurations from the main checkout, on
+run 28's results. `clip_mutants` runs the bench against ten mutants of the
+new logic: nine are caught, and the tenth, `shadow_reset_one`, which
+changes the shadow bit's reset value, passes every bench run and is proved
+equivalent at the ports in function mode by `scripts/prove_shadow_reset.sh`
+(a miter of the always-on unit decided by ABC's `pdr`, and the shadow
+bit's fan-out in the flattened RTL; each part is first seen to fail on a
+bad input). The proof does not cover scan test. Run 27 (d405cbd,
+`runs/r27_release_1_2.rst`) built the same databases, with that mutant
+still open. Run 26 (`runs/r26_release_1_2.rst`) holds the plan, the four
+trials of the change file and the change's report.
 
-| figure | release 1.1 (run 25) | release 1.2 (runs 26 and 27) |
+| figure | release 1.1 (run 25) | release 1.2 (runs 26 to 28) |
 |---|---|---|
 | detector clock setup at slow | +0.096651 ns | +0.096662 ns |
 | hold, every mode and corner | +0.103368 ns | +0.103255 ns |
@@ -218,9 +224,10 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database; it fails if any part fails |
+| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then release 1.2's patched copy with its lock, design, bench, mutants and coverage and the proof of `make prove-shadow-reset`; it fails if any part fails |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, with `scripts/own_checks.sh` beside it (the IR maps after it); the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make metal-eco` | release 1.2 on an existing release 1.1 build: the patched copy `build/falcon_siso_eco_src/`, its synthesis, the spare rewiring of `eco/ext_clip_change.tcl`, extraction, GDS, the change report and the hand-off views, into `build/falcon_siso_eco/`; judged with `signoff/falcon_siso_eco.toml` |
+| `make prove-shadow-reset` | proves the clip mutant `shadow_reset_one`, which no bench run catches, equivalent at the ports in function mode (`scripts/prove_shadow_reset.sh` of the patched copy), after seeing each part of the proof fail on a bad input |
 | `make eco-change` | writes `eco/ext_clip_change.tcl` afresh from the release's final database; the ECO stage stops when the committed file differs from a fresh one |
 | `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -245,6 +252,7 @@ what the `signoff` command does not measure:
 | `upf_final` | `scripts/check_upf.py` | the UPF against the final netlist with supplies: domains and their cells' rails, supply ports and nets, every always-on reader of a switched net a clamp, each clamp's enable, sense and supply |
 | `upf_handoff` | `scripts/check_upf.py` | the same for the hand-off's UPF and netlists |
 | `handoff` | `scripts/check_handoff.tcl` | a test top reads the abstract and each corner's timing models; every port's setup, hold and clock-to-output within 20 ps of the routed block, pins by shape, edge and layer, supply pins at the taps |
+| `clip_mutants` | `scripts/check_clip_mutants.sh` (release 1.2's patched copy only) | the bench catches each of ten mutants of the `EXT_CLIP` logic, or a proof named in `tests/cases/clip_mutants/equivalent.txt` shows the survivor equivalent at the ports |
 
 `build/` is a link or folder outside version control; every result is rebuilt
 from committed files.
