@@ -51,6 +51,13 @@ set rail_status_sync [get_cells u_aon.u_pwr_good_sync.sync_first_stage*]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports pwr_good] -to $rail_status_sync
 set_false_path -hold -from [get_ports pwr_good] -to $rail_status_sync
 
+# Bound the bus reset into the detector domain
+# hresetn also reaches the event flags' synchroniser on det_clk, asynchronously
+# to it, so that path has a delay limit and no hold check.
+set bus_reset_sync [get_cells u_aon.u_bus_reset_sync.sync_first_stage*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports hresetn] -to $bus_reset_sync
+set_false_path -hold -from [get_ports hresetn] -to $bus_reset_sync
+
 # Bound the detector reset
 # det_rst_n is asserted at any time and released through its synchroniser, or
 # held still by the tester in scan test, so it has a delay limit and no removal check.

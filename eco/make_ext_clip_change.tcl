@@ -3,7 +3,7 @@
 # The change's gates are mapped by hand onto the spare cell types, and each
 # one goes to the nearest free spare of its own domain. Connection points in
 # the release's netlist are found by query, and the script stops when one is
-# not found exactly once. It writes the change file that flow/metal_eco.tcl
+# not found exactly once. It writes the change file that eco/metal_eco.tcl
 # applies, and a plan report with the spares used and those left in reach.
 
 source flow/common.tcl

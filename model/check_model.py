@@ -141,7 +141,7 @@ class BruteForce:
                 best[s] = candidate
         return [(base + value) % (1 << self.sm_width) for value in best]
 
-    def extrinsic(self, alpha, beta, table, la0, la1):
+    def extrinsic(self, alpha, beta, table, la0, la1, clip=False):
         alpha_relative = [signed(value - alpha[0], self.sm_width) for value in alpha]
         beta_relative = [signed(value - beta[0], self.sm_width) for value in beta]
         sums = [(b0, b1, alpha_relative[s] + value + beta_relative[target]) for s, b0, b1, target, value in table]
@@ -149,7 +149,10 @@ class BruteForce:
         for j, apriori in ((0, la0), (1, la1)):
             one = max(total for b0, b1, total in sums if (b0, b1)[j] == 1)
             zero = max(total for b0, b1, total in sums if (b0, b1)[j] == 0)
-            results.append(max(-32, min(31, one - zero - (apriori >> 1))))
+            value = max(-32, min(31, one - zero - (apriori >> 1)))
+            if clip:
+                value = max(-8, min(7, value))
+            results.append(value)
         return (results[0] & 63) | (results[1] & 63) << 6
 
 
@@ -158,8 +161,9 @@ def load_case(folder):
     samples = read_hex(os.path.join(folder, "smp.hex"))
     apriori = read_hex(os.path.join(folder, "apr.hex"))
     extrinsic = read_hex(os.path.join(folder, "ext.hex"))
+    clipped = read_hex(os.path.join(folder, "ext_clip.hex"))
     cross = read_hex(os.path.join(folder, "cross.hex"))
-    return config, samples, apriori, extrinsic, cross
+    return config, samples, apriori, extrinsic, clipped, cross
 
 
 def block_inputs(samples, apriori, block):
@@ -188,21 +192,28 @@ def block_inputs(samples, apriori, block):
     return h1, h2, bits, passes
 
 
+def extrinsic_words(record):
+    return [(record.extrinsic[2 * t] & 63) | (record.extrinsic[2 * t + 1] & 63) << 6 for t in range(model.STEPS)]
+
+
 def model_traces(config, h1, h2, bits, passes):
     detector = model.Detector(config[1], config[2])
-    components = detector.block_components(h1, h2, bits)
-    cross = detector.cross_table(h1, h2)
-    record = None
+    clip_detector = model.Detector(config[1], config[2], ext_clip=True)
+    records = detector.replay_block(h1, h2, bits, passes)
+    clip_records = clip_detector.replay_block(h1, h2, bits, passes)
     traces = []
-    for number, apriori in enumerate(passes):
-        record = detector.run_pass(number + 1, components, cross, apriori, record)
+    for record, clip_record in zip(records, clip_records):
         traces.append({
-            "cross": [detector.cross_word(cross)],
+            "cross": [detector.cross_word(record.cross)],
             "bm": record.bm_words,
             "alpha": [detector.pack(pair[0]) for pair in record.alpha],
             "beta": [detector.pack(pair[0]) for pair in record.beta],
-            "ext": [(record.extrinsic[2 * t] & 63) | (record.extrinsic[2 * t + 1] & 63) << 6 for t in range(model.STEPS)],
+            "ext": extrinsic_words(record),
             "bnd": [detector.pack(record.boundary[w][0]) for w in range(1, 8)],
+            "clip_bm": clip_record.bm_words,
+            "clip_alpha": [detector.pack(pair[0]) for pair in clip_record.alpha],
+            "clip_beta": [detector.pack(pair[0]) for pair in clip_record.beta],
+            "ext_clip": extrinsic_words(clip_record),
         })
     return traces
 
@@ -213,11 +224,12 @@ def file_traces(folder, block):
         stem = os.path.join(folder, "b%d_p%d" % (block, number))
         trace = dict((kind, read_hex("%s_%s.hex" % (stem, kind))) for kind in ("bm", "alpha", "beta", "ext", "bnd"))
         trace["cross"] = read_hex(os.path.join(folder, "b%d_cross.hex" % block))
+        trace["ext_clip"] = read_hex("%s_ext_clip.hex" % stem)
         traces.append(trace)
     return traces
 
 
-def check_block(config, h1, h2, bits, passes, extrinsic, cross_words, block, traces):
+def check_block(config, h1, h2, bits, passes, extrinsic, clipped, cross_words, block, traces):
     brute = BruteForce(config[1], config[2])
     cross = brute.cross_table(h1, h2)
     print("  cross terms %s" % cross)
@@ -240,6 +252,14 @@ def check_block(config, h1, h2, bits, passes, extrinsic, cross_words, block, tra
         expected = extrinsic[4096 * block + 1024 * number:4096 * block + 1024 * (number + 1)]
         if trace["ext"] != expected:
             brute.fail("pass %d extrinsics differ from ext.hex" % (number + 1))
+        if trace["ext_clip"] != clipped[4096 * block + 1024 * number:4096 * block + 1024 * (number + 1)]:
+            brute.fail("pass %d clipped extrinsics differ from ext_clip.hex" % (number + 1))
+
+        # Check that the clip leaves the metrics alone
+        for kind in ("bm", "alpha", "beta"):
+            if "clip_" + kind in trace and trace["clip_" + kind] != trace[kind]:
+                brute.fail("pass %d %s changes with EXT_CLIP" % (number + 1, kind))
+
         if trace["alpha"][0] != 0:
             brute.fail("pass %d alpha(0) is not zero" % (number + 1))
 
@@ -279,6 +299,8 @@ def check_block(config, h1, h2, bits, passes, extrinsic, cross_words, block, tra
                 brute.fail("pass %d boundary %d" % (number + 1, t // 128))
             if brute.extrinsic(alpha, beta, table, la0, la1) != trace["ext"][t]:
                 brute.fail("pass %d extrinsics of step %d" % (number + 1, t))
+            if brute.extrinsic(alpha, beta, table, la0, la1, clip=True) != trace["ext_clip"][t]:
+                brute.fail("pass %d clipped extrinsics of step %d" % (number + 1, t))
 
             # Check the window's starting metrics
             if t % 128 == 127:
@@ -314,7 +336,7 @@ def main():
     except model.ModelError:
         print("metric bound: M = 5 at SM_W 9, 15 at SM_W 10, SM_W 8 refused")
 
-    config, samples, apriori, extrinsic, cross_words = load_case(arguments.case)
+    config, samples, apriori, extrinsic, clipped, cross_words = load_case(arguments.case)
     h1, h2, bits, passes = block_inputs(samples, apriori, arguments.block)
     if arguments.trace:
         print("block %d of %s against the traces in %s" % (arguments.block, arguments.case, arguments.trace))
@@ -323,7 +345,7 @@ def main():
         print("block %d of %s against the model" % (arguments.block, arguments.case))
         traces = model_traces(config, h1, h2, bits, passes)
 
-    failures = check_block(config, h1, h2, bits, passes, extrinsic, cross_words, arguments.block, traces)
+    failures = check_block(config, h1, h2, bits, passes, extrinsic, clipped, cross_words, arguments.block, traces)
     if failures:
         print("FAIL: %d mismatches" % failures)
         return 1

@@ -9,6 +9,10 @@ STATES = 16
 LLR_MIN = -32
 LLR_MAX = 31
 
+# Output range of the extrinsics while EXT_CLIP is set
+CLIP_MIN = -8
+CLIP_MAX = 7
+
 # w(d, n) as (cosine, sine) at an amplitude of 25
 WAVEFORM = (((25, 0), (25, 0)), ((24, 7), (7, 24)))
 
@@ -22,6 +26,10 @@ class ModelError(Exception):
 
 def clamp(value, low, high):
     return max(low, min(high, value))
+
+
+def clip_extrinsic(value):
+    return clamp(value, CLIP_MIN, CLIP_MAX)
 
 
 def to_signed(value, width):
@@ -140,6 +148,7 @@ class Statistics:
         self.cross_clamps = 0
         self.cross_terms = 0
         self.extrinsic_clamps = 0
+        self.extrinsic_clips = 0
         self.extrinsics = 0
 
     def report(self, sm_width):
@@ -174,9 +183,10 @@ class PassRecord:
 
 class Detector:
 
-    def __init__(self, bm_shift=8, sm_width=9):
+    def __init__(self, bm_shift=8, sm_width=9, ext_clip=False):
         self.bm_shift = bm_shift
         self.sm_width = sm_width
+        self.ext_clip = ext_clip
         self.bound = metric_bound(sm_width)
         self.modulus = 1 << sm_width
         self.limit = 1 << (sm_width - 1)
@@ -393,6 +403,13 @@ class Detector:
                 self.statistics.extrinsics += 1
                 if extrinsic != difference:
                     self.statistics.extrinsic_clamps += 1
+
+                # Clip only the value at the port
+                if self.ext_clip:
+                    clipped = clip_extrinsic(extrinsic)
+                    if clipped != extrinsic:
+                        self.statistics.extrinsic_clips += 1
+                    extrinsic = clipped
                 record.extrinsic[2 * t + j] = extrinsic
 
             # Advance alpha
@@ -421,6 +438,13 @@ class Detector:
         return record
 
     def run_block(self, h1, h2, samples, ldpc_rule):
+        return self.run_passes(h1, h2, samples, lambda record: [ldpc_rule(value) for value in record.extrinsic])
+
+    # Run a block on given a-priori values, one list per pass
+    def replay_block(self, h1, h2, samples, apriori_passes):
+        return self.run_passes(h1, h2, samples, lambda record: apriori_passes[record.number])
+
+    def run_passes(self, h1, h2, samples, next_apriori):
         components = self.block_components(h1, h2, samples)
         cross = self.cross_table(h1, h2)
         records = []
@@ -429,7 +453,8 @@ class Detector:
         for number in range(1, PASSES + 1):
             previous = self.run_pass(number, components, cross, apriori, previous)
             records.append(previous)
-            apriori = [ldpc_rule(value) for value in previous.extrinsic]
+            if number < PASSES:
+                apriori = next_apriori(previous)
         return records
 
 

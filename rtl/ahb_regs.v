@@ -20,7 +20,7 @@ module ahb_regs (
     output wire        command_load,
     input  wire        command_idle,
 
-    output wire [35:0] cfg_data,
+    output wire [36:0] cfg_data,
     output wire        cfg_load,
     input  wire        cfg_idle,
     input  wire        shadow_valid_seen,
@@ -46,6 +46,7 @@ module ahb_regs (
     reg         write_phase;
     reg         read_phase;
     reg  [3:0]  bm_shift;
+    reg         ext_clip;
     reg  [31:0] pwr_counts;
     reg         cfg_written;
     reg         cfg_sent;
@@ -159,9 +160,11 @@ module ahb_regs (
     always @(posedge hclk or negedge rst_n) begin
         if (!rst_n) begin
             bm_shift <= 4'hb;
+            ext_clip <= 1'b0;
             pwr_counts <= 32'h0400_0040;
         end else if (write_done && (data_index == INDEX_CFG_DET)) begin
             bm_shift <= hwdata[3:0];
+            ext_clip <= hwdata[4];
         end else if (write_done && (data_index == INDEX_CFG_PWR)) begin
             pwr_counts <= hwdata;
         end
@@ -170,7 +173,7 @@ module ahb_regs (
     // Start a configuration load after a write or a detector reset
     // A load never starts in the data phase of a configuration write, and the
     // registers stay unchanged until the load ends because writes get ERROR.
-    assign cfg_data = {pwr_counts, bm_shift};
+    assign cfg_data = {ext_clip, pwr_counts, bm_shift};
     assign cfg_load = (cfg_written || !shadow_valid_seen) && !cfg_sent && cfg_idle && !cfg_write_phase;
 
     always @(posedge hclk or negedge rst_n) begin
@@ -245,7 +248,7 @@ module ahb_regs (
             INDEX_STATUS:       read_word = status_word;
             INDEX_IRQ_STATUS:   read_word = {25'd0, irq_status};
             INDEX_IRQ_ENABLE:   read_word = {25'd0, irq_enable};
-            INDEX_CFG_DET:      read_word = {28'd0, bm_shift};
+            INDEX_CFG_DET:      read_word = {27'd0, ext_clip, bm_shift};
             INDEX_CFG_PWR:      read_word = pwr_counts;
             INDEX_BLOCK_COUNT:  read_word = block_count;
             INDEX_MBIST_RESULT: read_word = {17'd0, mbist_result};

@@ -7,8 +7,9 @@ module apr_ingress (
     input apr_valid,
     input apr_first,
     input [23:0] apr_data,
-    output reg apr_ready,
+    output apr_ready,
     input ring_open,
+    input first_taken,
     input resync,
     output wr_req,
     output wr_macro,
@@ -29,8 +30,20 @@ module apr_ingress (
     // Waiting for the first beat of a pass after reset
     reg synced;
 
+    // Discarding every beat after a reset or a cut pass
+    // Until the next block's first extrinsic beat has been accepted, every beat
+    // on offer belongs to a dropped block, since the decoder's a-priori values of
+    // a block follow its extrinsics. The port is ready in that time, so a beat on
+    // offer as that extrinsic beat moves moves too, and is discarded.
+    reg discarding;
+
+    // Ready falls in the cycle that port_en falls, so no beat moves while the port is closed
+    reg ready_reg;
+    assign apr_ready = ready_reg & port_en;
+
     wire take = apr_valid & apr_ready;
-    wire keep = take & (synced | apr_first);
+    wire keep = take & ~discarding & (synced | apr_first);
+    wire discarding_next = resync | (discarding & ~first_taken);
     wire ring_full = wr_count[9];
     wire write = wr_req & wr_grant;
 
@@ -77,11 +90,13 @@ module apr_ingress (
             read_ptr <= 1'b0;
             wr_count <= 10'd512;
             synced <= 1'b0;
-            apr_ready <= 1'b0;
+            discarding <= 1'b1;
+            ready_reg <= 1'b0;
         end else begin
             count <= count_next;
             wr_count <= wr_count_next;
-            apr_ready <= port_en & room_next;
+            discarding <= discarding_next;
+            ready_reg <= port_en & (discarding_next | room_next);
             if (resync) begin
                 write_ptr <= 1'b0;
                 read_ptr <= 1'b0;

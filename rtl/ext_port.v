@@ -16,12 +16,12 @@ module ext_port (
     output almost_full,
     output empty,
     output reg pass_done,
-    output reg blk_done
+    output reg block_end,
+    output first_taken
 );
 
     // Port register plus three skid entries
     // The stall reaches the pipeline one cycle late, so it is raised with one entry still free.
-    reg block_end;
     reg [1:0] skid_count;
     reg [1:0] read_ptr;
     reg [1:0] write_ptr;
@@ -36,6 +36,7 @@ module ext_port (
     wire [2:0] held = {2'b00, ext_valid} + {1'b0, skid_count};
 
     assign almost_full = held >= 3'd3;
+    assign first_taken = pop & ext_first;
     assign empty = held == 3'd0;
 
     // Advance the skid pointers
@@ -82,13 +83,12 @@ module ext_port (
     end
 
     // Report accepted pass ends
+    // A block's end is counted in the always-on domain from the port itself.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pass_done <= 1'b0;
-            blk_done <= 1'b0;
         end else begin
             pass_done <= pop & ext_last & ~block_end;
-            blk_done <= pop & ext_last & block_end;
         end
     end
 

@@ -37,6 +37,7 @@ module falcon_aon (
     output wire        port_en,
     output wire        drain_req,
     output wire [3:0]  cfg_bm_shift,
+    output wire        cfg_ext_clip,
     output wire        cfg_upd_req,
     output wire        mbist_start,
 
@@ -49,7 +50,9 @@ module falcon_aon (
     input  wire [7:0]  core_scan_out,
     input  wire        core_busy,
     input  wire        core_drained,
-    input  wire        core_blk_done,
+    input  wire        core_ext_held,
+    input  wire        core_ext_block_end,
+    input  wire        ext_ready,
     input  wire        core_frame_err,
     input  wire        core_cfg_upd_gnt,
     input  wire        core_mbist_busy,
@@ -60,6 +63,7 @@ module falcon_aon (
     wire        det_reset_n;
     wire        bus_reset_n;
     wire        pwr_good_seen;
+    wire        bus_reset_seen_n;
 
     wire [2:0]  command;
     wire        command_load;
@@ -68,13 +72,13 @@ module falcon_aon (
     wire [2:0]  command_taken;
     wire        command_ready;
 
-    wire [35:0] cfg_data;
+    wire [36:0] cfg_data;
     wire        cfg_load;
     wire        cfg_idle;
     wire        cfg_offer;
     wire        cfg_ready;
     wire        cfg_valid;
-    wire [35:0] shadow;
+    wire [36:0] shadow;
     wire        shadow_valid;
     wire        shadow_valid_seen;
 
@@ -93,7 +97,9 @@ module falcon_aon (
 
     wire        clamped_busy;
     wire        clamped_drained;
-    wire        clamped_blk_done;
+    wire        clamped_ext_held;
+    wire        clamped_ext_block_end;
+    wire        block_end_taken;
     wire        clamped_frame_err;
     wire        clamped_cfg_upd_gnt;
     wire        clamped_mbist_busy;
@@ -122,6 +128,17 @@ module falcon_aon (
         .rst_n   (det_reset_n),
         .data_in (pwr_good),
         .data_out(pwr_good_seen)
+    );
+
+    // Synchronise the bus reset for the event flags
+    sync_2ff #(
+        .WIDTH      (1),
+        .RESET_VALUE(0)
+    ) u_bus_reset_sync (
+        .clk     (det_clk),
+        .rst_n   (1'b1),
+        .data_in (bus_reset_n),
+        .data_out(bus_reset_seen_n)
     );
 
     // Bus registers
@@ -157,7 +174,6 @@ module falcon_aon (
         .RESET_VALUE(0)
     ) u_command_sync (
         .src_clk  (hclk),
-        .src_rst_n(bus_reset_n),
         .src_load (command_load),
         .src_data (command),
         .src_idle (command_idle),
@@ -170,13 +186,12 @@ module falcon_aon (
     );
 
     // Load the configuration shadow
-    // The reset value is the register defaults: DRAIN_COUNT, GOOD_COUNT, BM_SHIFT.
+    // The reset value is the register defaults: EXT_CLIP, DRAIN_COUNT, GOOD_COUNT, BM_SHIFT.
     handshake_sync #(
-        .WIDTH      (36),
-        .RESET_VALUE({16'h0400, 16'h0040, 4'hb})
+        .WIDTH      (37),
+        .RESET_VALUE({1'b0, 16'h0400, 16'h0040, 4'hb})
     ) u_cfg_sync (
         .src_clk  (hclk),
-        .src_rst_n(bus_reset_n),
         .src_load (cfg_load),
         .src_data (cfg_data),
         .src_idle (cfg_idle),
@@ -201,12 +216,13 @@ module falcon_aon (
     );
 
     // Send counters, events and power state to the bus side
+    // The snapshot register holds the data, and no reset reaches it.
     handshake_sync #(
         .WIDTH      (56),
-        .RESET_VALUE(0)
+        .RESET_VALUE(0),
+        .HOLD       (0)
     ) u_status_sync (
         .src_clk  (det_clk),
-        .src_rst_n(det_reset_n),
         .src_load (1'b1),
         .src_data (snapshot),
         .src_idle (status_idle),
@@ -233,6 +249,7 @@ module falcon_aon (
     pwr_seq u_pwr_seq (
         .clk          (det_clk),
         .rst_n        (det_reset_n),
+        .bus_reset_seen_n(bus_reset_seen_n),
         .pwr_good_seen(pwr_good_seen),
         .command_valid(command_valid),
         .command      (command_taken),
@@ -248,7 +265,8 @@ module falcon_aon (
         .level_status (level_status),
         .core_busy    (clamped_busy),
         .core_drained (clamped_drained),
-        .blk_done     (clamped_blk_done),
+        .ext_held     (clamped_ext_held),
+        .block_end_taken(block_end_taken),
         .frame_err    (clamped_frame_err),
         .cfg_upd_gnt  (clamped_cfg_upd_gnt),
         .mbist_busy   (clamped_mbist_busy),
@@ -265,6 +283,7 @@ module falcon_aon (
     );
 
     assign cfg_bm_shift = shadow[3:0];
+    assign cfg_ext_clip = shadow[36];
 
     // Override the sequencer in scan test
     assign pwr_en = sequencer_pwr_en || test_mode;
@@ -303,14 +322,18 @@ module falcon_aon (
 
     // Clamp the switched status
     iso_clamp #(
-        .WIDTH(22)
+        .WIDTH(23)
     ) u_status_clamp (
         .data_in  ({core_mbist_fail, core_mbist_done, core_mbist_busy, core_cfg_upd_gnt,
-                    core_frame_err, core_blk_done, core_drained, core_busy}),
+                    core_frame_err, core_ext_block_end, core_ext_held, core_drained, core_busy}),
         .isolate_n(isolate_n),
         .data_out ({clamped_mbist_fail, clamped_mbist_done, clamped_mbist_busy, clamped_cfg_upd_gnt,
-                    clamped_frame_err, clamped_blk_done, clamped_drained, clamped_busy})
+                    clamped_frame_err, clamped_ext_block_end, clamped_ext_held, clamped_drained, clamped_busy})
     );
+
+    // See a block's last extrinsic beat move at the port
+    // The decoder holds the block once this beat moves, also at the edge where the clamps close.
+    assign block_end_taken = ext_valid && ext_ready && ext_last && clamped_ext_block_end;
 
     // Tie the always-on chain outputs
     // Chains 8 and 9 are stitched after synthesis, so scan_en and scan_in are read there.

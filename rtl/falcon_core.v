@@ -8,6 +8,7 @@ module falcon_core #(
     input port_en,
     input drain_req,
     input [3:0] cfg_bm_shift,
+    input cfg_ext_clip,
     input cfg_upd_req,
     input mbist_start,
     input smp_valid,
@@ -27,9 +28,10 @@ module falcon_core #(
     output ext_last,
     output [11:0] ext_data,
     output [7:0] scan_out,
-    output reg core_busy,
+    output core_busy,
+    output ext_held,
+    output ext_block_end,
     output core_drained,
-    output blk_done,
     output frame_err,
     output cfg_upd_gnt,
     output mbist_busy,
@@ -102,6 +104,9 @@ module falcon_core #(
     wire [8:0] smp_wr_row;
     wire [63:0] smp_wr_data;
 
+    wire smp_complete;
+    wire smp_skid_busy;
+
     smp_ingress u_smp_ingress (
         .clk(clk),
         .rst_n(rst_n),
@@ -115,6 +120,8 @@ module falcon_core #(
         .release_buf(release_buf),
         .buf_full(buf_full),
         .in_block(in_block),
+        .complete(smp_complete),
+        .skid_busy(smp_skid_busy),
         .est0(est0),
         .est1(est1),
         .wr_en(smp_wr_en),
@@ -125,6 +132,7 @@ module falcon_core #(
 
     // A-priori ingress
     wire ring_open;
+    wire ext_first_taken;
     wire apr_resync;
     wire apr_wr_req;
     wire apr_wr_macro;
@@ -142,6 +150,7 @@ module falcon_core #(
         .apr_data(apr_data),
         .apr_ready(apr_ready),
         .ring_open(ring_open),
+        .first_taken(ext_first_taken),
         .resync(apr_resync),
         .wr_req(apr_wr_req),
         .wr_macro(apr_wr_macro),
@@ -190,6 +199,7 @@ module falcon_core #(
     wire ext_push_first;
     wire ext_push_last;
     wire ext_push_block_end;
+    wire ext_push_clip;
 
     pass_ctrl #(
         .SM_W(SM_W),
@@ -252,7 +262,9 @@ module falcon_core #(
         .ext_push(ext_push),
         .ext_out_first(ext_push_first),
         .ext_out_last(ext_push_last),
-        .ext_out_block_end(ext_push_block_end)
+        .ext_out_block_end(ext_push_block_end),
+        .cfg_ext_clip(cfg_ext_clip),
+        .ext_out_clip(ext_push_clip)
     );
 
     // Memory BIST controller
@@ -865,12 +877,28 @@ module falcon_core #(
         .ext(ext_llr)
     );
 
+    // Clip the extrinsics that leave the block
+    // With EXT_CLIP set, each LLR becomes clamp(Le, -8, 7). A 6-bit LLR lies in
+    // [-8, 7] when its bits 5 to 3 agree; otherwise bits 4 and 3 take the sign
+    // and bits 2 to 0 its inverse.
+    function [5:0] clip_llr;
+        input [5:0] llr;
+        begin
+            if (llr[5:3] == 3'b000 || llr[5:3] == 3'b111)
+                clip_llr = llr;
+            else
+                clip_llr = {{3{llr[5]}}, {3{~llr[5]}}};
+        end
+    endfunction
+
+    wire [11:0] ext_out = ext_push_clip ? {clip_llr(ext_llr[11:6]), clip_llr(ext_llr[5:0])} : ext_llr;
+
     // Extrinsic port on the ungated clock
     ext_port u_ext_port (
         .clk(clk),
         .rst_n(rst_n),
         .push(ext_push),
-        .push_data(ext_llr),
+        .push_data(ext_out),
         .push_first(ext_push_first),
         .push_last(ext_push_last),
         .push_block_end(ext_push_block_end),
@@ -882,15 +910,14 @@ module falcon_core #(
         .almost_full(ext_almost_full),
         .empty(ext_empty),
         .pass_done(ring_open),
-        .blk_done(blk_done)
+        .block_end(ext_block_end),
+        .first_taken(ext_first_taken)
     );
 
-    // Report a held block or a running pass
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            core_busy <= 1'b0;
-        else
-            core_busy <= (|buf_full) | in_block | pass_busy | ~ext_empty;
-    end
+    // Report a held block or a running pass, apart from the extrinsic port
+    // Both are the state after the last edge: the sequencer takes a block's last
+    // beat at the port from the port itself.
+    assign core_busy = (|buf_full) | in_block | smp_complete | smp_skid_busy | pass_busy;
+    assign ext_held = ~ext_empty;
 
 endmodule

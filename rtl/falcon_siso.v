@@ -50,6 +50,7 @@ module falcon_siso #(
     wire        port_en;
     wire        drain_req;
     wire [3:0]  cfg_bm_shift;
+    wire        cfg_ext_clip;
     wire        cfg_upd_req;
     wire        mbist_start;
 
@@ -62,7 +63,8 @@ module falcon_siso #(
     wire [7:0]  core_scan_out;
     wire        core_busy;
     wire        core_drained;
-    wire        core_blk_done;
+    wire        core_ext_held;
+    wire        core_ext_block_end;
     wire        core_frame_err;
     wire        core_cfg_upd_gnt;
     wire        core_mbist_busy;
@@ -103,6 +105,7 @@ module falcon_siso #(
         .port_en         (port_en),
         .drain_req       (drain_req),
         .cfg_bm_shift    (cfg_bm_shift),
+        .cfg_ext_clip    (cfg_ext_clip),
         .cfg_upd_req     (cfg_upd_req),
         .mbist_start     (mbist_start),
         .core_smp_ready  (core_smp_ready),
@@ -114,7 +117,9 @@ module falcon_siso #(
         .core_scan_out   (core_scan_out),
         .core_busy       (core_busy),
         .core_drained    (core_drained),
-        .core_blk_done   (core_blk_done),
+        .core_ext_held   (core_ext_held),
+        .core_ext_block_end(core_ext_block_end),
+        .ext_ready       (ext_ready),
         .core_frame_err  (core_frame_err),
         .core_cfg_upd_gnt(core_cfg_upd_gnt),
         .core_mbist_busy (core_mbist_busy),
@@ -131,6 +136,7 @@ module falcon_siso #(
         .port_en     (port_en),
         .drain_req   (drain_req),
         .cfg_bm_shift(cfg_bm_shift),
+        .cfg_ext_clip(cfg_ext_clip),
         .cfg_upd_req (cfg_upd_req),
         .mbist_start (mbist_start),
         .smp_valid   (smp_valid),
@@ -152,7 +158,8 @@ module falcon_siso #(
         .scan_out    (core_scan_out),
         .core_busy   (core_busy),
         .core_drained(core_drained),
-        .blk_done    (core_blk_done),
+        .ext_held    (core_ext_held),
+        .ext_block_end(core_ext_block_end),
         .frame_err   (core_frame_err),
         .cfg_upd_gnt (core_cfg_upd_gnt),
         .mbist_busy  (core_mbist_busy),

@@ -75,7 +75,9 @@ module pass_ctrl #(
     output ext_push,
     output ext_out_first,
     output ext_out_last,
-    output ext_out_block_end
+    output ext_out_block_end,
+    input cfg_ext_clip,
+    output reg ext_out_clip
 );
 
     localparam BW = 16 * SM_W;
@@ -518,7 +520,8 @@ module pass_ctrl #(
     assign fwd_step = ftap_act[3] & ~fwd_step_token[7];
 
     // Feed the extrinsic unit and carry the beat flags through its latency
-    wire ext_first_in = ext_token[10:0] == 11'd0;
+    // The first beat of a block's first pass is the only one marked first at the port.
+    wire ext_first_in = (ext_token[10:0] == 11'd0) & (ext_token[13:12] == 2'd0);
     wire ext_last_in = ext_token[10:0] == {3'd7, 8'd127};
     wire ext_block_end_in = ext_last_in & (ext_token[13:12] == 2'd3);
     reg [4 * EXT_LATENCY - 1:0] ext_flags;
@@ -532,6 +535,17 @@ module pass_ctrl #(
             ext_flags <= {ext_flags[4 * (EXT_LATENCY - 1) - 1:0], ext_block_end_in, ext_last_in, ext_first_in, ext_in_valid};
     end
 
+    // Take EXT_CLIP from the shadow as a block's first beat enters the last stage
+    // The shadow cannot load from a block's first pass to the end of its fourth
+    // pass's issue, so every beat of a block leaves with the setting of its first
+    // pass, while the last beats of the block before keep theirs.
+    always @(posedge pipe_clk or negedge rst_n) begin
+        if (!rst_n)
+            ext_out_clip <= 1'b0;
+        else if (ext_flags[4 * (EXT_LATENCY - 2) + 1])
+            ext_out_clip <= cfg_ext_clip;
+    end
+
     assign ext_push = ext_flags[4 * (EXT_LATENCY - 1)] & advance;
     assign ext_out_first = ext_flags[4 * (EXT_LATENCY - 1) + 1];
     assign ext_out_last = ext_flags[4 * (EXT_LATENCY - 1) + 2];
@@ -540,7 +554,17 @@ module pass_ctrl #(
     // Report status
     wire bmu_busy = iss_act | (|tap_act[STEP_TAP:1]);
 
-    assign pass_busy = blk_open | iss_act | fwd_act;
+    // A pass is busy until its last token has left for the extrinsic port.
+    reg ext_pipe_act;
+    integer stage;
+
+    always @(*) begin
+        ext_pipe_act = |ftap_act;
+        for (stage = 0; stage < EXT_LATENCY; stage = stage + 1)
+            ext_pipe_act = ext_pipe_act | ext_flags[4 * stage];
+    end
+
+    assign pass_busy = blk_open | iss_act | fwd_act | ext_pipe_act;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -3,6 +3,7 @@
 module pwr_seq (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        bus_reset_seen_n,
     input  wire        pwr_good_seen,
 
     input  wire        command_valid,
@@ -21,8 +22,9 @@ module pwr_seq (
     output reg  [3:0]  level_status,
 
     input  wire        core_busy,
+    input  wire        ext_held,
+    input  wire        block_end_taken,
     input  wire        core_drained,
-    input  wire        blk_done,
     input  wire        frame_err,
     input  wire        cfg_upd_gnt,
     input  wire        mbist_busy,
@@ -53,6 +55,11 @@ module pwr_seq (
     // Cycles between closing the ports and sampling core_busy before MBIST
     localparam [15:0] MBIST_SETTLE = 16'd2;
 
+    // Cycles between closing the ports and shutting down
+    // A beat taken as the ports close is framed in this time, so its frame
+    // error is reported, or its block is held and counted as dropped.
+    localparam [15:0] DRAIN_SETTLE = 16'd2;
+
     // Switched clock edges with the switched reset held at power-up
     // The switched reset is low from before the rail comes up, so it has no falling edge, and the
     // core's flops in an event-driven simulation reset only on these clock edges.
@@ -66,6 +73,7 @@ module pwr_seq (
     reg  [14:0] mbist_result;
     reg         mbist_done_flag;
     reg         dropped;
+    reg         block_done;
     reg         rejected;
     reg         powered_on;
     reg         powered_off;
@@ -74,6 +82,8 @@ module pwr_seq (
     wire        rail_fail;
     wire        drain_end;
     wire        drop;
+    wire        busy;
+    wire        held;
     wire        command_up;
     wire        command_down;
     wire        command_mbist;
@@ -88,9 +98,15 @@ module pwr_seq (
     assign rail_up = (state != STATE_OFF) && (state != STATE_UP_WAIT);
     assign rail_fail = rail_up && !pwr_good_seen;
 
+    // A block is held from its header beat until its last extrinsic beat moves
+    // core_busy and ext_held are the state after the last edge, so a block whose
+    // last beat moves at this edge is done, not held.
+    assign busy = core_busy || ext_held;
+    assign held = core_busy || (ext_held && !block_end_taken);
+
     // Drop a held block when the domain shuts down
-    assign drain_end = core_drained || (count >= drain_count);
-    assign drop = core_busy && (rail_fail || ((state == STATE_DRAIN) && drain_end));
+    assign drain_end = (count >= DRAIN_SETTLE) && (core_drained || (count >= drain_count));
+    assign drop = held && (rail_fail || ((state == STATE_DRAIN) && drain_end));
 
     // Take commands once the shadow is loaded and no MBIST runs
     assign command_ready = shadow_valid && (state != STATE_MBIST_HOLD) && (state != STATE_MBIST_RUN);
@@ -108,12 +124,14 @@ module pwr_seq (
             drain_req <= 1'b0;
             mbist_start <= 1'b0;
             dropped <= 1'b0;
+            block_done <= 1'b0;
             rejected <= 1'b0;
             powered_on <= 1'b0;
             powered_off <= 1'b0;
         end else begin
             mbist_start <= 1'b0;
             dropped <= drop;
+            block_done <= block_end_taken;
             rejected <= 1'b0;
             powered_on <= 1'b0;
             powered_off <= 1'b0;
@@ -185,7 +203,7 @@ module pwr_seq (
                     STATE_MBIST_HOLD: begin
                         if (count < MBIST_SETTLE) begin
                             count <= count + 16'd1;
-                        end else if (core_busy) begin
+                        end else if (busy) begin
                             state <= STATE_ON;
                             port_en <= 1'b1;
                             rejected <= 1'b1;
@@ -256,16 +274,17 @@ module pwr_seq (
     end
 
     // Count finished and dropped blocks
-    // The dropped count moves with the power state, ahead of its event.
+    // Both counts move with their events, a cycle after the port or the power
+    // state, so that the late ext_ready reaches only one register.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             blocks_done <= 16'd0;
             blocks_dropped <= 16'd0;
         end else begin
-            if (blk_done) begin
+            if (block_done) begin
                 blocks_done <= blocks_done + 16'd1;
             end
-            if (drop) begin
+            if (dropped) begin
                 blocks_dropped <= blocks_dropped + 16'd1;
             end
         end
@@ -273,10 +292,13 @@ module pwr_seq (
 
     // Collect events until the next status transfer
     // Bursts of one event merge into one flag, and the counters keep the number.
-    assign new_events = {rejected, frame_err, mbist_done, powered_off, powered_on, dropped, blk_done};
+    // A detector reset alone keeps the events that have not crossed yet, so they
+    // are cleared only while both resets are asserted, as at power-up. The
+    // detector reset is synchronous here.
+    assign new_events = {rejected, frame_err, mbist_done, powered_off, powered_on, dropped, block_done};
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk) begin
+        if (!rst_n && !bus_reset_seen_n) begin
             event_flags <= 7'd0;
         end else if (status_idle) begin
             event_flags <= new_events;
@@ -292,10 +314,10 @@ module pwr_seq (
                        2'd1;
 
     // Load a snapshot whenever the status crossing is idle
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            snapshot <= 56'd0;
-        end else if (status_idle) begin
+    // The snapshot is the crossing's data, so no reset reaches it: a snapshot in
+    // flight stays unchanged through a detector reset until it has been taken.
+    always @(posedge clk) begin
+        if (status_idle) begin
             snapshot <= {mbist_result, blocks_dropped, blocks_done, pwr_state, event_flags};
         end
     end
@@ -305,7 +327,7 @@ module pwr_seq (
         if (!rst_n) begin
             level_status <= 4'd0;
         end else begin
-            level_status <= {pwr_good_seen, mbist_done_flag, mbist_busy, core_busy};
+            level_status <= {pwr_good_seen, mbist_done_flag, mbist_busy, busy};
         end
     end
 

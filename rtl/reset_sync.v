@@ -1,4 +1,8 @@
 // Reset synchroniser
+//
+// The first stage catches an assertion of any length at once. The next two
+// stages carry it to the output on clock edges, so the registers that the
+// output resets change only on edges, on assertion as on release.
 
 module reset_sync (
     input  wire clk,
@@ -7,18 +11,23 @@ module reset_sync (
     output wire rst_n_out
 );
 
+    reg reset_catch;
     reg reset_first_stage;
     reg reset_second_stage;
 
-    // Assert at once, release on the second edge
+    // Catch the assertion
     always @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
-            reset_first_stage <= 1'b0;
-            reset_second_stage <= 1'b0;
+            reset_catch <= 1'b0;
         end else begin
-            reset_first_stage <= 1'b1;
-            reset_second_stage <= reset_first_stage;
+            reset_catch <= 1'b1;
         end
+    end
+
+    // Synchronise it to the clock
+    always @(posedge clk) begin
+        reset_first_stage <= reset_catch;
+        reset_second_stage <= reset_first_stage;
     end
 
     // Pass the raw reset in scan test so the tester controls it

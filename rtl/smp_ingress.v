@@ -7,12 +7,14 @@ module smp_ingress (
     input smp_valid,
     input smp_head,
     input [31:0] smp_data,
-    output reg smp_ready,
+    output smp_ready,
     output reg frame_err,
     input release_en,
     input release_buf,
     output reg [1:0] buf_full,
     output reg in_block,
+    output reg complete,
+    output skid_busy,
     output reg [31:0] est0,
     output reg [31:0] est1,
     output reg wr_en,
@@ -32,8 +34,12 @@ module smp_ingress (
     reg fill_buf;
     reg [10:0] bit_count;
     reg [31:0] even_data;
-    reg complete;
     reg complete_buf;
+
+    // Ready falls in the cycle that port_en falls, so no beat moves while the port is closed
+    reg ready_reg;
+    assign smp_ready = ready_reg & port_en;
+    assign skid_busy = count != 2'd0;
 
     wire take = smp_valid & smp_ready;
     wire pop = (count != 2'd0) & ~buf_full[fill_buf];
@@ -59,11 +65,11 @@ module smp_ingress (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 2'd0;
-            smp_ready <= 1'b0;
+            ready_reg <= 1'b0;
             buf_full <= 2'b00;
         end else begin
             count <= count_next;
-            smp_ready <= port_en & (count_next != 2'd2) & (full_next != 2'b11);
+            ready_reg <= port_en & (count_next != 2'd2) & (full_next != 2'b11);
             buf_full <= full_next;
         end
     end

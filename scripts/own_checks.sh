@@ -54,6 +54,8 @@ check upf_final python3 scripts/check_upf.py --netlist $build/6_final_pg.v --log
 check upf_handoff python3 scripts/check_upf.py --upf $build/handoff/falcon_siso.upf \
     --netlist $build/handoff/falcon_siso_pg.v --logical $build/handoff/falcon_siso.v
 check handoff $openroad scripts/check_handoff.tcl
+check clip_mutants scripts/check_clip_mutants.sh
+check fault_runs env RUNS_FILE=tb/fault_runs.txt TB_BUILD_DIR=build/tb_faults tb/run.sh
 wait
 
 # A check that left no status ended without its shell: it fails

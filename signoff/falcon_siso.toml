@@ -99,12 +99,17 @@ reason = "test_mode passes the raw detector reset to every det_clk register, and
 scheme = "reset"
 from = ["det_rst_n"]
 modes = ["func", "off"]
-reason = "asserted asynchronously and released through the two-flop reset synchroniser u_aon.u_det_reset_sync"
+reason = "asserted asynchronously into the catch flop of u_aon.u_det_reset_sync, whose two further flops carry assertion and release to the detector registers on det_clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["pwr_good"]
 reason = "the load switch's rail status, an asynchronous input, through u_aon.u_pwr_good_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+reason = "the bus reset level, read on det_clk through u_aon.u_bus_reset_sync so that the event flags clear only while both resets are asserted"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -123,8 +128,8 @@ reason = "status levels from the sequencer to the bus side, one two-flop synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_aon.u_ahb_regs.command", "u_aon.u_ahb_regs.bm_shift", "u_aon.u_ahb_regs.pwr_counts", "u_aon.u_pwr_seq.snapshot"]
-reason = "handshake data, held from the request until the acknowledge returns and taken only on the synchronised request"
+from = ["u_aon.u_command_sync.g_hold.src_hold", "u_aon.u_cfg_sync.g_hold.src_hold", "u_aon.u_pwr_seq.snapshot"]
+reason = "handshake data, held from the request until the acknowledge returns and taken only on the synchronised request; no reset reaches the held data or the source side, and a destination reset answers a request that it has not taken"
 
 # Scan stitched in the layout flow
 [[inserted]]

@@ -17,6 +17,7 @@ module falcon_siso_tb;
     // Register values and fields
     localparam logic [31:0] ID_VALUE = 32'h4653_0001;
     localparam logic [31:0] CFG_DET_DEFAULT = 32'h0000_000B;
+    localparam logic [31:0] CFG_DET_EXT_CLIP = 32'h0000_0010;
     localparam logic [31:0] CFG_PWR_DEFAULT = 32'h0400_0040;
     localparam logic [31:0] CMD_PWR_UP = 32'h1;
     localparam logic [31:0] CMD_PWR_DOWN = 32'h2;
@@ -74,6 +75,9 @@ module falcon_siso_tb;
 
     // Blocks of the long run, enough for the done counter to pass 32
     localparam int LONG_BLOCKS = 33;
+
+    // Case folder of the release copy, named from the project root
+    localparam string CASE_ROOT = "tests/cases/";
 
     // Clocks and resets
     real det_period_ns = 8.333;
@@ -269,11 +273,13 @@ module falcon_siso_tb;
     logic [35:0] sample_memory [0:MAX_BLOCKS*SAMPLE_BEATS-1];
     logic [27:0] apriori_memory [0:MAX_BLOCKS*3*APRIORI_BEATS-1];
     logic [15:0] extrinsic_memory [0:MAX_BLOCKS*4*EXTRINSIC_BEATS-1];
+    logic [15:0] clipped_memory [0:MAX_BLOCKS*4*EXTRINSIC_BEATS-1];
     logic [31:0] case_config [0:2];
 
     task automatic load_cases();
         int total;
         int blocks;
+        int differing;
         string folder;
         total = 0;
 
@@ -286,11 +292,12 @@ module falcon_siso_tb;
         end
         for (int index = 0; index < MAX_BLOCKS * 4 * EXTRINSIC_BEATS; index++) begin
             extrinsic_memory[index] = '1;
+            clipped_memory[index] = '1;
         end
 
         // Read each case after the previous one
         for (int number = 0; number < 3; number++) begin
-            folder = {"tests/cases/", case_names[number], "/"};
+            folder = {CASE_ROOT, case_names[number], "/"};
             case_config[0] = '1;
             case_config[1] = '1;
             case_config[2] = '1;
@@ -311,6 +318,7 @@ module falcon_siso_tb;
             $readmemh({folder, "smp.hex"}, sample_memory, total * SAMPLE_BEATS);
             $readmemh({folder, "apr.hex"}, apriori_memory, total * 3 * APRIORI_BEATS);
             $readmemh({folder, "ext.hex"}, extrinsic_memory, total * 4 * EXTRINSIC_BEATS);
+            $readmemh({folder, "ext_clip.hex"}, clipped_memory, total * 4 * EXTRINSIC_BEATS);
             $display("case %s: %0d blocks, BM_SHIFT %0d, SM_W %0d", case_names[number], blocks, case_shift[number], case_width[number]);
             total = total + blocks;
         end
@@ -333,6 +341,21 @@ module falcon_siso_tb;
                 fail($sformatf("ext.hex: beat %0d missing", index));
                 finish_run();
             end
+            if (clipped_memory[index][15:12] != 4'd0) begin
+                fail($sformatf("ext_clip.hex: beat %0d missing", index));
+                finish_run();
+            end
+        end
+
+        // Count the beats of each block that tell the two EXT_CLIP settings apart
+        for (int block = 0; block < total; block++) begin
+            differing = 0;
+            for (int index = block * 4 * EXTRINSIC_BEATS; index < (block + 1) * 4 * EXTRINSIC_BEATS; index++) begin
+                differing = differing + int'(extrinsic_memory[index] != clipped_memory[index]);
+            end
+            if (differing == 0) begin
+                fail($sformatf("case %s block %0d: ext_clip.hex equals ext.hex", case_names[block_case[block]], block_index[block]));
+            end
         end
     endtask
 
@@ -345,17 +368,23 @@ module falcon_siso_tb;
     int job_block [0:MAX_JOBS-1];
     longint job_first_sample [0:MAX_JOBS-1];
     longint job_last_sample [0:MAX_JOBS-1];
+    realtime job_last_sample_time [0:MAX_JOBS-1];
     longint pass_start [0:MAX_JOBS-1][1:4];
     longint pass_end [0:MAX_JOBS-1][1:4];
     bit job_prepushed [0:MAX_JOBS-1][1:4];
-    bit job_early_first [0:MAX_JOBS-1];
+    bit job_offer_at_first [0:MAX_JOBS-1];
     bit early_reported [0:MAX_JOBS-1][1:4];
     int job_beats [0:MAX_JOBS-1];
+
+    // EXT_CLIP of each block, and of the blocks that start from now on
+    bit job_clip [0:MAX_JOBS-1];
+    bit block_clip = 1'b0;
+    int clip_beats [0:1] = '{0, 0};
 
     function automatic string job_name(input int job);
         int block;
         block = job_block[job];
-        return $sformatf("block %0d (%s %0d)", job, case_names[block_case[block]], block_index[block]);
+        return $sformatf("block %0d (%s %0d, EXT_CLIP %0d)", job, case_names[block_case[block]], block_index[block], job_clip[job]);
     endfunction
 
     task automatic clear_jobs();
@@ -363,8 +392,9 @@ module falcon_siso_tb;
             job_block[job] = 0;
             job_first_sample[job] = 0;
             job_last_sample[job] = 0;
-            job_early_first[job] = 1'b0;
+            job_offer_at_first[job] = 1'b0;
             job_beats[job] = 0;
+            job_clip[job] = 1'b0;
             for (int pass = 1; pass <= 4; pass++) begin
                 pass_start[job][pass] = 0;
                 pass_end[job][pass] = 0;
@@ -383,6 +413,7 @@ module falcon_siso_tb;
         job = job_count;
         job_count = job_count + 1;
         job_block[job] = block;
+        job_clip[job] = block_clip;
         return job;
     endfunction
 
@@ -458,6 +489,9 @@ module falcon_siso_tb;
     int apriori_wait = 0;
     bit apriori_moved = 1'b0;
     int apriori_taken = 0;
+    int stale_taken = 0;
+    longint stale_first_taken = 0;
+    longint stale_last_taken = 0;
 
     task automatic push_apriori(input logic [24:0] word, input longint not_before, input int delay, input int tag);
         apriori_queue.push_back(word);
@@ -508,6 +542,8 @@ module falcon_siso_tb;
     bit ext_held = 1'b0;
     logic [13:0] ext_held_value = 14'd0;
     int ext_beats_taken = 0;
+    bit decoder_drop_expected = 1'b0;
+    int decoder_drops = 0;
 
     task automatic expect_job(input int job);
         expect_queue.push_back(job);
@@ -530,6 +566,62 @@ module falcon_siso_tb;
         end
     endtask
 
+    // Drop the partial block at the head, as the decoder does at the next block's ext_first
+    task automatic decoder_drop();
+        int job;
+        int keep;
+        job = expect_queue.pop_front();
+        decoder_drops = decoder_drops + 1;
+        note($sformatf("%s dropped by the decoder at the next ext_first, after %0d extrinsic beats", job_name(job), job_beats[job]));
+        ext_pass = 1;
+        ext_beat = 0;
+        ext_low_left = 0;
+
+        // Withdraw its a-priori beats, except one on offer, which stays until it moves
+        keep = apr_valid ? 1 : 0;
+        for (int index = apriori_queue.size() - 1; index >= keep; index--) begin
+            if (apriori_tag_queue[index] >= 0 && apriori_tag_queue[index] / 4096 == job) begin
+                apriori_queue.delete(index);
+                apriori_time_queue.delete(index);
+                apriori_delay_queue.delete(index);
+                apriori_tag_queue.delete(index);
+            end
+        end
+        if (keep == 1 && apriori_tag_queue[0] >= 0 && apriori_tag_queue[0] / 4096 == job) begin
+            apriori_tag_queue[0] = -1;
+        end
+        if (!apr_valid) begin
+            apriori_armed = 1'b0;
+        end
+    endtask
+
+    // Withdraw the queued beats of both sources, except one on offer, which stays until it moves
+    task automatic withdraw_sources();
+        while (sample_queue.size() > (smp_valid ? 1 : 0)) begin
+            void'(sample_queue.pop_back());
+            void'(sample_delay_queue.pop_back());
+            void'(sample_tag_queue.pop_back());
+        end
+        if (sample_tag_queue.size() > 0) begin
+            sample_tag_queue[0] = -1;
+        end
+        while (apriori_queue.size() > (apr_valid ? 1 : 0)) begin
+            void'(apriori_queue.pop_back());
+            void'(apriori_time_queue.pop_back());
+            void'(apriori_delay_queue.pop_back());
+            void'(apriori_tag_queue.pop_back());
+        end
+        if (apriori_tag_queue.size() > 0) begin
+            apriori_tag_queue[0] = -1;
+        end
+        if (!smp_valid) begin
+            sample_armed = 1'b0;
+        end
+        if (!apr_valid) begin
+            apriori_armed = 1'b0;
+        end
+    endtask
+
     // Check one extrinsic beat against the model
     task automatic take_extrinsic();
         int job;
@@ -541,20 +633,35 @@ module falcon_siso_tb;
             return;
         end
         job = expect_queue[0];
+
+        // A new block in mid-block means the detector dropped the partial one
+        if (ext_first === 1'b1 && !ext_need_first && (ext_pass != 1 || ext_beat != 0)) begin
+            if (!decoder_drop_expected || expect_queue.size() < 2) begin
+                fail($sformatf("%s pass %0d beat %0d: ext_first in mid-block", job_name(job), ext_pass, ext_beat));
+            end else begin
+                decoder_drop();
+                decoder_drop_expected = 1'b0;
+                job = expect_queue[0];
+            end
+        end
         if (ext_need_first && ext_first !== 1'b1) begin
             fail($sformatf("%s: the first beat of a new block lacks ext_first", job_name(job)));
         end
         ext_need_first = 1'b0;
         index = (job_block[job] * 4 + ext_pass - 1) * EXTRINSIC_BEATS + ext_beat;
-        expected = extrinsic_memory[index][11:0];
-        if (ext_first !== (ext_beat == 0)) begin
+        expected = job_clip[job] ? clipped_memory[index][11:0] : extrinsic_memory[index][11:0];
+        clip_beats[job_clip[job]] = clip_beats[job_clip[job]] + 1;
+
+        // Only step 0 of a block's first pass is marked first
+        if (ext_first !== (ext_pass == 1 && ext_beat == 0)) begin
             fail($sformatf("%s pass %0d beat %0d: ext_first is %b", job_name(job), ext_pass, ext_beat, ext_first));
         end
         if (ext_last !== (ext_beat == EXTRINSIC_BEATS - 1)) begin
             fail($sformatf("%s pass %0d beat %0d: ext_last is %b", job_name(job), ext_pass, ext_beat, ext_last));
         end
         if (ext_data !== expected) begin
-            fail($sformatf("%s pass %0d beat %0d: ext_data 0x%03x, model 0x%03x", job_name(job), ext_pass, ext_beat, ext_data, expected));
+            fail($sformatf("%s pass %0d beat %0d: ext_data 0x%03x, model 0x%03x (0x%03x with the other EXT_CLIP)", job_name(job), ext_pass, ext_beat,
+                           ext_data, expected, job_clip[job] ? extrinsic_memory[index][11:0] : clipped_memory[index][11:0]));
         end
         job_beats[job] = job_beats[job] + 1;
 
@@ -566,6 +673,12 @@ module falcon_siso_tb;
             if (ext_pass > 1 && (pass_start[job][ext_pass] == 0 || cycle < pass_start[job][ext_pass] + 128)) begin
                 fail($sformatf("%s: pass %0d sent its first extrinsic beat before its first a-priori beat could be used", job_name(job), ext_pass));
             end
+        end
+
+        // Offer pass 2 as soon as the block's first beat is taken
+        if (ext_pass == 1 && ext_beat == 0 && job_offer_at_first[job] && !job_prepushed[job][2]) begin
+            push_apriori_pass(job, 2, cycle + 1);
+            job_prepushed[job][2] = 1'b1;
         end
 
         // Stall the output at a set beat
@@ -618,14 +731,20 @@ module falcon_siso_tb;
         if (trace) begin
             note($sformatf("a-priori beat taken: tag %0d, apr_first %b, data 0x%06x", tag, apr_first, apr_data));
         end
-        if (tag >= 0) begin
+        if (tag < 0) begin
+            stale_taken = stale_taken + 1;
+            stale_last_taken = cycle;
+            if (stale_first_taken == 0) begin
+                stale_first_taken = cycle;
+            end
+        end else begin
             job = tag / 4096;
             pass = (tag / 1024) % 4 + 1;
             beat = tag % 1024;
             if (beat == 0) begin
                 pass_start[job][pass] = cycle;
             end
-            if (pass_end[job][pass - 1] == 0 && !(beat == 0 && job_early_first[job]) && !early_reported[job][pass]) begin
+            if (pass_end[job][pass - 1] == 0 && !early_reported[job][pass]) begin
                 fail($sformatf("%s: a-priori beat %0d of pass %0d taken before the last extrinsic beat of pass %0d (reported once a pass)", job_name(job), beat, pass, pass - 1));
                 early_reported[job][pass] = 1'b1;
             end
@@ -646,6 +765,7 @@ module falcon_siso_tb;
         end
         if (tag >= 0 && tag % 2 == 1) begin
             job_last_sample[tag / 2] = cycle;
+            job_last_sample_time[tag / 2] = $realtime + det_period_ns / 2.0 - 0.5;
             note($sformatf("%s: last sample beat taken", job_name(tag / 2)));
         end
     endtask
@@ -724,10 +844,25 @@ module falcon_siso_tb;
     longint pwr_good_rise = 0;
     longint ports_open = 0;
     longint pwr_en_fall = 0;
+    longint pwr_en_rise = 0;
     int pwr_en_falls = 0;
     bit pwr_good_seen = 1'b0;
     bit pwr_en_seen = 1'b0;
     int test_mode_cycles = 0;
+    int smp_ready_cycles = 0;
+    bit smp_ready_seen = 1'b0;
+    longint smp_ready_rise = 0;
+
+    // Count det_clk edges in det_rst_n, since the detector side resets through a synchroniser
+    localparam int RESET_EDGES = 2;
+    int reset_edges = 0;
+
+    initial begin : reset_edge_count
+        forever begin
+            @(posedge det_clk);
+            reset_edges = (det_rst_n === 1'b0) ? reset_edges + 1 : 0;
+        end
+    end
 
     // Check the clamps, the load switch and unknowns before each det_clk edge
     task automatic check_detector_ports();
@@ -744,12 +879,12 @@ module falcon_siso_tb;
             end
         end else begin
             test_mode_cycles = 0;
-            switched_on = pwr_en === 1'b1 && det_rst_n === 1'b1;
+            switched_on = pwr_en === 1'b1 && (det_rst_n === 1'b1 || reset_edges < RESET_EDGES);
             if (cycle > 2 && !switched_on && switched !== 25'd0) begin
                 fail($sformatf("switched outputs not clamped while off (smp_ready %b apr_ready %b ext_valid %b ext_first %b ext_last %b ext_data 0x%03x scan_out 0x%02x)",
                                smp_ready, apr_ready, ext_valid, ext_first, ext_last, ext_data, scan_out[7:0]));
             end
-            if (cycle > 2 && det_rst_n === 1'b0 && pwr_en !== 1'b0) begin
+            if (cycle > 2 && det_rst_n === 1'b0 && reset_edges >= RESET_EDGES && pwr_en !== 1'b0) begin
                 fail("pwr_en high while det_rst_n is low");
             end
 
@@ -769,16 +904,45 @@ module falcon_siso_tb;
             pwr_en_fall = cycle;
             pwr_en_falls = pwr_en_falls + 1;
         end
+        if (!pwr_en_seen && pwr_en === 1'b1) begin
+            pwr_en_rise = cycle;
+        end
         pwr_en_seen = pwr_en === 1'b1;
         if (pwr_good && ports_open == 0 && (smp_ready === 1'b1 || apr_ready === 1'b1)) begin
             ports_open = cycle;
         end
+        if (smp_ready === 1'b1) begin
+            smp_ready_cycles = smp_ready_cycles + 1;
+            if (!smp_ready_seen) begin
+                smp_ready_rise = cycle;
+            end
+        end
+        smp_ready_seen = smp_ready === 1'b1;
     endtask
+
+    // Flag a switched output that changes between det_clk edges
+    bit edge_monitor = 1'b0;
+    realtime last_rise_time = 0.0;
+    int edge_changes = 0;
+
+    always @(posedge det_clk) begin
+        last_rise_time = $realtime;
+    end
+
+    always @(smp_ready or apr_ready or ext_valid or ext_first or ext_last or ext_data) begin
+        if (edge_monitor) begin
+            edge_changes = edge_changes + 1;
+            if ($realtime != last_rise_time) begin
+                fail($sformatf("streaming output changed %.3f ns after a det_clk edge (smp_ready %b apr_ready %b ext_valid %b ext_first %b ext_last %b ext_data 0x%03x, det_rst_n %b)",
+                               $realtime - last_rise_time, smp_ready, apr_ready, ext_valid, ext_first, ext_last, ext_data, det_rst_n));
+            end
+        end
+    end
 
     // Hold an unaccepted extrinsic beat stable while the domain is on
     task automatic check_extrinsic_hold();
         bit on;
-        on = pwr_en === 1'b1 && det_rst_n === 1'b1 && !ext_exempt && !test_mode;
+        on = pwr_en === 1'b1 && (det_rst_n === 1'b1 || reset_edges < RESET_EDGES) && !ext_exempt && !test_mode;
         if (ext_held && on) begin
             if (ext_valid !== 1'b1) begin
                 fail("ext_valid fell before its beat was accepted");
@@ -828,6 +992,7 @@ module falcon_siso_tb;
     bit bus_chained_slot [0:BUS_SLOTS-1];
     logic [31:0] bus_rdata_slot [0:BUS_SLOTS-1];
     bit bus_done_slot [0:BUS_SLOTS-1];
+    realtime bus_done_time_slot [0:BUS_SLOTS-1];
     int bus_issued = 0;
     int bus_started = 0;
     int bus_address_ticket = -1;
@@ -894,6 +1059,7 @@ module falcon_siso_tb;
                            hresp ? "ERROR" : "OKAY", bus_expected_slot[slot] == ERROR ? "ERROR" : "OKAY"));
         end
         bus_rdata_slot[slot] = hrdata;
+        bus_done_time_slot[slot] = $realtime;
         bus_done_slot[slot] = 1'b1;
     endtask
 
@@ -1068,17 +1234,19 @@ module falcon_siso_tb;
     int good_count = 64;
     int drain_count = 1024;
 
-    task automatic configure(input int shift, input logic [31:0] power);
-        note($sformatf("configure BM_SHIFT %0d, CFG_PWR 0x%08x", shift, power));
+    // Load CFG_DET and CFG_PWR while off; the blocks that follow expect its EXT_CLIP
+    task automatic configure(input logic [31:0] detector, input logic [31:0] power);
+        note($sformatf("configure BM_SHIFT %0d, EXT_CLIP %0d, CFG_PWR 0x%08x", detector[3:0], detector[4], power));
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "configuration reload after reset");
-        reg_write(ADDR_CFG_DET, shift);
+        reg_write(ADDR_CFG_DET, detector);
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_DET load while off");
         reg_write(ADDR_CFG_PWR, power);
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_PWR load while off");
-        reg_check(ADDR_CFG_DET, shift, 32'h0F, "CFG_DET after write");
+        reg_check(ADDR_CFG_DET, detector, 32'hFFFF_FFFF, "CFG_DET after write");
         reg_check(ADDR_CFG_PWR, power, 32'hFFFF_FFFF, "CFG_PWR after write");
         good_count = power[15:0];
         drain_count = power[31:16];
+        block_clip = detector[4];
     endtask
 
     // Check that the ports opened GOOD_COUNT cycles after pwr_good rose
@@ -1144,11 +1312,21 @@ module falcon_siso_tb;
         note("powered up");
     endtask
 
+    // Drop the blocks once det_rst_n has reached the detector side, which takes a few edges
+    task automatic drop_after_reset(input string reason);
+        while (reset_edges < RESET_EDGES) begin
+            @(posedge det_clk);
+        end
+        @(negedge det_clk);
+        #1.0;
+        drop_blocks(reason);
+    endtask
+
     task automatic pulse_det_reset();
         @(posedge det_clk);
         #1.3;
         det_rst_n = 1'b0;
-        drop_blocks("det_rst_n");
+        drop_after_reset("det_rst_n");
         repeat (6) @(negedge det_clk);
         #0.05;
         det_rst_n = 1'b1;
@@ -1340,8 +1518,8 @@ module falcon_siso_tb;
         logic [31:0] status;
         logic [31:0] power;
         power = 32'h0400_0064;
-        note("det_reset: det_rst_n alone in mid-pass");
-        configure(case_shift[STRONG], power);
+        note("det_reset: det_rst_n alone in mid-pass, EXT_CLIP set before and cleared by a load that the reset overtakes");
+        configure(case_shift[STRONG] | CFG_DET_EXT_CLIP, power);
         power_up();
 
         // Drop one block by PWR_DOWN, so that the dropped counter is set before the reset
@@ -1367,6 +1545,13 @@ module falcon_siso_tb;
         gap_max[2] = 2;
         wait_job_beats(first, EXTRINSIC_BEATS + 400, 6000);
 
+        // Clear EXT_CLIP, a load that waits for the next block boundary
+        // The reset comes first, so the reload after it must take the bus registers, not the shadow of before.
+        note("CFG_DET written in pass 2: EXT_CLIP 0, its load still pending at the reset");
+        reg_write(ADDR_CFG_DET, case_shift[STRONG]);
+        reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, "CFG_PENDING after a write in mid-block");
+        block_clip = 1'b0;
+
         // Assert det_rst_n between clock edges, with chained STATUS reads running on the bus
         bus_idle();
         for (int count = 0; count < 6; count++) begin
@@ -1377,7 +1562,7 @@ module falcon_siso_tb;
         #1.3;
         det_rst_n = 1'b0;
         note("det_rst_n asserted");
-        drop_blocks("det_rst_n");
+        drop_after_reset("det_rst_n");
         leftover = apriori_queue.size();
         note($sformatf("%0d a-priori beats of the dropped pass left at the port", leftover));
         if (leftover == 0) begin
@@ -1413,6 +1598,7 @@ module falcon_siso_tb;
         if (status[1:0] != STATE_OFF || (status & STATUS_CMD_PENDING) == 0) begin
             fail($sformatf("STATUS 0x%08x in the first cycle after detector reset, expected off with CMD_PENDING", status));
         end
+        reg_check(ADDR_CFG_DET, case_shift[STRONG], 32'hFFFF_FFFF, "CFG_DET right after detector reset");
 
         // The pending command powers up after the shadow reload
         wait_power_state(STATE_ON, 400, "power-up from the command written in reset");
@@ -1432,6 +1618,10 @@ module falcon_siso_tb;
         // Check the counters once on has been read, since both cross in one transfer
         reg_check(ADDR_BLOCK_COUNT, 0, 32'hFFFF_FFFF, "BLOCK_COUNT after detector reset");
 
+        // The block after the reset runs with EXT_CLIP clear, and no load is left pending
+        wait_job_beats(second, 1, 4000);
+        reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, "CFG_PENDING once the block after the detector reset runs");
+
         // Check that the block lost in reset raised no BLOCK_DROPPED
         wait_blocks(2, 9000);
         check_irq(IRQ_BLOCK_DONE, IRQ_FRAME_ERR | IRQ_BLOCK_DROPPED, "after detector reset");
@@ -1442,11 +1632,13 @@ module falcon_siso_tb;
     task automatic test_bus_reset();
         int first;
         int second;
+        int third;
+        int fourth;
         int ticket;
         int falls;
         logic [31:0] data;
-        note("bus_reset: hresetn alone in mid-pass");
-        configure(case_shift[STRONG], CFG_PWR_DEFAULT);
+        note("bus_reset: hresetn alone in mid-pass with EXT_CLIP set");
+        configure(case_shift[STRONG] | CFG_DET_EXT_CLIP, CFG_PWR_DEFAULT);
         reg_write(ADDR_IRQ_ENABLE, IRQ_ALL);
         power_up();
         start_block(block_of(STRONG, 0), 0, first);
@@ -1491,8 +1683,20 @@ module falcon_siso_tb;
         reg_check(ADDR_STATUS, STATE_ON | STATUS_BUSY | STATUS_PWR_GOOD,
                   STATUS_STATE | STATUS_BUSY | STATUS_CMD_PENDING | STATUS_CFG_PENDING | STATUS_PWR_GOOD, "STATUS after bus reset");
 
-        // Both blocks complete with the configuration copy of before the reset
+        // Both blocks complete with the configuration copy of before the reset, and so does a block sent after it
+        note("a block sent after the bus reset, with CFG_DET not written again");
+        start_block(block_of(STRONG, 0), 0, third);
         wait_blocks(2, 14000);
+
+        // Clear EXT_CLIP, which the next block takes from the new load
+        wait_job_beats(third, 1, 4000);
+        note("CFG_DET written again: BM_SHIFT 8, EXT_CLIP 0");
+        reg_write(ADDR_CFG_DET, case_shift[STRONG]);
+        reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, "CFG_PENDING after the write that follows a bus reset");
+        block_clip = 1'b0;
+        start_block(block_of(STRONG, 0), 0, fourth);
+        wait_blocks(4, 12000);
+        reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, "CFG_PENDING after the block that took the new load");
         if (pwr_en_falls != falls) begin
             fail("pwr_en fell after a bus reset");
         end
@@ -1500,39 +1704,44 @@ module falcon_siso_tb;
         check_counts(-1, 0);
     endtask
 
-    // Configuration writes around block starts
+    // Configuration writes around block starts, and EXT_CLIP written in each pass of a block
     task automatic test_config();
-        int first;
-        int second;
+        int jobs [0:4];
         int ticket;
         int status_ticket;
         logic [31:0] status;
         logic [31:0] power;
+        logic [31:0] detector;
         power = 32'h0400_0030;
-        note("config: writes around block starts");
+        note("config: writes around block starts, EXT_CLIP written in pass 1, 2, 3 and 4 of a block");
         configure(case_shift[NOMINAL], power);
+
+        // Hold ext_ready low across each block boundary, from beat 1000 of pass 4
+        ext_low_beat[4] = 1000;
+        ext_low_cycles[4] = 300;
         power_up();
 
-        // Write BM_SHIFT just before the first sample, and again in the next cycle
-        note("CFG_DET written just before the first sample");
-        bus_request(1'b1, ADDR_CFG_DET, case_shift[STRONG], 3'd2, OKAY, 1'b0, ticket);
+        // Write BM_SHIFT and EXT_CLIP just before the first sample, and again in the next cycle
+        note("CFG_DET written just before the first sample: BM_SHIFT 8, EXT_CLIP 1");
+        bus_request(1'b1, ADDR_CFG_DET, case_shift[STRONG] | CFG_DET_EXT_CLIP, 3'd2, OKAY, 1'b0, ticket);
         bus_request(1'b0, ADDR_STATUS, 32'd0, 3'd2, OKAY, 1'b1, ticket);
         status_ticket = ticket;
         bus_request(1'b1, ADDR_CFG_DET, 32'd5, 3'd2, ERROR, 1'b1, ticket);
         bus_wait(ticket);
         status = bus_rdata_slot[status_ticket % BUS_SLOTS];
-        start_block(block_of(STRONG, 0), 0, first);
+        block_clip = 1'b1;
+        start_block(block_of(STRONG, 0), 0, jobs[0]);
         if ((status & STATUS_CFG_PENDING) == 0) begin
             fail($sformatf("STATUS 0x%08x right after a configuration write while on, expected CFG_PENDING", status));
         end
-        reg_check(ADDR_CFG_DET, case_shift[STRONG], 32'hFFFF_FFFF, "CFG_DET after a write while its load was pending");
+        reg_check(ADDR_CFG_DET, case_shift[STRONG] | CFG_DET_EXT_CLIP, 32'hFFFF_FFFF, "CFG_DET after a write while its load was pending");
 
         // The load happens before the first pass
-        wait_job_beats(first, 1, 4000);
+        wait_job_beats(jobs[0], 1, 4000);
         reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, "CFG_PENDING once the first pass runs");
 
-        // Write BM_SHIFT just after the first pass started; the block keeps its configuration
-        note("CFG_DET written in the first pass");
+        // Write BM_SHIFT and EXT_CLIP in the first pass; the block keeps its configuration
+        note("CFG_DET written in pass 1: BM_SHIFT 11, EXT_CLIP 0");
         reg_write(ADDR_CFG_DET, case_shift[NOMINAL]);
         reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, "CFG_PENDING after a write in mid-block");
         reg_write(ADDR_CFG_DET, 32'd5, ERROR);
@@ -1541,13 +1750,32 @@ module falcon_siso_tb;
         reg_check(ADDR_CFG_PWR, power, 32'hFFFF_FFFF, "CFG_PWR after a rejected write");
 
         // The next block starts with the new configuration
-        start_block(block_of(NOMINAL, 0), 0, second);
-        wait_job_beats(first, 3 * EXTRINSIC_BEATS, 8000);
+        block_clip = 1'b0;
+        start_block(block_of(NOMINAL, 0), 0, jobs[1]);
+        wait_job_beats(jobs[0], 3 * EXTRINSIC_BEATS, 8000);
         reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, "CFG_PENDING in the last pass of the block");
-        wait_blocks(2, 12000);
-        reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, "CFG_PENDING after the next block");
+
+        // Toggle EXT_CLIP in pass 2 of the next block, pass 3 of the one after and pass 4 of the fourth
+        // Each next block is sent as soon as the one before runs, so that it starts right at the boundary.
+        for (int pass = 2; pass <= 4; pass++) begin
+            wait_job_beats(jobs[pass - 1], 1, 8000);
+            reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, $sformatf("CFG_PENDING once %s runs", job_name(jobs[pass - 1])));
+            block_clip = !job_clip[jobs[pass - 1]];
+            start_block(block_of(NOMINAL, 4 - pass), 0, jobs[pass]);
+            wait_job_beats(jobs[pass - 1], (pass - 1) * EXTRINSIC_BEATS + 100, 8000);
+            detector = case_shift[NOMINAL] | (block_clip ? CFG_DET_EXT_CLIP : 32'd0);
+            note($sformatf("CFG_DET written in pass %0d: EXT_CLIP %0d", pass, block_clip));
+            reg_write(ADDR_CFG_DET, detector);
+            reg_write(ADDR_CFG_DET, detector ^ CFG_DET_EXT_CLIP, ERROR);
+            reg_check(ADDR_CFG_DET, detector, 32'hFFFF_FFFF, $sformatf("CFG_DET after a write in pass %0d and a rejected one", pass));
+            wait_job_beats(jobs[pass - 1], 3 * EXTRINSIC_BEATS + 200, 8000);
+            reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, $sformatf("CFG_PENDING in the last pass of %s", job_name(jobs[pass - 1])));
+        end
+        wait_blocks(5, 12000);
+        reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, "CFG_PENDING after the last block");
+        note($sformatf("extrinsic beats checked: %0d with EXT_CLIP 0, %0d with EXT_CLIP 1", clip_beats[0], clip_beats[1]));
         check_irq(IRQ_BLOCK_DONE, IRQ_FRAME_ERR | IRQ_BLOCK_DROPPED, "after the configuration changes");
-        check_counts(2, 0);
+        check_counts(5, 0);
     endtask
 
     // Power-down during a stalled pass, and power-up with valid already high
@@ -1558,6 +1786,7 @@ module falcon_siso_tb;
         longint command_cycle;
         longint waited;
         int falls;
+        int stale;
         logic [31:0] power;
         power = 32'h012C_0040;
         note("powerdown: PWR_DOWN while a pass is stalled on ext_ready");
@@ -1605,22 +1834,26 @@ module falcon_siso_tb;
         // Hold valid on both input ports before and through power-up
         note("power-up with smp_valid and apr_valid held high");
         second = new_job(block_of(NOMINAL, 1));
-        job_early_first[second] = 1'b1;
+        job_offer_at_first[second] = 1'b1;
         send_samples(second, 0);
         push_stale_apriori(block_of(NOMINAL, 0), 3, 5, 3);
-        push_apriori_pass(second, 2, 0);
-        job_prepushed[second][2] = 1'b1;
         expect_job(second);
         wait_cycles(20);
         if (smp_valid !== 1'b1 || apr_valid !== 1'b1) begin
             fail("bench: valid not held before power-up");
         end
+        stale = apriori_queue.size();
+        stale_taken = 0;
+        stale_first_taken = 0;
         power_up();
         ext_exempt = 1'b0;
         if (job_first_sample[second] < ports_open) begin
             fail("a sample beat was taken before the ports opened");
         end
         wait_blocks(1, 9000);
+        if (stale_taken != stale || stale_first_taken < ports_open) begin
+            fail($sformatf("stale a-priori beats: %0d of %0d discarded, the first at cycle %0d, ports open at %0d", stale_taken, stale, stale_first_taken, ports_open));
+        end
         check_irq(IRQ_BLOCK_DONE, IRQ_FRAME_ERR, "after power-up");
         check_counts(1, 1);
 
@@ -1655,21 +1888,35 @@ module falcon_siso_tb;
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_PWR load while off after pwr_good fell");
     endtask
 
-    // Saturated a-priori values, over enough blocks that BLOCK_COUNT passes 32
+    // Saturated a-priori values, over enough blocks that BLOCK_COUNT passes 32, EXT_CLIP toggled every block
     task automatic test_saturated();
-        int job;
-        note($sformatf("saturated: %0d blocks of saturated a-priori values back to back, bit-true", LONG_BLOCKS));
+        int jobs [0:LONG_BLOCKS-1];
+        logic [31:0] detector;
+        note($sformatf("saturated: %0d blocks of saturated a-priori values back to back, bit-true, EXT_CLIP set on every second block", LONG_BLOCKS));
         configure(case_shift[SATURATED], CFG_PWR_DEFAULT);
         power_up();
         for (int count = 0; count < LONG_BLOCKS; count++) begin
-            start_block(block_of(SATURATED, count % case_blocks[SATURATED]), 0, job);
+            block_clip = count % 2;
+            start_block(block_of(SATURATED, count % case_blocks[SATURATED]), 0, jobs[count]);
         end
 
         // Read the done counter after every block, while the next one runs
-        for (int count = 1; count <= LONG_BLOCKS; count++) begin
-            wait_blocks(count, 9000);
-            check_counts(count, 0);
+        // Each block's EXT_CLIP is written while the block before it runs.
+        for (int count = 0; count < LONG_BLOCKS; count++) begin
+            if (count > 0) begin
+                wait_blocks(count, 9000);
+                check_counts(count, 0);
+            end
+            if (count + 1 < LONG_BLOCKS) begin
+                wait_job_beats(jobs[count], 1, 9000);
+                reg_check(ADDR_STATUS, 0, STATUS_CFG_PENDING, $sformatf("CFG_PENDING once %s runs", job_name(jobs[count])));
+                detector = case_shift[SATURATED] | (job_clip[jobs[count + 1]] ? CFG_DET_EXT_CLIP : 32'd0);
+                reg_write(ADDR_CFG_DET, detector);
+            end
         end
+        wait_blocks(LONG_BLOCKS, 9000);
+        check_counts(LONG_BLOCKS, 0);
+        note($sformatf("extrinsic beats checked: %0d with EXT_CLIP 0, %0d with EXT_CLIP 1", clip_beats[0], clip_beats[1]));
         check_irq(IRQ_BLOCK_DONE, IRQ_FRAME_ERR | IRQ_BLOCK_DROPPED, "after the saturated case");
     endtask
 
@@ -1678,8 +1925,8 @@ module falcon_siso_tb;
         int first;
         int second;
         longint deadline;
-        note("slow_source: gapped samples, the next block still arriving when a block ends");
-        configure(case_shift[NOMINAL], CFG_PWR_DEFAULT);
+        note("slow_source: gapped samples, the next block still arriving when a block ends, EXT_CLIP set");
+        configure(case_shift[NOMINAL] | CFG_DET_EXT_CLIP, CFG_PWR_DEFAULT);
         power_up();
         start_block(block_of(NOMINAL, 0), 2, first);
         deadline = cycle + 12000;
@@ -1708,12 +1955,17 @@ module falcon_siso_tb;
         int job;
         logic [11:0] read_only [0:3];
         logic [11:0] unmapped [0:5];
+        logic [31:0] detector [0:3];
         read_only = '{ADDR_ID, ADDR_STATUS, ADDR_BLOCK_COUNT, ADDR_MBIST_RESULT};
+        detector = '{32'h0000_0015, 32'hFFFF_FFE6, 32'hFFFF_FFFF, 32'h0000_0010};
         unmapped = '{12'h024, 12'h028, 12'h040, 12'h100, 12'h800, 12'hFFC};
 
         note("registers: reset values");
         reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID reset value");
         reg_check(ADDR_CMD, 0, 32'hFFFF_FFFF, "CMD reset value");
+
+        // CFG_PENDING stays set after det_rst_n until the copy has been reloaded
+        wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "configuration reload after reset");
         reg_check(ADDR_STATUS, 0, 32'h1FF, "STATUS after reset");
         reg_check(ADDR_IRQ_STATUS, 0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
         reg_check(ADDR_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
@@ -1734,16 +1986,24 @@ module falcon_siso_tb;
         reg_write(ADDR_CFG_DET, 5);
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_DET load while off");
         reg_check(ADDR_CFG_DET, 5, 32'hFFFF_FFFF, "CFG_DET written");
+
+        // Check that EXT_CLIP reads as written and bits 31 to 5 read 0
+        foreach (detector[index]) begin
+            reg_write(ADDR_CFG_DET, detector[index]);
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_DET load while off");
+            reg_check(ADDR_CFG_DET, detector[index] & 32'h1F, 32'hFFFF_FFFF, $sformatf("CFG_DET written with 0x%08x", detector[index]));
+        end
         reg_write(ADDR_CFG_PWR, 32'h0123_0045);
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_PWR load while off");
         reg_check(ADDR_CFG_PWR, 32'h0123_0045, 32'hFFFF_FFFF, "CFG_PWR written");
 
         note("configuration write while a load is pending");
-        bus_request(1'b1, ADDR_CFG_DET, case_shift[STRONG], 3'd2, OKAY, 1'b0, ticket);
+        bus_request(1'b1, ADDR_CFG_DET, case_shift[STRONG] | CFG_DET_EXT_CLIP, 3'd2, OKAY, 1'b0, ticket);
         bus_request(1'b1, ADDR_CFG_PWR, CFG_PWR_DEFAULT, 3'd2, ERROR, 1'b1, ticket);
         bus_wait(ticket);
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_DET load while off");
-        reg_check(ADDR_CFG_DET, case_shift[STRONG], 32'hFFFF_FFFF, "CFG_DET written");
+        reg_check(ADDR_CFG_DET, case_shift[STRONG] | CFG_DET_EXT_CLIP, 32'hFFFF_FFFF, "CFG_DET written");
+        block_clip = 1'b1;
         reg_check(ADDR_CFG_PWR, 32'h0123_0045, 32'hFFFF_FFFF, "CFG_PWR after a write while a load was pending");
         reg_write(ADDR_CFG_PWR, CFG_PWR_DEFAULT);
         wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "CFG_PWR load while off");
@@ -1782,7 +2042,7 @@ module falcon_siso_tb;
         reg_write(ADDR_CFG_DET, 3, ERROR, 3'd0);
         reg_write(ADDR_CFG_DET, 3, ERROR, 3'd1);
         reg_write(ADDR_IRQ_ENABLE, 1, ERROR, 3'd0);
-        reg_check(ADDR_CFG_DET, case_shift[STRONG], 32'hFFFF_FFFF, "CFG_DET after a byte write");
+        reg_check(ADDR_CFG_DET, case_shift[STRONG] | CFG_DET_EXT_CLIP, 32'hFFFF_FFFF, "CFG_DET after a byte write");
         reg_check(ADDR_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE after a byte write");
 
         note("commands that do not fit the state");
@@ -1896,12 +2156,12 @@ module falcon_siso_tb;
         wait_status(STATUS_MBIST_RUN, STATUS_MBIST_RUN, 40, "MBIST start");
         started = cycle;
 
-        // Offer a block and its second pass at the ports while March C- runs
+        // Offer a block and stale a-priori beats at the ports while March C- runs
+        // Pass 2 is offered at the block's ext_first, since a decoder has no a-priori value of a block before it.
         job = new_job(block_of(STRONG, 0));
-        job_early_first[job] = 1'b1;
+        job_offer_at_first[job] = 1'b1;
         send_samples(job, 0);
-        push_apriori_pass(job, 2, 0);
-        job_prepushed[job][2] = 1'b1;
+        push_stale_apriori(block_of(STRONG, 0), 4, 100, 4);
         expect_job(job);
         last_run = cycle;
         polls = 0;
@@ -1920,8 +2180,11 @@ module falcon_siso_tb;
         if (job_first_sample[job] != 0 && job_first_sample[job] + 12 < last_run) begin
             fail("a sample beat was taken while MBIST ran");
         end
-        if (pass_start[job][2] != 0 && pass_start[job][2] + 12 < last_run) begin
+        if (stale_first_taken != 0 && stale_first_taken + 12 < last_run) begin
             fail("an a-priori beat was taken while MBIST ran");
+        end
+        if (stale_taken != 4) begin
+            fail($sformatf("%0d of 4 stale a-priori beats taken and discarded after MBIST", stale_taken));
         end
         check_mbist_result(0, "after MBIST");
 
@@ -2116,6 +2379,585 @@ module falcon_siso_tb;
         check_counts(1, 0);
     endtask
 
+    // Detector reset a little before a det_clk edge, with samples, a-priori and extrinsic beats moving
+    task automatic test_reset_edges();
+        real lead_ns [0:7];
+        int first;
+        int second;
+        int last;
+        int moving [0:2];
+        bit sample_moving;
+        bit apriori_moving;
+        bit extrinsic_moving;
+        lead_ns = '{0.15, 0.3, 0.5, 0.8, 1.6, 3.2, 5.0, 7.6};
+        moving = '{0, 0, 0};
+        note("reset_edges: det_rst_n between det_clk edges with beats moving on every streaming port");
+        configure(case_shift[NOMINAL], 32'h0400_0010);
+        edge_monitor = 1'b1;
+        gap_max[2] = 3;
+        foreach (lead_ns[index]) begin
+            power_up();
+            start_block(block_of(NOMINAL, 0), 0, first);
+            start_block(block_of(NOMINAL, 1), 1, second);
+            wait_job_beats(first, EXTRINSIC_BEATS + 150 + 40 * index, 8000);
+
+            // Assert det_rst_n lead_ns before the next rising edge
+            @(posedge det_clk);
+            #(det_period_ns - lead_ns[index]);
+            sample_moving = smp_valid && smp_ready === 1'b1;
+            apriori_moving = apr_valid && apr_ready === 1'b1;
+            extrinsic_moving = ext_valid === 1'b1 && ext_ready;
+            moving[0] = moving[0] + int'(sample_moving);
+            moving[1] = moving[1] + int'(apriori_moving);
+            moving[2] = moving[2] + int'(extrinsic_moving);
+            det_rst_n = 1'b0;
+            note($sformatf("det_rst_n asserted %.2f ns before an edge (sample %b, a-priori %b, extrinsic %b beat moving)", lead_ns[index],
+                           sample_moving, apriori_moving, extrinsic_moving));
+            drop_after_reset("det_rst_n");
+            withdraw_sources();
+            repeat (3) @(negedge det_clk);
+            #0.05;
+            det_rst_n = 1'b1;
+            repeat (4) @(negedge hclk);
+        end
+        note($sformatf("resets with a beat moving: %0d sample, %0d a-priori, %0d extrinsic; %0d output changes seen", moving[0], moving[1], moving[2], edge_changes));
+        if (moving[0] == 0 || moving[1] == 0 || moving[2] == 0) begin
+            fail("bench: some port never had a beat moving at the reset");
+        end
+
+        // A block after the last reset, bit-true
+        gap_max[2] = 0;
+        power_up();
+        start_block(block_of(NOMINAL, 2), 0, last);
+        wait_blocks(1, 9000);
+        edge_monitor = 1'b0;
+        check_counts(1, 0);
+    endtask
+
+    // Power the domain down from any state, and wait until the rail is gone
+    // Wait for a status round first, so that PWR_STATE is not one of before the last command.
+    task automatic power_off_wait(input string what);
+        logic [31:0] status;
+        wait_status(STATUS_CMD_PENDING, 0, 40, what);
+        wait_cycles(40);
+        reg_read(ADDR_STATUS, status);
+        if (status[1:0] == STATE_POWERING_UP || status[1:0] == STATE_ON) begin
+            wait_power_state(STATE_ON, 400, what);
+            reg_write(ADDR_CMD, CMD_PWR_DOWN);
+        end
+        wait_power_state(STATE_OFF, 400, what);
+        while (pwr_good) begin
+            @(negedge det_clk);
+        end
+    endtask
+
+    function automatic string taken_word(input bit moved);
+        if (moved) begin
+            return "taken";
+        end
+        return "not taken";
+    endfunction
+
+    // PWR_DOWN timed to arrive as the ports open, with one beat on offer
+    task automatic shutdown_sweep(input bit header, input int count);
+        longint issue;
+        longint open_delay;
+        longint target;
+        real fraction;
+        int taken;
+        int ready_count;
+        int ticket;
+        int close_hits;
+        int moved_count;
+        bit moved;
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        logic [35:0] beat;
+        string what;
+        string kind;
+        kind = "data beat";
+        if (header) begin
+            kind = "header";
+        end
+        beat = sample_memory[block_of(STRONG, 0) * SAMPLE_BEATS + (header ? 0 : 1)];
+        close_hits = 0;
+        moved_count = 0;
+
+        // Measure from the PWR_UP write to the open ports
+        @(negedge det_clk);
+        issue = cycle;
+        reg_write(ADDR_CMD, CMD_PWR_UP);
+        wait_power_state(STATE_ON, 400, "power-up for the sweep");
+        open_delay = ports_open - issue;
+        note($sformatf("ports open %0d cycles after the PWR_UP write starts", open_delay));
+        power_off_wait("power-down for the sweep");
+
+        for (int step = 0; step < count; step++) begin
+            what = $sformatf("%s sweep step %0d", kind, step);
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            reg_read(ADDR_BLOCK_COUNT, counts_before);
+            if (sample_queue.size() == 0) begin
+                push_sample(beat, 0, -1);
+            end
+            taken = samples_taken;
+
+            // Start PWR_DOWN as far after PWR_UP as the ports take to open, moved by half a cycle a step
+            @(negedge det_clk);
+            issue = cycle;
+            ready_count = smp_ready_cycles;
+            bus_request(1'b1, ADDR_CMD, CMD_PWR_UP, 3'd2, OKAY, 1'b0, ticket);
+            target = issue + open_delay + (step - count / 2) / 2;
+            fraction = (step % 2) * det_period_ns / 2.0 + (step % 5) * 0.9;
+            while (cycle < target) begin
+                @(negedge det_clk);
+            end
+            #(fraction);
+            bus_request(1'b1, ADDR_CMD, CMD_PWR_DOWN, 3'd2, EITHER, 1'b0, ticket);
+            bus_wait(ticket);
+            wait_status(STATUS_CMD_PENDING, 0, 40, what);
+            power_off_wait(what);
+            ready_count = smp_ready_cycles - ready_count;
+            moved = samples_taken != taken;
+            moved_count = moved_count + int'(moved);
+            if (moved && ready_count <= 2) begin
+                close_hits = close_hits + 1;
+                note($sformatf("%s: beat taken with the ports open %0d cycles", what, ready_count));
+            end
+
+            // A taken beat is framed before the domain shuts down
+            reg_read(ADDR_BLOCK_COUNT, counts_after);
+            if (header) begin
+                if (moved) begin
+                    check_irq(IRQ_BLOCK_DROPPED | IRQ_PWR_ON | IRQ_PWR_OFF, IRQ_FRAME_ERR | IRQ_BLOCK_DONE, what);
+                end else begin
+                    check_irq(IRQ_PWR_OFF, IRQ_BLOCK_DROPPED | IRQ_FRAME_ERR, what);
+                end
+                reg_read(ADDR_BLOCK_COUNT, counts_after);
+                if (counts_after[31:16] != counts_before[31:16] + 16'(moved) || counts_after[15:0] != counts_before[15:0]) begin
+                    fail($sformatf("%s: BLOCK_COUNT 0x%08x after 0x%08x, header %s", what, counts_after, counts_before, taken_word(moved)));
+                end
+            end else begin
+                if (moved) begin
+                    check_irq(IRQ_FRAME_ERR | IRQ_PWR_ON | IRQ_PWR_OFF, IRQ_BLOCK_DROPPED, what);
+                end else begin
+                    check_irq(IRQ_PWR_OFF, IRQ_FRAME_ERR | IRQ_BLOCK_DROPPED, what);
+                end
+            end
+        end
+        note($sformatf("%s sweep: beat taken in %0d of %0d steps, %0d of them as the ports closed", kind, moved_count, count, close_hits));
+        if (close_hits == 0) begin
+            fail("bench: no step took the beat as the ports closed");
+        end
+    endtask
+
+    // Shutdown at the edges of the ports and of a block's last beat
+    task automatic test_shutdown_edges();
+        real phase_ns [0:1];
+        int job;
+        int done;
+        bit moved;
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        string what;
+        phase_ns = '{1.2, 5.7};
+        note("shutdown_edges: PWR_DOWN as the ports open with DRAIN_COUNT 0, and pwr_good falling as the last extrinsic beat moves");
+        configure(case_shift[NOMINAL], 32'h0000_0004);
+        shutdown_sweep(1'b0, 40);
+        shutdown_sweep(1'b1, 40);
+        withdraw_sources();
+
+        // Hold the last extrinsic beat of pass 4, drop pwr_good and raise ext_ready 0 to 3 cycles later
+        configure(case_shift[NOMINAL], 32'h0400_0010);
+        ext_low_beat[4] = EXTRINSIC_BEATS - 2;
+        ext_low_cycles[4] = 100000;
+        for (int step = 0; step < 8; step++) begin
+            what = $sformatf("pwr_good fall %.1f ns after an edge, ext_ready %0d cycles later", phase_ns[step % 2], step / 2);
+            power_up();
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            reg_read(ADDR_BLOCK_COUNT, counts_before);
+            done = blocks_done;
+            start_block(block_of(NOMINAL, step % 3), 0, job);
+            wait_job_beats(job, 4 * EXTRINSIC_BEATS - 1, 9000);
+            wait_cycles(4);
+            if (ext_valid !== 1'b1 || ext_last !== 1'b1 || ext_ready !== 1'b0) begin
+                fail($sformatf("%s: bench: the last beat is not held", what));
+            end
+            ext_exempt = 1'b1;
+            @(posedge det_clk);
+            #(phase_ns[step % 2]);
+            switch_fault = 1'b1;
+            repeat (step / 2) @(negedge det_clk);
+            ext_low_left = 0;
+            wait_power_state(STATE_OFF, 100, what);
+            moved = blocks_done != done;
+            if (!moved) begin
+                drop_blocks("pwr_good fall");
+            end
+            switch_fault = 1'b0;
+            ext_exempt = 1'b0;
+            note($sformatf("%s: last beat %s", what, taken_word(moved)));
+
+            // Exactly one of done and dropped
+            if (moved) begin
+                check_irq(IRQ_BLOCK_DONE, IRQ_BLOCK_DROPPED, what);
+            end else begin
+                check_irq(IRQ_BLOCK_DROPPED, IRQ_BLOCK_DONE, what);
+            end
+            reg_read(ADDR_BLOCK_COUNT, counts_after);
+            if (counts_after[15:0] != counts_before[15:0] + 16'(moved) || counts_after[31:16] != counts_before[31:16] + 16'(!moved)) begin
+                fail($sformatf("%s: BLOCK_COUNT 0x%08x after 0x%08x, last beat %s", what, counts_after, counts_before, taken_word(moved)));
+            end
+            while (pwr_good) begin
+                @(negedge det_clk);
+            end
+        end
+    endtask
+
+    // MBIST against the end of a block's samples, and MBIST waiting for a running BIST
+    task automatic test_mbist_race();
+        real offset_cycles [0:4];
+        real last_edge;
+        real target;
+        real data_end;
+        int taken;
+        int job;
+        int ticket;
+        longint started;
+        longint reopened;
+        logic [31:0] status;
+        logic [31:0] events;
+        string what;
+        offset_cycles = '{4.0, 4.5, 5.0, 5.5, 6.0};
+        note("mbist_race: MBIST written 4 to 6 cycles before a block's last sample beat, and while a BIST runs");
+        configure(case_shift[STRONG], CFG_PWR_DEFAULT);
+        power_up();
+
+        // End the MBIST data phase a set time before the last sample beat moves
+        // The write starts on the hclk edge whose data phase ends nearest the target, since the
+        // clocks drift against each other and move that edge a little in each step.
+        foreach (offset_cycles[index]) begin
+            what = $sformatf("MBIST %.1f cycles before the last sample beat", offset_cycles[index]);
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            taken = samples_taken;
+            start_block(block_of(STRONG, 0), 0, job);
+            while (samples_taken - taken < SAMPLE_BEATS - 24) begin
+                @(negedge det_clk);
+            end
+            last_edge = $realtime - det_period_ns / 2.0 + (SAMPLE_BEATS - (samples_taken - taken)) * det_period_ns;
+            target = last_edge - offset_cycles[index] * det_period_ns;
+            @(negedge hclk);
+            while ($realtime + 3.0 * bus_period_ns < target) begin
+                @(negedge hclk);
+            end
+            bus_request(1'b1, ADDR_CMD, CMD_MBIST, 3'd2, OKAY, 1'b0, ticket);
+            bus_wait(ticket);
+            data_end = bus_done_time_slot[ticket % BUS_SLOTS] + bus_period_ns / 2.0 - 0.5;
+            wait_status(STATUS_CMD_PENDING, 0, 40, what);
+            if ((last_status & STATUS_MBIST_RUN) != 0) begin
+                fail($sformatf("%s: MBIST started with a block held", what));
+            end
+            wait_blocks(index + 1, 9000);
+            note($sformatf("%s: data phase ended %.2f cycles before the beat could move, which it did %.0f cycles later", what, (last_edge - data_end) / det_period_ns,
+                           (job_last_sample_time[job] - last_edge) / det_period_ns));
+            check_irq(IRQ_CMD_REJECTED | IRQ_BLOCK_DONE, IRQ_MBIST_END | IRQ_BLOCK_DROPPED, what);
+        end
+
+        // Write MBIST again while one runs, with a header held at the closed port
+        what = "MBIST written while a BIST runs, header on offer";
+        note(what);
+        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+        reg_write(ADDR_CMD, CMD_MBIST);
+        wait_status(STATUS_MBIST_RUN, STATUS_MBIST_RUN, 40, what);
+        started = cycle;
+        start_block(block_of(STRONG, 0), 0, job);
+        wait_cycles(100);
+        reg_write(ADDR_CMD, CMD_MBIST);
+        reg_check(ADDR_STATUS, STATUS_CMD_PENDING | STATUS_MBIST_RUN, STATUS_CMD_PENDING | STATUS_MBIST_RUN, {what, ": second command waits"});
+        while (smp_ready_rise <= started) begin
+            @(negedge det_clk);
+            if (cycle > started + 12000) begin
+                fail({what, ": the ports never reopened"});
+                finish_run();
+            end
+        end
+        reopened = smp_ready_rise;
+        wait_blocks(5 + 1, 16000);
+        reg_read(ADDR_IRQ_STATUS, events);
+        note($sformatf("%s: ports reopened at cycle %0d, header taken at %0d, second MBIST %s", what, reopened, job_first_sample[job],
+                       (events & IRQ_CMD_REJECTED) != 0 ? "rejected" : "accepted"));
+        if ((events & IRQ_CMD_REJECTED) != 0 && job_first_sample[job] > reopened + 2) begin
+            fail($sformatf("%s: second MBIST rejected, but the header moved %0d cycles after the ports reopened", what, job_first_sample[job] - reopened));
+        end
+        if ((events & IRQ_CMD_REJECTED) == 0 && job_first_sample[job] < reopened + 4000) begin
+            fail($sformatf("%s: second MBIST accepted with the header taken %0d cycles after the ports reopened", what, job_first_sample[job] - reopened));
+        end
+        reg_read(ADDR_STATUS, status);
+        if ((status & STATUS_MBIST_RUN) != 0) begin
+            fail($sformatf("%s: STATUS 0x%08x after the block", what, status));
+        end
+        check_counts(5 + 1, 0);
+    endtask
+
+    // Drop a block between passes, by PWR_DOWN or det_rst_n, with the decoder still sending its values
+    task automatic drop_realign_case(input int cut_pass, input bit by_reset, input int number);
+        int dropped;
+        int second;
+        int third;
+        int drops;
+        int done;
+        string what;
+        what = $sformatf("PWR_DOWN after pass %0d's last extrinsic beat", cut_pass);
+        if (by_reset) begin
+            what = $sformatf("det_rst_n after pass %0d's last extrinsic beat", cut_pass);
+        end
+        note(what);
+        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+        drops = decoder_drops;
+        done = blocks_done;
+
+        // Slow decoder for the cut block
+        if (cut_pass == 1) begin
+            gap_max[2] = 16;
+        end else begin
+            turnaround[3] = 300;
+        end
+        start_block(block_of(NOMINAL, number % 3), 0, dropped);
+        while (pass_end[dropped][cut_pass] == 0) begin
+            @(negedge det_clk);
+        end
+        if (by_reset) begin
+            @(posedge det_clk);
+            #1.3;
+            det_rst_n = 1'b0;
+            repeat (4) @(negedge det_clk);
+            #0.05;
+            det_rst_n = 1'b1;
+            repeat (4) @(negedge hclk);
+        end else begin
+            ext_exempt = 1'b1;
+            reg_write(ADDR_CMD, CMD_PWR_DOWN);
+            wait_power_state(STATE_OFF, 400, what);
+            ext_exempt = 1'b0;
+        end
+        if (pass_start[dropped][cut_pass + 1] != 0) begin
+            fail($sformatf("%s: bench: pass %0d started before the port closed", what, cut_pass + 1));
+        end
+        gap_max[2] = 0;
+        turnaround[3] = TURNAROUND;
+
+        // The decoder drops the partial block at the next block's ext_first
+        decoder_drop_expected = 1'b1;
+        power_up();
+        start_block(block_of(NOMINAL, (number + 1) % 3), 0, second);
+        start_block(block_of(NOMINAL, (number + 2) % 3), 0, third);
+        wait_blocks(done + 2, 16000);
+        if (decoder_drops != drops + 1) begin
+            fail($sformatf("%s: the decoder dropped %0d blocks, expected 1", what, decoder_drops - drops));
+        end
+        if (by_reset) begin
+            check_irq(IRQ_BLOCK_DONE, IRQ_BLOCK_DROPPED | IRQ_FRAME_ERR, what);
+        end else begin
+            check_irq(IRQ_BLOCK_DONE | IRQ_BLOCK_DROPPED, IRQ_FRAME_ERR, what);
+        end
+    endtask
+
+    task automatic test_drop_realign();
+        note("drop_realign: a block dropped between passes while the decoder sends its next pass, then two blocks bit-true");
+        configure(case_shift[NOMINAL], 32'h0400_0010);
+        power_up();
+        drop_realign_case(1, 1'b0, 0);
+        drop_realign_case(2, 1'b0, 1);
+        drop_realign_case(1, 1'b1, 2);
+        drop_realign_case(2, 1'b1, 0);
+    endtask
+
+    // Pulse hresetn for two hclk cycles, abandoning the transfers in flight, and release it after an hclk edge
+    task automatic pulse_bus_reset();
+        hresetn = 1'b0;
+        bus_hold = 1'b1;
+        bus_abort();
+        repeat (2) @(negedge hclk);
+        #0.05;
+        hresetn = 1'b1;
+        bus_hold = 1'b0;
+    endtask
+
+    // Pulse det_rst_n for one det_clk period
+    task automatic pulse_det_reset_short();
+        det_rst_n = 1'b0;
+        #(det_period_ns);
+        det_rst_n = 1'b1;
+    endtask
+
+    // Start a write and wait until a set time after its data phase ends
+    task automatic write_and_wait(input logic [11:0] address, input logic [31:0] data, input real delay_ns);
+        int ticket;
+        real data_end;
+        bus_request(1'b1, address, data, 3'd2, OKAY, 1'b0, ticket);
+        wait (bus_done_slot[ticket % BUS_SLOTS]);
+        data_end = bus_done_time_slot[ticket % BUS_SLOTS] + bus_period_ns / 2.0 - 0.5;
+        if (data_end + delay_ns > $realtime) begin
+            #(data_end + delay_ns - $realtime);
+        end
+    endtask
+
+    // Write PWR_DOWN while off and require its CMD_REJECTED within 1 us
+    task automatic check_rejected(input string what);
+        logic [31:0] data;
+        real deadline;
+        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+        reg_write(ADDR_CMD, CMD_PWR_DOWN);
+        deadline = $realtime + 1000.0;
+        reg_read(ADDR_IRQ_STATUS, data);
+        while ((data & IRQ_CMD_REJECTED) == 0) begin
+            if ($realtime > deadline) begin
+                fail($sformatf("%s: CMD_REJECTED not set 1 us after PWR_DOWN while off (IRQ_STATUS 0x%02x)", what, data));
+                return;
+            end
+            reg_read(ADDR_IRQ_STATUS, data);
+        end
+    endtask
+
+    // Run both clocks off their nominal ratio, so that the sweeps meet every phase
+    task automatic skew_clocks();
+        det_period_ns = 8.236;
+        bus_period_ns = 13.544;
+        note($sformatf("det_clk %.3f ns, hclk %.3f ns", det_period_ns, bus_period_ns));
+    endtask
+
+    // Bus reset across the configuration, command and status handshakes
+    task automatic test_handshake_resets_bus();
+        logic [31:0] data;
+        logic [31:0] status;
+        real delay;
+        string what;
+        note("handshake_resets_bus: hresetn across the configuration, command and status handshakes");
+        skew_clocks();
+        configure(32'h0000_0019, 32'h0400_0008);
+
+        // CFG_DET write with the domain on: the copy takes the old or the written word, never the defaults
+        power_up();
+        for (int step = 0; step < 60; step++) begin
+            delay = step * 0.7;
+            what = $sformatf("hresetn %.1f ns after a CFG_DET write with the domain on", delay);
+            reg_write(ADDR_CFG_PWR, 32'h0400_0008);
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, what);
+            reg_write(ADDR_CFG_DET, 32'h0000_0019);
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, what);
+            write_and_wait(ADDR_CFG_DET, 32'h0000_000A, delay);
+            pulse_bus_reset();
+            wait_cycles(40);
+            reg_write(ADDR_CMD, CMD_PWR_DOWN);
+            wait_power_state(STATE_OFF, 400, what);
+            reg_write(ADDR_CMD, CMD_PWR_UP);
+            wait_power_state(STATE_ON, 400, what);
+            check_ports_open(8);
+        end
+        power_off_wait("power-down after the CFG_DET sweep");
+
+        // CFG_PWR write with the domain off: GOOD_COUNT never returns to 64
+        for (int step = 0; step < 60; step++) begin
+            delay = step * 0.7;
+            what = $sformatf("hresetn %.1f ns after a CFG_PWR write with the domain off", delay);
+            reg_write(ADDR_CFG_PWR, 32'h0400_0008);
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, what);
+            write_and_wait(ADDR_CFG_PWR, 32'h0300_000C, delay);
+            pulse_bus_reset();
+            wait_cycles(40);
+            reg_write(ADDR_CMD, CMD_PWR_UP);
+            wait_power_state(STATE_ON, 400, what);
+            check_ports_open(8);
+            power_off_wait(what);
+        end
+        reg_write(ADDR_CFG_PWR, 32'h0400_0004);
+        wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "GOOD_COUNT 4");
+
+        // PWR_UP write: the reset never turns it into another command
+        for (int step = 0; step < 60; step++) begin
+            delay = step * 0.7;
+            what = $sformatf("hresetn %.1f ns after a PWR_UP write", delay);
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            write_and_wait(ADDR_CMD, CMD_PWR_UP, delay);
+            pulse_bus_reset();
+            #1000.0;
+            reg_read(ADDR_STATUS, status);
+            reg_read(ADDR_IRQ_STATUS, data);
+            if ((data & IRQ_CMD_REJECTED) != 0 || (status & STATUS_CMD_PENDING) != 0) begin
+                fail($sformatf("%s: IRQ_STATUS 0x%02x, STATUS 0x%08x", what, data, status));
+            end
+            if (status[1:0] == STATE_ON && (data & IRQ_PWR_ON) == 0) begin
+                fail($sformatf("%s: powered up without PWR_ON (IRQ_STATUS 0x%02x)", what, data));
+            end
+            power_off_wait(what);
+        end
+
+        // Status handshake: every event after the reset is seen
+        for (int step = 0; step < 100; step++) begin
+            delay = step * 1.4;
+            what = $sformatf("hresetn %.1f ns after a status transfer", delay);
+            check_rejected(what);
+            #(delay);
+            pulse_bus_reset();
+            check_rejected({what, ", first command after it"});
+            check_rejected({what, ", second command after it"});
+        end
+    endtask
+
+    // Detector reset across the status, command and configuration handshakes
+    task automatic test_handshake_resets_det();
+        logic [31:0] power;
+        real delay;
+        string what;
+        note("handshake_resets_det: det_rst_n across the status, command and configuration handshakes");
+        skew_clocks();
+        configure(CFG_DET_DEFAULT, 32'h0400_0004);
+
+        // Status handshake: one-cycle pulses 0.35 ns apart
+        for (int step = 0; step < 400; step++) begin
+            delay = step * 0.35;
+            what = $sformatf("det_rst_n %.2f ns after a status transfer", delay);
+            check_rejected(what);
+            #(delay);
+            pulse_det_reset_short();
+            for (int count = 0; count < 6; count++) begin
+                check_rejected($sformatf("%s, command %0d after it", what, count + 1));
+            end
+        end
+
+        // Command handshake: the command is taken or dropped, and later ones are delivered
+        for (int step = 0; step < 120; step++) begin
+            delay = step * 0.35;
+            what = $sformatf("det_rst_n %.2f ns after a PWR_DOWN write", delay);
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            write_and_wait(ADDR_CMD, CMD_PWR_DOWN, delay);
+            pulse_det_reset_short();
+            wait_status(STATUS_CMD_PENDING, 0, 80, what);
+            check_rejected({what, ", first command after it"});
+            check_rejected({what, ", second command after it"});
+        end
+
+        // Configuration handshake: the copy is reloaded, and a later load is delivered
+        for (int step = 0; step < 40; step++) begin
+            delay = step * 1.1;
+            power = (step % 2) ? 32'h0400_001E : 32'h0400_0004;
+            what = $sformatf("det_rst_n %.1f ns after a CFG_PWR write", delay);
+            write_and_wait(ADDR_CFG_PWR, power, delay);
+            pulse_det_reset_short();
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, what);
+            reg_write(ADDR_CMD, CMD_PWR_UP);
+            wait_power_state(STATE_ON, 400, what);
+            check_ports_open(power[15:0]);
+            power_off_wait(what);
+            power = power ^ 32'h0000_001A;
+            reg_write(ADDR_CFG_PWR, power);
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, {what, ", next load"});
+            reg_write(ADDR_CMD, CMD_PWR_UP);
+            wait_power_state(STATE_ON, 400, {what, ", next load"});
+            check_ports_open(power[15:0]);
+            power_off_wait({what, ", next load"});
+        end
+    endtask
+
     // Select the run
     task automatic main_sequence();
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -2145,11 +2987,11 @@ module falcon_siso_tb;
                 test_det_reset();
             end
             "bus_reset": begin
-                watchdog_cycles = 20000;
+                watchdog_cycles = 32000;
                 test_bus_reset();
             end
             "config": begin
-                watchdog_cycles = 20000;
+                watchdog_cycles = 40000;
                 test_config();
             end
             "powerdown": begin
@@ -2179,6 +3021,30 @@ module falcon_siso_tb;
             "interrupted": begin
                 watchdog_cycles = 20000;
                 test_interrupted();
+            end
+            "reset_edges": begin
+                watchdog_cycles = 50000;
+                test_reset_edges();
+            end
+            "shutdown_edges": begin
+                watchdog_cycles = 90000;
+                test_shutdown_edges();
+            end
+            "mbist_race": begin
+                watchdog_cycles = 60000;
+                test_mbist_race();
+            end
+            "drop_realign": begin
+                watchdog_cycles = 90000;
+                test_drop_realign();
+            end
+            "handshake_resets_bus": begin
+                watchdog_cycles = 200000;
+                test_handshake_resets_bus();
+            end
+            "handshake_resets_det": begin
+                watchdog_cycles = 400000;
+                test_handshake_resets_det();
             end
             default: begin
                 fail($sformatf("unknown test %s", test_name));

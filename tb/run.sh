@@ -3,6 +3,14 @@
 set -eu
 
 cd "$(dirname "$0")/.."
+design=$PWD/design.json
+
+# Run from the project root, also for a copy of the tree under build/ whose design.json names its files from there
+first=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["files"][0])' "$design")
+root=$(cd ../.. && pwd)
+if [ ! -f "$first" ] && [ -f "$root/$first" ]; then
+    cd "$root"
+fi
 build=${TB_BUILD_DIR:-build/tb}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 period=8.333
@@ -12,9 +20,9 @@ limit=120
 optimize=${OPTIMIZE:--O0}
 
 # Read the design's sources and runs
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+bench=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 
 # Take the macro models that sign-off uses, which wrap the kit's behavioural cores
 models=$(python3 -c 'import tomllib; print(" ".join(path for macro in tomllib.load(open("signoff/falcon_siso.toml", "rb"))["macro"] for path in macro["model"]))')
@@ -40,7 +48,12 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 \
 echo "built in $(( $(date +%s) - start )) s"
 
 # Run each plusargs entry with a time limit
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' >$build/runs.txt
+# RUNS_FILE names a list of plusargs entries, one a line, to run in place of design.json's.
+if [ -n "${RUNS_FILE:-}" ]; then
+    grep -v -e '^#' -e '^\s*$' "$RUNS_FILE" >$build/runs.txt
+else
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design" >$build/runs.txt
+fi
 passed=0
 failed=0
 total=0

@@ -13,13 +13,18 @@
     logic [35:0] sample_memory [0:MAX_BLOCKS*SAMPLE_BEATS-1];
     logic [27:0] apriori_memory [0:MAX_BLOCKS*3*APRIORI_BEATS-1];
     logic [15:0] extrinsic_memory [0:MAX_BLOCKS*4*EXTRINSIC_BEATS-1];
+    logic [15:0] clipped_memory [0:MAX_BLOCKS*4*EXTRINSIC_BEATS-1];
 
-    // Read one case of tests/cases and check that every line was there
+    // Read one case and check that every line was there
+    // The cases lie in tests/cases of the tree that the simulation runs in, or in the folder that +cases names.
     task automatic load_case();
         string folder;
+        string cases;
+        cases = "tests/cases/";
+        void'($value$plusargs("cases=%s", cases));
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("block=%d", case_block));
-        folder = {"tests/cases/", case_name, "/"};
+        folder = {cases, case_name, "/"};
         for (int index = 0; index < MAX_BLOCKS * SAMPLE_BEATS; index++) begin
             sample_memory[index] = '1;
         end
@@ -28,6 +33,7 @@
         end
         for (int index = 0; index < MAX_BLOCKS * 4 * EXTRINSIC_BEATS; index++) begin
             extrinsic_memory[index] = '1;
+            clipped_memory[index] = '1;
         end
         case_config[0] = '1;
         $readmemh({folder, "cfg.hex"}, case_config);
@@ -40,6 +46,7 @@
         $readmemh({folder, "smp.hex"}, sample_memory);
         $readmemh({folder, "apr.hex"}, apriori_memory);
         $readmemh({folder, "ext.hex"}, extrinsic_memory);
+        $readmemh({folder, "ext_clip.hex"}, clipped_memory);
         for (int index = 0; index < case_blocks * SAMPLE_BEATS; index++) begin
             if (sample_memory[index][35:33] != 3'd0) begin
                 fail($sformatf("case %s: smp.hex beat %0d missing", case_name, index));
@@ -57,6 +64,10 @@
                 fail($sformatf("case %s: ext.hex beat %0d missing", case_name, index));
                 finish_run();
             end
+            if (clipped_memory[index][15:12] != 4'd0) begin
+                fail($sformatf("case %s: ext_clip.hex beat %0d missing", case_name, index));
+                finish_run();
+            end
         end
         note($sformatf("case %s block %0d of %0d, BM_SHIFT %0d", case_name, case_block, case_blocks, case_shift));
     endtask
@@ -70,7 +81,10 @@
         return apriori_memory[(case_block * 3 + pass - 2) * APRIORI_BEATS + beat][23:0];
     endfunction
 
-    // Expected extrinsic beat of passes 1 to 4
-    function automatic logic [11:0] model_beat(input int pass, input int beat);
+    // Expected extrinsic beat of passes 1 to 4, with EXT_CLIP clear or set
+    function automatic logic [11:0] model_beat(input int pass, input int beat, input bit clip = 1'b0);
+        if (clip) begin
+            return clipped_memory[(case_block * 4 + pass - 1) * EXTRINSIC_BEATS + beat][11:0];
+        end
         return extrinsic_memory[(case_block * 4 + pass - 1) * EXTRINSIC_BEATS + beat][11:0];
     endfunction

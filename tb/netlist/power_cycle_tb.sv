@@ -17,6 +17,9 @@ module power_cycle_tb;
     // Cycles a pass may take from the end of the one before
     localparam int PASS_TIMEOUT = 2000;
 
+    // EXT_CLIP field of CFG_DET
+    localparam logic [31:0] CFG_DET_EXT_CLIP = 32'h10;
+
     // Switched rail, which follows pwr_good
     // While the rail is off, every net that a switched cell drives is forced unknown. When it returns,
     // every switched flop, latch and macro word starts unknown, or at 0 where its reset is held.
@@ -153,7 +156,7 @@ module power_cycle_tb;
         apriori_from = from;
     endtask
 
-    // Extrinsic sink, checked against the model on every pass
+    // Extrinsic sink, checked against the model with EXT_CLIP set on every pass
     bit expecting = 1'b0;
     int extrinsic_pass = 1;
     int extrinsic_index = 0;
@@ -170,12 +173,12 @@ module power_cycle_tb;
             end
             return;
         end
-        expected = model_beat(extrinsic_pass, extrinsic_index);
+        expected = model_beat(extrinsic_pass, extrinsic_index, 1'b1);
         if (ext_data !== expected || ext_first !== (extrinsic_index == 0) || ext_last !== (extrinsic_index == EXTRINSIC_BEATS - 1)) begin
             mismatches[extrinsic_pass] = mismatches[extrinsic_pass] + 1;
             if (mismatches[extrinsic_pass] <= 5) begin
-                fail($sformatf("pass %0d beat %0d: ext_data 0x%03x first %b last %b, model 0x%03x", extrinsic_pass, extrinsic_index,
-                               ext_data, ext_first, ext_last, expected));
+                fail($sformatf("pass %0d beat %0d: ext_data 0x%03x first %b last %b, model 0x%03x (0x%03x with EXT_CLIP clear)", extrinsic_pass,
+                               extrinsic_index, ext_data, ext_first, ext_last, expected, model_beat(extrinsic_pass, extrinsic_index)));
             end
         end
         extrinsic_index = extrinsic_index + 1;
@@ -266,6 +269,7 @@ module power_cycle_tb;
     initial begin : main
         longint started;
         logic [31:0] block_count;
+        int clipped;
         test_name = "power";
         cycle_limit = 12000;
         rail_off();
@@ -280,10 +284,21 @@ module power_cycle_tb;
         check_flops_known("after reset");
         note($sformatf("monitoring %0d outputs and %0d always-on flops", $bits(outputs), ALWAYS_ON_FLOPS));
 
-        // First power-up, and part of a block that power-down drops
-        if (case_shift != 11) begin
-            reg_write(ADDR_CFG_DET, case_shift);
+        // Set EXT_CLIP before the first power-up, and count the beats that it changes
+        clipped = 0;
+        for (int pass = 1; pass <= 4; pass++) begin
+            for (int beat = 0; beat < EXTRINSIC_BEATS; beat++) begin
+                clipped = clipped + int'(model_beat(pass, beat, 1'b1) != model_beat(pass, beat));
+            end
         end
+        note($sformatf("EXT_CLIP set: %0d of %0d beats of the block differ from the model with it clear", clipped, 4 * EXTRINSIC_BEATS));
+        if (clipped == 0) begin
+            fail("ext_clip.hex equals ext.hex for this block");
+        end
+        wait_status(STATUS_CFG_PENDING, 0, 40, "configuration reload after reset");
+        reg_write(ADDR_CFG_DET, case_shift | CFG_DET_EXT_CLIP);
+
+        // First power-up, and part of a block that power-down drops
         power_up();
         sample_index = 0;
         sample_end = DROPPED_BEATS;
@@ -310,8 +325,9 @@ module power_cycle_tb;
         queue_apriori(2, 0);
         apriori_index = -STALE_BEATS;
         reg_check(ADDR_STATUS, 0, STATUS_STATE, "STATUS while off");
-        reg_write(ADDR_CFG_DET, case_shift);
+        reg_write(ADDR_CFG_DET, case_shift | CFG_DET_EXT_CLIP);
         wait_status(STATUS_CFG_PENDING, 0, 40, "configuration load while off");
+        reg_check(ADDR_CFG_DET, case_shift | CFG_DET_EXT_CLIP, 32'hFFFF_FFFF, "CFG_DET while off");
         while (cycle < started + OFF_CYCLES) begin
             reg_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID while off");
             reg_check(ADDR_MBIST_RESULT, 0, 32'hFFFF_FFFF, "MBIST_RESULT while off");
@@ -348,7 +364,7 @@ module power_cycle_tb;
             note($sformatf("still unknown at the end: %s", output_names(unknown_outputs())));
         end
         for (int pass = 1; pass <= 4; pass++) begin
-            note($sformatf("pass %0d: %0d beats, %0d differ from the model", pass, EXTRINSIC_BEATS, mismatches[pass]));
+            note($sformatf("pass %0d: %0d beats, %0d differ from the model with EXT_CLIP set", pass, EXTRINSIC_BEATS, mismatches[pass]));
         end
         note($sformatf("unknowns: %0d output changes with an unknown output {%s}, %0d flop changes with an unknown always-on flop",
                        output_events, output_names(unknown_seen), flop_events));
