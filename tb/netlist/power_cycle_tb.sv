@@ -67,11 +67,38 @@ module power_cycle_tb;
         end
     endtask
 
+    // Registers without a reset that nothing reads before their first load
+    // The crossings' hold registers and the status snapshot are unknown from
+    // power-up until they first load, and must stay known from then on.
+    bit load_first [0:ALWAYS_ON_FLOPS-1];
+    bit loaded [0:ALWAYS_ON_FLOPS-1];
+
+    function automatic bit names_part(input string name, input string part);
+        for (int start = 0; start + part.len() <= name.len(); start++) begin
+            if (name.substr(start, start + part.len() - 1) == part) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    initial begin
+        for (int index = 0; index < ALWAYS_ON_FLOPS; index++) begin
+            load_first[index] = names_part(always_on_name(index), "src_hold") ||
+                                names_part(always_on_name(index), "u_pwr_seq.snapshot");
+        end
+    end
+
     task automatic check_flops_known(input string when);
+        for (int index = 0; index < ALWAYS_ON_FLOPS; index++) begin
+            if (!`UNKNOWN(always_on_q[index])) begin
+                loaded[index] = 1'b1;
+            end
+        end
         if (`UNKNOWN(always_on_q)) begin
             flop_events = flop_events + 1;
             for (int index = 0; index < ALWAYS_ON_FLOPS; index++) begin
-                if (`UNKNOWN(always_on_q[index]) && !flop_reported[index]) begin
+                if (`UNKNOWN(always_on_q[index]) && !flop_reported[index] && !(load_first[index] && !loaded[index])) begin
                     flop_reported[index] = 1'b1;
                     fail($sformatf("%s, rail %0s: always-on flop %s unknown", when, rail_on ? "on" : "off", always_on_name(index)));
                 end
@@ -102,9 +129,15 @@ module power_cycle_tb;
     longint pass_start [1:4] = '{0, 0, 0, 0};
     longint pass_end [1:4] = '{0, 0, 0, 0};
 
+    // Extrinsic progress
+    bit expecting = 1'b0;
+    int extrinsic_pass = 1;
+    int extrinsic_index = 0;
+
     // A-priori source (the LDPC stand-in)
     // Beats of a dropped pass, with apr_first low, wait at the port ahead of pass 2 from the off time on. The
-    // ingress must take and discard them after pass 1, and start the ring at the beat with apr_first high.
+    // ingress must take and discard them once the ports open, ahead of the block's first extrinsic beat, and
+    // start the ring at the beat with apr_first high.
     localparam int STALE_BEATS = 3;
     localparam int TURNAROUND = 38;
     int apriori_pass = 0;
@@ -123,7 +156,10 @@ module power_cycle_tb;
 
     // Record one a-priori beat
     task automatic take_apriori();
-        if (passes_done < apriori_pass - 1) begin
+        if (apriori_index < 0 && expecting && (extrinsic_pass > 1 || extrinsic_index > 0)) begin
+            fail($sformatf("stale a-priori beat %0d taken after the block's first extrinsic beat", apriori_index));
+        end
+        if (apriori_index >= 0 && passes_done < apriori_pass - 1) begin
             fail($sformatf("a-priori beat %0d of pass %0d taken before the last extrinsic beat of pass %0d", apriori_index,
                            apriori_pass, apriori_pass - 1));
         end
@@ -157,9 +193,6 @@ module power_cycle_tb;
     endtask
 
     // Extrinsic sink, checked against the model with EXT_CLIP set on every pass
-    bit expecting = 1'b0;
-    int extrinsic_pass = 1;
-    int extrinsic_index = 0;
     int mismatches [1:4] = '{0, 0, 0, 0};
     int stray_beats = 0;
 
@@ -174,7 +207,7 @@ module power_cycle_tb;
             return;
         end
         expected = model_beat(extrinsic_pass, extrinsic_index, 1'b1);
-        if (ext_data !== expected || ext_first !== (extrinsic_index == 0) || ext_last !== (extrinsic_index == EXTRINSIC_BEATS - 1)) begin
+        if (ext_data !== expected || ext_first !== (extrinsic_index == 0 && extrinsic_pass == 1) || ext_last !== (extrinsic_index == EXTRINSIC_BEATS - 1)) begin
             mismatches[extrinsic_pass] = mismatches[extrinsic_pass] + 1;
             if (mismatches[extrinsic_pass] <= 5) begin
                 fail($sformatf("pass %0d beat %0d: ext_data 0x%03x first %b last %b, model 0x%03x (0x%03x with EXT_CLIP clear)", extrinsic_pass,
@@ -229,7 +262,8 @@ module power_cycle_tb;
         end else begin
             smp_valid = 1'b0;
         end
-        if (apriori_pass != 0 && (apriori_index != 0 || cycle >= apriori_from)) begin
+        // Offer the block's own beats only once its first extrinsic beat has been taken
+        if (apriori_pass != 0 && (apriori_index < 0 || (extrinsic_pass > 1 || extrinsic_index > 0) && (apriori_index != 0 || cycle >= apriori_from))) begin
             apriori = offered_apriori();
             apr_valid = 1'b1;
             apr_first = apriori[24];
