@@ -41,7 +41,7 @@ place: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/4_place.png
 cts: $(BUILD_DIR)/5_cts.odb
 groute: $(BUILD_DIR)/6_groute.odb
 route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/6_eco2.odb
+eco: $(BUILD_DIR)/6_eco3.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef
 gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.png $(BUILD_DIR)/6_final_units.png
 
@@ -102,6 +102,9 @@ $(BUILD_DIR)/6_eco.inputs: FORCE
 $(BUILD_DIR)/6_eco2.inputs: FORCE
 	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS) second pass)
 
+$(BUILD_DIR)/6_eco3.inputs: FORCE
+	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS) third pass)
+
 $(BUILD_DIR)/6_final.inputs: FORCE
 	$(call record,$(FINAL_INPUTS),)
 
@@ -142,7 +145,13 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco.inputs
 $(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco2.inputs
 	$(call stage,6_eco2,ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco2.odb $(BUILD_DIR)/6_final.inputs
+# Repair a third time on the second pass's extraction
+# In run 29 the second pass left one endpoint at -0.03 ns once its skew and
+# hold buffers were routed; the third pass takes such last misses.
+$(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(BUILD_DIR)/6_eco3.inputs
+	$(call stage,6_eco3,ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco3.odb $(BUILD_DIR)/6_final.inputs
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
