@@ -69,6 +69,7 @@ REPAIR_INPUTS    := flow/cts_repair.tcl flow/common.tcl $(SDC_INPUTS)
 GROUTE_INPUTS    := flow/groute.tcl flow/common.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     := flow/route.tcl flow/common.tcl
 ECO_INPUTS       := flow/eco.tcl flow/eco_bounds.tcl flow/common.tcl $(SDC_INPUTS)
+REROUTE_INPUTS   := flow/reroute.tcl flow/common.tcl
 FINAL_INPUTS     := flow/final.tcl flow/common.tcl $(SDC_INPUTS)
 
 # Flow stages
@@ -104,6 +105,9 @@ $(BUILD_DIR)/6_eco2.inputs: FORCE
 
 $(BUILD_DIR)/6_eco3.inputs: FORCE
 	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS) third pass)
+
+$(BUILD_DIR)/6_reroute.inputs: FORCE
+	$(call record,$(REROUTE_INPUTS),$(NUM_THREADS))
 
 $(BUILD_DIR)/6_final.inputs: FORCE
 	$(call record,$(FINAL_INPUTS),)
@@ -151,7 +155,11 @@ $(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco2.inputs
 $(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(BUILD_DIR)/6_eco3.inputs
 	$(call stage,6_eco3,ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_eco3.odb $(BUILD_DIR)/6_final.inputs
+# Route again each net that the extraction splits
+$(BUILD_DIR)/6_reroute.odb: $(BUILD_DIR)/6_eco3.odb $(BUILD_DIR)/6_reroute.inputs
+	$(call stage,6_reroute,$(OPENROAD) flow/reroute.tcl)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_reroute.odb $(BUILD_DIR)/6_final.inputs
 	$(call stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_corner_libraries
-read_db $build_dir/6_eco3.odb
+read_db $build_dir/6_reroute.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

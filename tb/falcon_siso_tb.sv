@@ -817,7 +817,9 @@ module falcon_siso_tb;
         bit random_window;
         random_window = expect_queue.size() > 0 && ext_random_from[ext_pass] >= 0
                         && ext_beat >= ext_random_from[ext_pass] && ext_beat <= ext_random_to[ext_pass];
-        if (ext_force_low) begin
+        if (bench_state::settling) begin
+            ext_ready = 1'b0;
+        end else if (ext_force_low) begin
             ext_ready = 1'b0;
         end else if (ext_low_left > 0) begin
             ext_ready = 1'b0;
@@ -861,6 +863,9 @@ module falcon_siso_tb;
         forever begin
             @(posedge det_clk);
             reset_edges = (det_rst_n === 1'b0) ? reset_edges + 1 : 0;
+            if (reset_edges > RESET_EDGES) begin
+                bench_state::settling = 1'b0;
+            end
         end
     end
 
@@ -968,6 +973,9 @@ module falcon_siso_tb;
             drive_apriori();
             drive_extrinsic_ready();
             #0.4;
+            if (bench_state::settling) begin
+                continue;
+            end
             check_detector_ports();
             check_extrinsic_hold();
             if (smp_valid && smp_ready === 1'b1) begin

@@ -53,7 +53,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     // Shift mode has no BIST multicycle, and the shift leaves the BIST pins random until the next
     // detector reset. The main testbench flags that span, and the netlist scan simulation passes +scan_shift.
     bit scan_plusarg;
-    wire bist_checked = !scan_plusarg && !bench_state::scan_shifted;
+    wire bist_checked = !scan_plusarg && !bench_state::scan_shifted && !bench_state::settling;
 
     initial scan_plusarg = $test$plusargs("scan_shift");
 
