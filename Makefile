@@ -69,6 +69,7 @@ REPAIR_INPUTS    := flow/cts_repair.tcl flow/common.tcl $(SDC_INPUTS)
 GROUTE_INPUTS    := flow/groute.tcl flow/common.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     := flow/route.tcl flow/common.tcl
 ECO_INPUTS       := flow/eco.tcl flow/eco_bounds.tcl flow/common.tcl $(SDC_INPUTS)
+RESIZE_INPUTS    := flow/eco_resize.tcl flow/common.tcl $(SDC_INPUTS)
 REROUTE_INPUTS   := flow/reroute.tcl flow/common.tcl
 FINAL_INPUTS     := flow/final.tcl flow/common.tcl $(SDC_INPUTS)
 
@@ -104,7 +105,7 @@ $(BUILD_DIR)/6_eco2.inputs: FORCE
 	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS) second pass)
 
 $(BUILD_DIR)/6_eco3.inputs: FORCE
-	$(call record,$(ECO_INPUTS),$(NUM_THREADS) $(ECO_ROUTE_ITERATIONS) third pass)
+	$(call record,$(RESIZE_INPUTS),$(NUM_THREADS))
 
 $(BUILD_DIR)/6_reroute.inputs: FORCE
 	$(call record,$(REROUTE_INPUTS),$(NUM_THREADS))
@@ -149,11 +150,9 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco.inputs
 $(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco2.inputs
 	$(call stage,6_eco2,ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) flow/eco.tcl)
 
-# Repair a third time on the second pass's extraction
-# In run 29 the second pass left one endpoint at -0.03 ns once its skew and
-# hold buffers were routed; the third pass takes such last misses.
+# Strengthen the registers that launch the last setup misses
 $(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(BUILD_DIR)/6_eco3.inputs
-	$(call stage,6_eco3,ECO_INPUT=6_eco2 ECO_OUTPUT=6_eco3 $(OPENROAD) flow/eco.tcl)
+	$(call stage,6_eco3,$(OPENROAD) flow/eco_resize.tcl)
 
 # Route again each net that the extraction splits
 $(BUILD_DIR)/6_reroute.odb: $(BUILD_DIR)/6_eco3.odb $(BUILD_DIR)/6_reroute.inputs
