@@ -141,6 +141,10 @@ reason = "the layout flow swaps in scan flops and stitches the ten chains, and t
 # Inputs that the design does not read
 # AHB-Lite's htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE,
 # BUSY), and the slave takes BUSY as IDLE, so htrans[0] is never needed.
+[[retimed]]
+registers = ["u_aon.u_command_sync.u_acknowledge_sync.*", "u_aon.u_cfg_sync.u_acknowledge_sync.*", "u_aon.u_status_sync.u_acknowledge_sync.*"]
+reason = "each acknowledge synchroniser resets to 1 in the RTL, and its reset is tied off only at the handshake's instance, so synthesis maps its two stages onto reset-to-0 flops with inverters at D and Q and they hold the inverted value; the outputs are proved equal to the RTL, and equiv proves the final netlist equal to the synthesised one"
+
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
