@@ -30,7 +30,11 @@ proc find_root {parents node} {
     return $node
 }
 
-proc split_nets {spef} {
+proc split_nets {spef {detached_var ""}} {
+    if {$detached_var ne ""} {
+        upvar $detached_var detached
+    }
+    set detached [dict create]
     set names [dict create]
     set split {}
     set section ""
@@ -44,6 +48,7 @@ proc split_nets {spef} {
         } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
             set section net
             set pins {}
+            set driver ""
             set parents [dict create]
         } elseif {$net eq ""} {
             continue
@@ -52,11 +57,22 @@ proc split_nets {spef} {
         } elseif {$line eq "*END"} {
             set roots [lsort -unique [lmap pin $pins {find_root $parents $pin}]]
             if {[llength $pins] > 1 && [llength $roots] > 1} {
-                lappend split [string map {\\ ""} [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]]
+                set name [string map {\\ ""} [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]]
+                lappend split $name
+                set driver_root [find_root $parents $driver]
+                foreach pin $pins {
+                    if {[find_root $parents $pin] ne $driver_root && [regexp {^(\*\d+):(\S+)$} $pin -> index mterm]} {
+                        set inst [string map {\\ ""} [expr {[dict exists $names $index] ? [dict get $names $index] : $index}]]
+                        dict lappend detached $name [list $inst $mterm]
+                    }
+                }
             }
             set net ""
-        } elseif {$section eq "*CONN" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
+        } elseif {$section eq "*CONN" && [regexp {^\*[IP] (\S+) (\S)} $line -> pin direction]} {
             lappend pins $pin
+            if {$direction eq "O"} {
+                set driver $pin
+            }
         } elseif {$section eq "*RES" && [regexp {^\d+ (\S+) (\S+) } $line -> from to]} {
             set from [find_root $parents $from]
             set to [find_root $parents $to]
@@ -71,7 +87,7 @@ proc split_nets {spef} {
 
 # Find the split nets of the repaired database
 extract_in_child 6_eco3
-set split [split_nets $build_dir/6_eco3_check.spef]
+set split [split_nets $build_dir/6_eco3_check.spef detached]
 puts "Reroute: [llength $split] nets split by the extraction: $split"
 
 read_corner_libraries
@@ -79,17 +95,62 @@ read_db $build_dir/6_eco3.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+proc find_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "Reroute: net $name of the extraction is not in the database"
+    }
+    return $net
+}
+
 # Route each split net again
-if {[llength $split] > 0} {
+# Routing the same net again gives the same wires, so the detached pins of a
+# spare group's tie net move to the group's tie net with the fewest loads,
+# which ties them low as before, and both nets are routed again. Run 29's
+# u_core.spare_g20_tie_0 stayed split after a plain second routing.
+set reroute {}
+foreach name $split {
+    set net [find_net $block $name]
+    lappend reroute $net
+    if {![regexp {^(.*\.spare_g\d+_tie_)\d+$} $name -> prefix] || ![dict exists $detached $name]} {
+        continue
+    }
+    set target "NULL"
+    foreach sibling [$block getNets] {
+        set sibling_name [$sibling getName]
+        if {$sibling eq $net || ![string match ${prefix}* $sibling_name] ||
+            ![regexp {^\d+$} [string range $sibling_name [string length $prefix] end]]} {
+            continue
+        }
+        if {$target eq "NULL" || [llength [$sibling getITerms]] < [llength [$target getITerms]]} {
+            set target $sibling
+        }
+    }
+    if {$target eq "NULL"} {
+        error "Reroute: no other tie net of the group of $name"
+    }
+    foreach pin [dict get $detached $name] {
+        lassign $pin inst_name mterm_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm_name]}]
+        if {$iterm eq "NULL"} {
+            error "Reroute: pin $inst_name/$mterm_name of $name is not in the database"
+        }
+        $iterm disconnect
+        $iterm connect $target
+        puts "Reroute: $inst_name/$mterm_name moved from $name to [$target getName]"
+    }
+    lappend reroute $target
+}
+if {[llength $reroute] > 0} {
     global_route -start_incremental
-    foreach name $split {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "Reroute: net $name of the extraction is not in the database"
-        }
+    foreach net [lsort -unique $reroute] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
