@@ -142,8 +142,16 @@ foreach name $split {
         if {$iterm eq "NULL"} {
             error "Reroute: pin $inst_name/$mterm_name of $name is not in the database"
         }
+        # The spares and their tie nets are dont_touch, so the mark is lifted for the move alone
+        set marks [list [$inst isDoNotTouch] [$net isDoNotTouch] [$target isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $target setDoNotTouch 0
         $iterm disconnect
         $iterm connect $target
+        $inst setDoNotTouch [lindex $marks 0]
+        $net setDoNotTouch [lindex $marks 1]
+        $target setDoNotTouch [lindex $marks 2]
         puts "Reroute: $inst_name/$mterm_name moved from $name to [$target getName]"
     }
     lappend reroute $target
