@@ -65,7 +65,14 @@ First review
      - high
      - ``det_clk`` configuration copy loaded at block boundaries through a
        handshake and reset only by ``det_rst_n``; commands as handshakes.
-     - ``config`` and ``bus_reset``.
+       Each handshake holds its data on the source side, which no reset
+       reaches, so a transfer in flight completes with the written value
+       through a source reset; a destination reset sets the acknowledge and
+       the synchronised request to 1, so a stale request is never taken and
+       no acknowledge answers a later request.
+     - ``config`` and ``bus_reset``; ``handshake_resets_bus`` and
+       ``handshake_resets_det`` assert each reset at a few hundred phases
+       across each handshake, with the clocks off their nominal ratio.
    * - 5
      - Scan unloads through closed clamps, and a 1 shifted through the
        sequencer can close the clamps or drop ``pwr_en``.
@@ -143,9 +150,16 @@ Second review
        of a pass: the decoder still holds a-priori beat 301 of the dropped
        block, and its partial extrinsics run into the next block.
      - high
-     - First-beat markers on both streams (``apr_first``, ``ext_first``).
-       After a reset the a-priori ingress discards beats until a marked one.
-     - ``det_reset`` and ``powerdown``.
+     - ``ext_first`` marks only a block's first beat, and ``ext_last`` every
+       pass's last, so a decoder drops its partial block whenever
+       ``ext_first`` comes before the fourth ``ext_last``, also after a drop
+       between passes. After a reset or power-up the a-priori ingress takes
+       and discards every beat until the next block's first extrinsic beat
+       has been accepted, and then keeps the first beat with ``apr_first``.
+     - ``det_reset`` and ``powerdown``; ``drop_realign`` drops a block after
+       a pass's last extrinsic beat with the next a-priori beat held on
+       offer, and between passes with the decoder slow, by ``PWR_DOWN`` and
+       by ``det_rst_n``, and checks the next blocks bit-true.
    * - 12
      - During power-up the ingress takes a beat while the clamp still shows
        ready low, so the sender sends it again.
@@ -159,9 +173,12 @@ Second review
        copy in disagreement.
      - medium
      - The copy is reloaded after ``det_rst_n`` before any command; it is
-       never loaded because of ``hresetn``; readback after each reset is
-       specified in the interface document.
-     - ``det_reset`` and ``bus_reset``.
+       never loaded because of ``hresetn``, and a load in flight completes
+       with the written value; readback after each reset is specified in the
+       interface document.
+     - ``det_reset`` and ``bus_reset``; ``handshake_resets_bus`` asserts
+       ``hresetn`` across a configuration load and a command at a few
+       hundred phases.
    * - 14
      - A pass that starts before the previous one has drained can deadlock
        with the decoder, whose a-priori values need the last extrinsics.
@@ -190,7 +207,7 @@ Later findings
        plan's 9-bit margin does not hold.
      - high
      - Bound derived with three steps; channel terms clamped to
-       ``M`` = 7 at ``SM_W`` = 9 (23 at 10).
+       ``M`` = 5 at ``SM_W`` = 9 (15 at 10).
      - Reference model: trellis reachability and spread checks on every
        step of every case.
    * - 16
@@ -466,3 +483,77 @@ release 1.2 run record is ``runs/r26_release_1_2.rst``.
        register's spare flop to it, with the reason.
      - ECO sign-off ``crossings`` (12 of 12 items) and ``slack`` (63 of
        63) in every mode, run 26.
+
+Release 1.2 faults
+------------------
+
+Release 1.2 failed the cases below on legal input. Release 1.3 mends each
+cause, and each case has a bench run that fails on release 1.2 and passes on
+release 1.3. These runs are listed in ``tb/fault_runs.txt`` and run beside
+sign-off's twelve (``make bench-faults``). Rows 4, 11 and 13 above cover the
+crossings and the LDPC streams.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A reset of a handshake's source side withdrew a request that the
+       destination's synchroniser already held. The destination took the
+       reset values (``BM_SHIFT`` 11 after ``hresetn``, command 000), and
+       its acknowledge then answered the source's next request, so events
+       (``CMD_REJECTED`` after a one-cycle ``det_rst_n``) and commands were
+       lost.
+     - high
+     - See rows 4 and 13: the source side holds its data and has no reset,
+       a destination reset sets the acknowledge and the synchronised
+       request to 1, and the event flags clear only while both resets are
+       asserted.
+     - ``handshake_resets_bus`` and ``handshake_resets_det``, with
+       ``det_clk`` at 8.236 ns and ``hclk`` at 13.544 ns.
+   * - F2
+     - After a drop, the a-priori ingress kept a stale beat with
+       ``apr_first`` as beat 0 of the next block's pass 2, and a drop
+       between two passes left the decoder counting the next block's first
+       pass as the dropped block's next pass.
+     - high
+     - See row 11: ``ext_first`` marks only a block's first beat, and after
+       a reset the ingress discards every beat until that beat has moved.
+     - ``drop_realign``.
+   * - F3
+     - ``MBIST`` was accepted in the cycle after a block's last sample beat
+       moved, or with a header taken as the ports closed, because
+       ``core_busy`` was registered and left out the completing buffer and
+       the skid buffer. The block's first pass then ran with the BIST.
+     - high
+     - ``core_busy`` is the current state and covers the completing buffer,
+       both skid buffers and the extrinsic pipeline; ready falls with
+       ``port_en``.
+     - ``mbist_race``: the command 3.6 to 6.3 cycles before the last sample
+       beat, and a second ``MBIST`` waiting while a header is on offer.
+   * - F4
+     - A beat taken as the ports closed for ``PWR_DOWN`` was lost without
+       ``FRAME_ERR`` or a drop, and a block whose last extrinsic beat moved
+       as the rail failed counted as done and dropped, or as dropped alone.
+     - high
+     - The drain lasts at least two cycles; the always-on domain sees the
+       block's last beat move at the port, and a block counts as dropped
+       only while it is held and that beat has not moved.
+     - ``shutdown_edges``: 40 timings of ``PWR_DOWN`` against the ports
+       opening, and ``ext_ready`` rising 0 to 3 cycles after ``pwr_good``
+       falls.
+   * - F5
+     - ``det_rst_n`` cleared the sequencer and the clamps at once, so the
+       streaming outputs changed inside the neighbours' setup and hold
+       window.
+     - high
+     - The reset synchroniser carries the assertion to the ``det_clk``
+       registers on an edge.
+     - ``reset_edges``: ``det_rst_n`` 0.15 to 7.6 ns before an edge with
+       beats moving on every port; a monitor fails on any change of a
+       streaming output away from a rising ``det_clk`` edge.

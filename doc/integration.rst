@@ -10,9 +10,9 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is signed off: run 20b's sign-off passed, and so did the release
-run on its results (``runs/r20_signoff_timing.rst``). Figures below name
-the run that made them.
+The block is signed off: release 1.3, run 29c, passed sign-off, and so
+did the release run on its results (``runs/r29_release_1_3.rst``). Figures below
+name the run that made them.
 
 Releases
 --------
@@ -34,11 +34,18 @@ Releases
      - commit ce25f41, on release 1.1's final database, on the metal layers
        alone (run 28)
      - the ``EXT_CLIP`` field of ``CFG_DET``
+   * - 1.3
+     - commit 34c7a32, laid out anew from its RTL (runs 29 and 29c)
+     - ``EXT_CLIP`` in the RTL, and the mends of release 1.2's faults at
+       resets, drops and port races (see the design review's Release 1.2
+       faults)
 
-Releases 1.0 and 1.1 stay signed off, and each still builds from a checkout
-of its own commit. Release 1.2 keeps release 1.1's cells, their places, the
-ports, the pins and the outline, and changes only wires on the signal
-layers.
+Releases 1.0 to 1.2 stay signed off, and each still builds from a checkout
+of its own commit. Release 1.3 keeps the ports, pins, port budgets, outline,
+floorplan and spare groups of release 1.1, and its behaviour at the ports
+changes only where the interface says so: ``ext_first`` marks a block's
+first beat, the a-priori port discards beats after a reset until that beat
+has moved, and ``det_rst_n`` acts on ``det_clk`` edges.
 
 Hand-off views
 --------------
@@ -79,166 +86,104 @@ the final routed database. The project's own check,
 
 The IR maps are not in this folder. See IR maps below.
 
-Release 1.2's views have the same names. ``make metal-eco`` writes all of
-them (GDS, abstract, netlists, parasitics, constraints, timing models and
-UPF) from the ECO's final database into ``build/falcon_siso_eco/handoff/``.
-
 Spare cells
 -----------
 
-The block holds 83 groups of spare cells for a later change on the metal
-layers alone, 1,494 logic cells and 498 tie cells in all. Each group has two
+The block holds 78 groups of spare cells for a later change on the metal
+layers alone, 1,404 logic cells and 468 tie cells in all (run 29). Each group has two
 inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an XNOR2,
 two MUX2, an AOI21, an OAI21, three scan flops with reset
 (``sg13g2_sdfrbpq_1``) and six tie-low cells. Every input is tied low and
 every output is open, and no spare is in a scan chain. A change must use
 the spares of the domain whose logic it changes, because each group sits on
 its own domain's rail. The specification gives the group's make-up and
-what one change can draw on. Release 1.2 uses 28 gates and 3 flops of them
-(see Spares of release 1.2), and its three flops join scan chains.
+what one change can draw on. Release 1.3 uses none of them.
 
-The list gives each group's centre as placement set it in run 22 and
-again in run 25 (release 1.1), in um
-from the die's lower left corner. The cells of a group lie within about
+The list gives each group's centre as placement set it in run 29
+(release 1.3), in um from the die's lower left corner. The cells of a group lie within about
 40 um of it.
 
 .. csv-table::
    :header: "cells", "domain", "placed for", "x", "y"
 
-   ``u_aon.spare_g00_*``, always-on, column, 87.4, 609.3
-   ``u_aon.spare_g01_*``, always-on, north strip, 782.2, 1126.4
-   ``u_aon.spare_g02_*``, always-on, south strip, 585.3, 11.3
-   ``u_core.spare_g03_*``, switched, u_core registers, 2122.6, 433.0
-   ``u_core.spare_g04_*``, switched, u_bm_unit, 1250.4, 776.3
-   ``u_core.spare_g05_*``, switched, u_bm_unit, 1481.1, 768.5
-   ``u_core.spare_g06_*``, switched, u_bm_unit, 1648.8, 771.1
-   ``u_core.spare_g07_*``, switched, u_bm_unit, 1813.0, 563.7
-   ``u_core.spare_g08_*``, switched, u_bm_unit, 1948.0, 779.6
-   ``u_core.spare_g09_*``, switched, u_bm_unit, 2100.2, 772.3
-   ``u_core.spare_g10_*``, switched, u_bm_unit, 2255.5, 749.3
-   ``u_core.spare_g11_*``, switched, u_bm_unit, 2401.5, 781.0
-   ``u_core.spare_g12_*``, switched, u_bm_unit, 2666.6, 802.4
-   ``u_core.spare_g13_*``, switched, u_bm_unit, 2843.1, 794.9
-   ``u_core.spare_g14_*``, switched, u_bm_unit, 3032.2, 770.1
-   ``u_core.spare_g15_*``, switched, u_bm_unit, 3229.4, 792.7
-   ``u_core.spare_g16_*``, switched, u_bm_unit, 3434.9, 801.4
-   ``u_core.spare_g17_*``, switched, u_bm_unit, 3747.2, 804.2
-   ``u_core.spare_g18_*``, switched, u_bm_unit, 4109.9, 801.0
-   ``u_core.spare_g19_*``, switched, u_bm_unit, 4327.7, 790.9
-   ``u_core.spare_g20_*``, switched, u_bwd_array, 999.9, 332.0
-   ``u_core.spare_g21_*``, switched, u_bwd_array, 1227.5, 332.2
-   ``u_core.spare_g22_*``, switched, u_bwd_array, 1402.1, 330.1
-   ``u_core.spare_g23_*``, switched, u_bwd_array, 1571.7, 320.7
-   ``u_core.spare_g24_*``, switched, u_bwd_array, 1767.6, 322.1
-   ``u_core.spare_g25_*``, switched, u_bwd_array, 1968.9, 299.5
-   ``u_core.spare_g26_*``, switched, u_cross_unit, 1014.5, 494.3
-   ``u_core.spare_g27_*``, switched, u_ext_unit, 2298.6, 288.2
-   ``u_core.spare_g28_*``, switched, u_ext_unit, 2499.2, 334.0
-   ``u_core.spare_g29_*``, switched, u_ext_unit, 2669.7, 336.1
-   ``u_core.spare_g30_*``, switched, u_ext_unit, 2848.7, 336.2
-   ``u_core.spare_g31_*``, switched, u_ext_unit, 3028.2, 321.3
-   ``u_core.spare_g32_*``, switched, u_ext_unit, 3223.2, 326.5
-   ``u_core.spare_g33_*``, switched, u_ext_unit, 3457.1, 299.4
-   ``u_core.spare_g34_*``, switched, u_ext_unit, 3686.1, 296.1
-   ``u_core.spare_g35_*``, switched, u_ext_unit, 4036.5, 258.9
-   ``u_core.spare_g36_*``, switched, u_fwd_array, 3517.0, 465.2
-   ``u_core.spare_g37_*``, switched, u_fwd_array, 3795.6, 449.7
-   ``u_core.spare_g38_*``, switched, u_fwd_array, 4024.3, 448.5
-   ``u_core.spare_g39_*``, switched, u_fwd_array, 4198.7, 468.0
-   ``u_core.spare_g40_*``, switched, u_fwd_array, 4317.6, 482.2
-   ``u_core.spare_g41_*``, switched, u_fwd_array, 4423.5, 487.4
-   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 741.5, 383.0
-   ``u_core.spare_g43_*``, switched, u_smp_ingress, 1176.6, 876.8
-   ``u_core.spare_g44_*``, switched, reach of registers, 308.7, 914.2
-   ``u_core.spare_g45_*``, switched, reach of registers, 256.6, 171.5
-   ``u_core.spare_g46_*``, switched, reach of registers, 776.3, 867.8
-   ``u_core.spare_g47_*``, switched, reach of registers, 1777.3, 1128.5
-   ``u_core.spare_g48_*``, switched, reach of registers, 233.9, 481.9
-   ``u_core.spare_g49_*``, switched, reach of registers, 2096.7, 1129.1
-   ``u_core.spare_g50_*``, switched, reach of registers, 1418.5, 1128.7
-   ``u_core.spare_g51_*``, switched, reach of registers, 901.8, 171.5
-   ``u_core.spare_g52_*``, switched, reach of registers, 2581.1, 171.5
-   ``u_core.spare_g53_*``, switched, reach of registers, 3324.2, 171.5
-   ``u_core.spare_g54_*``, switched, reach of registers, 1765.0, 22.7
-   ``u_core.spare_g55_*``, switched, reach of registers, 514.0, 494.0
-   ``u_core.spare_g56_*``, switched, reach of registers, 534.1, 237.5
-   ``u_core.spare_g57_*``, switched, reach of registers, 544.8, 809.0
-   ``u_core.spare_g58_*``, switched, reach of registers, 2536.2, 544.6
-   ``u_core.spare_g59_*``, switched, reach of registers, 1216.5, 1128.5
-   ``u_core.spare_g60_*``, switched, reach of registers, 3123.0, 549.5
-   ``u_core.spare_g61_*``, switched, reach of registers, 2845.5, 555.6
-   ``u_core.spare_g62_*``, switched, reach of registers, 1281.7, 540.9
-   ``u_core.spare_g63_*``, switched, reach of registers, 1535.9, 528.1
-   ``u_core.spare_g64_*``, switched, reach of registers, 4245.8, 276.6
-   ``u_core.spare_g65_*``, switched, reach of registers, 2303.1, 558.1
-   ``u_core.spare_g66_*``, switched, reach of registers, 981.8, 862.4
-   ``u_core.spare_g67_*``, switched, reach of registers, 3932.1, 914.2
-   ``u_core.spare_g68_*``, switched, reach of registers, 795.0, 577.8
-   ``u_core.spare_g69_*``, switched, reach of registers, 3324.3, 566.2
-   ``u_core.spare_g70_*``, switched, reach of registers, 1792.1, 914.2
-   ``u_core.spare_g71_*``, switched, reach of registers, 3845.6, 171.5
-   ``u_core.spare_g72_*``, switched, reach of registers, 2124.4, 179.5
-   ``u_core.spare_g73_*``, switched, reach of registers, 4461.6, 302.1
-   ``u_core.spare_g74_*``, switched, reach of registers, 1108.8, 171.5
-   ``u_core.spare_g75_*``, switched, reach of registers, 3588.6, 914.2
-   ``u_core.spare_g76_*``, switched, reach of registers, 707.3, 171.5
-   ``u_core.spare_g77_*``, switched, reach of registers, 2013.1, 577.8
-   ``u_core.spare_g78_*``, switched, reach of registers, 1369.4, 914.2
-   ``u_core.spare_g79_*``, switched, reach of registers, 3659.0, 577.8
-   ``u_core.spare_g80_*``, switched, reach of registers, 2775.6, 171.5
-   ``u_aon.spare_g81_*``, always-on, reach of registers, 58.1, 403.5
-   ``u_aon.spare_g82_*``, always-on, reach of registers, 90.2, 836.5
-
-Spares of release 1.2
-~~~~~~~~~~~~~~~~~~~~~
-
-The table lists the spares that ``EXT_CLIP`` uses. The three flops are named,
-and the gates are counted by type. The specification's Release 1.2 section
-gives what each one does.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spares
-     - use
-     - domain
-     - clock
-     - scan chain
-   * - ``u_aon.spare_g00_dff_0``
-     - ``EXT_CLIP`` bus register
-     - always-on
-     - ``hclk``
-     - 9
-   * - ``u_aon.spare_g00_dff_2``
-     - ``EXT_CLIP`` shadow bit
-     - always-on
-     - ``det_clk``
-     - 8
-   * - ``u_core.spare_g56_dff_2``
-     - per-block copy of ``EXT_CLIP``
-     - switched
-     - ``det_clk`` (the pass controller's pipeline clock)
-     - 0
-   * - 13 ``sg13g2_mux2_1``
-     - gates
-     - 2 always-on, 11 switched
-     -
-     -
-   * - 4 ``sg13g2_xor2_1``, 2 ``sg13g2_o21ai_1``, 3 ``sg13g2_buf_1``
-     - gates
-     - switched
-     -
-     -
-   * - 3 ``sg13g2_inv_1``
-     - gates
-     - 1 always-on, 2 switched
-     -
-     -
-   * - 1 ``sg13g2_and2_1``, 2 ``sg13g2_nand2_1``
-     - gates
-     - always-on
-     -
-     -
+   ``u_aon.spare_g00_*``, always-on, south strip, 544.4, 11.3
+   ``u_aon.spare_g01_*``, always-on, column, 98.6, 589.2
+   ``u_aon.spare_g02_*``, always-on, north strip, 736.2, 1126.4
+   ``u_core.spare_g03_*``, switched, u_core registers, 2090.1, 440.2
+   ``u_core.spare_g04_*``, switched, u_bm_unit, 1191.7, 787.9
+   ``u_core.spare_g05_*``, switched, u_bm_unit, 1438.9, 765.7
+   ``u_core.spare_g06_*``, switched, u_bm_unit, 1608.8, 747.1
+   ``u_core.spare_g07_*``, switched, u_bm_unit, 1792.6, 561.5
+   ``u_core.spare_g08_*``, switched, u_bm_unit, 1947.3, 798.9
+   ``u_core.spare_g09_*``, switched, u_bm_unit, 2117.4, 770.0
+   ``u_core.spare_g10_*``, switched, u_bm_unit, 2279.5, 760.2
+   ``u_core.spare_g11_*``, switched, u_bm_unit, 2437.6, 786.3
+   ``u_core.spare_g12_*``, switched, u_bm_unit, 2675.6, 800.6
+   ``u_core.spare_g13_*``, switched, u_bm_unit, 2869.9, 790.6
+   ``u_core.spare_g14_*``, switched, u_bm_unit, 3061.9, 782.4
+   ``u_core.spare_g15_*``, switched, u_bm_unit, 3245.1, 788.0
+   ``u_core.spare_g16_*``, switched, u_bm_unit, 3441.5, 816.7
+   ``u_core.spare_g17_*``, switched, u_bm_unit, 3760.8, 813.0
+   ``u_core.spare_g18_*``, switched, u_bm_unit, 4036.7, 806.6
+   ``u_core.spare_g19_*``, switched, u_bm_unit, 4291.1, 779.9
+   ``u_core.spare_g20_*``, switched, u_bwd_array, 1003.0, 348.1
+   ``u_core.spare_g21_*``, switched, u_bwd_array, 1234.9, 327.8
+   ``u_core.spare_g22_*``, switched, u_bwd_array, 1409.8, 334.7
+   ``u_core.spare_g23_*``, switched, u_bwd_array, 1584.5, 318.5
+   ``u_core.spare_g24_*``, switched, u_bwd_array, 1782.5, 331.6
+   ``u_core.spare_g25_*``, switched, u_bwd_array, 1986.5, 304.1
+   ``u_core.spare_g26_*``, switched, u_cross_unit, 987.7, 497.9
+   ``u_core.spare_g27_*``, switched, u_ext_unit, 2304.7, 288.1
+   ``u_core.spare_g28_*``, switched, u_ext_unit, 2509.8, 333.2
+   ``u_core.spare_g29_*``, switched, u_ext_unit, 2690.4, 312.2
+   ``u_core.spare_g30_*``, switched, u_ext_unit, 2863.8, 347.5
+   ``u_core.spare_g31_*``, switched, u_ext_unit, 3052.9, 315.8
+   ``u_core.spare_g32_*``, switched, u_ext_unit, 3261.9, 311.7
+   ``u_core.spare_g33_*``, switched, u_ext_unit, 3513.9, 304.0
+   ``u_core.spare_g34_*``, switched, u_ext_unit, 3740.9, 279.6
+   ``u_core.spare_g35_*``, switched, u_ext_unit, 4103.6, 252.3
+   ``u_core.spare_g36_*``, switched, u_fwd_array, 3453.7, 466.6
+   ``u_core.spare_g37_*``, switched, u_fwd_array, 3752.2, 464.6
+   ``u_core.spare_g38_*``, switched, u_fwd_array, 3951.7, 446.2
+   ``u_core.spare_g39_*``, switched, u_fwd_array, 4144.4, 452.7
+   ``u_core.spare_g40_*``, switched, u_fwd_array, 4293.0, 506.0
+   ``u_core.spare_g41_*``, switched, u_fwd_array, 4415.2, 459.1
+   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 749.4, 376.9
+   ``u_core.spare_g43_*``, switched, u_smp_ingress, 1104.9, 873.6
+   ``u_core.spare_g44_*``, switched, reach of registers, 324.6, 914.2
+   ``u_core.spare_g45_*``, switched, reach of registers, 272.5, 171.5
+   ``u_core.spare_g46_*``, switched, reach of registers, 727.9, 855.2
+   ``u_core.spare_g47_*``, switched, reach of registers, 450.3, 488.2
+   ``u_core.spare_g48_*``, switched, reach of registers, 935.3, 171.5
+   ``u_core.spare_g49_*``, switched, reach of registers, 2523.9, 22.7
+   ``u_core.spare_g50_*``, switched, reach of registers, 1780.9, 22.7
+   ``u_core.spare_g51_*``, switched, reach of registers, 3267.0, 22.7
+   ``u_core.spare_g52_*``, switched, reach of registers, 557.3, 239.5
+   ``u_core.spare_g53_*``, switched, reach of registers, 238.0, 659.3
+   ``u_core.spare_g54_*``, switched, reach of registers, 3163.4, 546.9
+   ``u_core.spare_g55_*``, switched, reach of registers, 2730.4, 555.4
+   ``u_core.spare_g56_*``, switched, reach of registers, 2398.0, 545.9
+   ``u_core.spare_g57_*``, switched, reach of registers, 1225.9, 549.1
+   ``u_core.spare_g58_*``, switched, reach of registers, 531.2, 803.0
+   ``u_core.spare_g59_*``, switched, reach of registers, 1516.6, 527.7
+   ``u_core.spare_g60_*``, switched, reach of registers, 1752.3, 892.8
+   ``u_core.spare_g61_*``, switched, reach of registers, 713.3, 577.8
+   ``u_core.spare_g62_*``, switched, reach of registers, 4296.8, 286.2
+   ``u_core.spare_g63_*``, switched, reach of registers, 2947.9, 532.9
+   ``u_core.spare_g64_*``, switched, reach of registers, 3921.7, 182.8
+   ``u_core.spare_g65_*``, switched, reach of registers, 745.9, 179.8
+   ``u_core.spare_g66_*``, switched, reach of registers, 2134.0, 179.4
+   ``u_core.spare_g67_*``, switched, reach of registers, 916.9, 868.8
+   ``u_core.spare_g68_*``, switched, reach of registers, 4448.1, 646.2
+   ``u_core.spare_g69_*``, switched, reach of registers, 3604.4, 926.1
+   ``u_core.spare_g70_*``, switched, reach of registers, 4161.1, 658.5
+   ``u_core.spare_g71_*``, switched, reach of registers, 3604.2, 577.8
+   ``u_core.spare_g72_*``, switched, reach of registers, 1139.3, 171.5
+   ``u_core.spare_g73_*``, switched, reach of registers, 1329.0, 914.2
+   ``u_core.spare_g74_*``, switched, reach of registers, 3375.4, 171.5
+   ``u_core.spare_g75_*``, switched, reach of registers, 1541.3, 914.2
+   ``u_aon.spare_g76_*``, always-on, reach of registers, 57.3, 385.7
+   ``u_aon.spare_g77_*``, always-on, reach of registers, 118.4, 795.2
 
 Pins
 ----
@@ -370,9 +315,9 @@ Set ``GOOD_COUNT`` so that the rail has settled after your switch raises
 power-good. At 120 MHz the largest count, 65,535, waits 546 us.
 
 On ``PWR_DOWN`` the block stops taking blocks, lets the running pass end at
-its next slot boundary or waits at most ``DRAIN_COUNT`` cycles
-(``CFG_PWR[31:16]``, 1,024 after reset) if the pass is stalled, and then
-closes the clamps, stops the switched clock, asserts the switched reset and
+its next slot boundary or when ``DRAIN_COUNT`` cycles (``CFG_PWR[31:16]``,
+1,024 after reset) have passed since the command, whichever comes first, and
+then closes the clamps, stops the switched clock, asserts the switched reset and
 drops ``pwr_en``. A block in progress is dropped and gets no ``ext_last``.
 If ``pwr_good`` falls while the domain is on, the block takes the last step
 at once. While the domain is off the clamps hold every output of the
@@ -396,8 +341,8 @@ Clocks and resets
      - the AHB-Lite slave and ``irq``, asynchronous to ``det_clk``
    * - ``det_rst_n``
      - asynchronous
-     - active low, asserted at any time, released through a two-flop
-       synchroniser inside the block
+     - active low, asserted at any time, synchronised inside the block on
+       assertion and release, so it acts on ``det_clk`` edges
    * - ``hresetn``
      - ``hclk``
      - active low, asserted at any time, released synchronously to ``hclk``
@@ -405,7 +350,10 @@ Clocks and resets
 Every crossing between the two clocks is inside the block. ``hresetn`` must
 be released synchronously to ``hclk``, as AHB-Lite requires, because the bus
 logic uses it directly so that a transfer in the first cycle after the reset
-is served. It is timed like the other bus inputs.
+is served. It is timed like the other bus inputs. At power-up, assert both
+resets together and hold them while each clock runs for at least eight
+edges, because the crossings' source sides and the reset synchroniser's
+last stages have no reset of their own and settle on those edges.
 
 The front end and the LDPC decoder must be clocked by ``det_clk`` from the
 same tree as the block. The streaming port budgets (3.3 ns for samples,
@@ -425,21 +373,26 @@ A reset of one domain leaves the other running:
      - The sequencer returns to its reset state: switched domain off, clamps
        on, switched reset held, ``pwr_en`` low. A block in progress is lost,
        both block counters clear, and the detector's configuration copy is
-       reloaded from the bus registers before a command is taken. The bus
-       keeps running and reads ``PWR_STATE`` as off. You must send
-       ``PWR_UP`` again.
+       reloaded from the bus registers before a command is taken. A command
+       that the sequencer had not taken is dropped, and events raised before
+       the reset still reach ``IRQ_STATUS``. The bus keeps running and reads
+       ``PWR_STATE`` as off. You must send ``PWR_UP`` again.
    * - ``hresetn`` alone
      - The bus registers return to their defaults, and no command is sent.
        The detector, its sequencer and its configuration copy keep running,
-       and the status registers show their real state. ``hreadyout`` stays
-       high. Write the configuration registers again, because they read
+       and the status registers show their real state. A configuration load
+       or command whose crossing had started completes with the written
+       value. ``hreadyout`` stays high. Write the configuration registers again, because they read
        their defaults while the detector still runs with the old values.
 
 No port accepts a transfer while the logic behind it is in reset or off.
 ``smp_ready`` and ``apr_ready`` stay low, and ``ext_valid`` stays low, until
 the ports are enabled after a power-up. After a detector reset or a
-power-up the a-priori port discards beats until one with ``apr_first``, and
-the decoder may finish sending a stale pass.
+power-up the a-priori port takes and discards beats until the next block's
+first extrinsic beat has been accepted, so the decoder may finish sending a
+stale pass, and it must drop its partial block when ``ext_first`` comes (see
+the interface's Extrinsics section). The streaming outputs change only on
+``det_clk`` edges, also when ``det_rst_n`` is asserted.
 
 Timing model
 ------------
@@ -499,14 +452,10 @@ slow, fast and typical corners, less than half the hold uncertainty. On run
 the models' tables keep the slope that the tool wrote, so treat them as an
 estimate there.
 
-Release 1.2 changes nothing at the ports. Its ports, pins, budgets and
-outline are those of release 1.1, and the clip leaves the clock-to-output
-of ``ext_data`` as it was, because it sits ahead of the port register. Its
-models and constraints are written from the ECO's database like the other
-views. They have one more crossing, from the ``EXT_CLIP`` bus register to its
-shadow bit, which is bounded like the rest of the configuration handshake,
-with the 8 ns delay limit and the shadow bit loaded only on the handshake's
-take.
+The clip of ``EXT_CLIP`` sits ahead of the extrinsic port register, so it
+leaves the clock-to-output of ``ext_data`` as it was. The bus reset reaches
+one ``det_clk`` synchroniser, for the event flags, and that path has the
+same 8 ns delay limit as the crossings.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -551,15 +500,19 @@ Front end
 
 Send each block as a header with the two channel estimates followed by 2,048
 sample beats. The estimates must be on the scale of the specification's
-signal model, in which ``r = (h1 s1 + h2 s2) / 32``. Set ``BM_SHIFT`` to the
-channel magnitude: 11 suits estimates of magnitude 40 to 80, and one step
-down doubles the weight of the samples. The block holds two blocks, so the
-front end can send the next block while the current one is detected.
+signal model, in which ``r = (h1 s1 + h2 s2) / 32``. Set ``BM_SHIFT`` by the
+channel magnitude. The setting 11 suits estimates of magnitude 57 to 80, and
+each step down doubles the weight of the samples and suits magnitudes 1.4
+times smaller (10 for 40 to 57, 9 for 28 to 40). At ``SM_W`` = 10 use one
+step less. These ranges are estimates from the reference model's final-pass
+bit error rate, without noise and at the nominal case's noise. The block
+holds two blocks, so the front end can send the next block while the current
+one is detected.
 
 LDPC decoder
 ------------
 
-The decoder takes 1,024 extrinsic beats a pass, marked by ``ext_first`` and
+The decoder takes 1,024 extrinsic beats a pass, the last marked by
 ``ext_last``, and sends 512 a-priori beats for each of passes 2 to 4,
 marked by ``apr_first``, in the order of use (windows ascending, steps
 descending). To keep 50 Mbit/s the decoder must send the first a-priori beat
@@ -574,10 +527,15 @@ interface's Configuration section). In the testbench's workload run, with
 that turnaround, a pass took at most 1,181 cycles and a block 4,686
 (at most 1,200 and 4,915 allowed).
 
-After a power-down or a detector reset the block drops the block in
-progress. The decoder must then discard its partial state when the next
-``ext_first`` arrives. The block discards a-priori beats until one with
-``apr_first``, so the decoder may finish sending a stale pass.
+``ext_first`` marks only the first beat of a block, and ``ext_last`` the
+last beat of every pass. After a power-down or a detector reset the block
+drops the block in progress, in a pass or between two passes. The decoder
+must then discard its partial block when the next ``ext_first`` arrives
+before the fourth ``ext_last``. Until that beat has moved, the block takes
+and discards every a-priori beat, so the decoder may finish sending a stale
+pass, and a beat that it holds on offer is not used. The decoder must offer
+a block's a-priori beats only after it has taken the block's
+``ext_first``.
 
 Bus
 ---
@@ -616,10 +574,7 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The switched chains
 are equal slices of the switched flops, ordered by place, so their lengths
 follow each synthesis. The placement stage writes the lengths of its own
 run to ``build/falcon_siso/scan_chains.txt``, and the scan-shift check reads
-them from there. In release 1.2 chains 0, 8 and 9
-are one flop longer, because the three spare flops of ``EXT_CLIP`` join
-them. The ECO stage writes release 1.2's chains to
-``build/falcon_siso_eco/scan_chains.txt``.
+them from there.
 
 To test:
 

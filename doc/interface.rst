@@ -82,7 +82,7 @@ Ports
      - out
      - 1
      - ``det_clk``
-     - first beat of a pass
+     - first beat of a block
    * - ``ext_last``
      - out
      - 1
@@ -175,11 +175,13 @@ signed 8-bit values.
      - sample 1 I
      - sample 1 Q
 
-The ingress holds two block buffers. ``smp_ready`` is low while both are full,
-while the ports are disabled (power-up, power-down, memory BIST) and in
-reset. A header beat in the middle of a block restarts the block in the same
-buffer with the new estimates, and a data beat that arrives where a header is
-expected is taken and discarded. Both set ``FRAME_ERR``.
+The ingress holds two block buffers. While both are full, it takes up to two
+beats of the next block (its header and first data beat) into its skid
+buffer and then holds ``smp_ready`` low until a buffer frees. ``smp_ready``
+is also low while the ports are disabled (power-up, power-down, memory BIST)
+and in reset. A header beat in the middle of a block restarts the block in
+the same buffer with the new estimates, and a data beat that arrives where a
+header is expected is taken and discarded. Both set ``FRAME_ERR``.
 
 A-priori values
 ---------------
@@ -203,15 +205,25 @@ inside each window. Beat ``j`` of window ``w`` carries steps
    * - [23:18]
      - ``La`` of code bit ``2(t-1) + 1``
 
-``apr_first`` is high on beat 0 of window 0 of each pass. The port can take a
-beat every cycle, twice the rate of use, into a ring that holds one pass.
+``apr_first`` is high on beat 0 of window 0 of each pass. The beats go into a
+ring that holds one pass. ``apr_ready`` falls while the BMU reads the macro
+that the ingress would write. Offered a beat every cycle, the port takes a
+pass's 512 beats in about 805 cycles, which is still faster than a pass
+uses them.
 Beats of the next pass are taken only after the previous pass's last
-extrinsic beat has been accepted. After a detector reset or power-up the
-ingress takes and discards beats until one with ``apr_first`` high, which it
-keeps as the first beat of the next pass. It takes these beats only when it
-could also take the first beat of a pass, so after a reset they wait at the
-port until the last extrinsic beat of the next block's first pass has been
-accepted. At other times ``apr_first`` is not checked.
+extrinsic beat has been accepted. You must offer a block's a-priori beats
+only after you have taken the block's first extrinsic beat (``ext_first``),
+which a decoder does anyway, because the a-priori values follow the block's
+extrinsics.
+
+Every block that is dropped passes through a detector reset or a power-up.
+After either, the ingress is ready and takes and discards every beat until
+the next block's first extrinsic beat has been accepted, so beats of the
+dropped block that you still hold on offer move and are lost. A beat that
+moves at the same edge as that extrinsic beat is discarded too. After that,
+the ingress waits as usual for the end of the block's first pass and keeps
+the first beat with ``apr_first`` high as beat 0 of pass 2. At other times
+``apr_first`` is not checked.
 
 Extrinsics
 ----------
@@ -220,10 +232,15 @@ Each pass sends 1,024 beats, one per step in ascending order:
 ``ext_data[5:0]`` is ``Le`` of code bit ``2t`` and ``ext_data[11:6]`` of
 code bit ``2t + 1``. From release 1.2 both LLRs are clipped while the block
 runs with ``EXT_CLIP`` set (see Configuration). ``ext_first`` marks step 0
-and ``ext_last`` step 1,023. The port register runs on the ungated clock, so
-``ext_ready`` may fall in any cycle. A block dropped by a power-down or a
-detector reset ends without ``ext_last``. The next block starts with
-``ext_first``, and the decoder must drop the partial block when it sees it.
+of a block's first pass, and only that beat. ``ext_last`` marks step 1,023
+of every pass, so you count the passes of a block by ``ext_last``. The port
+register runs on the ungated clock, so ``ext_ready`` may fall in any cycle.
+
+A block dropped by a power-down or a detector reset ends without the
+``ext_last`` of its fourth pass, whether it stops in a pass or between two
+passes. The next block starts with ``ext_first``. When ``ext_first`` comes
+before the fourth ``ext_last`` of the block you hold, drop that block and
+start the new one.
 
 LDPC decoder timing
 ~~~~~~~~~~~~~~~~~~~
@@ -242,9 +259,12 @@ as ``IDLE``, so only ``htrans[1]`` is read. Every transfer completes
 without wait states, except a ``CMD`` write, which takes one wait state
 while the slave checks its data. The slave answers with the two-cycle AHB-Lite ERROR response
 for an unmapped offset, a write to a read-only register, an access that is
-not a word, a ``CMD`` write while a command is pending, and a configuration
-write while a configuration load is pending. The register is then left
-unchanged.
+not a word, a ``CMD`` write while a command is pending (at once, without the
+wait state), and a configuration write while a configuration load is
+pending. The register is then left unchanged. A ``CMD`` write whose data is
+not exactly one of bits [2:0] takes its wait state and then gets the ERROR
+response. Bits that a register does not list read 0 and ignore writes,
+except in ``CMD`` as above.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +304,7 @@ unchanged.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - same bits as ``IRQ_STATUS``
+     - [6:0] as ``IRQ_STATUS``, [31:7] read 0
    * - 0x014
      - ``CFG_DET``
      - RW
@@ -308,6 +328,11 @@ unchanged.
      - [14:0] fail bit per macro: SMP0 to SMP3, AP0, AP1, BM0 to BM3,
        B0 to B4
 
+``STATUS.BUSY`` is 1 while a block is arriving, waiting in a buffer or being
+detected, or while its extrinsic beats wait at the port. ``STATUS.MBIST_DONE``
+is set when a BIST ends, and cleared when the next one starts and by
+``det_rst_n``.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is high in
 both. An event and a W1C write of the same bit in one cycle leave the bit set.
 
@@ -317,19 +342,24 @@ Commands
 A ``CMD`` write sets ``CMD_PENDING`` until the detector side has taken the
 command. A command that does not fit the state is rejected, which sets
 ``CMD_REJECTED``: ``PWR_UP`` unless off, ``PWR_DOWN`` unless on, and
-``MBIST`` unless on with no block held. ``MBIST`` disables the ports while it
-runs and sets ``MBIST_END`` when it ends. Read ``MBIST_RESULT`` and
-``STATUS.MBIST_FAIL`` after ``MBIST_END`` is set, because ``STATUS.MBIST_DONE``
-crosses on its own synchroniser and can be set one status round before the
-result arrives. ``PWR_DOWN`` while a block is in
-progress drops it, which sets ``BLOCK_DROPPED``.
+``MBIST`` unless on with no block held. A block is held from its header beat
+until its last extrinsic beat has been accepted. ``MBIST`` disables the ports
+while it runs and sets ``MBIST_END`` when it ends. A command written while
+the BIST runs stays pending until the BIST ends, and is then taken. Read
+``MBIST_RESULT`` and ``STATUS.MBIST_FAIL`` after ``MBIST_END`` is set,
+because ``STATUS.MBIST_DONE`` crosses on its own synchroniser and can be set
+one status round before the result arrives. A ``PWR_DOWN`` or a rail loss that loses any block, whether
+in a pass, waiting whole in a buffer or still arriving, adds one to the
+dropped count and sets ``BLOCK_DROPPED`` once, however many blocks it loses.
 
 Configuration
 ~~~~~~~~~~~~~
 
 ``CFG_DET`` and ``CFG_PWR`` have a copy on the detector side. A write sets
 ``CFG_PENDING`` until the copy is loaded: at once while the switched domain
-is off, otherwise at the next block boundary. A block therefore runs with one
+is off, otherwise at the next block boundary. ``CFG_PENDING`` also reads 1
+from a detector reset (``det_rst_n``) until the copy has been reloaded, and
+a configuration write in that time gets the ERROR response. A block therefore runs with one
 configuration from its first pass to its last.
 
 .. list-table:: ``CFG_DET`` fields
@@ -402,12 +432,24 @@ Requests that meet
      - the pass stalls until the beat is written
    * - ``MBIST`` and streaming traffic
      - ports are disabled while it runs; ``MBIST`` is rejected while a block
-       is held
+       is held, also when its header or its last sample beat moves as the
+       command is taken
    * - ``PWR_DOWN`` and a running pass
-     - the pass ends at its next slot boundary, or after ``DRAIN_COUNT``
-       cycles of stall, and its block is dropped
+     - the pass ends at its next slot boundary or when ``DRAIN_COUNT``
+       cycles have passed since the command, stalled or not, whichever comes
+       first, and its block is dropped. The domain shuts down no sooner than
+       two cycles after the ports close.
    * - ``PWR_UP`` and a sender holding ``valid``
      - the beat is taken once, after the clamps have opened
+   * - ``PWR_DOWN`` or ``MBIST`` and a beat on offer
+     - ``smp_ready`` and ``apr_ready`` fall in the cycle that the command
+       closes the ports; a beat that moved before is framed before the
+       domain shuts down, so a data beat without a header still sets
+       ``FRAME_ERR`` and a header starts a block that counts as dropped
+   * - last extrinsic beat of a block and a shutdown or rail loss
+     - the block counts as done if its fourth ``ext_last`` moved, at the
+       latest at the edge where the clamps close, and as dropped otherwise,
+       never as both
 
 Resets
 ~~~~~~
@@ -421,12 +463,23 @@ Resets
      - domain off, clamps on, ``pwr_en`` low, block lost without a
        ``BLOCK_DROPPED`` event, both block counters cleared, shadow reloaded
        from the bus registers after the reset before any command is taken;
-       the bus side reads ``PWR_STATE`` = off and ``CMD_PENDING`` stays set
-       for a command written meanwhile
+       a command that the sequencer had not taken is dropped; the bus side
+       reads ``PWR_STATE`` = off, reads ``STATUS.PWR_GOOD`` as 0 while
+       ``det_rst_n`` is asserted and for a few cycles after it, and keeps
+       ``CMD_PENDING`` set for a command written meanwhile; events raised
+       before the reset are still set in ``IRQ_STATUS``
    * - ``hresetn``
      - bus registers to their defaults, no command sent, ``IRQ_STATUS`` and
        ``IRQ_ENABLE`` cleared; the detector and its configuration copy keep
-       running; ``hreadyout`` stays high
+       running; a configuration or command write whose crossing has started
+       still reaches the detector with the written value; ``IRQ_STATUS`` may
+       lose an event raised up to a few ``det_clk`` cycles after the reset
+       is asserted, and shows every later one after the release;
+       ``hreadyout`` stays high
+
+The streaming outputs change only on ``det_clk`` edges, also when
+``det_rst_n`` is asserted: the reset takes effect at the second edge after
+it falls.
 
 Power and test
 --------------

@@ -108,10 +108,11 @@ last bit ``l`` and the antenna's two bits:
    A(l, a0, a1) = clamp((P + 2^(BM_SHIFT-1)) >>> BM_SHIFT, -M, M)
 
 The shift rounds to nearest, so that ``-A`` of a state with ``q = 1`` carries
-no bias against ``A``. ``BM_SHIFT`` is the configuration field of the same
-name (default 11, which suits estimates of magnitude 40 to 80). A start
-state with ``q = 1`` is the same path turned by 180 degrees, so its component
-is ``-A``. The bound ``M`` follows from ``SM_W`` (see Metric width): 5 at
+no bias against ``A``. The rounding term is 0 when ``BM_SHIFT`` is 0.
+``BM_SHIFT`` is the configuration field of the same name (default 11), and
+the integration notes' Front end section gives its setting for each estimate
+magnitude. A start state with ``q = 1`` is the same path turned by 180
+degrees, so its component is ``-A``. The bound ``M`` follows from ``SM_W`` (see Metric width): 5 at
 ``SM_W`` = 9 and 15 at ``SM_W`` = 10.
 
 Cross term
@@ -290,8 +291,7 @@ backward array loads its starting metrics:
 A pass therefore takes 1,161 cycles plus pipeline fill. The fill is at most
 39 cycles: sample read and BMU, beta write-to-read turnaround, extrinsic
 trees and output register, each counted once a pass. A pass takes at most
-1,200 cycles from its start to its last extrinsic beat, and the design takes
-1,178.
+1,200 cycles from its start to its last extrinsic beat.
 
 Start rules:
 
@@ -330,7 +330,7 @@ and the port unit, ahead of its skid buffer and port register. A beat that
 already waits in the port unit is therefore not clipped again, and the port
 register's clock-to-output is unchanged. The clip's select is a per-block
 copy of the shadow's ``EXT_CLIP`` in the pass controller. The copy is taken
-each time the first beat of a pass enters the last stage of the extrinsic
+when the block's first beat enters the last stage of the extrinsic
 pipeline, one cycle before that beat is pushed into the port unit. The
 shadow cannot load from a block's first pass until the BMU has finished its
 fourth pass (see Clocks, resets and crossings), so all four passes take the
@@ -420,6 +420,23 @@ and the events cross together through one repeating handshake, about every
 is lost. ``pwr_good`` is synchronised
 in ``det_clk``.
 
+Each handshake holds its data in a register on the source side from the
+request until the acknowledge returns. No reset reaches that side, so a
+reset of the source domain leaves a transfer in flight to complete with the
+data that was written. A reset of the destination domain sets its
+acknowledge and its copy of the request to 1. A transfer that it has not
+taken then ends without being taken, and it takes nothing more until it has
+seen the request low. The acknowledge therefore always answers the request
+that was taken, whichever side is reset and whenever. After power-up, with
+both resets asserted, the source side is cleared through that acknowledge.
+The events that the sequencer has not yet sent are kept through
+``det_rst_n`` and cleared only while both resets are asserted.
+
+``det_rst_n`` is caught at once by a flop with an asynchronous clear and
+carried to the ``det_clk`` registers by two more flops, so it takes effect
+at the second ``det_clk`` edge and every ``det_clk`` output, the streaming
+ports included, changes only on an edge. The release takes three edges.
+
 The configuration has a ``det_clk`` shadow copy, which only ``det_rst_n``
 resets. It holds ``BM_SHIFT``, ``GOOD_COUNT`` and ``DRAIN_COUNT`` in 36 bits,
 and from release 1.2 also ``EXT_CLIP`` in a 37th bit, which resets to 0. It
@@ -429,7 +446,8 @@ is loaded from the bus registers:
   first pass starts), or at once when the switched domain is not on;
 - after ``det_rst_n``, before any command is accepted.
 
-``hresetn`` never loads it. The bus side answers a configuration write with
+``hresetn`` never loads it, and a load that has started when ``hresetn`` is
+asserted completes with the written value. The bus side answers a configuration write with
 an error while a load is pending, so the registers are stable during a load.
 
 A load at a block boundary takes place only while no block is open and the
@@ -534,9 +552,9 @@ stage therefore repair ``hclk`` setup with 1.5 ns of uncertainty over the
 constraints' 0.4 ns, and take it off again before each report, so that every
 reported figure keeps the constraints' own budget.
 
-``det_rst_n``, ``pwr_good`` and every crossing between the two clocks have a
-delay limit of 8 ns, under one ``det_clk`` period, in place of a clocked
-check. Data held in a handshake then settles before its request is seen on
+``det_rst_n``, ``pwr_good``, ``hresetn`` into the ``det_clk`` synchroniser
+of the event flags, and every crossing between the two clocks have a delay
+limit of 8 ns, under one ``det_clk`` period, in place of a clocked check. Data held in a handshake then settles before its request is seen on
 the other side.
 
 Power domains
@@ -564,15 +582,18 @@ edge. The four clock edges with the reset held make the simulation agree.
 
 The ingress units keep their ready low and ignore their valid inputs until
 ``port_en`` is high, so a beat that a sender holds valid across power-up is
-taken exactly once, after the clamps have opened. After a reset the
-a-priori ingress discards beats until one with ``apr_first`` set.
+taken exactly once, after the clamps have opened. Their ready falls in the
+cycle that ``port_en`` falls. After a reset the a-priori ingress takes and
+discards beats until the next block's first extrinsic beat has been
+accepted (see the interface's A-priori values section).
 
 Power-down, on the ``PWR_DOWN`` command:
 
 #. drop ``port_en``, so that no new block is taken;
-#. let the running pass end at its next slot boundary, or wait at most
-   ``DRAIN_COUNT`` cycles if it is stalled; a block in progress is flagged as
-   dropped and gets no ``ext_last``;
+#. let the running pass end at its next slot boundary or when
+   ``DRAIN_COUNT`` cycles have passed since the command, whichever comes
+   first; a block in progress is flagged as dropped and gets no
+   ``ext_last``;
 #. close the clamps, stop the switched clock, assert the switched reset and
    drop ``pwr_en``.
 
@@ -950,7 +971,8 @@ group sits on its own domain's rail: ``u_core.spare_*`` on ``VDD_SW`` and
 are marked ``dont_touch``, so no repair sizes, buffers, removes or uses
 them. The flops are left free, because a ``dont_touch`` flop stops the tree
 builder, and no repair touches a flop without a timing path. Release 1.2
-draws 28 gates and 3 flops from these groups (see Release 1.2).
+drew 28 gates and 3 flops from release 1.1's groups (see Releases), and
+release 1.3 uses none.
 
 The groups are placed in two passes:
 
@@ -964,7 +986,7 @@ The groups are placed in two passes:
    farthest one. These groups cover the capture registers beside the
    macros and the ports.
 
-.. list-table:: Spare groups in runs 22 and 25 (release 1.1)
+.. list-table:: Spare groups in run 29 (release 1.3)
    :header-rows: 1
 
    * - area
@@ -984,7 +1006,7 @@ The groups are placed in two passes:
      - 1 each
    * - reach of registers
      - switched
-     - 37
+     - 32
    * - column, north strip, south strip
      - always-on
      - 1 each
@@ -993,15 +1015,15 @@ The groups are placed in two passes:
      - 2
    * - total
      -
-     - 83 groups, 1,494 spare logic cells (2.1% of sign-off's 70,983
-       logic cells)
+     - 78 groups, 1,404 spare logic cells (2.0% of sign-off's
+       71,088 logic cells in run 29)
 
 One change can draw on these spares, in both domains: within 200 um of any
 register there are at least 15 gates and 3 flops of its own domain, and
-within 400 um at least 30 gates and 6 flops (the placements of run 22 and
-of run 25, release 1.1, which give the same figures,
-``spare_cells.txt`` in the build folder, measured from each group's
-centre). The integration notes list every group with its place.
+within 400 um at least 30 gates and 6 flops (the placement of run 29,
+release 1.3, ``spare_cells.txt`` in the build folder, measured from each
+group's centre; runs 22 and 25 gave the same figures with 83 groups).
+The integration notes list every group with its place.
 
 Clock tree
 ~~~~~~~~~~
@@ -1188,6 +1210,19 @@ again. A gate that still breaks the rule gets an ``sg13g2_antennanp`` beside
 it by script, and its net is routed once more: in run 20's second pass the
 router's repair left ``smp_data[2]`` at a cumulative ratio of 443 on
 Metal4, and one such diode cleared it in run 20b.
+
+Two short stages follow the passes. The first times the second pass's
+routed database on its own extraction and swaps each x1 flop that launches
+a ``det_clk`` path under +0.05 ns for the x2 flop of the same function,
+legalises around it and routes the touched nets again. A third pass of the
+ECO stage does not serve here, because it trims the macro clock pins again
+and moves the misses elsewhere (run 29: -0.030 ns on one endpoint after
+the second pass, -0.080 ns on three after a third). The second stage
+extracts the result and routes again each net whose extracted resistors
+leave a pin apart. The detailed router can join two wires of a net through
+the shape of a pin, which LVS reads as one net and the extraction as two,
+so the timer and sign-off would see partial parasitics (run 29: the tie net
+of one spare group).
 
 Power grid
 ~~~~~~~~~~
@@ -1393,79 +1428,25 @@ All of these are on ``det_clk``. While the domain is off the clamps read 0 on
 every output, so ``u_aon`` never waits on ``cfg_upd_gnt`` or
 ``core_drained`` unless the domain is on.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 is release 1.1 with the ``EXT_CLIP`` field (see Extrinsics and
-Extrinsic clip above, and the interface's Configuration section), made on
-the metal layers alone from release 1.1's spare cells. Release 1.1's RTL and
-scripts are left as they are, so make still rebuilds its database, and the
-change is a script on that database. Releases 1.0 and 1.1 stay signed off and
-can be rebuilt from their own commits.
+Release 1.2 added the ``EXT_CLIP`` field (see Extrinsics and Extrinsic clip
+above, and the interface's Configuration section) to release 1.1 on the
+metal layers alone, from 28 spare gates and 3 spare flops, with every cell
+in its place. Its change script, patch and sign-off configuration are kept
+in ``eco/`` and run at the commit that the README names for release 1.2.
 
-The change keeps these as in release 1.1:
-
-- the base layers and the place of every cell, with no cell added, moved or
-  removed;
-- the ports, pins, port budgets and outline;
-- the cells of the clock trees, to which the three flops add one sink each;
-- the power grid on TopMetal1 and TopMetal2.
-
-It uses these spares, each from the domain of the logic that it joins:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cell
-     - always-on
-     - switched
-     - use
-   * - ``sg13g2_mux2_1``
-     - 2
-     - 11
-     - the load select ahead of each flop, and bits 4 to 0 of each clipped
-       LLR
-   * - ``sg13g2_xor2_1``
-     - 0
-     - 4
-     - bits 4 and 3 of each LLR against its sign
-   * - ``sg13g2_o21ai_1``
-     - 0
-     - 2
-     - an LLR out of range while the clip is on
-   * - ``sg13g2_inv_1``
-     - 1
-     - 2
-     - the read-back, and the inverted sign that fills bits 2 to 0
-   * - ``sg13g2_buf_1``
-     - 0
-     - 3
-     - the sign of each LLR, which keeps its net within the fanout limit,
-       and a repeater halfway along the shadow bit's wire into ``u_core``
-   * - ``sg13g2_and2_1``, ``sg13g2_nand2_1``
-     - 1, 2
-     - 0, 0
-     - the read-back into bit 4 of the read data
-   * - ``sg13g2_sdfrbpq_1``
-     - 2
-     - 1
-     - the bus register on ``hclk``, the shadow bit on ``det_clk``, the
-       per-block copy on the pipeline clock
-   * - total
-     - 6 gates, 2 flops
-     - 22 gates, 1 flop
-     - 28 gates and 3 flops
-
-The bus register is reset by ``hresetn``, the shadow bit by ``det_rst_n``
-and the per-block copy by the switched reset. The shadow bit drives the
-per-block copy in ``u_core`` through a switched buffer, as ``cfg_bm_shift``
-enters the switched domain, so it needs no clamp. The bus register crosses to
-the shadow bit as the rest of the configuration handshake does. It is held
-from the request until the acknowledge returns, the shadow bit takes it only
-on the handshake's take, and the path has the same 8 ns delay limit. Each
-flop joins a scan chain of its own domain and clock, so chain 9 (``hclk``),
-chain 8 (always-on, ``det_clk``) and chain 0 grow by one flop
-each. The integration notes name the three flops.
+Release 1.3 carries ``EXT_CLIP`` in the RTL, as ordinary logic: bit 4 of
+the ``CFG_DET`` bus register, bit 36 of the configuration shadow
+(``u_cfg_sync.dst_data[36]``, reset to 0 by ``det_rst_n``) and the
+per-block copy in pass control (reset by the switched reset). It also
+changes the crossings, the reset synchroniser, the ingress ready, the
+a-priori ingress after a reset, ``ext_first``, the MBIST and drain decisions
+and the block counts, as the sections above and the interface describe.
+Release 1.3 is laid out anew from its RTL, with release 1.1's floorplan,
+spare groups and flow. Releases 1.0 to 1.2 stay signed off and can be
+rebuilt from their own commits.
 
 The reference model can run the nominal cases with the clip off and on, and
 it reports the final-pass bit error rate of each, as an estimate from the

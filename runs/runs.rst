@@ -288,3 +288,30 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - sign-off: routing, DRC, LVS and antennas clean
      - 1,441,644 um2 of cells, 0 added, moved or removed by release 1.2
      - r28_release_1_2.rst
+   * - 29
+     - clean clone of b9a32d5 (release 1.3's RTL), whole ``make signoff SIGNOFF_ARGS=--record``; sign-off fails setup (one endpoint), parasitics (one spare tie net that the extraction splits), gatesim from all ones and rtl (inverted synchroniser stages); 24 other groups pass
+     - placement -0.540 / -4.720 ns; routed -2.81 ns; first ECO pass -0.30 ns; second -0.030 ns; sign-off -0.033862 ns
+     - met
+     - sign-off passes (+0.071 ns)
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean
+     - 1,454,853 um2 of cells
+     - r29_release_1_3.rst
+   * - 29b
+     - run 29's second-pass database, a third pass of ``flow/eco.tcl``: 19 macro pins trimmed again, ends worse; stopped
+     - -0.080 / -0.180 ns, 3 endpoints
+     - met
+     - met
+     - 0
+     - 0 router markers
+     -
+     - r29_release_1_3.rst
+   * - 29c
+     - clean clone of fd5775d (afe34a4 for sign-off) on a copy of run 29's build: x2 flops for the two launching registers, the split net routed again, final database, hand-off views, ``make signoff SIGNOFF_ARGS=--record``; release 1.3
+     - flow +0.060 ns; sign-off +0.058077 ns
+     - met
+     - sign-off passes (+0.064 ns)
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean; no split net
+     - 1,454,862 um2 of cells
+     - r29_release_1_3.rst

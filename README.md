@@ -10,44 +10,44 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 25 (release 1.1) by unit and domain, spare groups ringed, routing hidden](runs/r25_units.png)
+![Cells of run 29c (release 1.3) by unit and domain, spare groups ringed, routing hidden](runs/r29c_units.png)
 
-The picture shows the final placement of run 25, release 1.1: the
+The picture shows the final placement of run 29c, release 1.3: the
 always-on column and strips (`u_aon`, teal) at the west edge and along the
 north and south edges, the three rows of SRAM macros, the switched units
-between them, and the 83 spare cell groups (magenta rings).
+between them, and the 78 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.1 is run 25 (`runs/r25_release_1_1.rst`), a whole run from a
-clean clone of 821dfdc, and release 1.0 is run 21
-(`runs/r20_signoff_timing.rst`). Run 25's databases equal run 23d's byte for
-byte. Run 22 was release 1.1's first attempt.
-Timing is at the slow corner in `func`, with 5% derate and the
-specification's uncertainty, from sign-off unless the row names another
-source.
+Release 1.3 is run 29c (`runs/r29_release_1_3.rst`), release 1.1 is run 25
+(`runs/r25_release_1_1.rst`) and release 1.0 is run 21
+(`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
+`EXT_CLIP` added on the metal layers alone, and its figures equal release
+1.1's (see Release 1.2). Timing is at the slow corner in `func`, with 5%
+derate and the specification's uncertainty, from sign-off unless the row
+names another source.
 
-| target | specification | release 1.1 (run 25) | run 22 | release 1.0 (run 21) |
+| target | specification | release 1.3 (run 29c) | release 1.1 (run 25) | release 1.0 (run 21) |
 |---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | +0.0967 ns | -0.0398 ns (miss) | +0.033 ns |
+| detector clock | 8.333 ns (120 MHz) | +0.0581 ns | +0.0967 ns | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met |
-| hold, every mode and corner | no negative slack | +0.103 ns | +0.115 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.650 to 0.905 ns | 0.584 ns (miss) | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.264 ns | 0.50008 ns (miss) | 0.322 ns |
-| clock slew at the sinks | at most 150 ps at typ | 130.4 ps | 133.1 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 0.559 ns (`core_clk`, miss) | 1.665 ns (`core_clk`) |
+| hold, every mode and corner | no negative slack | +0.064 ns | +0.103 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.830 to 1.237 ns (five pins over 1.0 ns, miss, open) | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.404 ns over sign-off's 206 port registers; 0.601 ns over the clock-tree check's 215 (miss, open) | 0.264 ns | 0.322 ns |
+| clock slew at the sinks | at most 150 ps at typ | 106.1 ps | 130.4 ps | 95.0 ps |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.274 ns (`hclk`), 0.267 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
 | slew and capacitance | kit limits | no pin over | no pin over | no pin over |
 | pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
 | die area | at most 5,160,000 um2 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same | the same |
-| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 70,983 logic cells with 1,494 spares | the same | 70,983 logic cells |
-| spare cells | none specified | 83 groups, 1,494 logic cells | the same | none |
-| utilisation, cells and macros | 52% at the start | 60.6% | 60.7% | 59.9% |
+| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
+| spare cells | none specified | 78 groups, 1,404 logic cells | 83 groups, 1,494 logic cells | none |
+| utilisation, cells and macros | 52% at the start | 60.9% | 60.6% | 59.9% |
 | routing, antennas | no violation | none | none | none |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.85% | 0.86% | 0.84% |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.87% | 0.85% | 0.84% |
 | DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean |
 | clock-domain crossings | every synchroniser clean | clean | clean | clean |
-| power | no limit | 192.0 mW | 191.9 mW | 191.2 mW |
+| power | no limit | 193.6 mW | 192.0 mW | 191.2 mW |
 
 Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
@@ -58,96 +58,131 @@ netlist to 1.5 times the limits file's 64,000 cells.
 
 ## Status
 
-Release 1.2 (the `EXT_CLIP` field, on the metal layers alone) is signed
-off: run 28, one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-ce25f41, passed sign-off on release 1.1 and on release 1.2, with all ten own
-checks on both and release 1.2's own mutant check `clip_mutants` (9 of 10
-caught, the tenth proved equivalent at the ports), and `signoff run
---release` passed on both. Neither configuration lists anything in its
-`signoff/pending`.
-
-Release 1.1 (spare cells, the new clock root and the findings of release
-1.0's records) is signed off: one `make signoff SIGNOFF_ARGS=--record` from
-a clean clone of 821dfdc (run 25) ended `SIGNOFF PASS` with all ten own
-checks, the clock-tree check with its 0.30 ns net limit among them, and
-`signoff run --release` passed after it. Setup is at +0.0967 ns, against
-release 1.0's +0.033 ns. `signoff/pending` is empty. Releases 1.0 and 1.1
-stay signed off and still build from their commits.
+Release 1.3 (the mends of release 1.2's faults at resets, drops and port
+races, with `EXT_CLIP` in the RTL) is signed off: run 29c, one `make signoff
+SIGNOFF_ARGS=--record` in a clone of commit 34c7a32 on a copy of run
+29's build folder, ended `SIGNOFF PASS`, and `signoff run --release`
+passed after it. Eleven of the twelve own checks passed; `clock_tree` stays
+open in `signoff/pending`, because five macro clock pins lead their
+registers by over 1.0 ns and one port register arrives 0.601 ns after the
+clock's mean (see Release 1.3). Releases 1.0 to 1.2 stay signed off and
+still build from their commits.
 
 Closed:
 
 - the specification, interface, integration notes and review table in `doc/`;
 - the bit-true reference model and its cases, `model/` and `tests/cases/`;
-- the full-size RTL, which passes all twelve bench runs bit-true, on the
-  RTL and on the final netlist, with mutants (29 of 30 caught; the survivor
-  changes no signal in the RTL) and coverage in CI;
+- the full-size RTL, which passes sign-off's twelve bench runs bit-true, on
+  the RTL and on the final netlist, with mutants (sign-off's draw: 29 of 30
+  caught and 19 of 20 in control logic; the survivors are listed in the run
+  record) and coverage in CI, and six more bench runs of resets, drops and
+  races beside them;
 - constraints for the `func`, `off` and `shift` modes;
 - the flow from synthesis to GDS in the project's own scripts: scan,
   floorplan, power grid, placement with spare cell groups and port buffers
   at their pins, clock tree with a strong buffer at each clock port and
   clock gate and each macro clock pin trimmed to its own registers, repair
   on the global routes, detailed routing, a two-pass ECO stage on the
-  routed database, stream-out, extraction and the hand-off views, all timed
-  with sign-off's cell Liberty and corner capacitance;
-- a metal-only ECO stage that rewires spare cells on the final database
-  (`make metal-eco`), with its own sign-off configuration
-  `signoff/falcon_siso_eco.toml`, which release 1.2 uses.
+  routed database, a stage that strengthens the registers of the last
+  setup misses, a stage that routes again the nets that the extraction
+  splits, stream-out, extraction and the hand-off views, all timed with
+  sign-off's cell Liberty and corner capacitance.
 
-Open, outside sign-off:
+Open:
 
+- the clock-tree check's macro lead and port-register bounds on release
+  1.3's final database (`signoff/pending`);
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
-  rate on the nominal case is 0.4% to 4.8% per block, an estimate from the
-  model alone (run 1).
+  rate on the nominal case is 4.8% on average and 0.3% to 25% per block over
+  200 blocks (`python3 model/gen_cases.py --ber --blocks 200`), an estimate
+  from the model alone. The worst blocks are those whose two estimates are
+  both under about 55, at the default `BM_SHIFT` of 11.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds the `EXT_CLIP` field (`CFG_DET[4]`): while it is set, each
-extrinsic LLR leaves the block as `clamp(Le, -8, 7)`, and each block keeps
-the setting that the configuration shadow held when its first pass began.
-It is made on the metal layers alone, from 28 spare gates and 3 spare flops
-of release 1.1's final database, with every cell in its place. Release
-1.1's RTL, bench, model, constraints and flow scripts are left as they are:
-`eco/ext_clip.patch` turns a copy of the sources into release 1.2's, and
-`eco/ext_clip_change.tcl`, written by `eco/make_ext_clip_change.tcl`, is
-the rewiring that `flow/metal_eco.tcl` applies. `make signoff` builds
-release 1.1, then release 1.2 on its final database, and signs off both,
-each with the own checks; `make metal-eco` builds release 1.2 alone on an
-existing release 1.1 build. Its sign-off configuration is
-`signoff/falcon_siso_eco.toml`.
+Release 1.3 mends five faults that release 1.2 showed on legal input, at
+resets of one clock domain, at dropped blocks and at races between a
+command and the ports, and carries `EXT_CLIP` in the RTL as ordinary logic.
+The design review's Release 1.2 faults section lists each case, its fix and
+the bench run that covers it. In short:
 
-![Release 1.2 (run 26): cells by unit, spare groups ringed, the spares that EXT_CLIP uses in black](runs/r26_units.png)
+- each request/acknowledge crossing holds its data on the source side,
+  which no reset reaches, and a reset of the destination answers a request
+  that it has not taken, so no reset of either side delivers data that was
+  not written, loses an event after it, or lets an acknowledge answer a
+  later request;
+- `det_rst_n` is synchronised on assertion as well as release, so the
+  streaming outputs change only on `det_clk` edges;
+- `ext_first` marks only a block's first beat, and after a reset the
+  a-priori port discards every beat until that beat has moved, so the
+  decoder realigns on both streams after any drop;
+- `MBIST` is rejected whenever a block is held, the ports' ready falls with
+  `port_en`, a beat taken as the ports close is framed before the domain
+  shuts down, and a block counts as exactly one of done or dropped.
 
-Release 1.2 is commit ce25f41 with run 28 (`runs/r28_release_1_2.rst`),
-made from a clean clone of that commit with
+Its ports, pins, budgets, outline and floorplan are release 1.1's, and it
+is laid out anew from its RTL with release 1.1's flow and two stages added
+after the ECO passes (see the specification's Repair after routing). The bench keeps sign-off's twelve
+runs and adds six (`tb/fault_runs.txt`, `make bench-faults`), each of which
+fails on release 1.2's RTL; sign-off's bench takes at most twelve runs, so
+the six run beside it in CI and as the own check `fault_runs`.
+
+Release 1.3 is commit 34c7a32 with run 29c (`runs/r29_release_1_3.rst`).
+Run 29 was one
 
     make signoff SIGNOFF_ARGS=--record
 
-and the Makefile's defaults: `SIGNOFF PASS falcon_siso` (release 1.1, whose
-databases again equal run 25's) and `SIGNOFF PASS falcon_siso_eco` (release
-1.2, whose database equals runs 26's and 27's), with all ten own checks
-passing on both and `clip_mutants` passing on release 1.2. `signoff run
---release` then passed on both configurations from the main checkout, on
-run 28's results. `clip_mutants` runs the bench against ten mutants of the
-new logic: nine are caught, and the tenth, `shadow_reset_one`, which
-changes the shadow bit's reset value, passes every bench run and is proved
-equivalent at the ports in function mode by `scripts/prove_shadow_reset.sh`
-(a miter of the always-on unit decided by ABC's `pdr`, and the shadow
-bit's fan-out in the flattened RTL; each part is first seen to fail on a
-bad input). The proof does not cover scan test. Run 27 (d405cbd,
-`runs/r27_release_1_2.rst`) built the same databases, with that mutant
-still open. Run 26 (`runs/r26_release_1_2.rst`) holds the plan, the four
-trials of the change file and the change's report.
+from a clean clone of b9a32d5 (release 1.3's RTL, constraints and flow up
+to the second ECO pass), with the Makefile's defaults (8 threads,
+`ROUTE_ITERATIONS` = 10) on an empty build folder. Its sign-off failed on
+four counts, each taken up in the commits up to 34c7a32: one setup path at
+-0.034 ns, one spare tie net that the extraction split, the gate-level runs
+from all ones, and the RTL comparison, which could not follow the
+acknowledge synchronisers that synthesis stores inverted (listed under
+`[[retimed]]` in the sign-off configuration, with the reason). Run 29c is the same command in a clone brought forward to
+34c7a32 (the record gives its steps), on a copy of run 29's build folder:
+the stage records up to the second ECO pass matched, so make ran the two
+new last stages, the final database, extraction, GDS, the hand-off views,
+sign-off and the own checks, each with 34c7a32's scripts.
 
-| figure | release 1.1 (run 25) | release 1.2 (runs 26 to 28) |
-|---|---|---|
-| detector clock setup at slow | +0.096651 ns | +0.096662 ns |
-| hold, every mode and corner | +0.103368 ns | +0.103255 ns |
-| port registers | 0.264 ns | 0.264 ns |
-| cells added, removed, moved | | 0, 0, 0 (132 nets routed again) |
-| worst path through the change | | +1.400 ns (the flow's extraction, an estimate) |
-| routing, antennas, DRC, LVS | clean | clean |
-| power (an estimate) | 192.0 mW | 192.1 mW |
-| static IR drop | 0.85% | 0.85% |
+The result, from run 29c's sign-off and own checks:
+
+- `SIGNOFF PASS falcon_siso: 28 passed`, with setup at +0.0581 ns and hold
+  at +0.064 ns (fast corner), against release 1.1's +0.0967 ns and
+  +0.103 ns;
+- eleven of the twelve own checks passed; `clock_tree` is open in
+  `signoff/pending` (five macro clock pins lead their registers by 1.012 to
+  1.237 ns, and `u_core.u_ap1.dout_q[31]` arrives 0.601 ns after the
+  clock's mean at slow, over the check's 0.5 ns);
+- sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic. The
+  survivors are survivor 16 (as in releases 1.0 to 1.2) and survivor 90,
+  `ext_first` stuck at 1 in the a-priori ingress's end of discarding:
+  after a reset the first extrinsic beat to move is always a block's first
+  beat, so no bench run can tell them apart;
+- `clip_mutants`: 9 of 10 caught and `shadow_reset_one` proved equivalent;
+- `fault_runs`: the six runs pass.
+
+`signoff run --release` then passed from the main checkout on run 29c's
+results (see the record).
+
+## Release 1.2
+
+Release 1.2 added the `EXT_CLIP` field (`CFG_DET[4]`) to release 1.1 on
+the metal layers alone, from 28 spare gates and 3 spare flops of release
+1.1's final database, with every cell in its place. It is commit ce25f41
+with run 28 (`runs/r28_release_1_2.rst`): a clean clone of that commit with
+`make signoff SIGNOFF_ARGS=--record` built release 1.1, then release 1.2 on
+its final database, and `SIGNOFF PASS` came on both configurations, with
+every own check, and `signoff run --release` passed on both.
+
+Its scripts stay in `eco/` and run at ce25f41, where the Makefile drives
+them: `eco/ext_clip.patch` (the patch that turned release 1.1's sources
+into release 1.2's, now applied to the tree), `eco/make_ext_clip_change.tcl`
+and the change file `eco/ext_clip_change.tcl` that it writes,
+`eco/metal_eco.tcl` (the metal-only stage), `eco/report_ext_clip.tcl`,
+`eco/read_ext_slack.tcl`, `eco/trial_inverter_pair.tcl` and the sign-off
+configuration `eco/falcon_siso_eco.toml`. Release 1.3 builds none of them.
+Runs 26 to 28 are its records.
 
 ## Release 1.1
 
@@ -208,13 +243,12 @@ ended after 2 h 50 min on this block.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7363dc1, which clamps the switched scan outputs
-after the netlist simulations found them unknown in function mode. Runs 11
-and 13 took that RTL from a clean checkout through routing, GDS, the
-hand-off views and the whole sign-off (run 13 to its end), and coverage is
-in CI. A later RTL change
-needs a reason from a report, a review or a failing test, named in its
-commit message.
+The RTL was frozen at commit 7363dc1 for releases 1.0 and 1.1. Release
+1.3's RTL (b9a32d5) adds `EXT_CLIP`, which release 1.2 made on the metal
+layers alone, and mends the five faults of the design review's Release 1.2
+faults section, each of which failed a bench run on release 1.2. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 ## Use
 
@@ -224,12 +258,11 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then release 1.2's patched copy with its lock, design, bench, mutants and coverage and the proof of `make prove-shadow-reset`; it fails if any part fails |
+| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then `make bench-faults` and `make prove-shadow-reset`; it fails if any part fails |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, with `scripts/own_checks.sh` beside it (the IR maps after it); the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make metal-eco` | release 1.2 on an existing release 1.1 build: the patched copy `build/falcon_siso_eco_src/`, its synthesis, the spare rewiring of `eco/ext_clip_change.tcl`, extraction, GDS, the change report and the hand-off views, into `build/falcon_siso_eco/`; judged with `signoff/falcon_siso_eco.toml` |
-| `make prove-shadow-reset` | proves the clip mutant `shadow_reset_one`, which no bench run catches, equivalent at the ports in function mode (`scripts/prove_shadow_reset.sh` of the patched copy), after seeing each part of the proof fail on a bad input |
-| `make eco-change` | writes `eco/ext_clip_change.tcl` afresh from the release's final database; the ECO stage stops when the committed file differs from a fresh one |
-| `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs |
+| `make bench-faults` | the six bench runs of resets, drops and races at the crossings and ports (`tb/fault_runs.txt`), which run beside sign-off's twelve because its bench takes at most twelve |
+| `make prove-shadow-reset` | proves the clip mutant `shadow_reset_one`, which no bench run catches, equivalent at the ports in function mode (`scripts/prove_shadow_reset.sh`), after seeing each part of the proof fail on a bad input |
+| `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs of `design.json`, or those of the file that `RUNS_FILE` names |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `make place`, `cts`, `groute`, `route`, `final`, `gds` | the flow up to the named stage, into `build/falcon_siso/` |
 | `make handoff` | GDS, abstract LEF, netlists with and without physical cells, UPF, SPEF, SDC by mode, and a late and an early Liberty timing model at each corner |
@@ -244,7 +277,7 @@ what the `signoff` command does not measure:
 |---|---|---|
 | `scan_shift` | `scripts/netlist_sim.sh scan` | a pattern shifted through each of the ten chains from reset arrives after exactly the chain's length, with no unknown bit |
 | `reset_unknowns` | `scripts/netlist_sim.sh reset` | no output is unknown after each reset, alone and together (four-state, Icarus) |
-| `power_cycle` | `scripts/netlist_sim.sh power` | power-down, off and power-up with every switched net forced unknown while off: nothing unknown reaches an output or an always-on flop, all four passes of the first block after power-up match the model, and the a-priori stream realigns on `apr_first` behind stale beats |
+| `power_cycle` | `scripts/netlist_sim.sh power` | power-down, off and power-up with every switched net forced unknown while off: nothing unknown reaches an output or an always-on flop, all four passes of the first block after power-up match the model, and the a-priori stream realigns behind stale beats |
 | `netlist_mbist` | `scripts/netlist_sim.sh mbist` | memory BIST passes on the netlist, and fails with a stuck bit in a macro model |
 | `clock_tree` | `scripts/check_clock_tree.tcl` | insertion delay, skew, port-register spread, macro clock lead, every clock net's transition at slow (at most 0.30 ns), aspect ratio, and utilisation of cells and macros without fill and decap (reported only) |
 | `floorplan` | `scripts/check_floorplan.tcl` | utilisation, keep-outs, pin sides, macro orientation, chains and routing layers |
@@ -252,7 +285,8 @@ what the `signoff` command does not measure:
 | `upf_final` | `scripts/check_upf.py` | the UPF against the final netlist with supplies: domains and their cells' rails, supply ports and nets, every always-on reader of a switched net a clamp, each clamp's enable, sense and supply |
 | `upf_handoff` | `scripts/check_upf.py` | the same for the hand-off's UPF and netlists |
 | `handoff` | `scripts/check_handoff.tcl` | a test top reads the abstract and each corner's timing models; every port's setup, hold and clock-to-output within 20 ps of the routed block, pins by shape, edge and layer, supply pins at the taps |
-| `clip_mutants` | `scripts/check_clip_mutants.sh` (release 1.2's patched copy only) | the bench catches each of ten mutants of the `EXT_CLIP` logic, or a proof named in `tests/cases/clip_mutants/equivalent.txt` shows the survivor equivalent at the ports |
+| `clip_mutants` | `scripts/check_clip_mutants.sh` | the bench catches each of ten mutants of the `EXT_CLIP` logic, or a proof named in `tests/cases/clip_mutants/equivalent.txt` shows the survivor equivalent at the ports |
+| `fault_runs` | `tb/run.sh` with `RUNS_FILE=tb/fault_runs.txt` | the six bench runs of resets, drops and races, each of which fails on release 1.2 |
 
 `build/` is a link or folder outside version control; every result is rebuilt
 from committed files.
@@ -271,3 +305,4 @@ from committed files.
 | `scripts/` | the project's own checks and netlist simulations |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
+| `eco/` | release 1.2's metal-only change: patch, change script, metal-only stage and sign-off configuration, which run at ce25f41 |
