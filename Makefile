@@ -69,7 +69,7 @@ REPAIR_INPUTS    := flow/cts_repair.tcl flow/common.tcl $(SDC_INPUTS)
 GROUTE_INPUTS    := flow/groute.tcl flow/common.tcl $(SDC_INPUTS)
 ROUTE_INPUTS     := flow/route.tcl flow/common.tcl
 ECO_INPUTS       := flow/eco.tcl flow/eco_bounds.tcl flow/common.tcl $(SDC_INPUTS)
-RESIZE_INPUTS    := flow/eco_resize.tcl flow/common.tcl $(SDC_INPUTS)
+RESIZE_INPUTS    := flow/eco_resize.tcl flow/eco_bounds.tcl flow/common.tcl $(SDC_INPUTS)
 REROUTE_INPUTS   := flow/reroute.tcl flow/common.tcl
 FINAL_INPUTS     := flow/final.tcl flow/common.tcl $(SDC_INPUTS)
 
@@ -150,7 +150,8 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco.inputs
 $(BUILD_DIR)/6_eco2.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/6_eco2.inputs
 	$(call stage,6_eco2,ECO_INPUT=6_eco ECO_OUTPUT=6_eco2 $(OPENROAD) flow/eco.tcl)
 
-# Strengthen the registers that launch the last setup misses
+# Trim the macro clock pins and move the port registers that the clock-tree
+# check bounds, and strengthen the registers that launch the last setup misses
 $(BUILD_DIR)/6_eco3.odb: $(BUILD_DIR)/6_eco2.odb $(BUILD_DIR)/6_eco3.inputs
 	$(call stage,6_eco3,$(OPENROAD) flow/eco_resize.tcl)
 

@@ -815,3 +815,70 @@ proc split_clock_fanout {block} {
     }
     return $split
 }
+
+# Read an extraction of the routed database for both corners
+# Nets whose pins changed are left out of it and keep the estimate.
+proc read_extraction {name {changed_nets {}}} {
+    set file $::build_dir/$name.spef
+    if {[llength $changed_nets] > 0} {
+        set file $::build_dir/${name}_unchanged.spef
+        spef_without $::build_dir/$name.spef $file $changed_nets
+    }
+    foreach corner {slow fast} {
+        read_corner_spef $file $corner
+    }
+}
+
+# Copy an extraction without some nets
+# A net whose pins changed keeps its old wire in the extraction, which would
+# load its driver as before, so it is left out and estimated instead.
+proc spef_without {source target names} {
+    set dropped [dict create]
+    foreach name [lsort -unique $names] {
+        dict set dropped $name 1
+        dict set dropped [string map {\\ ""} $name] 1
+    }
+    set input [open $source]
+    set output [open $target w]
+    set in_name_map 0
+    set skip 0
+    set count 0
+    while {[gets $input line] >= 0} {
+        if {$line eq "*NAME_MAP"} {
+            set in_name_map 1
+        } elseif {$in_name_map && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+            if {[dict exists $dropped $name] || [dict exists $dropped [string map {\\ ""} $name]]} {
+                dict set dropped $index 1
+            }
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set in_name_map 0
+            set skip [dict exists $dropped $net]
+            incr count $skip
+        }
+        if {!$skip} {
+            puts $output $line
+        } elseif {$line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $input
+    close $output
+    puts "ECO: [llength [lsort -unique $names]] changed nets estimated, $count left out of the extraction"
+}
+
+# Put a buffer between a clock net and some of its loads
+# The resizer's insert_buffer stops on the extracted parasitics (EST-0104),
+# so the cell and its net are made here and timed on the placement estimate.
+proc buffer_clock_loads {block master_name net iterms name x y} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}

@@ -18,8 +18,16 @@
 #   to the leaf net within 200 um (else 400 um), of its own gated branch and supply, whose
 #   registers arrive nearest the mean, one with a free load within the
 #   fanout limit.
+# The ECO passes measure a port register from the mean of its clock's port
+# registers. The last repair stage sets port_mean to registers, and measures
+# from the mean of all its clock's flip-flops, as the clock-tree check does.
 set lead_floor [expr {$macro_clock_lead - 0.2 + 0.05}]
-set port_bound 0.38
+if {![info exists port_bound]} {
+    set port_bound 0.38
+}
+if {![info exists port_mean]} {
+    set port_mean ports
+}
 set port_reach [ord::microns_to_dbu 200]
 set bound_changes 0
 # Arrivals are read from the timer's cache, so time first
@@ -111,7 +119,21 @@ foreach clock [all_clocks] {
     foreach member $members {
         dict set arrivals [$member getName] [pin_arrival [$member findITerm CLK]]
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    if {$port_mean eq "registers"} {
+        set flop_arrivals {}
+        foreach register [all_registers -clock $clock] {
+            set db_inst [sta::sta_to_db_inst $register]
+            if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock] || [string match *spare_* [$db_inst getName]] ||
+                [$db_inst findITerm CLK] eq "NULL" || [$db_inst findITerm GCLK] ne "NULL" ||
+                [[$db_inst findITerm CLK] getNet] eq "NULL"} {
+                continue
+            }
+            lappend flop_arrivals [pin_arrival [$db_inst findITerm CLK]]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    } else {
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    }
     # Leaf nets of this clock: their registers' mean arrival and free loads
     set leaves [dict create]
     foreach register [all_registers -clock $clock] {

@@ -1,4 +1,5 @@
-# Falcon-SISO last setup misses on the routed database
+# Falcon-SISO last repair on the routed database: macro clock leads, port
+# registers and setup misses
 
 source flow/common.tcl
 read_corner_libraries
@@ -12,6 +13,111 @@ foreach corner {slow fast} {
     read_corner_spef $build_dir/6_eco2.spef $corner
 }
 report_timing_summary $build_dir/eco3_timing_before.txt
+# Changed nets are estimated on the placement
+set_wire_parasitics
+
+# Load the global routes for incremental routing before the netlist changes
+remove_fillers
+global_route -start_incremental
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
+# Trim the macro clock pins that still lead by too much
+# On run 29c's final database five macro clock pins led their capture
+# registers by 1.012 to 1.237 ns at slow, against 0.8 +/- 0.2 ns: the second
+# pass trims a pin only over 0.98 ns, one buffer a pin, and the routed trims
+# added less delay than estimated. Here every other net is read as extracted
+# and each changed net is estimated. The leads are read at the late arrival,
+# which carries the 5% late derate, while the clock-tree check takes the
+# midpoint of the early and late arrivals, so a lead here is 1.05 times the
+# check's. A pin that leads by over 0.97 ns (the check's measure) takes a
+# chain of sg13g2_buf_1 between itself and its leaf net, as many as bring
+# it to 0.88 ns: at first at 0.07 ns a buffer, the late delay of a first trim
+# on run 29c's eco2 database (0.069 to 0.080 ns), then at the delay that this
+# pin's last buffers added. At most five buffers a round and five rounds.
+set lead_scale 1.05
+set trim_above [expr {0.97 * $lead_scale}]
+set lead_aim [expr {0.88 * $lead_scale}]
+set trim_step 0.07
+set changed_nets {}
+set removed_cells {}
+set trims 0
+set trim_steps [dict create]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend macro_clock_pins [list $inst $iterm]
+        }
+    }
+}
+for {set round 1} {$round <= 5} {incr round} {
+    sta::find_timing
+    set added 0
+    foreach entry $macro_clock_pins {
+        lassign $entry inst iterm
+        set key "[$inst getName] [[$iterm getMTerm] getName]"
+        set lead [expr {[mean_arrival [capture_registers $inst]] - [pin_arrival $iterm]}]
+        if {$lead <= $trim_above} {
+            continue
+        }
+        # The delay of one buffer, from the last round's buffers of this pin
+        set step $trim_step
+        if {[dict exists $trim_steps $key]} {
+            lassign [dict get $trim_steps $key] last_lead last_count
+            if {($last_lead - $lead) / $last_count > 0.01} {
+                set step [expr {($last_lead - $lead) / $last_count}]
+            }
+        }
+        set count [expr {min(5, max(1, int(round(($lead - $lead_aim) / $step))))}]
+        dict set trim_steps $key [list $lead $count]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set box [$inst getBBox]
+        set offset [expr {$pin_y < ([$box yMin] + [$box yMax]) / 2 ? -6000 : 6000}]
+        for {set i 0} {$i < $count} {incr i} {
+            lappend changed_nets [[$iterm getNet] getName]
+            buffer_clock_loads $block $macro_trim_cell [$iterm getNet] [list $iterm] eco3_macro_clock_trim_$trims \
+                $pin_x [expr {$pin_y + $offset}]
+            lappend changed_nets eco3_macro_clock_trim_${trims}_net
+            incr trims
+        }
+        puts [format "ECO: round %d, %s led by %.3f ns, %d trim buffers added" $round $key $lead $count]
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    read_extraction 6_eco2 $changed_nets
+}
+puts "ECO: $trims macro clock trim buffers"
+sta::find_timing
+foreach entry $macro_clock_pins {
+    lassign $entry inst iterm
+    set key "[$inst getName] [[$iterm getMTerm] getName]"
+    if {[dict exists $trim_steps $key]} {
+        set lead [expr {[mean_arrival [capture_registers $inst]] - [pin_arrival $iterm]}]
+        puts [format "ECO: %s now leads by %.3f ns, %.3f in the check's measure" $key $lead [expr {$lead / $lead_scale}]]
+    }
+}
+
+# Hold the port registers to the clock-tree check's bound
+# On run 29c's final database the scan chain's last register
+# u_core.u_ap1.dout_q[31] arrived 0.601 ns from the mean of det_clk's
+# flip-flops, over the check's 0.5 ns: the ECO passes measured it from the
+# mean of the port registers alone. A register over 0.42 ns (late arrivals;
+# 0.40 ns in the check's measure) from the mean of all its clock's flip-flops
+# moves to a nearer leaf, as in the ECO passes.
+set eco_first_pass 0
+set eco_input 6_eco2
+set port_bound 0.42
+set port_mean registers
+source flow/eco_bounds.tcl
 
 # Find the registers that launch the paths still short of the margin
 # In run 29 the second pass left one det_clk path at -0.03 ns. Its launching
@@ -42,12 +148,6 @@ if {[llength $resized] == 0} {
 }
 
 # Swap the masters and legalise around them
-remove_fillers
-global_route -start_incremental
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
 foreach inst $resized {
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
 }
@@ -72,6 +172,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $changed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 dict for {name net} $touched {
