@@ -10,16 +10,16 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 29c (release 1.3) by unit and domain, spare groups ringed, routing hidden](runs/r29c_units.png)
+![Cells of run 30 (release 1.3) by unit and domain, spare groups ringed, routing hidden](runs/r30_units.png)
 
-The picture shows the final placement of run 29c, release 1.3: the
+The picture shows the final placement of run 30, release 1.3: the
 always-on column and strips (`u_aon`, teal) at the west edge and along the
 north and south edges, the three rows of SRAM macros, the switched units
 between them, and the 78 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.3 is run 29c (`runs/r29_release_1_3.rst`), release 1.1 is run 25
+Release 1.3 is run 30 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 (`runs/r25_release_1_1.rst`) and release 1.0 is run 21
 (`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
 `EXT_CLIP` added on the metal layers alone, and its figures equal release
@@ -27,15 +27,15 @@ Release 1.3 is run 29c (`runs/r29_release_1_3.rst`), release 1.1 is run 25
 derate and the specification's uncertainty, from sign-off unless the row
 names another source.
 
-| target | specification | release 1.3 (run 29c) | release 1.1 (run 25) | release 1.0 (run 21) |
+| target | specification | release 1.3 (run 30) | release 1.1 (run 25) | release 1.0 (run 21) |
 |---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | +0.0581 ns | +0.0967 ns | +0.033 ns |
+| detector clock | 8.333 ns (120 MHz) | +0.0534 ns | +0.0967 ns | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met |
-| hold, every mode and corner | no negative slack | +0.064 ns | +0.103 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.830 to 1.237 ns (five pins over 1.0 ns, miss, open) | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.404 ns over sign-off's 206 port registers; 0.601 ns over the clock-tree check's 215 (miss, open) | 0.264 ns | 0.322 ns |
+| hold, every mode and corner | no negative slack | +0.0275 ns (slow, `u_smp1` `A_DIN[34]`) | +0.103 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.732 to 0.967 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.333 ns over sign-off's 206 port registers; 0.448 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
 | clock slew at the sinks | at most 150 ps at typ | 106.1 ps | 130.4 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.274 ns (`hclk`), 0.267 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
 | slew and capacitance | kit limits | no pin over | no pin over | no pin over |
 | pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
@@ -47,7 +47,7 @@ names another source.
 | static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.87% | 0.85% | 0.84% |
 | DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean |
 | clock-domain crossings | every synchroniser clean | clean | clean | clean |
-| power | no limit | 193.6 mW | 192.0 mW | 191.2 mW |
+| power | no limit | 193.8 mW | 192.0 mW | 191.2 mW |
 
 Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
@@ -59,14 +59,12 @@ netlist to 1.5 times the limits file's 64,000 cells.
 ## Status
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
-races, with `EXT_CLIP` in the RTL) is signed off: run 29c, one `make signoff
-SIGNOFF_ARGS=--record` in a clone of commit 34c7a32 on a copy of run
-29's build folder, ended `SIGNOFF PASS`, and `signoff run --release`
-passed after it. Eleven of the twelve own checks passed; `clock_tree` stays
-open in `signoff/pending`, because five macro clock pins lead their
-registers by over 1.0 ns and one port register arrives 0.601 ns after the
-clock's mean (see Release 1.3). Releases 1.0 to 1.2 stay signed off and
-still build from their commits.
+races, with `EXT_CLIP` in the RTL) is signed off: run 30, one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 949cbd5 on an empty
+build folder, ended `SIGNOFF PASS`, all twelve own checks passed in the
+same command, and `signoff run --release` passed after it (see Release
+1.3). Releases 1.0 to 1.2 stay signed off and still build from their
+commits.
 
 Closed:
 
@@ -83,15 +81,14 @@ Closed:
   at their pins, clock tree with a strong buffer at each clock port and
   clock gate and each macro clock pin trimmed to its own registers, repair
   on the global routes, detailed routing, a two-pass ECO stage on the
-  routed database, a stage that strengthens the registers of the last
-  setup misses, a stage that routes again the nets that the extraction
-  splits, stream-out, extraction and the hand-off views, all timed with
+  routed database, a stage that trims the macro clock pins and moves the
+  port registers to the clock-tree check's bounds and strengthens the
+  registers of the last setup misses, a stage that routes again the nets
+  that the extraction splits, stream-out, extraction and the hand-off views, all timed with
   sign-off's cell Liberty and corner capacitance.
 
 Open:
 
-- the clock-tree check's macro lead and port-register bounds on release
-  1.3's final database (`signoff/pending`);
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 4.8% on average and 0.3% to 25% per block over
   200 blocks (`python3 model/gen_cases.py --ber --blocks 200`), an estimate
@@ -122,38 +119,27 @@ the bench run that covers it. In short:
 
 Its ports, pins, budgets, outline and floorplan are release 1.1's, and it
 is laid out anew from its RTL with release 1.1's flow and two stages added
-after the ECO passes (see the specification's Repair after routing). The bench keeps sign-off's twelve
-runs and adds six (`tb/fault_runs.txt`, `make bench-faults`), each of which
-fails on release 1.2's RTL; sign-off's bench takes at most twelve runs, so
-the six run beside it in CI and as the own check `fault_runs`.
+after the ECO passes (see the specification's Repair after routing). The
+bench keeps sign-off's twelve runs and adds six (`tb/fault_runs.txt`,
+`make bench-faults`), each of which fails on release 1.2's RTL; sign-off's
+bench takes at most twelve runs, so the six run beside it in CI and as the
+own check `fault_runs`.
 
-Release 1.3 is commit 34c7a32 with run 29c (`runs/r29_release_1_3.rst`).
-Run 29 was one
+Release 1.3 is commit 949cbd5 with run 30 (`runs/r30_release_1_3.rst`);
+the commits after it change only documents, records and the sign-off
+figures, and one that was tried and reverted. Run 30 was one
 
     make signoff SIGNOFF_ARGS=--record
 
-from a clean clone of b9a32d5 (release 1.3's RTL, constraints and flow up
-to the second ECO pass), with the Makefile's defaults (8 threads,
-`ROUTE_ITERATIONS` = 10) on an empty build folder. Its sign-off failed on
-four counts, each taken up in the commits up to 34c7a32: one setup path at
--0.034 ns, one spare tie net that the extraction split, the gate-level runs
-from all ones, and the RTL comparison, which could not follow the
-acknowledge synchronisers that synthesis stores inverted (listed under
-`[[retimed]]` in the sign-off configuration, with the reason). Run 29c is the same command in a clone brought forward to
-34c7a32 (the record gives its steps), on a copy of run 29's build folder:
-the stage records up to the second ECO pass matched, so make ran the two
-new last stages, the final database, extraction, GDS, the hand-off views,
-sign-off and the own checks, each with 34c7a32's scripts.
+from a clean clone of 949cbd5, with the Makefile's defaults (8 threads,
+`ROUTE_ITERATIONS` = 10), on a build folder that started empty. It ran the
+whole flow, sign-off and the own checks in about 3 h 10 min. The result:
 
-The result, from run 29c's sign-off and own checks:
-
-- `SIGNOFF PASS falcon_siso: 28 passed`, with setup at +0.0581 ns and hold
-  at +0.064 ns (fast corner), against release 1.1's +0.0967 ns and
-  +0.103 ns;
-- eleven of the twelve own checks passed; `clock_tree` is open in
-  `signoff/pending` (five macro clock pins lead their registers by 1.012 to
-  1.237 ns, and `u_core.u_ap1.dout_q[31]` arrives 0.601 ns after the
-  clock's mean at slow, over the check's 0.5 ns);
+- `SIGNOFF PASS falcon_siso: 28 passed`, with setup at +0.0534 ns and hold
+  at +0.0275 ns, both at slow;
+- all twelve own checks passed, `clock_tree` among them: macro clock leads
+  0.732 to 0.967 ns, and the port registers within 0.448 ns of the clock's
+  mean at slow;
 - sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic. The
   survivors are survivor 16 (as in releases 1.0 to 1.2) and survivor 90,
   `ext_first` stuck at 1 in the a-priori ingress's end of discarding:
@@ -162,8 +148,20 @@ The result, from run 29c's sign-off and own checks:
 - `clip_mutants`: 9 of 10 caught and `shadow_reset_one` proved equivalent;
 - `fault_runs`: the six runs pass.
 
-`signoff run --release` then passed from the main checkout on run 29c's
+`signoff run --release` then passed from the main checkout on run 30's
 results (see the record).
+
+Weak points of the release: the hold slack of +0.0275 ns at `u_smp1`'s
+`A_DIN[34]` comes from the two clock trims on its `A_CLK` (release 1.1:
++0.103 ns); setup has +0.053 ns (release 1.1: +0.097 ns). A hold bound on
+the trims (commit d7a332d) ran as trial run 31 and was reverted on main
+before its result, so that main builds the release; the record gives what
+it showed.
+
+Runs 29 and 29c (`runs/r29_release_1_3.rst`) were release 1.3's first
+layout: run 29c passed sign-off, but on a copy of run 29's build folder,
+and left the own check `clock_tree` open (five macro clock pins at 1.012 to
+1.237 ns, a port register at 0.601 ns). Run 30 replaces it.
 
 ## Release 1.2
 
