@@ -34,13 +34,31 @@ foreach inst [$block getInsts] {
 # midpoint of the early and late arrivals, so a lead here is 1.05 times the
 # check's. A pin that leads by over 0.97 ns (the check's measure) takes a
 # chain of sg13g2_buf_1 between itself and its leaf net, as many as bring
-# it to 0.88 ns: at first at 0.07 ns a buffer, the late delay of a first trim
+# it to 0.90 ns: at first at 0.07 ns a buffer, the late delay of a first trim
 # on run 29c's eco2 database (0.069 to 0.080 ns), then at the delay that this
 # pin's last buffers added. At most five buffers a round and five rounds.
+# Each buffer delays the macro's inputs' hold check by as much, so a pin
+# takes no more buffers than leave 0.05 ns of hold slack at its macro's
+# inputs at either corner, counting each at the step above. In a trial on
+# run 29c's eco2 database aimed at 0.88 ns, the routed trims added more
+# delay than estimated (leads of 0.73 to 0.97 ns), and two on u_smp1's A_CLK
+# took its A_DIN[34] from 0.161 ns of hold at slow to 0.03 ns; a bound of
+# 0.10 ns left that pin untrimmed, at 1.02 ns.
 set lead_scale 1.05
 set trim_above [expr {0.97 * $lead_scale}]
-set lead_aim [expr {0.88 * $lead_scale}]
+set lead_aim [expr {0.90 * $lead_scale}]
 set trim_step 0.07
+set hold_keep 0.05
+proc macro_input_hold {inst} {
+    set worst 1e3
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -corner $corner -path_delay min -to [get_pins [$inst getName]/*] \
+                -group_path_count 1] {
+            set worst [expr {min($worst, [$path_end slack] * 1e9)}]
+        }
+    }
+    return $worst
+}
 set changed_nets {}
 set removed_cells {}
 set trims 0
@@ -75,6 +93,13 @@ for {set round 1} {$round <= 5} {incr round} {
             }
         }
         set count [expr {min(5, max(1, int(round(($lead - $lead_aim) / $step))))}]
+        set hold [macro_input_hold $inst]
+        set count [expr {min($count, int(floor(($hold - $hold_keep) / $step)))}]
+        if {$count <= 0} {
+            puts [format "ECO: round %d, %s led by %.3f ns, no trim: %.3f ns of hold at its macro's inputs" \
+                $round $key $lead $hold]
+            continue
+        }
         dict set trim_steps $key [list $lead $count]
         lassign [$iterm getAvgXY] found pin_x pin_y
         set box [$inst getBBox]
@@ -86,7 +111,8 @@ for {set round 1} {$round <= 5} {incr round} {
             lappend changed_nets eco3_macro_clock_trim_${trims}_net
             incr trims
         }
-        puts [format "ECO: round %d, %s led by %.3f ns, %d trim buffers added" $round $key $lead $count]
+        puts [format "ECO: round %d, %s led by %.3f ns, %d trim buffers added, %.3f ns of hold at its macro's inputs" \
+            $round $key $lead $count $hold]
         incr added
     }
     if {$added == 0} {
