@@ -43,11 +43,13 @@ First review
        18b after the second ECO pass). In run 20b, the closing run, the
        leads are 0.742 to 0.909 ns at slow with 15 hold cells at macro
        pins, the clock-tree check finds no miss, and sign-off's hold passes
-       in every mode and corner (worst +0.108 ns). In run 30 (release 1.3)
+       in every mode and corner (worst +0.108 ns). In run 31 (release 1.3)
        the last repair stage also trims each pin that still leads by over
-       0.97 ns: leads 0.732 to 0.967 ns, no clock-tree miss, and sign-off's
-       hold passes in every mode and corner (worst +0.0275 ns at slow, at
-       ``u_smp1``'s ``A_DIN[34]``, whose ``A_CLK`` took two trims).
+       0.97 ns, keeping 0.05 ns of hold at the macro's inputs: leads 0.696
+       to 0.964 ns, no clock-tree miss, and sign-off's hold passes in every
+       mode and corner (worst +0.0646 ns at fast; +0.142 ns at slow at
+       ``u_smp1``'s ``A_DIN[34]``, which had +0.0275 ns in run 30 without
+       that bound).
    * - 2
      - Output skid buffer behind the stall clock gate: ``ext_ready`` low for
        four cycles sends one beat twice and shifts every later LLR.

@@ -10,7 +10,7 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is signed off: release 1.3, run 30, passed sign-off and the
+The block is signed off: release 1.3, run 31, passed sign-off and the
 project's own checks from a clean clone, and so did the release run on its
 results (``runs/r30_release_1_3.rst``). Figures below name the run that
 made them.
@@ -36,7 +36,7 @@ Releases
        alone (run 28)
      - the ``EXT_CLIP`` field of ``CFG_DET``
    * - 1.3
-     - commit 949cbd5, laid out anew from its RTL (run 30)
+     - commit d7a332d, laid out anew from its RTL (run 31)
      - ``EXT_CLIP`` in the RTL, and the mends of release 1.2's faults at
        resets, drops and port races (see the design review's Release 1.2
        faults)
@@ -91,7 +91,7 @@ Spare cells
 -----------
 
 The block holds 78 groups of spare cells for a later change on the metal
-layers alone, 1,404 logic cells and 468 tie cells in all (runs 29 and 30). Each group has two
+layers alone, 1,404 logic cells and 468 tie cells in all (runs 29 to 31). Each group has two
 inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an XNOR2,
 two MUX2, an AOI21, an OAI21, three scan flops with reset
 (``sg13g2_sdfrbpq_1``) and six tie-low cells. Every input is tied low and
@@ -100,8 +100,8 @@ the spares of the domain whose logic it changes, because each group sits on
 its own domain's rail. The specification gives the group's make-up and
 what one change can draw on. Release 1.3 uses none of them.
 
-The list gives each group's centre as placement set it in runs 29 and 30
-(release 1.3; run 30 repeats run 29's placement), in um from the die's lower left corner. The cells of a group lie within about
+The list gives each group's centre as placement set it in runs 29 to 31
+(release 1.3; runs 30 and 31 repeat run 29's placement), in um from the die's lower left corner. The cells of a group lie within about
 40 um of it.
 
 .. csv-table::

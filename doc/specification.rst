@@ -1216,23 +1216,25 @@ routed database on its own extraction and makes three changes. It chains
 ``sg13g2_buf_1`` trims onto each macro clock pin that still leads its
 capture registers by over 0.97 ns (the clock-tree check's measure, the
 midpoint of the early and late arrivals), as many as bring the lead to
-about 0.88 ns, in up to five rounds, each on the timing of the last with
-the changed nets estimated. It moves each port register that arrives over
-0.42 ns (late arrivals) from the mean of all its clock's flip-flops to a
-nearer leaf of its own gated branch, by the rule of the ECO passes; these
-measure from the mean of the port registers alone. Last, it swaps each x1
-flop that launches a ``det_clk`` path under +0.05 ns for the x2 flop of the
-same function, legalises around the changed cells and routes the touched
-nets again. In run 30 it added 53 trims on 26 macro clock pins (the second
-pass trims a pin only over 0.98 ns of late arrival, one buffer a pin, and
-had left five pins at 1.012 to 1.237 ns in run 29), moved three port
-registers, among them the scan chain's last register
-``u_core.u_ap1.dout_q[31]`` (0.601 ns from the mean of all flip-flops in
-run 29c), and swapped two flops. The routed trims added more delay than
-the estimate, so the leads came out at 0.732 to 0.967 ns. Each trim also
-delays the hold check at its macro's inputs: two on ``u_smp1``'s ``A_CLK``
-left ``A_DIN[34]`` with +0.028 ns of hold at slow in sign-off, the block's
-worst hold slack. A third pass of the
+about 0.90 ns, in up to five rounds, each on the timing of the last with
+the changed nets estimated, but no more than leave 0.05 ns of hold slack
+at the macro's inputs, since each trim delays their hold check as much.
+It moves each port register that arrives over 0.42 ns (late arrivals) from
+the mean of all its clock's flip-flops to a nearer leaf of its own gated
+branch, by the rule of the ECO passes; these measure from the mean of the
+port registers alone. Last, it swaps each x1 flop that launches a
+``det_clk`` path under +0.05 ns for the x2 flop of the same function,
+legalises around the changed cells and routes the touched nets again. In
+run 31 it added 37 trims on 26 macro clock pins (the second pass trims a
+pin only over 0.98 ns of late arrival, one buffer a pin, and had left five
+pins at 1.012 to 1.237 ns in run 29), moved three port registers, among
+them the scan chain's last register ``u_core.u_ap1.dout_q[31]`` (0.601 ns
+from the mean of all flip-flops in run 29c), and swapped two flops. The
+routed trims added more delay than the estimate, so the leads came out at
+0.696 to 0.964 ns. Without the hold bound (run 30), two trims on
+``u_smp1``'s ``A_CLK`` left ``A_DIN[34]`` with +0.028 ns of hold at slow;
+with it the pin took one, and sign-off read +0.142 ns there.
+A third pass of the
 ECO stage does not serve here, because it trims the macro clock pins again
 and moves the misses elsewhere (run 29: -0.030 ns on one endpoint after
 the second pass, -0.080 ns on three after a third). The second stage

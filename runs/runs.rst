@@ -316,11 +316,20 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - 1,454,862 um2 of cells
      - r29_release_1_3.rst
    * - 30
-     - clean clone of 949cbd5 on an empty build folder: whole flow with the last stage's macro trims and port-register moves, ``make signoff SIGNOFF_ARGS=--record`` and the own checks; release 1.3
+     - clean clone of 949cbd5 on an empty build folder: whole flow with the last stage's macro trims and port-register moves, ``make signoff SIGNOFF_ARGS=--record`` and the own checks; passed, superseded by run 31
      - flow +0.050 ns; sign-off +0.053415 ns
      - met
      - sign-off passes (+0.0275 ns at slow)
      - 0
      - sign-off: routing, DRC, LVS and antennas clean; own checks all pass
      - 1,455,258 um2 of cells
+     - r30_release_1_3.rst
+   * - 31
+     - clean clone of d7a332d on an empty build folder: as run 30, with the macro trims bounded by 0.05 ns of hold at the macro's inputs; release 1.3
+     - flow +0.050 ns; sign-off +0.048227 ns
+     - met
+     - sign-off passes (+0.0646 ns at fast)
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean; own checks all pass
+     - 1,455,140 um2 of cells
      - r30_release_1_3.rst

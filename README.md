@@ -10,16 +10,16 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 30 (release 1.3) by unit and domain, spare groups ringed, routing hidden](runs/r30_units.png)
+![Cells of run 31 (release 1.3) by unit and domain, spare groups ringed, routing hidden](runs/r31_units.png)
 
-The picture shows the final placement of run 30, release 1.3: the
+The picture shows the final placement of run 31, release 1.3: the
 always-on column and strips (`u_aon`, teal) at the west edge and along the
 north and south edges, the three rows of SRAM macros, the switched units
 between them, and the 78 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.3 is run 30 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
+Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 (`runs/r25_release_1_1.rst`) and release 1.0 is run 21
 (`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
 `EXT_CLIP` added on the metal layers alone, and its figures equal release
@@ -27,13 +27,13 @@ Release 1.3 is run 30 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 derate and the specification's uncertainty, from sign-off unless the row
 names another source.
 
-| target | specification | release 1.3 (run 30) | release 1.1 (run 25) | release 1.0 (run 21) |
+| target | specification | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
 |---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | +0.0534 ns | +0.0967 ns | +0.033 ns |
+| detector clock | 8.333 ns (120 MHz) | +0.0482 ns | +0.0967 ns | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met |
-| hold, every mode and corner | no negative slack | +0.0275 ns (slow, `u_smp1` `A_DIN[34]`) | +0.103 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.732 to 0.967 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.333 ns over sign-off's 206 port registers; 0.448 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
+| hold, every mode and corner | no negative slack | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
 | clock slew at the sinks | at most 150 ps at typ | 106.1 ps | 130.4 ps | 95.0 ps |
 | clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
 | slew and capacitance | kit limits | no pin over | no pin over | no pin over |
@@ -47,7 +47,7 @@ names another source.
 | static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.87% | 0.85% | 0.84% |
 | DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean |
 | clock-domain crossings | every synchroniser clean | clean | clean | clean |
-| power | no limit | 193.8 mW | 192.0 mW | 191.2 mW |
+| power | no limit | 193.7 mW | 192.0 mW | 191.2 mW |
 
 Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
@@ -59,8 +59,8 @@ netlist to 1.5 times the limits file's 64,000 cells.
 ## Status
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
-races, with `EXT_CLIP` in the RTL) is signed off: run 30, one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 949cbd5 on an empty
+races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit d7a332d on an empty
 build folder, ended `SIGNOFF PASS`, all twelve own checks passed in the
 same command, and `signoff run --release` passed after it (see Release
 1.3). Releases 1.0 to 1.2 stay signed off and still build from their
@@ -125,20 +125,22 @@ bench keeps sign-off's twelve runs and adds six (`tb/fault_runs.txt`,
 bench takes at most twelve runs, so the six run beside it in CI and as the
 own check `fault_runs`.
 
-Release 1.3 is commit 949cbd5 with run 30 (`runs/r30_release_1_3.rst`);
-the commits after it change only documents, records and the sign-off
-figures, and one that was tried and reverted. Run 30 was one
+Release 1.3 is commit d7a332d with run 31 (`runs/r30_release_1_3.rst`).
+Main's flow is d7a332d's; the commits between them held 949cbd5's last
+stage for a time (run 30's release run and CI), and otherwise change only
+documents, records and the sign-off figures. Run 31 was one
 
     make signoff SIGNOFF_ARGS=--record
 
-from a clean clone of 949cbd5, with the Makefile's defaults (8 threads,
+from a clean clone of d7a332d, with the Makefile's defaults (8 threads,
 `ROUTE_ITERATIONS` = 10), on a build folder that started empty. It ran the
-whole flow, sign-off and the own checks in about 3 h 10 min. The result:
+whole flow, sign-off and the own checks in about 3 h 25 min, beside run 30.
+The result:
 
-- `SIGNOFF PASS falcon_siso: 28 passed`, with setup at +0.0534 ns and hold
-  at +0.0275 ns, both at slow;
+- `SIGNOFF PASS falcon_siso: 28 passed`, with setup at +0.0482 ns (slow)
+  and hold at +0.0646 ns (fast);
 - all twelve own checks passed, `clock_tree` among them: macro clock leads
-  0.732 to 0.967 ns, and the port registers within 0.448 ns of the clock's
+  0.696 to 0.964 ns, and the port registers within 0.449 ns of the clock's
   mean at slow;
 - sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic. The
   survivors are survivor 16 (as in releases 1.0 to 1.2) and survivor 90,
@@ -148,20 +150,20 @@ whole flow, sign-off and the own checks in about 3 h 10 min. The result:
 - `clip_mutants`: 9 of 10 caught and `shadow_reset_one` proved equivalent;
 - `fault_runs`: the six runs pass.
 
-`signoff run --release` then passed from the main checkout on run 30's
+`signoff run --release` then passed from the main checkout on run 31's
 results (see the record).
 
-Weak points of the release: the hold slack of +0.0275 ns at `u_smp1`'s
-`A_DIN[34]` comes from the two clock trims on its `A_CLK` (release 1.1:
-+0.103 ns); setup has +0.053 ns (release 1.1: +0.097 ns). A hold bound on
-the trims (commit d7a332d) ran as trial run 31 and was reverted on main
-before its result, so that main builds the release; the record gives what
-it showed.
+Run 30, the same command from a clean clone of 949cbd5, whose last stage
+has no hold bound on the macro clock trims, also ended `SIGNOFF PASS` with
+every own check passed, but two trims on `u_smp1`'s `A_CLK` left its
+`A_DIN[34]` with +0.0275 ns of hold at slow; with the bound that pin took
+one trim (+0.142 ns there). The weak point of the release is its setup
+margin of +0.048 ns (release 1.1: +0.097 ns).
 
 Runs 29 and 29c (`runs/r29_release_1_3.rst`) were release 1.3's first
 layout: run 29c passed sign-off, but on a copy of run 29's build folder,
 and left the own check `clock_tree` open (five macro clock pins at 1.012 to
-1.237 ns, a port register at 0.601 ns). Run 30 replaces it.
+1.237 ns, a port register at 0.601 ns). Run 31 replaces it.
 
 ## Release 1.2
 
