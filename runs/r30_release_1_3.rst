@@ -10,8 +10,8 @@ the last repair stage.
 Run 30 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
 949cbd5, with the Makefile's defaults (8 threads, ``ROUTE_ITERATIONS`` =
 10), on a build folder that started empty, from 07:31 to 10:32. It ran the
-whole flow, sign-off and the own checks. 949cbd5 is release 1.3's RTL,
-constraints and flow; it differs from run 29c's commit (34c7a32) only in
+whole flow, sign-off and the own checks. 949cbd5 has release 1.3's RTL
+and constraints; it differs from run 29c's commit (34c7a32) only in
 the last repair stage (``flow/eco_resize.tcl``), which now trims the macro
 clock pins and moves port registers to the clock-tree check's bounds
 before it resizes registers, and in moving three procedures unchanged into
@@ -28,9 +28,11 @@ Before run 30, the new stage ran on a copy of run 29c's second-pass
 database (7 threads), followed by the reroute, final and extraction stages:
 the clock-tree check then gave 0 misses (leads 0.732 to 0.967 ns, port
 spread 0.448 ns), and the flow's final timing read setup +0.050 ns and hold
-+0.030 ns at slow, the hold at ``u_smp1``'s ``A_DIN[34]``. Its first try
-stopped because the script was edited while it ran (OpenROAD reads a
-script line by line), and was started again.
++0.030 ns at slow, the hold at ``u_smp1``'s ``A_DIN[34]``. Two tries came
+before it: the first estimated the changed nets with no wire capacitance
+set (EST-0018), added 87 trims and was stopped; the second stopped because
+the script was edited while it ran (OpenROAD reads a script line by line),
+and was started again.
 
 The last stage in run 30
 ------------------------
