@@ -99,7 +99,7 @@ First review
      - The specification derives the bound for this trellis (every state is
        reached in three steps, so the spread is up to three branch-metric
        spreads) and sets the branch scaling: a-priori values at half weight
-       and channel terms clamped to 7 at ``SM_W`` = 9.
+       and channel terms clamped to ``M`` = 5 at ``SM_W`` = 9 (15 at 10).
      - Reference model checks the spread on every step; ``saturated``
        compares the RTL bit-true on a block with saturated a-priori values
        on every bit.
