@@ -375,8 +375,8 @@ A reset of one domain leaves the other running:
        on, switched reset held, ``pwr_en`` low. A block in progress is lost,
        both block counters clear, and the detector's configuration copy is
        reloaded from the bus registers before a command is taken. A command
-       that the sequencer had not taken is dropped, and events raised before
-       the reset still reach ``IRQ_STATUS``. The bus keeps running and reads
+       that the sequencer had not taken is taken after the reload, and events
+       raised before the reset still reach ``IRQ_STATUS``. The bus keeps running and reads
        ``PWR_STATE`` as off. You must send ``PWR_UP`` again.
    * - ``hresetn`` alone
      - The bus registers return to their defaults, and no command is sent.

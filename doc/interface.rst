@@ -463,7 +463,8 @@ Resets
      - domain off, clamps on, ``pwr_en`` low, block lost without a
        ``BLOCK_DROPPED`` event, both block counters cleared, shadow reloaded
        from the bus registers after the reset before any command is taken;
-       a command that the sequencer had not taken is dropped; the bus side
+       a command that the sequencer had not taken is taken after the reset
+       once the shadow has been reloaded; the bus side
        reads ``PWR_STATE`` = off, reads ``STATUS.PWR_GOOD`` as 0 while
        ``det_rst_n`` is asserted and for a few cycles after it, and keeps
        ``CMD_PENDING`` set for a command written meanwhile; events raised

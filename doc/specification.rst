@@ -421,16 +421,26 @@ is lost. ``pwr_good`` is synchronised
 in ``det_clk``.
 
 Each handshake holds its data in a register on the source side from the
-request until the acknowledge returns. No reset reaches that side, so a
-reset of the source domain leaves a transfer in flight to complete with the
-data that was written. A reset of the destination domain sets its
-acknowledge and its copy of the request to 1. A transfer that it has not
-taken then ends without being taken, and it takes nothing more until it has
-seen the request low. The acknowledge therefore always answers the request
-that was taken, whichever side is reset and whenever. After power-up, with
-both resets asserted, the source side is cleared through that acknowledge.
-The events that the sequencer has not yet sent are kept through
-``det_rst_n`` and cleared only while both resets are asserted.
+request until the acknowledge returns. No reset reaches the request, the
+acknowledge or their synchronisers, so a reset of the source domain leaves
+a transfer in flight to complete with the data that was written. While the
+destination domain is in reset it takes nothing. A transfer that it has not
+taken, whether raised before the reset or during it, is taken after the
+release, and one taken just before the reset is not taken again. Every
+transfer is therefore taken exactly once, whichever side is reset and
+whenever. The ``hclk`` side holds the status handshake through a two-flop
+copy of ``hresetn``, because the acknowledge needs a synchronous level.
+After power-up, with both resets asserted, each acknowledge is set, so the
+source side clears itself through it. The events that the sequencer has not
+yet sent are kept through ``det_rst_n`` and cleared only while both resets
+are asserted.
+
+The bus side keeps its copy of the status transfer, and the level
+synchronisers have no reset, so ``hresetn`` alone leaves ``STATUS``,
+``BLOCK_COUNT`` and ``MBIST_RESULT`` at the detector's state. A
+synchroniser of the detector reset on ``hclk`` masks that copy to the reset
+state from ``det_rst_n`` until a status transfer arrives after the shadow
+has been reloaded.
 
 ``det_rst_n`` is caught at once by a flop with an asynchronous clear and
 carried to the ``det_clk`` registers by two more flops, so it takes effect
@@ -1417,7 +1427,8 @@ including those that go on to a top port.
    * - ``core_busy``
      - out
      - 1
-     - a block is held in a buffer or a pass is running
+     - a block is held, from its header beat in the sample skid buffer, or
+       a pass is running; a data beat outside a block does not count
    * - ``core_drained``
      - out
      - 1

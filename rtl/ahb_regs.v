@@ -24,6 +24,7 @@ module ahb_regs (
     output wire        cfg_load,
     input  wire        cfg_idle,
     input  wire        shadow_valid_seen,
+    input  wire        det_reset_seen_n,
 
     input  wire        status_valid,
     input  wire [55:0] status_data,
@@ -78,9 +79,10 @@ module ahb_regs (
     reg  [31:0] read_word;
 
     // Forget the detector status while the detector is in reset
-    // Until a transfer arrives after the reset, the status reads as the reset state.
-    always @(posedge hclk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Until a transfer arrives after the reset, the status reads as the reset
+    // state. hresetn alone leaves the copy as it is.
+    always @(posedge hclk) begin
+        if (!det_reset_seen_n) begin
             status_fresh <= 1'b0;
         end else if (!shadow_valid_seen) begin
             status_fresh <= 1'b0;

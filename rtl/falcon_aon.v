@@ -64,6 +64,10 @@ module falcon_aon (
     wire        bus_reset_n;
     wire        pwr_good_seen;
     wire        bus_reset_seen_n;
+    wire        bus_reset_late_n;
+    wire        det_reset_bus_n;
+    wire        det_power_up;
+    wire        bus_power_up;
 
     wire [2:0]  command;
     wire        command_load;
@@ -141,6 +145,35 @@ module falcon_aon (
         .data_out(bus_reset_seen_n)
     );
 
+    // Synchronise the bus reset for the status handshake
+    // The handshake's acknowledge has no reset, so it needs the hold as a
+    // synchronous level; the bus registers take hresetn directly.
+    sync_2ff #(
+        .WIDTH      (1),
+        .RESET_VALUE(0)
+    ) u_bus_reset_late_sync (
+        .clk     (hclk),
+        .rst_n   (1'b1),
+        .data_in (bus_reset_n),
+        .data_out(bus_reset_late_n)
+    );
+
+    // Synchronise the detector reset into the bus domain
+    sync_2ff #(
+        .WIDTH      (1),
+        .RESET_VALUE(0)
+    ) u_det_reset_bus_sync (
+        .clk     (hclk),
+        .rst_n   (1'b1),
+        .data_in (det_reset_n),
+        .data_out(det_reset_bus_n)
+    );
+
+    // Detect power-up in each domain
+    // Both resets asserted together clear the handshakes and the status copy.
+    assign det_power_up = !det_reset_n && !bus_reset_seen_n;
+    assign bus_power_up = !bus_reset_late_n && !det_reset_bus_n;
+
     // Bus registers
     ahb_regs u_ahb_regs (
         .hclk             (hclk),
@@ -163,6 +196,7 @@ module falcon_aon (
         .cfg_load         (cfg_load),
         .cfg_idle         (cfg_idle),
         .shadow_valid_seen(shadow_valid_seen),
+        .det_reset_seen_n (det_reset_bus_n),
         .status_valid     (status_valid),
         .status_data      (status_data),
         .level_seen       (level_seen)
@@ -179,6 +213,8 @@ module falcon_aon (
         .src_idle (command_idle),
         .dst_clk  (det_clk),
         .dst_rst_n(det_reset_n),
+        .dst_hold (!det_reset_n),
+        .dst_clear(det_power_up),
         .dst_ready(command_ready),
         .dst_offer(),
         .dst_valid(command_valid),
@@ -197,6 +233,8 @@ module falcon_aon (
         .src_idle (cfg_idle),
         .dst_clk  (det_clk),
         .dst_rst_n(det_reset_n),
+        .dst_hold (!det_reset_n),
+        .dst_clear(det_power_up),
         .dst_ready(cfg_ready),
         .dst_offer(cfg_offer),
         .dst_valid(cfg_valid),
@@ -216,11 +254,13 @@ module falcon_aon (
     );
 
     // Send counters, events and power state to the bus side
-    // The snapshot register holds the data, and no reset reaches it.
+    // The snapshot register holds the data, and no reset reaches it. The bus
+    // side's copy has no reset either, so it survives hresetn.
     handshake_sync #(
         .WIDTH      (56),
         .RESET_VALUE(0),
-        .HOLD       (0)
+        .HOLD       (0),
+        .DATA_RESET (0)
     ) u_status_sync (
         .src_clk  (det_clk),
         .src_load (1'b1),
@@ -228,6 +268,8 @@ module falcon_aon (
         .src_idle (status_idle),
         .dst_clk  (hclk),
         .dst_rst_n(bus_reset_n),
+        .dst_hold (!bus_reset_late_n),
+        .dst_clear(bus_power_up),
         .dst_ready(1'b1),
         .dst_offer(),
         .dst_valid(status_valid),
@@ -235,12 +277,13 @@ module falcon_aon (
     );
 
     // Synchronise status levels
+    // No reset, so the levels read their real state in the first cycle after hresetn.
     sync_2ff #(
         .WIDTH      (4),
         .RESET_VALUE(0)
     ) u_level_sync (
         .clk     (hclk),
-        .rst_n   (bus_reset_n),
+        .rst_n   (1'b1),
         .data_in (level_status),
         .data_out(level_seen)
     );

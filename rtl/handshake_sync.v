@@ -1,18 +1,19 @@
 // Request and acknowledge crossing
 //
-// The source side has no reset of its own. A reset of the source domain
-// leaves a transfer in flight to complete with the data held for it, so the
-// destination never takes a request that the source has withdrawn, and its
-// acknowledge always answers the request it took. A reset of the destination
-// domain sets the acknowledge and the request synchroniser to 1: a transfer
-// that the destination has not taken is then seen as answered and ends, and
-// the destination takes nothing until it has seen the request low. The source
-// side starts from that answer after power-up, when both domains are in reset.
+// No reset reaches the request, the acknowledge or their synchronisers, so a
+// reset of either domain never ends a transfer. A reset of the source domain
+// leaves a transfer in flight to complete with the data held for it. While
+// dst_hold is high the destination takes nothing, so a request pending then,
+// or raised meanwhile, is taken after the hold ends, and a request taken just
+// before it is not taken again. dst_hold and dst_clear must be synchronous to
+// dst_clk. dst_clear, high only at power-up while both domains are in reset,
+// answers every request, so the source side settles from the acknowledge.
 
 module handshake_sync #(
     parameter WIDTH       = 1,
     parameter RESET_VALUE = 0,
-    parameter HOLD        = 1
+    parameter HOLD        = 1,
+    parameter DATA_RESET  = 1
 ) (
     input  wire             src_clk,
     input  wire             src_load,
@@ -20,6 +21,8 @@ module handshake_sync #(
     output wire             src_idle,
     input  wire             dst_clk,
     input  wire             dst_rst_n,
+    input  wire             dst_hold,
+    input  wire             dst_clear,
     input  wire             dst_ready,
     output wire             dst_offer,
     output reg              dst_valid,
@@ -79,32 +82,51 @@ module handshake_sync #(
     // Synchronise the request into the destination domain
     sync_2ff #(
         .WIDTH      (1),
-        .RESET_VALUE(1)
+        .RESET_VALUE(0)
     ) u_request_sync (
         .clk     (dst_clk),
-        .rst_n   (dst_rst_n),
+        .rst_n   (1'b1),
         .data_in (request),
         .data_out(request_seen)
     );
 
-    // Take the data when the destination is ready
+    // Take the data when the destination is ready and not held
     assign dst_offer = request_seen && !acknowledge;
-    assign take = dst_offer && dst_ready;
+    assign take = dst_offer && dst_ready && !dst_hold;
+
+    always @(posedge dst_clk) begin
+        if (dst_clear || take) begin
+            acknowledge <= 1'b1;
+        end else if (!request_seen) begin
+            acknowledge <= 1'b0;
+        end
+    end
 
     always @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n) begin
-            acknowledge <= 1'b1;
             dst_valid <= 1'b0;
-            dst_data <= RESET_VALUE;
         end else begin
             dst_valid <= take;
-            if (take) begin
-                acknowledge <= 1'b1;
-                dst_data <= held_data;
-            end else if (!request_seen) begin
-                acknowledge <= 1'b0;
-            end
         end
     end
+
+    // Capture the data, cleared by the destination reset if DATA_RESET is set
+    generate
+        if (DATA_RESET) begin : g_data_reset
+            always @(posedge dst_clk or negedge dst_rst_n) begin
+                if (!dst_rst_n) begin
+                    dst_data <= RESET_VALUE;
+                end else if (take) begin
+                    dst_data <= held_data;
+                end
+            end
+        end else begin : g_data_kept
+            always @(posedge dst_clk) begin
+                if (take) begin
+                    dst_data <= held_data;
+                end
+            end
+        end
+    endgenerate
 
 endmodule

@@ -39,7 +39,10 @@ module smp_ingress (
     // Ready falls in the cycle that port_en falls, so no beat moves while the port is closed
     reg ready_reg;
     assign smp_ready = ready_reg & port_en;
-    assign skid_busy = count != 2'd0;
+
+    // Count a held beat only if it belongs to a block
+    // A data beat outside a block is discarded, so it holds no block.
+    assign skid_busy = (count != 2'd0) & (in_block | head_is_header | ((count == 2'd2) & tail_is_header));
 
     wire take = smp_valid & smp_ready;
     wire pop = (count != 2'd0) & ~buf_full[fill_buf];

@@ -123,13 +123,18 @@ reason = "handshake acknowledges, held until the request falls, each through its
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_aon.u_det_reset_sync.reset_second_stage"]
+reason = "the detector reset level, read on hclk through u_aon.u_det_reset_bus_sync to mask the status copy while the detector is in reset and to find power-up"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_aon.u_pwr_seq.shadow_valid", "u_aon.u_pwr_seq.level_status"]
 reason = "status levels from the sequencer to the bus side, one two-flop synchroniser a bit"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_aon.u_command_sync.g_hold.src_hold", "u_aon.u_cfg_sync.g_hold.src_hold", "u_aon.u_pwr_seq.snapshot"]
-reason = "handshake data, held from the request until the acknowledge returns and taken only on the synchronised request; no reset reaches the held data or the source side, and a destination reset answers a request that it has not taken"
+reason = "handshake data, held from the request until the acknowledge returns and taken only on the synchronised request; no reset reaches the held data, the request or the acknowledge, and the destination takes nothing while it is in reset"
 
 # Scan stitched in the layout flow
 [[inserted]]

@@ -1613,11 +1613,12 @@ module falcon_siso_tb;
         note($sformatf("pwr_en rose on det_clk edge %0d after det_rst_n was released", release_edges));
 
         // Check that the command waited for the reset synchroniser and the shadow reload
-        // The edges are two for the reset synchroniser, two for the request synchronisers
-        // (both requests were raised during the reset), the shadow load, shadow_valid,
-        // the command and pwr_en, so an earlier rise means a stage left reset early.
-        if (release_edges < 8) begin
-            fail($sformatf("pwr_en rose on det_clk edge %0d after det_rst_n was released, not before edge 8", release_edges));
+        // The edges are three for the reset synchroniser, then the shadow load,
+        // shadow_valid, the command and pwr_en, so an earlier rise means a stage
+        // left reset early. Both requests were raised during the reset and have
+        // passed their synchronisers by the release.
+        if (release_edges < 7) begin
+            fail($sformatf("pwr_en rose on det_clk edge %0d after det_rst_n was released, not before edge 7", release_edges));
         end
         check_ports_open(power[15:0]);
         reg_check(ADDR_CFG_DET, case_shift[STRONG], 32'hFFFF_FFFF, "CFG_DET kept through detector reset");
@@ -2940,6 +2941,9 @@ module falcon_siso_tb;
             write_and_wait(ADDR_CMD, CMD_PWR_DOWN, delay);
             pulse_det_reset_short();
             wait_status(STATUS_CMD_PENDING, 0, 80, what);
+
+            // Let a rejection of the command taken after the reset arrive, so that the next check clears it
+            #1000.0;
             check_rejected({what, ", first command after it"});
             check_rejected({what, ", second command after it"});
         end
@@ -2964,6 +2968,286 @@ module falcon_siso_tb;
             check_ports_open(power[15:0]);
             power_off_wait({what, ", next load"});
         end
+    endtask
+
+    // Start a write four hclk cycles ahead and pulse det_rst_n so that the write's data phase ends delay_ns after it falls
+    // A CMD write ends one wait state later than a configuration write. The pulse lasts hold_ns
+    // and may end before the data phase does.
+    realtime det_reset_fell = 0.0;
+    bit det_reset_pulsed = 1'b0;
+
+    task automatic write_in_det_reset(input logic [11:0] address, input logic [31:0] data, input real delay_ns, input real hold_ns,
+                                      input string what);
+        int ticket;
+        real issue_time;
+        real fall_time;
+        real data_end;
+        bus_idle();
+        @(negedge hclk);
+        issue_time = $realtime + 4.0 * bus_period_ns;
+        fall_time = issue_time + ((address == ADDR_CMD) ? 2.5 : 1.5) * bus_period_ns - delay_ns;
+
+        // Pulse det_rst_n on its own timeline
+        det_reset_pulsed = 1'b0;
+        fork
+            begin
+                #(fall_time - $realtime);
+                det_rst_n = 1'b0;
+                det_reset_fell = $realtime;
+                #(hold_ns);
+                det_rst_n = 1'b1;
+                det_reset_pulsed = 1'b1;
+            end
+        join_none
+
+        // Issue the write on its falling hclk edge
+        while ($realtime < issue_time - bus_period_ns / 4.0) begin
+            @(negedge hclk);
+        end
+        bus_request(1'b1, address, data, 3'd2, OKAY, 1'b0, ticket);
+        bus_wait(ticket);
+        wait (det_reset_pulsed);
+
+        // Check the timing that the bench meant
+        data_end = bus_done_time_slot[ticket % BUS_SLOTS] + bus_period_ns / 2.0 - 0.5;
+        if (data_end - det_reset_fell < delay_ns - 0.02 || data_end - det_reset_fell > delay_ns + 0.02) begin
+            fail($sformatf("%s: bench: the data phase ended %.3f ns after det_rst_n fell", what, data_end - det_reset_fell));
+        end
+    endtask
+
+    // Configuration and command writes that end just after det_rst_n falls
+    task automatic test_det_reset_writes();
+        real hold_ns [0:3];
+        real delay;
+        int taken;
+        logic [31:0] power;
+        logic [31:0] status;
+        logic [31:0] events;
+        string what;
+        hold_ns = '{30.0, 80.0, 220.0, 600.0};
+        note("det_reset_writes: CFG_PWR and PWR_UP writes whose data phase ends 0 to 45 ns after det_rst_n falls");
+        skew_clocks();
+        configure(CFG_DET_DEFAULT, 32'h0400_0004);
+
+        // Configuration: the detector runs with the written GOOD_COUNT
+        for (int step = 0; step < 24; step++) begin
+            delay = 0.5 + step * 1.2;
+            power = (step % 2) ? 32'h0400_001E : 32'h0400_0006;
+            what = $sformatf("CFG_PWR 0x%08x ending %.2f ns after det_rst_n fell, held %.0f ns", power, delay, hold_ns[step % 4]);
+            note(what);
+            write_in_det_reset(ADDR_CFG_PWR, power, delay, hold_ns[step % 4], what);
+            wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, what);
+            reg_check(ADDR_CFG_PWR, power, 32'hFFFF_FFFF, what);
+            reg_write(ADDR_CMD, CMD_PWR_UP);
+            wait_power_state(STATE_ON, 400, what);
+            check_ports_open(power[15:0]);
+            power_off_wait(what);
+        end
+        reg_write(ADDR_CFG_PWR, 32'h0400_0004);
+        wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, "GOOD_COUNT 4");
+
+        // Command: PWR_UP stays pending through the reset and powers up after it
+        taken = 0;
+        for (int step = 0; step < 128; step++) begin
+            delay = 0.25 + step * 0.35;
+            what = $sformatf("PWR_UP ending %.2f ns after det_rst_n fell, held %.0f ns", delay, hold_ns[step % 4]);
+            note(what);
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            write_in_det_reset(ADDR_CMD, CMD_PWR_UP, delay, hold_ns[step % 4], what);
+            #3000.0;
+            reg_read(ADDR_STATUS, status);
+            reg_read(ADDR_IRQ_STATUS, events);
+            if (status[1:0] != STATE_ON || (status & STATUS_CMD_PENDING) != 0 || (events & (IRQ_PWR_ON | IRQ_CMD_REJECTED)) != IRQ_PWR_ON || pwr_en !== 1'b1) begin
+                fail($sformatf("%s: STATUS 0x%08x, IRQ_STATUS 0x%02x and pwr_en %b 3 us after the release, expected PWR_STATE on with PWR_ON",
+                               what, status, events, pwr_en));
+            end else begin
+                taken = taken + 1;
+            end
+            power_off_wait(what);
+        end
+        note($sformatf("PWR_UP taken after the reset in %0d of 128 steps", taken));
+    endtask
+
+    // Queue reads of STATUS, BLOCK_COUNT and MBIST_RESULT, pulse hresetn and check what the reads return
+    // The reads are the first three transfers after the release. The configuration registers are
+    // written again after each pulse, so that each pulse returns them to their defaults.
+    task automatic bus_reset_reads(input real delay_ns, input logic [31:0] status_expected, input logic [31:0] counts_expected,
+                                   input logic [31:0] result_expected, input logic [31:0] detector, input logic [31:0] power,
+                                   input string what);
+        int tickets [0:2];
+        logic [31:0] status;
+        logic [31:0] counts;
+        logic [31:0] result;
+
+        // Assert hresetn delay_ns after a falling hclk edge, with the reads held back
+        bus_idle();
+        @(negedge hclk);
+        #(delay_ns);
+        bus_request(1'b0, ADDR_STATUS, 32'd0, 3'd2, OKAY, 1'b0, tickets[0]);
+        bus_request(1'b0, ADDR_BLOCK_COUNT, 32'd0, 3'd2, OKAY, 1'b1, tickets[1]);
+        bus_request(1'b0, ADDR_MBIST_RESULT, 32'd0, 3'd2, OKAY, 1'b1, tickets[2]);
+        pulse_bus_reset();
+        bus_wait(tickets[2]);
+        status = bus_rdata_slot[tickets[0] % BUS_SLOTS];
+        counts = bus_rdata_slot[tickets[1] % BUS_SLOTS];
+        result = bus_rdata_slot[tickets[2] % BUS_SLOTS];
+
+        // Check the detector's state as the first transfers return it
+        if ((status & 32'h1FF) != status_expected) begin
+            fail($sformatf("%s: STATUS reads 0x%08x in the first transfer after hresetn, expected 0x%08x", what, status, status_expected));
+        end
+        if (counts != counts_expected) begin
+            fail($sformatf("%s: BLOCK_COUNT reads 0x%08x in the second transfer after hresetn, expected 0x%08x", what, counts, counts_expected));
+        end
+        if (result != result_expected) begin
+            fail($sformatf("%s: MBIST_RESULT reads 0x%08x in the third transfer after hresetn, expected 0x%08x", what, result, result_expected));
+        end
+
+        // Check the bus registers' defaults, then write the configuration again
+        reg_check(ADDR_CFG_DET, CFG_DET_DEFAULT, 32'hFFFF_FFFF, {what, ": CFG_DET after hresetn"});
+        reg_check(ADDR_CFG_PWR, CFG_PWR_DEFAULT, 32'hFFFF_FFFF, {what, ": CFG_PWR after hresetn"});
+        reg_check(ADDR_IRQ_ENABLE, 0, 32'hFFFF_FFFF, {what, ": IRQ_ENABLE after hresetn"});
+        reg_write(ADDR_CFG_DET, detector);
+        wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, {what, ": CFG_DET load"});
+        reg_write(ADDR_CFG_PWR, power);
+        wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, {what, ": CFG_PWR load"});
+    endtask
+
+    // Bus reset alone with the domain on, a block done and a failed BIST
+    task automatic test_bus_reset_status();
+        int job;
+        real delay;
+        logic [31:0] detector;
+        logic [31:0] power;
+        logic [31:0] status;
+        detector = case_shift[STRONG] | CFG_DET_EXT_CLIP;
+        power = 32'h0400_0030;
+        note("bus_reset_status: STATUS, BLOCK_COUNT and MBIST_RESULT in the first transfers after hresetn, with the domain on");
+        skew_clocks();
+        configure(detector, power);
+        power_up();
+        start_block(block_of(STRONG, 0), 0, job);
+        wait_blocks(1, 9000);
+        check_counts(1, 0);
+        status = STATE_ON | STATUS_PWR_GOOD;
+        reg_check(ADDR_STATUS, status, 32'h1FF, "STATUS before the bus resets");
+
+        // Pulse hresetn at several phases with one block done
+        for (int pulse = 0; pulse < 8; pulse++) begin
+            delay = 0.3 + pulse * 1.63;
+            bus_reset_reads(delay, status, 32'h0000_0001, 0, detector, power,
+                            $sformatf("hresetn %.2f ns after an hclk fall, one block done", delay));
+        end
+
+        // Fail the BIST on the branch and backward metric macros
+        memory_faults::tp256x32_stuck_at_one = 1'b1;
+        run_mbist(RESULT_TP256X32, "MBIST with bit 0 stuck at 1 in BM and B");
+        clear_faults();
+        status = STATE_ON | STATUS_PWR_GOOD | STATUS_MBIST_DONE | STATUS_MBIST_FAIL;
+        reg_check(ADDR_STATUS, status, 32'h1FF, "STATUS after the failed BIST");
+
+        // Pulse hresetn again with the BIST result set
+        for (int pulse = 0; pulse < 8; pulse++) begin
+            delay = 12.1 - pulse * 1.55;
+            bus_reset_reads(delay, status, 32'h0000_0001, RESULT_TP256X32, detector, power,
+                            $sformatf("hresetn %.2f ns after an hclk fall, after a failed BIST", delay));
+        end
+        check_irq(0, IRQ_BLOCK_DONE | IRQ_BLOCK_DROPPED | IRQ_PWR_OFF, "after the bus resets");
+        check_counts(1, 0);
+    endtask
+
+    // Data beats without a header in every cycle, then a rail loss with no block held
+    task automatic test_stray_beats();
+        real phase_ns [0:3];
+        int base;
+        int taken;
+        int falls;
+        int moving;
+        int job;
+        bit busy_seen;
+        longint fall_cycle;
+        logic [31:0] status;
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        string what;
+        phase_ns = '{0.4, 2.3, 4.9, 7.6};
+        base = block_of(NOMINAL, 0) * SAMPLE_BEATS;
+        moving = 0;
+        note("stray_beats: data beats without a header in every cycle, then pwr_good falls with no block held");
+        configure(case_shift[NOMINAL], 32'h0400_0010);
+        for (int step = 0; step < 8; step++) begin
+            what = $sformatf("pwr_good fall %.1f ns after an edge, %0d beats into the stray beats", phase_ns[step % 4], 120 + 9 * step);
+            note(what);
+            power_up();
+            reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+            reg_read(ADDR_BLOCK_COUNT, counts_before);
+
+            // Offer data beats of a block whose header never came
+            taken = samples_taken;
+            for (int beat = 1; beat <= 600; beat++) begin
+                push_sample({4'h0, sample_memory[base + beat][31:0]}, 0, -1);
+            end
+            while (samples_taken - taken < 16) begin
+                @(negedge det_clk);
+            end
+
+            // Read STATUS while only stray beats flow
+            busy_seen = 1'b0;
+            for (int count = 0; count < 4; count++) begin
+                reg_read(ADDR_STATUS, status);
+                if ((status & STATUS_BUSY) != 0 && !busy_seen) begin
+                    fail($sformatf("%s: STATUS 0x%08x with only data beats without a header flowing, expected BUSY 0", what, status));
+                    busy_seen = 1'b1;
+                end
+            end
+            check_irq(IRQ_FRAME_ERR, IRQ_BLOCK_DROPPED | IRQ_BLOCK_DONE, {what, ", beats flowing"});
+
+            // Drop pwr_good at a set phase while the beats move
+            while (samples_taken - taken < 120 + 9 * step) begin
+                @(negedge det_clk);
+            end
+            @(posedge det_clk);
+            #(phase_ns[step % 4]);
+            moving = moving + int'(smp_valid && smp_ready === 1'b1);
+            ext_exempt = 1'b1;
+            falls = pwr_en_falls;
+            switch_fault = 1'b1;
+            fall_cycle = cycle;
+            while (pwr_en_falls == falls) begin
+                @(negedge det_clk);
+                if (cycle > fall_cycle + 50) begin
+                    fail($sformatf("%s: pwr_en still high 50 cycles after pwr_good fell", what));
+                    finish_run();
+                end
+            end
+            withdraw_sources();
+            wait_power_state(STATE_OFF, 50, what);
+            switch_fault = 1'b0;
+            ext_exempt = 1'b0;
+
+            // Check that no block counts as dropped
+            check_irq(IRQ_FRAME_ERR | IRQ_PWR_OFF, IRQ_BLOCK_DROPPED | IRQ_BLOCK_DONE, {what, ", after the rail loss"});
+            wait_cycles(40);
+            reg_read(ADDR_BLOCK_COUNT, counts_after);
+            if (counts_after != counts_before) begin
+                fail($sformatf("%s: BLOCK_COUNT 0x%08x after the rail loss, 0x%08x before it, with no block held", what, counts_after, counts_before));
+            end
+            while (pwr_good) begin
+                @(negedge det_clk);
+            end
+        end
+        note($sformatf("pwr_good fell with a stray beat moving in %0d of 8 steps", moving));
+        if (moving == 0) begin
+            fail("bench: no stray beat moving as pwr_good fell");
+        end
+
+        // A block after the stray beats, bit-true
+        power_up();
+        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+        start_block(block_of(NOMINAL, 1), 0, job);
+        wait_blocks(1, 9000);
+        check_irq(IRQ_BLOCK_DONE, IRQ_BLOCK_DROPPED, "after the block that follows the stray beats");
+        check_counts(1, 0);
     endtask
 
     // Select the run
@@ -3053,6 +3337,18 @@ module falcon_siso_tb;
             "handshake_resets_det": begin
                 watchdog_cycles = 400000;
                 test_handshake_resets_det();
+            end
+            "det_reset_writes": begin
+                watchdog_cycles = 100000;
+                test_det_reset_writes();
+            end
+            "bus_reset_status": begin
+                watchdog_cycles = 30000;
+                test_bus_reset_status();
+            end
+            "stray_beats": begin
+                watchdog_cycles = 24000;
+                test_stray_beats();
             end
             default: begin
                 fail($sformatf("unknown test %s", test_name));
