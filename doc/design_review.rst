@@ -73,9 +73,9 @@ First review
        handshake and reset only by ``det_rst_n``; commands as handshakes.
        Each handshake holds its data on the source side, which no reset
        reaches, so a transfer in flight completes with the written value
-       through a source reset; a destination reset sets the acknowledge and
-       the synchronised request to 1, so a stale request is never taken and
-       no acknowledge answers a later request.
+       through a source reset. No reset reaches the request or the
+       acknowledge either, and the destination takes nothing while it is in
+       reset, so every request is taken exactly once (row G1).
      - ``config`` and ``bus_reset``; ``handshake_resets_bus`` and
        ``handshake_resets_det`` assert each reset at a few hundred phases
        across each handshake, with the clocks off their nominal ratio.
@@ -517,9 +517,9 @@ crossings and the LDPC streams.
        lost.
      - high
      - See rows 4 and 13: the source side holds its data and has no reset,
-       a destination reset sets the acknowledge and the synchronised
-       request to 1, and the event flags clear only while both resets are
-       asserted.
+       and the event flags clear only while both resets are asserted.
+       Release 1.3 also set the acknowledge on a destination reset, which
+       row G1 replaces.
      - ``handshake_resets_bus`` and ``handshake_resets_det``, with
        ``det_clk`` at 8.236 ns and ``hclk`` at 13.544 ns.
    * - F2
@@ -563,3 +563,56 @@ crossings and the LDPC streams.
      - ``reset_edges``: ``det_rst_n`` 0.15 to 7.6 ns before an edge with
        beats moving on every port; a monitor fails on any change of a
        streaming output away from a rising ``det_clk`` edge.
+
+Release 1.3 faults
+------------------
+
+Release 1.3 failed the cases below on legal input. Release 1.4 mends each
+cause, and each case has a bench run in ``tb/fault_runs.txt`` that fails on
+release 1.3 and passes on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A ``PWR_UP`` written in the first cycles of ``det_rst_n`` was never
+       taken or rejected, and ``CMD_PENDING`` cleared. A destination reset
+       set the acknowledge at once, and a request that the source raised
+       before it saw that acknowledge ended as if taken. Any handshake and
+       either reset could lose a request this way.
+     - high
+     - No reset reaches the request, the acknowledge or their
+       synchronisers. The destination takes nothing while it is in reset,
+       so a request raised before or during the reset is taken after the
+       release, and one taken before it is not taken again. The
+       acknowledges are set only at power-up, while both resets are
+       asserted.
+     - ``det_reset_writes``: 128 ``PWR_UP`` writes ending 0.25 to 44.7 ns
+       after ``det_rst_n`` falls, held 30 to 600 ns, and 24 ``CFG_PWR``
+       writes; ``handshake_resets_det`` and ``handshake_resets_bus``.
+   * - G2
+     - ``STATUS``, ``BLOCK_COUNT`` and ``MBIST_RESULT`` read 0 after
+       ``hresetn`` alone, until the next status transfer, while the
+       detector stayed on.
+     - medium
+     - The bus side's status copy, its mask and the level synchronisers
+       have no ``hresetn`` reset. The mask clears on ``det_rst_n``, seen on
+       ``hclk`` through a synchroniser.
+     - ``bus_reset_status``: 16 two-cycle ``hresetn`` pulses at varied
+       phases, before and after a BIST run with an injected memory fault,
+       each read back in the first transfers after the release.
+   * - G3
+     - A data beat outside a block, on its way to be discarded with
+       ``FRAME_ERR``, counted as a held block, so a rail loss counted a
+       drop and set ``BLOCK_DROPPED``, and ``STATUS.BUSY`` read 1.
+     - medium
+     - ``core_busy`` counts a beat in the sample skid buffer only if it is
+       a header or the ingress is inside a block.
+     - ``stray_beats``: data beats in every cycle, ``pwr_good`` falling at
+       four phases in eight tries.

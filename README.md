@@ -73,7 +73,7 @@ Closed:
 - the full-size RTL, which passes sign-off's twelve bench runs bit-true, on
   the RTL and on the final netlist, with mutants (sign-off's draw: 29 of 30
   caught and 19 of 20 in control logic; the survivors are listed in the run
-  record) and coverage in CI, and six more bench runs of resets, drops and
+  record) and coverage in CI, and nine more bench runs of resets, drops and
   races beside them;
 - constraints for the `func`, `off` and `shift` modes;
 - the flow from synthesis to GDS in the project's own scripts: scan,
@@ -246,9 +246,10 @@ ended after 2 h 50 min on this block.
 The RTL was frozen at commit 7363dc1 for releases 1.0 and 1.1. Release
 1.3's RTL (b9a32d5) adds `EXT_CLIP`, which release 1.2 made on the metal
 layers alone, and mends the five faults of the design review's Release 1.2
-faults section, each of which failed a bench run on release 1.2. A later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit message.
+faults section, each of which failed a bench run on release 1.2. Release
+1.4's RTL (fa41a03) mends the three faults of its Release 1.3 faults
+section in the same way. A later RTL change needs a reason from a report,
+a review or a failing test, named in its commit message.
 
 ## Use
 
@@ -260,7 +261,7 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then `make bench-faults` and `make prove-shadow-reset`; it fails if any part fails |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, with `scripts/own_checks.sh` beside it (the IR maps after it); the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make bench-faults` | the six bench runs of resets, drops and races at the crossings and ports (`tb/fault_runs.txt`), which run beside sign-off's twelve because its bench takes at most twelve |
+| `make bench-faults` | the nine bench runs of resets, drops and races at the crossings and ports (`tb/fault_runs.txt`), which run beside sign-off's twelve because its bench takes at most twelve |
 | `make prove-shadow-reset` | proves the clip mutant `shadow_reset_one`, which no bench run catches, equivalent at the ports in function mode (`scripts/prove_shadow_reset.sh`), after seeing each part of the proof fail on a bad input |
 | `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs of `design.json`, or those of the file that `RUNS_FILE` names |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -286,7 +287,7 @@ what the `signoff` command does not measure:
 | `upf_handoff` | `scripts/check_upf.py` | the same for the hand-off's UPF and netlists |
 | `handoff` | `scripts/check_handoff.tcl` | a test top reads the abstract and each corner's timing models; every port's setup, hold and clock-to-output within 20 ps of the routed block, pins by shape, edge and layer, supply pins at the taps |
 | `clip_mutants` | `scripts/check_clip_mutants.sh` | the bench catches each of ten mutants of the `EXT_CLIP` logic, or a proof named in `tests/cases/clip_mutants/equivalent.txt` shows the survivor equivalent at the ports |
-| `fault_runs` | `tb/run.sh` with `RUNS_FILE=tb/fault_runs.txt` | the six bench runs of resets, drops and races, each of which fails on release 1.2 |
+| `fault_runs` | `tb/run.sh` with `RUNS_FILE=tb/fault_runs.txt` | the nine bench runs of resets, drops and races; the first six fail on release 1.2, the last three on release 1.3 |
 
 `build/` is a link or folder outside version control; every result is rebuilt
 from committed files.
