@@ -73,6 +73,9 @@ module falcon_siso_tb;
     // Status reads allowed for a configuration load while off
     localparam int LOAD_POLLS = 40;
 
+    // Steps of the sweep of both resets after a write, about 5.6 ns apart
+    localparam int RESET_SWEEP_STEPS = 72;
+
     // Blocks of the long run, enough for the done counter to pass 32
     localparam int LONG_BLOCKS = 33;
 
@@ -1957,6 +1960,64 @@ module falcon_siso_tb;
         check_counts(2, 0);
     endtask
 
+    // Write PWR_DOWN while off, assert both resets delay_ns after its data phase ends, and check the reset state
+    // The resets are held for ten hclk cycles, at least eight edges of each clock as at power-up.
+    // The write's CMD_REJECTED may still wait in the status crossing when they assert.
+    task automatic reset_both_after_rejection(input real delay_ns, input bit detector_first);
+        logic [31:0] events;
+        logic [31:0] status;
+        logic [31:0] counts;
+        string first;
+        string what;
+
+        // Name the case
+        first = "hresetn";
+        if (detector_first) begin
+            first = "det_rst_n";
+        end
+        what = $sformatf("both resets %.1f ns after a PWR_DOWN write while off, %s released first", delay_ns, first);
+
+        // Clear the events and write the command
+        reg_write(ADDR_IRQ_STATUS, IRQ_ALL);
+        write_and_wait(ADDR_CMD, CMD_PWR_DOWN, delay_ns);
+
+        // Assert both resets together
+        hresetn = 1'b0;
+        det_rst_n = 1'b0;
+        bus_hold = 1'b1;
+        bus_abort();
+        repeat (10) @(negedge hclk);
+
+        // Release det_rst_n first, or hresetn first
+        if (detector_first) begin
+            @(negedge det_clk);
+            #0.05;
+            det_rst_n = 1'b1;
+            repeat (3) @(negedge hclk);
+        end
+        #0.05;
+        hresetn = 1'b1;
+        bus_hold = 1'b0;
+        if (!detector_first) begin
+            repeat (3) @(negedge det_clk);
+            #0.05;
+            det_rst_n = 1'b1;
+        end
+
+        // Wait for the reload and a few status rounds
+        wait_status(STATUS_CFG_PENDING, 0, LOAD_POLLS, what);
+        wait_cycles(40);
+
+        // Check the registers against their reset state
+        reg_read(ADDR_IRQ_STATUS, events);
+        reg_read(ADDR_STATUS, status);
+        reg_read(ADDR_BLOCK_COUNT, counts);
+        if (events != 0 || (status & 32'h1FF) != 0 || counts != 0) begin
+            fail($sformatf("%s: IRQ_STATUS 0x%02x, STATUS 0x%08x, BLOCK_COUNT 0x%08x after the release, expected all 0",
+                           what, events, status, counts));
+        end
+    endtask
+
     // Register map, access types, errors and the interrupt
     task automatic test_registers();
         logic [31:0] data;
@@ -1965,6 +2026,7 @@ module falcon_siso_tb;
         logic [11:0] read_only [0:3];
         logic [11:0] unmapped [0:5];
         logic [31:0] detector [0:3];
+        real delay;
         read_only = '{ADDR_ID, ADDR_STATUS, ADDR_BLOCK_COUNT, ADDR_MBIST_RESULT};
         detector = '{32'h0000_0015, 32'hFFFF_FFE6, 32'hFFFF_FFFF, 32'h0000_0010};
         unmapped = '{12'h024, 12'h028, 12'h040, 12'h100, 12'h800, 12'hFFC};
@@ -2117,6 +2179,15 @@ module falcon_siso_tb;
         reg_check(ADDR_STATUS, STATE_ON, STATUS_STATE | STATUS_BUSY, "STATUS after the block");
         check_irq(IRQ_BLOCK_DONE, IRQ_BLOCK_DROPPED, "after the block");
         check_counts(1, 0);
+
+        // Sweep both resets across the status transfer of a CMD_REJECTED
+        // No event from before the resets may reach IRQ_STATUS after the release.
+        note("both resets together, 0.5 to 400 ns after a PWR_DOWN write while off");
+        power_off_wait("power-down before both resets");
+        for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
+            delay = 0.5 + step * 400.0 / RESET_SWEEP_STEPS;
+            reset_both_after_rejection(delay, step % 2);
+        end
     endtask
 
     // Check the MBIST result once MBIST_END is set
