@@ -37,9 +37,14 @@ foreach inst [$block getInsts] {
 # it to 0.90 ns: at first at 0.07 ns a buffer, the late delay of a first trim
 # on run 29c's eco2 database (0.069 to 0.080 ns), then at the delay that this
 # pin's last buffers added. At most five buffers a round and five rounds.
-# Each buffer delays the macro's inputs' hold check by as much, so a pin
-# takes no more buffers than leave 0.05 ns of hold slack at its macro's
-# inputs at either corner, counting each at the step above. In a trial on
+# Each buffer delays the hold check of the inputs that the pin clocks by as
+# much, so a pin takes no more buffers than leave 0.05 ns of hold slack at
+# those inputs at either corner, counting each at the step above. The
+# macros' timing models relate each input to the clock pin of its prefix
+# (A_DIN to A_CLK, A_BIST_DIN to A_BIST_CLK). On run 32's eco2 database the
+# bound over all of u_b0's inputs (0.103 ns after its A_CLK trim) left its
+# B_CLK, A_BIST_CLK and B_BIST_CLK untrimmed at 1.019 to 1.038 ns in the
+# check's measure. In a trial on
 # run 29c's eco2 database aimed at 0.88 ns, the routed trims added more
 # delay than estimated (leads of 0.73 to 0.97 ns), and two on u_smp1's A_CLK
 # took its A_DIN[34] from 0.161 ns of hold at slow to 0.03 ns; a bound of
@@ -49,11 +54,22 @@ set trim_above [expr {0.97 * $lead_scale}]
 set lead_aim [expr {0.90 * $lead_scale}]
 set trim_step 0.07
 set hold_keep 0.05
-proc macro_input_hold {inst} {
+proc macro_input_hold {inst clock_pin} {
+    set prefix [string range $clock_pin 0 end-3]
+    set pins {}
+    foreach pin [get_pins [$inst getName]/*] {
+        set name [get_property $pin name]
+        set rest [string range $name [string length $prefix] end]
+        if {[string match $prefix* $name] && [string first _ $rest] < 0 && $name ne $clock_pin} {
+            lappend pins $pin
+        }
+    }
     set worst 1e3
+    if {[llength $pins] == 0} {
+        return $worst
+    }
     foreach corner {slow fast} {
-        foreach path_end [find_timing_paths -corner $corner -path_delay min -to [get_pins [$inst getName]/*] \
-                -group_path_count 1] {
+        foreach path_end [find_timing_paths -corner $corner -path_delay min -to $pins -group_path_count 1] {
             set worst [expr {min($worst, [$path_end slack] * 1e9)}]
         }
     }
@@ -93,7 +109,7 @@ for {set round 1} {$round <= 5} {incr round} {
             }
         }
         set count [expr {min(5, max(1, int(round(($lead - $lead_aim) / $step))))}]
-        set hold [macro_input_hold $inst]
+        set hold [macro_input_hold $inst [[$iterm getMTerm] getName]]
         set count [expr {min($count, int(floor(($hold - $hold_keep) / $step)))}]
         if {$count <= 0} {
             puts [format "ECO: round %d, %s led by %.3f ns, no trim: %.3f ns of hold at its macro's inputs" \
