@@ -71,9 +71,11 @@ aon_files="sync_2ff.v reset_sync.v handshake_sync.v clock_gate.v iso_clamp.v ahb
 # Registers of the unit without an asynchronous reset
 # Each one is cleared from the reset inputs within the five rounds of the
 # environment's reset: the reset synchroniser's stages and the bus reset's
-# synchroniser by two detector edges, the event flags on the third, and each
-# crossing's source side by its acknowledge. The snapshot and the hold
-# registers are not cleared, but are loaded before a request carries them.
+# synchroniser by two detector edges, the event flags on the third, each
+# acknowledge once both resets are seen in its domain, each crossing's source
+# side by its acknowledge, and the other synchronisers from their inputs.
+# The snapshot, the hold registers and the bus side's status copy are not
+# cleared, but are loaded before a request carries them or masked until then.
 # Any other register without one stops the proof, so that the reset
 # assumption is looked at again before it is trusted.
 unreset_registers="
@@ -94,6 +96,23 @@ unreset_registers="
     u_status_sync.u_acknowledge_sync.sync_second_stage
     u_pwr_seq.event_flags
     u_pwr_seq.snapshot
+    u_command_sync.acknowledge
+    u_command_sync.u_request_sync.sync_first_stage
+    u_command_sync.u_request_sync.sync_second_stage
+    u_cfg_sync.acknowledge
+    u_cfg_sync.u_request_sync.sync_first_stage
+    u_cfg_sync.u_request_sync.sync_second_stage
+    u_status_sync.acknowledge
+    u_status_sync.u_request_sync.sync_first_stage
+    u_status_sync.u_request_sync.sync_second_stage
+    u_status_sync.dst_data
+    u_bus_reset_late_sync.sync_first_stage
+    u_bus_reset_late_sync.sync_second_stage
+    u_det_reset_bus_sync.sync_first_stage
+    u_det_reset_bus_sync.sync_second_stage
+    u_level_sync.sync_first_stage
+    u_level_sync.sync_second_stage
+    u_ahb_regs.status_fresh
 "
 
 
