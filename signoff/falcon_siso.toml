@@ -107,9 +107,15 @@ from = ["pwr_good"]
 reason = "the load switch's rail status, an asynchronous input, through u_aon.u_pwr_good_sync"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_aon.u_ahb_regs.*", "u_aon.u_shadow_valid_sync.*", "u_aon.u_status_sync.dst_valid"]
+reason = "the bus reset, released on hclk as AHB-Lite requires and timed by the SDC as a bus input, clears the bus registers, the shadow-valid synchroniser and the status handshake's valid flag at their asynchronous reset pins and reaches no data pin; the status handshake's hold takes it through u_aon.u_bus_reset_late_sync, which makes it asynchronous to hclk for the crossing search"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
-reason = "the bus reset level, read on det_clk through u_aon.u_bus_reset_sync so that the event flags clear only while both resets are asserted"
+reason = "the bus reset level, read on det_clk through u_aon.u_bus_reset_sync so that the event flags clear only while both resets are asserted, and on hclk through u_aon.u_bus_reset_late_sync to hold the status handshake"
 
 [[crossing]]
 scheme = "synchroniser"
