@@ -1228,7 +1228,9 @@ capture registers by over 0.97 ns (the clock-tree check's measure, the
 midpoint of the early and late arrivals), as many as bring the lead to
 about 0.90 ns, in up to five rounds, each on the timing of the last with
 the changed nets estimated, but no more than leave 0.05 ns of hold slack
-at the macro's inputs, since each trim delays their hold check as much.
+at the inputs that the pin clocks, since each trim delays their hold check
+as much. The macros' timing models relate each input to the clock pin of
+its prefix (``A_DIN`` to ``A_CLK``, ``A_BIST_DIN`` to ``A_BIST_CLK``).
 It moves each port register that arrives over 0.42 ns (late arrivals) from
 the mean of all its clock's flip-flops to a nearer leaf of its own gated
 branch, by the rule of the ECO passes; these measure from the mean of the
@@ -1243,7 +1245,13 @@ from the mean of all flip-flops in run 29c), and swapped two flops. The
 routed trims added more delay than the estimate, so the leads came out at
 0.696 to 0.964 ns. Without the hold bound (run 30), two trims on
 ``u_smp1``'s ``A_CLK`` left ``A_DIN[34]`` with +0.028 ns of hold at slow;
-with it the pin took one, and sign-off read +0.142 ns there.
+with it the pin took one, and sign-off read +0.142 ns there. In run 32
+the bound still read all of a macro's inputs, and the hold of ``u_b0``'s
+``A`` side after its ``A_CLK`` trim (0.103 ns) left its other three clock
+pins untrimmed (1.070 to 1.090 ns of late lead in the stage's estimate;
+the clock-tree check read ``B_CLK`` at 1.016 ns), though their own inputs
+held 0.273 to 0.508 ns. With the bound per pin (run 32b) the stage added 14 trims on
+eight pins, and the leads came out at 0.720 to 0.946 ns.
 A third pass of the
 ECO stage does not serve here, because it trims the macro clock pins again
 and moves the misses elsewhere (run 29: -0.030 ns on one endpoint after

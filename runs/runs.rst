@@ -333,3 +333,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - sign-off: routing, DRC, LVS and antennas clean; own checks all pass
      - 1,455,140 um2 of cells
      - r30_release_1_3.rst
+   * - 32
+     - clean clone of fa41a03 (release 1.4's RTL) on an empty build folder: whole flow, ``make signoff SIGNOFF_ARGS=--record``; three of ``u_b0``'s macro clock pins left untrimmed by the all-input hold bound, crossings unlisted; stopped in sign-off
+     - flow 0.00 ns after the final stage (+0.110 ns after the second ECO pass)
+     - met
+     - flow +0.030 ns at fast
+     - 0
+     - sign-off: antenna clean; own checks ``clock_tree``, ``power_cycle``, ``reset_unknowns``, ``clip_mutants`` fail
+     -
+     - r32_release_1_4.rst
+   * - 32b
+     - clean clone of a2d8f1b on a copy of run 32's build: the last stage with the per-pin hold bound, reroute, final, extraction, hand-off; sign-off again at 78ce265; release 1.4, not signed off
+     - sign-off -0.001516 ns, 1 endpoint (flow 0.00 ns)
+     - met
+     - sign-off +0.0341 ns (fast)
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean; own checks ``clock_tree``, ``power_cycle``, ``reset_unknowns`` fail
+     - 1,459,100 um2 of cells
+     - r32_release_1_4.rst
