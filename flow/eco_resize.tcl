@@ -193,15 +193,62 @@ if {[llength $resized] == 0} {
 foreach inst $resized {
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
 }
+
+# Size up the gates of the paths within 0.20 ns of a miss
+# Run 32b's det_clk paths stood at +0.11 ns here and one ended at -0.0015 ns
+# in sign-off: the routes and coupling of its nets changed when this stage
+# routed the cells that it had moved, and its largest step, an
+# sg13g2_xnor2_1 driving 48 fF at 0.64 ns of slew, had no margin to give.
+# Gates only grow, and each sized gate's nets are routed again below.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 0.20 -sequence "sizeup" -max_iterations 200
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] && $inst ni $resized} {
+        lappend resized $inst
+        incr sized
+    }
+}
+puts "ECO: $sized gates sized up on the paths within 0.20 ns of a miss"
 report_timing_summary $build_dir/eco3_timing_swapped.txt
+
+# Legalise only the new trims and the resized cells
+# Run 32b's legalisation moved 62 cells by 1 to 180 um to make room for 14
+# trims: eco2's trims and antenna diodes by the macro pins. Each move took
+# the wires off the cell's nets, and clknet_3_2_0_macro_clk, a 930 um leaf
+# net with four moved diodes, came back from the router with a more
+# resistive route and 16 more diodes: 0.398 ns of transition at slow against
+# 0.27 ns before. Every other cell is held in place for this step, so the
+# new cells take free sites and no other net is routed again.
+set resized_names [dict create]
+foreach inst $resized {
+    dict set resized_names [$inst getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco3_macro_clock_trim_* [$inst getName]] \
+            && ![dict exists $resized_names [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 legalise $block
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $held] cells held in place while the new cells were legalised"
 
 # Take the wires off every net of a resized or moved cell
 set touched [dict create]
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set changed [expr {$inst in $resized}]
+    set changed [dict exists $resized_names $name]
     if {[dict exists $places $name] && [dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
         set changed 1
         incr moved
@@ -227,7 +274,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [llength $resized] registers resized, $moved cells moved, [dict size $touched] nets to route again"
+puts "ECO: [llength $resized] cells resized, $moved cells moved, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/eco3_congestion.rpt
 
 # Fill the rows again and route the nets

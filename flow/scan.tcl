@@ -75,6 +75,51 @@ proc is_synchroniser_input {inst clock} {
     return [expr {$source_clock ne "NULL" && [clock_root $source_clock] ne $clock}]
 }
 
+# Tell whether a flop has a reset: a reset or set pin that no tie cell drives
+# Yosys maps a flop without a reset to a resettable one with its reset tied
+# high, so the pin alone does not tell.
+proc has_reset {inst} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {1} {
+            if {[llength [$net getBTerms]] > 0} {
+                return 1
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set source [$driver getInst]
+            set master [[$source getMaster] getName]
+            if {[regexp {^sg13g2_tie} $master]} {
+                break
+            }
+            if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+                return 1
+            }
+            set net [[$source findITerm A] getNet]
+        }
+    }
+    return 0
+}
+
+# Tell whether a flop may end a chain
+# No chain ends on a synchroniser's first stage. An always-on chain ends on a
+# flop with a reset too, so that its scan_out is known in either reset:
+# run 32b's chains 8 and 9 ended on u_command_sync's request synchroniser and
+# on the status copy, which have no asynchronous reset, and both scan_out pins
+# were unknown in the first cycles of the resets and after power-up.
+proc may_end_chain {inst clock scope} {
+    if {[is_synchroniser_input $inst $clock]} {
+        return 0
+    }
+    return [expr {$scope ne $::always_on_scope || [has_reset $inst]}]
+}
+
 # Order flops in bands across a slice, alternating direction, so that each link is short
 proc order_by_location {insts band} {
     set band [ord::microns_to_dbu $band]
@@ -167,10 +212,13 @@ proc stitch_scan_chains {block report} {
             set chain [order_by_location [lrange $members $first $last] $::scan_band]
             set index [lindex $chains $slice]
 
-            # Keep the chain from ending on a synchroniser's first stage
+            # End the chain on the last flop that may end it
             set end [expr {[llength $chain] - 1}]
-            while {$end > 0 && [is_synchroniser_input [lindex $chain $end] $clock]} {
+            while {$end >= 0 && ![may_end_chain [lindex $chain $end] $clock $scope]} {
                 incr end -1
+            }
+            if {$end < 0} {
+                error "Scan: no flop of chain $index may end it"
             }
             set chain [concat [lrange $chain 0 $end-1] [lrange $chain $end+1 end] [list [lindex $chain $end]]]
 

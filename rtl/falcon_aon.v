@@ -255,7 +255,8 @@ module falcon_aon (
 
     // Send counters, events and power state to the bus side
     // The snapshot register holds the data, and no reset reaches it. The bus
-    // side's copy has no reset either, so it survives hresetn.
+    // side's copy clears only at power-up, with both resets asserted, so it
+    // survives hresetn alone.
     handshake_sync #(
         .WIDTH      (56),
         .RESET_VALUE(0),

@@ -110,7 +110,8 @@ module handshake_sync #(
         end
     end
 
-    // Capture the data, cleared by the destination reset if DATA_RESET is set
+    // Capture the data, cleared by the destination reset if DATA_RESET is set,
+    // else only by dst_clear at power-up, so that it survives the reset alone
     generate
         if (DATA_RESET) begin : g_data_reset
             always @(posedge dst_clk or negedge dst_rst_n) begin
@@ -122,7 +123,9 @@ module handshake_sync #(
             end
         end else begin : g_data_kept
             always @(posedge dst_clk) begin
-                if (take) begin
+                if (dst_clear) begin
+                    dst_data <= RESET_VALUE;
+                end else if (take) begin
                     dst_data <= held_data;
                 end
             end
