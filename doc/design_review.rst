@@ -603,7 +603,9 @@ release 1.3 and passes on release 1.4.
      - medium
      - The bus side's status copy, its mask and the level synchronisers
        have no ``hresetn`` reset. The mask clears on ``det_rst_n``, seen on
-       ``hclk`` through a synchroniser.
+       ``hclk`` through a synchroniser, and the copy clears at power-up,
+       with both resets asserted, so that no always-on flop is unknown
+       after it (the netlist check ``power_cycle``).
      - ``bus_reset_status``: 16 two-cycle ``hresetn`` pulses at varied
        phases, before and after a BIST run with an injected memory fault,
        each read back in the first transfers after the release.

@@ -353,8 +353,9 @@ be released synchronously to ``hclk``, as AHB-Lite requires, because the bus
 logic uses it directly so that a transfer in the first cycle after the reset
 is served. It is timed like the other bus inputs. At power-up, assert both
 resets together and hold them while each clock runs for at least eight
-edges, because the crossings' source sides and the reset synchroniser's
-last stages have no reset of their own and settle on those edges.
+edges, because the crossings' source sides, the bus side's status copy
+and the reset synchroniser's last stages have no asynchronous reset and
+settle on those edges.
 
 The front end and the LDPC decoder must be clocked by ``det_clk`` from the
 same tree as the block. The streaming port budgets (3.3 ns for samples,

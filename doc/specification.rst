@@ -435,8 +435,9 @@ source side clears itself through it. The events that the sequencer has not
 yet sent are kept through ``det_rst_n`` and cleared only while both resets
 are asserted.
 
-The bus side keeps its copy of the status transfer, and the level
-synchronisers have no reset, so ``hresetn`` alone leaves ``STATUS``,
+The bus side keeps its copy of the status transfer, which clears only at
+power-up with both resets asserted, and the level synchronisers have no
+reset, so ``hresetn`` alone leaves ``STATUS``,
 ``BLOCK_COUNT`` and ``MBIST_RESULT`` at the detector's state. A
 synchroniser of the detector reset on ``hclk`` masks that copy to the reset
 state from ``det_rst_n`` until a status transfer arrives after the shadow
@@ -623,7 +624,9 @@ Ten scan chains stay inside one domain and one clock: eight in ``u_core`` on
 the clamp enable off (clamp enable = isolation and not ``test_mode``) and
 holds ``pwr_en`` high, so that shifting through the sequencer's flops can
 neither close the clamps nor cut the rail. The clock gates of ``u_core`` are
-opened by ``scan_en``.
+opened by ``scan_en``. No chain ends on a synchroniser's first stage, and
+each always-on chain ends on a flop with an asynchronous reset, so that
+``scan_out[9:8]`` are known from the first cycles of either reset.
 
 The memory BIST controller runs March C- on all 15 macros in parallel
 through their BIST ports, started with the ``MBIST`` command while the
@@ -1236,7 +1239,14 @@ the mean of all its clock's flip-flops to a nearer leaf of its own gated
 branch, by the rule of the ECO passes; these measure from the mean of the
 port registers alone. Last, it swaps each x1 flop that launches a
 ``det_clk`` path under +0.05 ns for the x2 flop of the same function,
-legalises around the changed cells and routes the touched nets again. In
+sizes up the gates of the paths under +0.20 ns at slow (``repair_timing``,
+sizing only), legalises the new and changed cells with every other cell
+held in place, and routes the touched nets again. In run 32b the
+legalisation could still move other cells: it moved 62 trims and diodes by
+the macro pins, the router's new route of the 930 um leaf net
+``clknet_3_2_0_macro_clk`` reached 0.398 ns of transition with 16 more
+diodes (0.27 ns before), and the routes beside it cost the ``u_bm_unit``
+term paths 0.11 ns, which left one at -0.0015 ns. In
 run 31 it added 37 trims on 26 macro clock pins (the second pass trims a
 pin only over 0.98 ns of late arrival, one buffer a pin, and had left five
 pins at 1.012 to 1.237 ns in run 29), moved three port registers, among
