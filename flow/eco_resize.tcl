@@ -16,6 +16,31 @@ report_timing_summary $build_dir/eco3_timing_before.txt
 # Changed nets are estimated on the placement
 set_wire_parasitics
 
+set resized {}
+# Size up the gates of the paths within 0.20 ns of a miss
+# Run 32b's det_clk paths stood at +0.11 ns here and one ended at -0.0015 ns
+# in sign-off: the routes and coupling of its nets changed when this stage
+# routed the cells that it had moved, and its largest step, an
+# sg13g2_xnor2_1 driving 48 fF at 0.64 ns of slew, had no margin to give.
+# Gates only grow, and each sized gate's nets are routed again below. This
+# runs first, on the extraction alone: after the clock pin moves below, run
+# 33's repair_timing stopped on an inconsistent parasitics state (EST-0104).
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 0.20 -sequence "sizeup" -max_iterations 200
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
+        incr sized
+    }
+}
+puts "ECO: $sized gates sized up on the paths within 0.20 ns of a miss"
+
 # Load the global routes for incremental routing before the netlist changes
 remove_fillers
 global_route -start_incremental
@@ -169,7 +194,7 @@ source flow/eco_bounds.tcl
 # flop of the same function, legalises around it and routes its nets again.
 set resize_margin 0.05
 set stronger {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
-set resized {}
+set swapped {}
 foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $resize_margin -path_group [lmap clock [all_clocks] {get_name $clock}]] {
     set start [get_property $path_end startpoint]
@@ -178,46 +203,25 @@ foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_cou
     }
     set inst [sta::sta_to_db_inst [$start instance]]
     set master [[$inst getMaster] getName]
-    if {![dict exists $stronger $master] || $inst in $resized} {
+    if {![dict exists $stronger $master] || $inst in $swapped} {
         continue
     }
     puts [format "ECO: %s launches a path at %.3f ns, %s to %s" [$inst getName] \
         [expr {[$path_end slack] * 1e9}] $master [dict get $stronger $master]]
-    lappend resized $inst
+    lappend swapped $inst
 }
-if {[llength $resized] == 0} {
+if {[llength $swapped] == 0} {
     puts "ECO: no register to resize"
 }
 
 # Swap the masters and legalise around them
-foreach inst $resized {
+foreach inst $swapped {
     $inst swapMaster [[ord::get_db] findMaster [dict get $stronger [[$inst getMaster] getName]]]
 }
-
-# Size up the gates of the paths within 0.20 ns of a miss
-# Run 32b's det_clk paths stood at +0.11 ns here and one ended at -0.0015 ns
-# in sign-off: the routes and coupling of its nets changed when this stage
-# routed the cells that it had moved, and its largest step, an
-# sg13g2_xnor2_1 driving 48 fF at 0.64 ns of slew, had no margin to give.
-# Gates only grow, and each sized gate's nets are routed again below.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 0.20 -sequence "sizeup" -max_iterations 200
-set sized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName] && $inst ni $resized} {
-        lappend resized $inst
-        incr sized
-    }
-}
-puts "ECO: $sized gates sized up on the paths within 0.20 ns of a miss"
+lappend resized {*}$swapped
 report_timing_summary $build_dir/eco3_timing_swapped.txt
 
-# Legalise only the new trims and the resized cells
+# Legalise only the new and the resized cells
 # Run 32b's legalisation moved 62 cells by 1 to 180 um to make room for 14
 # trims: eco2's trims and antenna diodes by the macro pins. Each move took
 # the wires off the cell's nets, and clknet_3_2_0_macro_clk, a 930 um leaf
@@ -231,8 +235,8 @@ foreach inst $resized {
 }
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco3_macro_clock_trim_* [$inst getName]] \
-            && ![dict exists $resized_names [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] && ![dict exists $resized_names $name]} {
         $inst setPlacementStatus FIRM
         lappend held $inst
     }
