@@ -16,6 +16,14 @@ report_timing_summary $build_dir/eco3_timing_before.txt
 # Changed nets are estimated on the placement
 set_wire_parasitics
 
+# Load the global routes for incremental routing before the netlist changes
+remove_fillers
+global_route -start_incremental
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+
 set resized {}
 # Size up the gates of the paths within 0.20 ns of a miss
 # Run 32b's det_clk paths stood at +0.11 ns here and one ended at -0.0015 ns
@@ -23,13 +31,17 @@ set resized {}
 # routed the cells that it had moved, and its largest step, an
 # sg13g2_xnor2_1 driving 48 fF at 0.64 ns of slew, had no margin to give.
 # Gates only grow, and each sized gate's nets are routed again below. This
-# runs first, on the extraction alone: after the clock pin moves below, run
-# 33's repair_timing stopped on an inconsistent parasitics state (EST-0104).
+# runs before any other change, on the extraction with the placement
+# estimate under it: after the clock pin moves below, run 33's repair_timing
+# stopped on an inconsistent parasitics state (EST-0104), and before the
+# incremental global routing was loaded it crashed in the router's callback.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_use $dont_use_cells
+estimate_parasitics -placement
+read_extraction 6_eco2
 repair_timing -setup -setup_margin 0.20 -sequence "sizeup" -max_iterations 200
 set sized 0
 foreach inst [$block getInsts] {
@@ -40,14 +52,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $sized gates sized up on the paths within 0.20 ns of a miss"
-
-# Load the global routes for incremental routing before the netlist changes
-remove_fillers
-global_route -start_incremental
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
 
 # Trim the macro clock pins that still lead by too much
 # On run 29c's final database five macro clock pins led their capture
