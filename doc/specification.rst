@@ -1239,9 +1239,12 @@ the mean of all its clock's flip-flops to a nearer leaf of its own gated
 branch, by the rule of the ECO passes; these measure from the mean of the
 port registers alone. Last, it swaps each x1 flop that launches a
 ``det_clk`` path under +0.05 ns for the x2 flop of the same function,
-sizes up the gates of the paths under +0.20 ns at slow (``repair_timing``,
-sizing only), legalises the new and changed cells with every other cell
-held in place, and routes the touched nets again. In run 32b the
+legalises the new and changed cells with every other cell held in place,
+and routes the touched nets again. Before any of these changes it sizes up
+the gates of the paths under +0.20 ns at slow (``repair_timing``, sizing
+only; run 33b: 44 gates, estimated ``det_clk`` slack +0.020 to +0.053 ns,
+sign-off +0.035 ns), since after the pin moves run 33's sizing stopped on
+an inconsistent parasitics state. In run 32b the
 legalisation could still move other cells: it moved 62 trims and diodes by
 the macro pins, the router's new route of the 930 um leaf net
 ``clknet_3_2_0_macro_clk`` reached 0.398 ns of transition with 16 more

@@ -351,3 +351,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - sign-off: routing, DRC, LVS and antennas clean; own checks ``clock_tree``, ``power_cycle``, ``reset_unknowns`` fail
      - 1,459,100 um2 of cells
      - r32_release_1_4.rst
+   * - 33
+     - clean clone of 24f757c on an empty build folder: status copy cleared at power-up, always-on chains ending on a register with a reset, last stage holding other cells in place and sizing gates; stopped in the last stage on an inconsistent parasitics state (EST-0104)
+     - flow +0.020 ns after the second ECO pass (-2.310 ns after routing)
+     - met
+     - flow +0.090 ns at fast
+     - 0
+     -
+     -
+     - r33_release_1_4.rst
+   * - 33b
+     - clean clone of 8eff6d9 on a copy of run 33's build: the last stage sizing before any other change, reroute, final, extraction, hand-off, sign-off; release 1.4, not signed off
+     - sign-off +0.034935 ns (flow +0.030 ns)
+     - met
+     - sign-off +0.0466 ns (fast)
+     - 0
+     - sign-off: routing, DRC, LVS and antennas clean; ``clocks`` fails on port skew (0.571 ns); own check ``clock_tree`` open
+     - 1,464,900 um2 of cells
+     - r33_release_1_4.rst

@@ -10,16 +10,16 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 32b (release 1.4) by unit and domain, spare groups ringed, routing hidden](runs/r32b_units.png)
+![Cells of run 33b (release 1.4) by unit and domain, spare groups ringed, routing hidden](runs/r33b_units.png)
 
-The picture shows the final placement of run 32b, release 1.4: the
+The picture shows the final placement of run 33b, release 1.4: the
 always-on column and strips (`u_aon`, teal) at the west edge and along the
 north and south edges, the three rows of SRAM macros, the switched units
 between them, and the 81 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.4 is run 32b (`runs/r32_release_1_4.rst`), not signed off (see
+Release 1.4 is run 33b (`runs/r33_release_1_4.rst`), not signed off (see
 Status). Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 (`runs/r25_release_1_1.rst`) and release 1.0 is run 21
 (`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
@@ -28,29 +28,29 @@ Status). Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 
 derate and the specification's uncertainty, from sign-off unless the row
 names another source.
 
-| target | specification | release 1.4 (run 32b) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
+| target | specification | release 1.4 (run 33b) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
 |---|---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | -0.0015 ns (one endpoint), open | +0.0482 ns | +0.0967 ns | +0.033 ns |
+| detector clock | 8.333 ns (120 MHz) | +0.0349 ns | +0.0482 ns | +0.0967 ns | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met | met |
-| hold, every mode and corner | no negative slack | +0.0341 ns (fast) | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.720 to 0.946 ns | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.302 ns over sign-off's 206 port registers and over the clock-tree check's 213 | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
-| clock slew at the sinks | at most 150 ps at typ | 113.4 ps | 106.1 ps | 130.4 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.398 ns (`clknet_3_2_0_macro_clk`), open | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
+| hold, every mode and corner | no negative slack | +0.0466 ns (fast) | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.475 to 0.770 ns (`u_bm1` `A_CLK` at 0.475), open | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.571 ns over sign-off's 206 port registers (35 over 0.5 ns) and over the clock-tree check's 213, open | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
+| clock slew at the sinks | at most 150 ps at typ | 95.9 ps | 106.1 ps | 130.4 ps | 95.0 ps |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.481 ns (`macro_clock_delay_4_out`), 0.361 ns (`clknet_3_2_0_macro_clk`), open | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
 | slew and capacitance | kit limits | no pin over | no pin over | no pin over | no pin over |
 | pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
 | die area | at most 5,160,000 um2 | the same as release 1.3 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same | the same |
-| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,170 logic cells with 1,458 spares | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
-| spare cells | none specified | 81 groups, 1,458 logic cells | 78 groups, 1,404 logic cells | 83 groups, 1,494 logic cells | none |
-| utilisation, cells and macros | 52% at the start | 60.9% | 60.9% | 60.6% | 59.9% |
+| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,243 logic cells | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
+| spare cells | none specified | 81 groups | 78 groups, 1,404 logic cells | 83 groups, 1,494 logic cells | none |
+| utilisation, cells and macros | 52% at the start | 61.1% | 60.9% | 60.6% | 59.9% |
 | routing, antennas | no violation | none | none | none | none |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.89% | 0.87% | 0.85% | 0.84% |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.90% | 0.87% | 0.85% | 0.84% |
 | DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean |
 | clock-domain crossings | every synchroniser clean | clean | clean | clean | clean |
-| power | no limit | 195.5 mW | 193.7 mW | 192.0 mW | 191.2 mW |
+| power | no limit | 194.9 mW | 193.7 mW | 192.0 mW | 191.2 mW |
 
-Release 1.4's figures come from run 32b's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
+Release 1.4's figures come from run 33b's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
 corrected the planned size to the synthesised netlist, with `SM_W` = 9
 within its accepted range, because the specified arithmetic needs 32
@@ -61,14 +61,14 @@ netlist to 1.5 times the limits file's 64,000 cells.
 
 Release 1.4 (the mends of release 1.3's faults at a detector reset, after
 `hresetn` and with stray sample beats) is laid out but not signed off:
-run 32b's sign-off ended `SIGNOFF FAIL` on one setup endpoint at
--0.0015 ns, with the other 27 groups passed, and three own checks miss on
-its final database. Each miss is listed in `signoff/pending` with its
-cause: `clock_tree` (one clock net at 0.398 ns
-of transition), `power_cycle` and `reset_unknowns` (the bus side's status
-copy and the request synchronisers, which release 1.4 leaves without a
-reset, are unknown in the first cycles after power-up, and `scan_out[9:8]`
-end on them). See Release 1.4.
+run 33b's sign-off ended `SIGNOFF FAIL` with 26 groups passed. Every timing
+item passed (setup +0.0349 ns, hold +0.0466 ns); `clocks` failed on the
+port registers' skew (0.571 ns against 0.5 ns, 35 of 206 port registers),
+and `slack` only on a pending row of run 32b's setup miss that the clone
+still listed. Of the own checks, `clock_tree` is open (the macro tree's
+delay chain drives 960 um of wire, one macro pin leads by 0.475 ns, and the
+port skew above); the other eleven pass. Each open item is listed in
+`signoff/pending` with its cause. See Release 1.4.
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
 races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
@@ -126,39 +126,41 @@ the bench run that covers it. In short:
 - a data beat outside a block no longer counts as a held block, so it
   raises no drop at a rail loss and no `BUSY`.
 
-Its ports, pins, budgets, outline, floorplan and flow are release 1.3's,
-except that the last repair stage bounds each macro clock trim by the hold
-of the inputs that its pin clocks, not all of the macro's inputs (see the
-specification's Repair after routing). The bench adds three runs to
-`tb/fault_runs.txt` (nine in all), each of which fails on release 1.3's
-RTL, and the run `registers` asserts both resets together across a status
-transfer, which catches the mutant of the bus side's power-up clear.
-Sign-off's mutants on main: 29 of 30 caught and 19 of 20 in control logic,
+Its ports, pins, budgets, outline and floorplan are release 1.3's. The bus
+side's status copy clears at power-up, with both resets asserted, so no
+always-on flop is unknown after it; each always-on scan chain ends on a
+flop with a reset (`flow/scan.tcl`); and the last repair stage bounds each
+macro clock trim by the hold of the inputs that its pin clocks, sizes up
+the gates of the paths within 0.20 ns of a miss before any other change,
+and legalises its new and resized cells with every other cell held in
+place (see the specification's Repair after routing). The bench adds three
+runs to `tb/fault_runs.txt` (nine in all), each of which fails on release
+1.3's RTL, and the run `registers` asserts both resets together across a
+status transfer, which catches the mutant of the bus side's power-up
+clear. Sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic,
 the survivors 17 (the core clock gate's test enable at a scan clamp) and
 90 (as in release 1.3).
 
-Run 32 was one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-fa41a03 (release 1.4's RTL) on an empty build folder, from 15:48. Its last
-stage left three of `u_b0`'s macro clock pins untrimmed, because the trims'
-hold bound read all of the macro's inputs (the clock-tree check read its
-`B_CLK` at 1.016 ns), and its sign-off found hresetn's crossings into the bus
-registers unlisted; it was stopped in sign-off. Run 32b is the same command
-from a clean clone of a2d8f1b, whose last stage bounds each trim by its own
-pin's inputs, on a copy of run 32's build folder: the stages up to the
-second ECO pass had the same inputs and were reused, and the last stage,
-reroute, final database, extraction and hand-off views ran again. Its
-sign-off ran again from the clone at 78ce265, which lists those crossings:
+Run 33 was one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+24f757c on an empty build folder, from 21:58. Its placement closed worse
+than run 32's (-2.310 ns after routing, +0.020 ns after the second ECO
+pass), and its last stage stopped in `repair_timing` on an inconsistent
+parasitics state after moving port register clock pins. Run 33b is the
+same command from a clean clone of 8eff6d9, which sizes first, on a copy
+of run 33's build folder: the stages up to the second ECO pass were reused,
+and the last stage, reroute, final database, extraction, hand-off views
+and sign-off ran again:
 
-- `SIGNOFF FAIL falcon_siso: 27 passed; failed: slack`: setup at -0.001516 ns on one of 16,392 endpoints (`u_bm_unit.imag_sum[0][1]` to `term[1][15]`, func, slow), hold +0.034 ns (fast), crossings, equivalence, DRC, LVS, antennas, IR drop (0.89%) and the gate-level runs clean;
-- the own checks: `scan_shift`, `netlist_mbist`, `floorplan`, `upf_final`, `upf_handoff`, `handoff`, `fault_runs` (nine runs) and `ir_maps` passed; `clock_tree`, `power_cycle` and `reset_unknowns` failed, and `clip_mutants` failed there on the proof's register list, which 27adf9b mends (it passed from the main checkout).
+- `SIGNOFF FAIL falcon_siso: 26 passed; failed: slack, clocks`: setup +0.034935 ns and hold +0.046576 ns (fast); `clocks` fails on port skew, 0.571 ns at `u_smp_ingress.head_data[15]`; `slack` fails only on the stale pending row; crossings, equivalence, DRC, LVS, antennas, IR drop (0.90%), mutants and the gate-level runs clean;
+- the own checks: `scan_shift`, `reset_unknowns`, `power_cycle`, `netlist_mbist`, `floorplan`, `upf_final`, `upf_handoff`, `handoff`, `clip_mutants`, `fault_runs` (nine runs) and `ir_maps` passed; `clock_tree` is open with three misses.
 
-`signoff run --release` was not run, because sign-off failed and three
-own checks are open; each miss stands in `signoff/pending`. They are the
-next work, and each needs a new layout: the status copy can be cleared at
-power-up, when both resets are asserted, each always-on chain can end on a
-register with a reset, and the last repair stage must time its routed
-trims before it resizes, and keep a trimmed clock net's antenna diodes
-within the transition limit. The record is `runs/r32_release_1_4.rst`.
+`signoff run --release` was not run. Release 1.3 stays the signed-off
+release, and `runs/signoff.csv` keeps its figures. The next work needs a
+new layout: build the macro tree's delay chain beside the root buffer that
+`clock_tree_synthesis` placed (run 33's chain is 960 um from it), and hold
+the port registers to the mean of all flip-flops in the tree or ECO
+stages. The record is `runs/r33_release_1_4.rst`; run 32b's is
+`runs/r32_release_1_4.rst`.
 
 ## Release 1.3
 
