@@ -72,7 +72,7 @@ Run 33b
 -------
 
 Run 33b is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
-8eff6d9 on a copy of run 33's build folder, from 01:06. The stages up to
+8eff6d9 on a copy of run 33's build folder, from 01:00. The stages up to
 the second ECO pass have the same inputs and were reused; the last stage,
 reroute, final database, extraction, hand-off views and sign-off ran
 again.
