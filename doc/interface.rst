@@ -477,6 +477,9 @@ Resets
        lose an event raised up to a few ``det_clk`` cycles after the reset
        is asserted, and shows every later one after the release;
        ``hreadyout`` stays high
+   * - ``det_rst_n`` and ``hresetn`` asserted at once, as at power-up
+     - both rows apply, except that a command or configuration write still
+       crossing is dropped and events not yet sent are cleared
 
 The streaming outputs change only on ``det_clk`` edges, also when
 ``det_rst_n`` is asserted: the reset takes effect at the second edge after

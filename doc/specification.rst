@@ -427,11 +427,12 @@ a transfer in flight to complete with the data that was written. While the
 destination domain is in reset it takes nothing. A transfer that it has not
 taken, whether raised before the reset or during it, is taken after the
 release, and one taken just before the reset is not taken again. Every
-transfer is therefore taken exactly once, whichever side is reset and
+transfer is therefore taken exactly once, whichever one side is reset and
 whenever. The ``hclk`` side holds the status handshake through a two-flop
 copy of ``hresetn``, because the acknowledge needs a synchronous level.
-After power-up, with both resets asserted, each acknowledge is set, so the
-source side clears itself through it. The events that the sequencer has not
+Whenever both resets are asserted at once, as at power-up, each acknowledge
+is set, so a transfer not yet taken is dropped and the source side clears
+itself through it. The events that the sequencer has not
 yet sent are kept through ``det_rst_n`` and cleared only while both resets
 are asserted.
 
@@ -460,6 +461,17 @@ is loaded from the bus registers:
 ``hresetn`` never loads it, and a load that has started when ``hresetn`` is
 asserted completes with the written value. The bus side answers a configuration write with
 an error while a load is pending, so the registers are stable during a load.
+
+The always-on unit counts detector resets in two bits of Gray code, which clear
+only while both resets are asserted. The count crosses to ``hclk`` through a
+two-flop synchroniser, and each load carries the count that the bus side saw
+when it started the load. The sequencer takes a load as the reload after
+``det_rst_n`` only if it carries the current count. A load started before the
+latest detector reset, which the handshake still delivers after the release,
+updates the shadow but leaves it invalid, so the bus side loads the registers
+again. After ``det_rst_n`` the shadow therefore always ends with the bus
+registers' values, also when an earlier ``hresetn`` has returned the
+registers to their defaults while a load was in flight.
 
 A load at a block boundary takes place only while no block is open and the
 BMU is idle. A block is open from the start of its first pass to the start

@@ -501,6 +501,11 @@ proc build_macro_clock {block macro_clock_pins} {
 
     # Add delay cells ahead of the macro tree while every pin still leads
     # its own registers by the target
+    # The tree builder moves the root buffer to the macros' centre, up to a
+    # millimetre from the root net's driver, so the chain is spread evenly
+    # along that wire. Stacked at the driver, the last delay cell would drive
+    # the whole wire, far over the 0.30 ns clock transition limit.
+    lassign [$root_buffer getLocation] end_x end_y
     set target [expr {$::macro_clock_lead + $::macro_lead_allowance}]
     set delay_master [[ord::get_db] findMaster $::macro_delay_cell]
     set count 0
@@ -520,6 +525,7 @@ proc build_macro_clock {block macro_clock_pins} {
             odb::dbInst_destroy $cell
             odb::dbNet_destroy $net
             [$root_buffer findITerm A] connect $input_net
+            place_delay_chain $block $count $root_x $root_y $end_x $end_y
             break
         }
         if {$lead < $target + 0.1} {
@@ -529,7 +535,6 @@ proc build_macro_clock {block macro_clock_pins} {
             error "Clock tree: $count delay cells leave a lead of $lead ns"
         }
         set cell [odb::dbInst_create $block $delay_master macro_clock_delay_$count]
-        $cell setLocation $root_x $root_y
         $cell setPlacementStatus PLACED
         set net [odb::dbNet_create $block macro_clock_delay_${count}_out]
         $net setSigType CLOCK
@@ -539,6 +544,7 @@ proc build_macro_clock {block macro_clock_pins} {
         [$root_buffer findITerm A] connect $net
         set input_net $net
         incr count
+        place_delay_chain $block $count $root_x $root_y $end_x $end_y
     }
 
     # Trim each pin that leads by more than half a buffer over the target
@@ -566,6 +572,19 @@ proc build_macro_clock {block macro_clock_pins} {
     puts [format "Clock tree: %d trim buffers, pin leads %.3f to %.3f ns against %.3f" \
         $trims [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $target]
     return [list $count $trims [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+}
+
+# Spread the macro delay chain between the root net's driver and the root buffer
+proc place_delay_chain {block count from_x from_y to_x to_y} {
+    for {set index 0} {$index < $count} {incr index} {
+        set fraction [expr {($index + 1.0) / ($count + 1)}]
+        [$block findInst macro_clock_delay_$index] setLocation \
+            [expr {round($from_x + $fraction * ($to_x - $from_x))}] [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    }
+    if {$count > 0} {
+        puts [format "Clock tree: %d delay cells spread over %.0f um" $count \
+            [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]]
+    }
 }
 
 # Slow-corner lead of each macro clock pin on its own capture registers

@@ -15,18 +15,23 @@
 #   A_CLK took the lead from 0.508 ns only to 0.599 ns, with three trims of
 #   the tree stage left ahead of it;
 # - a port register over the port bound from its clock's mean arrival moves
-#   to the leaf net within 200 um (else 400 um), of its own gated branch and supply, whose
-#   registers arrive nearest the mean, one with a free load within the
-#   fanout limit.
-# The ECO passes measure a port register from the mean of its clock's port
-# registers. The last repair stage sets port_mean to registers, and measures
-# from the mean of all its clock's flip-flops, as the clock-tree check does.
+#   to the clock net within 200 um (else 400 um), of its own gated branch and
+#   supply, whose sinks arrive nearest the mean, one with a free load within
+#   the fanout limit. The nets are the leaves and every level above them up
+#   to the branch's clock gate, since a gated branch can arrive late as a
+#   whole: in run 33b every leaf near the sample ingress arrived 0.50 to
+#   0.65 ns after the mean, and the level two above them 0.18 ns after it.
+#   The registers furthest from the mean choose first, because the nets above
+#   the leaves have few free loads.
+# A port register is measured from the mean of all its clock's flip-flops,
+# as sign-off and the clock-tree check measure it. With port_mean set to
+# ports, the mean of the port registers alone serves instead.
 set lead_floor [expr {$macro_clock_lead - 0.2 + 0.05}]
 if {![info exists port_bound]} {
     set port_bound 0.38
 }
 if {![info exists port_mean]} {
-    set port_mean ports
+    set port_mean registers
 }
 set port_reach [ord::microns_to_dbu 200]
 set bound_changes 0
@@ -49,6 +54,15 @@ proc branch_head {net} {
         }
         set net [[$inst findITerm A] getNet]
     }
+}
+# Order port registers by their distance from the mean, furthest first
+proc by_offset {arrivals mean first second} {
+    set first_offset [expr {abs([dict get $arrivals [$first getName]] - $mean)}]
+    set second_offset [expr {abs([dict get $arrivals [$second getName]] - $mean)}]
+    if {$first_offset > $second_offset} {
+        return -1
+    }
+    return [expr {$first_offset < $second_offset}]
 }
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -146,11 +160,28 @@ foreach clock [all_clocks] {
             continue
         }
         set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $sinks] >= 8} {
-            continue
+        if {[llength $sinks] < 8} {
+            dict set leaves [$net getName] [list $net [$net getFirstOutput] [mean_arrival_pins $sinks] [branch_head $net]]
         }
-        dict set leaves [$net getName] [list $net [$net getFirstOutput] [mean_arrival_pins $sinks] [branch_head $net]]
+
+        # Add the clock nets above the leaf
+        while 1 {
+            set buffer [[$net getFirstOutput] getInst]
+            if {[[$buffer getMaster] getName] ni $::clock_buffers || [$buffer findITerm A] eq "NULL" ||
+                [[$buffer findITerm A] getNet] eq "NULL" || [[[$buffer findITerm A] getNet] getFirstOutput] eq "NULL"} {
+                break
+            }
+            set net [[$buffer findITerm A] getNet]
+            if {[[[[$net getFirstOutput] getInst] getMaster] getName] ni $::clock_buffers} {
+                break
+            }
+            set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {![dict exists $leaves [$net getName]] && [llength $sinks] < 8} {
+                dict set leaves [$net getName] [list $net [$net getFirstOutput] [mean_arrival_pins $sinks] [branch_head $net]]
+            }
+        }
     }
+    set members [lsort -command [list by_offset $arrivals $mean] $members]
     foreach member $members {
         set offset [expr {[dict get $arrivals [$member getName]] - $mean}]
         if {abs($offset) <= $port_bound} {

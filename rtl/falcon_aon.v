@@ -68,6 +68,9 @@ module falcon_aon (
     wire        det_reset_bus_n;
     wire        det_power_up;
     wire        bus_power_up;
+    reg         det_reset_q;
+    reg  [1:0]  det_epoch;
+    wire [1:0]  det_epoch_seen;
 
     wire [2:0]  command;
     wire        command_load;
@@ -82,6 +85,8 @@ module falcon_aon (
     wire        cfg_offer;
     wire        cfg_ready;
     wire        cfg_valid;
+    wire        cfg_current;
+    wire [1:0]  shadow_epoch;
     wire [36:0] shadow;
     wire        shadow_valid;
     wire        shadow_valid_seen;
@@ -174,6 +179,35 @@ module falcon_aon (
     assign det_power_up = !det_reset_n && !bus_reset_seen_n;
     assign bus_power_up = !bus_reset_late_n && !det_reset_bus_n;
 
+    // Count detector resets
+    // The two-bit Gray count steps as det_reset_n asserts and clears only at
+    // power-up. A configuration load carries the count that the bus side saw
+    // when it started, so the sequencer takes as its reload only a load
+    // started after the bus side saw the latest detector reset.
+    always @(posedge det_clk) begin
+        if (det_power_up) begin
+            det_reset_q <= 1'b0;
+            det_epoch <= 2'b00;
+        end else begin
+            det_reset_q <= det_reset_n;
+            if (det_reset_q && !det_reset_n) begin
+                det_epoch <= {det_epoch[0], !det_epoch[1]};
+            end
+        end
+    end
+
+    // Synchronise the reset count into the bus domain
+    // One bit changes at a time, so each synchronised value is a count.
+    sync_2ff #(
+        .WIDTH      (2),
+        .RESET_VALUE(0)
+    ) u_det_epoch_sync (
+        .clk     (hclk),
+        .rst_n   (1'b1),
+        .data_in (det_epoch),
+        .data_out(det_epoch_seen)
+    );
+
     // Bus registers
     ahb_regs u_ahb_regs (
         .hclk             (hclk),
@@ -222,14 +256,15 @@ module falcon_aon (
     );
 
     // Load the configuration shadow
-    // The reset value is the register defaults: EXT_CLIP, DRAIN_COUNT, GOOD_COUNT, BM_SHIFT.
+    // The reset value is the reset count, then the register defaults:
+    // EXT_CLIP, DRAIN_COUNT, GOOD_COUNT, BM_SHIFT.
     handshake_sync #(
-        .WIDTH      (37),
-        .RESET_VALUE({1'b0, 16'h0400, 16'h0040, 4'hb})
+        .WIDTH      (39),
+        .RESET_VALUE({2'b00, 1'b0, 16'h0400, 16'h0040, 4'hb})
     ) u_cfg_sync (
         .src_clk  (hclk),
         .src_load (cfg_load),
-        .src_data (cfg_data),
+        .src_data ({det_epoch_seen, cfg_data}),
         .src_idle (cfg_idle),
         .dst_clk  (det_clk),
         .dst_rst_n(det_reset_n),
@@ -238,8 +273,13 @@ module falcon_aon (
         .dst_ready(cfg_ready),
         .dst_offer(cfg_offer),
         .dst_valid(cfg_valid),
-        .dst_data (shadow)
+        .dst_data ({shadow_epoch, shadow})
     );
+
+    // Take as the reload only a load of the current reset count
+    // A load started before the latest detector reset still updates the
+    // shadow, but leaves it invalid, so the bus side loads the registers again.
+    assign cfg_current = cfg_valid && (shadow_epoch == det_epoch);
 
     // Report a valid shadow to the bus side
     // The synchroniser resets to 1, so that a bus reset alone never starts a load.
@@ -301,7 +341,7 @@ module falcon_aon (
         .good_count   (shadow[19:4]),
         .drain_count  (shadow[35:20]),
         .cfg_offer    (cfg_offer),
-        .cfg_valid    (cfg_valid),
+        .cfg_valid    (cfg_current),
         .cfg_ready    (cfg_ready),
         .shadow_valid (shadow_valid),
         .status_idle  (status_idle),

@@ -72,8 +72,9 @@ aon_files="sync_2ff.v reset_sync.v handshake_sync.v clock_gate.v iso_clamp.v ahb
 # Each one is cleared from the reset inputs within the five rounds of the
 # environment's reset: the reset synchroniser's stages and the bus reset's
 # synchroniser by two detector edges, the event flags on the third, each
-# acknowledge once both resets are seen in its domain, each crossing's source
-# side by its acknowledge, and the other synchronisers from their inputs.
+# acknowledge and the detector reset count once both resets are seen in the
+# detector domain, each crossing's source side by its acknowledge, and the
+# other synchronisers from their inputs.
 # The snapshot, the hold registers and the bus side's status copy are not
 # cleared, but are loaded before a request carries them or masked until then.
 # Any other register without one stops the proof, so that the reset
@@ -113,6 +114,10 @@ unreset_registers="
     u_level_sync.sync_first_stage
     u_level_sync.sync_second_stage
     u_ahb_regs.status_fresh
+    det_reset_q
+    det_epoch
+    u_det_epoch_sync.sync_first_stage
+    u_det_epoch_sync.sync_second_stage
 "
 
 

@@ -138,6 +138,11 @@ from = ["u_aon.u_pwr_seq.shadow_valid", "u_aon.u_pwr_seq.level_status"]
 reason = "status levels from the sequencer to the bus side, one two-flop synchroniser a bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_aon.det_epoch"]
+reason = "the detector reset count, two bits of Gray code that change one at a time, read on hclk through u_aon.u_det_epoch_sync and carried with each configuration load"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_aon.u_command_sync.g_hold.src_hold", "u_aon.u_cfg_sync.g_hold.src_hold", "u_aon.u_pwr_seq.snapshot"]
 reason = "handshake data, held from the request until the acknowledge returns and taken only on the synchronised request; no reset reaches the held data, the request or the acknowledge, and the destination takes nothing while it is in reset"
