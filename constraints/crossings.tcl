@@ -23,6 +23,7 @@ set on_bus [get_cells {
     u_aon.u_shadow_valid_sync.sync_first_stage*
     u_aon.u_level_sync.sync_first_stage*
     u_aon.u_det_reset_bus_sync.sync_first_stage*
+    u_aon.u_det_epoch_sync.sync_first_stage*
 }]
 
 # Bound the bus-to-detector crossings
