@@ -34,6 +34,14 @@ if {![info exists port_mean]} {
     set port_mean registers
 }
 set port_reach [ord::microns_to_dbu 200]
+set port_cluster_reach [ord::microns_to_dbu 100]
+set port_buffer_cell sg13g2_buf_8
+set port_buffer_delay 0.15
+set port_leaf_bound 0.45
+set port_leaf_count 0
+if {![info exists port_buffers]} {
+    set port_buffers 1
+}
 set bound_changes 0
 # Arrivals are read from the timer's cache, so time first
 sta::find_timing
@@ -182,9 +190,83 @@ foreach clock [all_clocks] {
         }
     }
     set members [lsort -command [list by_offset $arrivals $mean] $members]
+    set unplaced {}
+    foreach member $members {
+        lappend unplaced $member [expr {[dict get $arrivals [$member getName]] - $mean}]
+    }
+
+    # Give the registers furthest out a leaf of their own
+    # Up to eight of them within the cluster reach take a new buffer, fed
+    # from the net of their branch whose arrival plus one buffer lies nearest
+    # the mean. That takes one free load of a net above the leaves for eight
+    # registers, where moving them would take eight. The ECO passes before
+    # the last one do this, because their hold repair follows.
+    set taken [dict create]
+    foreach {member offset} $unplaced {
+        if {!$port_buffers || abs($offset) <= $port_leaf_bound} {
+            break
+        }
+        if {[dict exists $taken [$member getName]]} {
+            continue
+        }
+        lassign [$member getLocation] x y
+        set head [branch_head [[$member findITerm CLK] getNet]]
+        set cluster {}
+        foreach {other other_offset} $unplaced {
+            lassign [$other getLocation] other_x other_y
+            if {abs($other_offset) > $port_bound && ($other_offset > 0) == ($offset > 0) && [llength $cluster] < 8 && ![dict exists $taken [$other getName]] &&
+                abs($other_x - $x) + abs($other_y - $y) <= $port_cluster_reach &&
+                [branch_head [[$other findITerm CLK] getNet]] eq $head && [$other getGroup] eq [$member getGroup]} {
+                lappend cluster $other
+            }
+        }
+        set best ""
+        dict for {name leaf} $leaves {
+            lassign $leaf net driver arrival leaf_head
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {$leaf_head ne $head || abs($driver_x - $x) + abs($driver_y - $y) > 2 * $port_reach ||
+                [[$driver getInst] getGroup] ne [$member getGroup]} {
+                continue
+            }
+            set distance [expr {abs($arrival + $port_buffer_delay - $mean)}]
+            if {$distance < abs($offset) - 0.1 && ($best eq "" || $distance < [lindex $best 1])} {
+                set best [list $name $distance]
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        lassign $best name distance
+        lassign [dict get $leaves $name] feed unused feed_arrival
+        set xs [lmap register $cluster {lindex [$register getLocation] 0}]
+        set ys [lmap register $cluster {lindex [$register getLocation] 1}]
+        set buffer_name port_leaf_${eco_input}_$port_leaf_count
+        set old_nets [lmap register $cluster {[[$register findITerm CLK] getNet] getName}]
+        buffer_clock_loads $block $port_buffer_cell $feed [lmap register $cluster {$register findITerm CLK}] $buffer_name \
+            [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        lappend changed_nets {*}$old_nets $name ${buffer_name}_net
+        foreach register $cluster {
+            dict set taken [$register getName] 1
+        }
+        if {[llength [$feed getITerms]] >= 9} {
+            dict unset leaves $name
+        }
+        if {[llength $cluster] < 8} {
+            set buffer [$block findInst $buffer_name]
+            dict set leaves ${buffer_name}_net [list [$block findNet ${buffer_name}_net] [$buffer findITerm X] \
+                [expr {$feed_arrival + $port_buffer_delay}] $head]
+        }
+        incr port_leaf_count
+        incr bound_changes
+        puts [format "ECO: %d port registers from %.3f ns of %s's mean arrival given leaf %s on %s, about %.3f expected" \
+            [llength $cluster] $offset [get_name $clock] $buffer_name $name [expr {$distance}]]
+    }
+
+    # Move each other register over the bound to a nearer clock net
     foreach member $members {
         set offset [expr {[dict get $arrivals [$member getName]] - $mean}]
-        if {abs($offset) <= $port_bound} {
+        if {abs($offset) <= $port_bound || [dict exists $taken [$member getName]]} {
             continue
         }
         set clock_pin [$member findITerm CLK]
@@ -226,9 +308,40 @@ foreach clock [all_clocks] {
         puts [format "ECO: port register %s %.3f ns from %s's mean arrival, moved to leaf %s at %.3f" \
             [$member getName] $offset [get_name $clock] $name [expr {$arrival - $mean}]]
     }
+
 }
-puts "ECO: $bound_changes clock pins moved to hold the macro leads and port registers"
+puts "ECO: $bound_changes clock pins moved or leaves added to hold the macro leads and port registers"
 if {$bound_changes > 0} {
     estimate_parasitics -placement
     read_extraction $eco_input $changed_nets
+}
+
+# Report the port registers' spread after the moves
+sta::find_timing
+foreach clock [all_clocks] {
+    set flop_arrivals {}
+    foreach register [all_registers -clock $clock] {
+        set db_inst [sta::sta_to_db_inst $register]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock] || [string match *spare_* [$db_inst getName]] ||
+            [$db_inst findITerm CLK] eq "NULL" || [$db_inst findITerm GCLK] ne "NULL" ||
+            [[$db_inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        lappend flop_arrivals [pin_arrival [$db_inst findITerm CLK]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+    set spread 0.0
+    set worst ""
+    foreach register [all_registers -clock $clock] {
+        set name [string map {\\ ""} [get_full_name $register]]
+        if {![dict exists $port_registers $name]} {
+            continue
+        }
+        set offset [expr {abs([pin_arrival [[dict get $port_registers $name] findITerm CLK]] - $mean)}]
+        if {$offset > $spread} {
+            set spread $offset
+            set worst $name
+        }
+    }
+    puts [format "ECO: %s port registers within %.3f ns of the mean of its flip-flops (%s)" [get_name $clock] $spread $worst]
 }

@@ -183,11 +183,12 @@ foreach entry $macro_clock_pins {
 # flip-flops, over the check's 0.5 ns: the ECO passes measured it from the
 # mean of the port registers alone. A register over 0.42 ns (late arrivals;
 # 0.40 ns in the check's measure) from the mean of all its clock's flip-flops
-# moves to a nearer leaf, as in the ECO passes.
+# moves to a nearer clock net, as in the ECO passes, but gets no new leaf,
+# because no hold repair follows.
 set eco_first_pass 0
 set eco_input 6_eco2
 set port_bound 0.42
-set port_mean registers
+set port_buffers 0
 source flow/eco_bounds.tcl
 
 # Find the registers that launch the paths still short of the margin
