@@ -3321,6 +3321,167 @@ module falcon_siso_tb;
         check_counts(1, 0);
     endtask
 
+    // Points of the lost block at which det_rst_n is asserted
+    localparam int RELOAD_MIDWAY = 0;
+    localparam int RELOAD_SOON = 1;
+    localparam int RELOAD_LATE = 2;
+
+    // STATUS reads across the detector reset
+    localparam int RELOAD_READS = 20;
+
+    // Leave a configuration load in flight through hresetn, then reset the detector and check the reloaded copy
+    // The written value has no model case, so a block that runs with it fails bit for bit. The next
+    // block is checked against the registers' defaults, and GOOD_COUNT by the ports' opening.
+    task automatic reload_try(input int number, input logic [11:0] address, input logic [31:0] written, input bit clip,
+                              input logic [31:0] power, input int point);
+        int lost;
+        int job;
+        int done;
+        int bus_delay;
+        int det_delay;
+        int reset_beat;
+        int pass;
+        int expected_pass;
+        int pending_reads;
+        int tickets [0:RELOAD_READS-1];
+        longint release_cycle;
+        realtime fall_time;
+        logic [31:0] detector;
+        string where;
+        string what;
+        detector = case_shift[STRONG] | (clip ? CFG_DET_EXT_CLIP : 32'd0);
+        bus_delay = 20 + random_below(181);
+        case (point)
+            RELOAD_SOON: begin
+                // Assert det_rst_n no sooner than two cycles after hresetn's release. The detector side
+                // sees the release by then, and both resets asserted at once would drop the load instead.
+                det_delay = 2 + random_below(7);
+                where = $sformatf("%0d cycles after it", det_delay);
+                expected_pass = 2;
+            end
+            RELOAD_LATE: begin
+                reset_beat = 64 + random_below(129);
+                where = $sformatf("at beat %0d of pass 4", reset_beat);
+                expected_pass = 4;
+            end
+            default: begin
+                det_delay = 50 + random_below(351);
+                where = $sformatf("%0d cycles after it", det_delay);
+                expected_pass = 2;
+            end
+        endcase
+        what = $sformatf("try %0d: %s 0x%08x written in pass 2, hresetn %0d cycles later, det_rst_n %s", number,
+                         (address == ADDR_CFG_DET) ? "CFG_DET" : "CFG_PWR", written, bus_delay, where);
+        note(what);
+
+        // Load the starting configuration
+        configure(detector, power);
+        power_up();
+
+        // Run a block into its second pass
+        start_block(block_of(STRONG, 0), 0, lost);
+        wait_job_beats(lost, EXTRINSIC_BEATS + 16, 6000);
+
+        // Write the register, whose load waits for the block boundary
+        reg_write(address, written);
+        reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, {what, ": CFG_PENDING after the write"});
+
+        // Pulse hresetn with the load still pending
+        wait_cycles(bus_delay);
+        reg_check(ADDR_STATUS, STATUS_CFG_PENDING, STATUS_CFG_PENDING, {what, ": CFG_PENDING before hresetn"});
+        pulse_bus_reset();
+        release_cycle = cycle;
+        note("hresetn pulsed, the load still in flight");
+
+        // Check the registers' defaults, unless det_rst_n comes first
+        if (point != RELOAD_SOON) begin
+            reg_check(ADDR_CFG_DET, CFG_DET_DEFAULT, 32'hFFFF_FFFF, {what, ": CFG_DET after hresetn"});
+            reg_check(ADDR_CFG_PWR, CFG_PWR_DEFAULT, 32'hFFFF_FFFF, {what, ": CFG_PWR after hresetn"});
+        end
+
+        // Wait for the chosen point of the block
+        if (point == RELOAD_LATE) begin
+            wait_job_beats(lost, 3 * EXTRINSIC_BEATS + reset_beat, 6000);
+        end else begin
+            while (cycle < release_cycle + det_delay) begin
+                @(negedge det_clk);
+            end
+        end
+        pass = job_beats[lost] / EXTRINSIC_BEATS + 1;
+        if (pass != expected_pass) begin
+            fail($sformatf("%s: bench: %s in pass %0d at det_rst_n, not pass %0d", what, job_name(lost), pass, expected_pass));
+        end
+
+        // Queue chained STATUS reads to run across det_rst_n
+        bus_idle();
+        for (int read = 0; read < RELOAD_READS; read++) begin
+            bus_request(1'b0, ADDR_STATUS, 32'd0, 3'd2, OKAY, 1'b1, tickets[read]);
+        end
+
+        // Assert det_rst_n for four det_clk cycles
+        @(posedge det_clk);
+        #1.3;
+        fall_time = $realtime;
+        det_rst_n = 1'b0;
+        note($sformatf("det_rst_n asserted %0d cycles after hresetn was released, in pass %0d", cycle - release_cycle, pass));
+        drop_after_reset("det_rst_n");
+        #(fall_time + 4.0 * det_period_ns - $realtime);
+        det_rst_n = 1'b1;
+        note("det_rst_n released");
+
+        // Check that CFG_PENDING rose across the reset
+        bus_wait(tickets[RELOAD_READS - 1]);
+        pending_reads = 0;
+        for (int read = 0; read < RELOAD_READS; read++) begin
+            if ((bus_rdata_slot[tickets[read] % BUS_SLOTS] & STATUS_CFG_PENDING) != 0) begin
+                pending_reads = pending_reads + 1;
+            end
+        end
+        note($sformatf("CFG_PENDING read 1 in %0d of %0d STATUS reads across det_rst_n", pending_reads, RELOAD_READS));
+        if (pending_reads == 0) begin
+            fail($sformatf("%s: CFG_PENDING never read 1 in %0d STATUS reads across det_rst_n", what, RELOAD_READS));
+        end
+
+        // Let the copy reload, then read the registers
+        wait_cycles(2000);
+        reg_check(ADDR_CFG_DET, CFG_DET_DEFAULT, 32'hFFFF_FFFF, {what, ": CFG_DET after det_rst_n"});
+        reg_check(ADDR_CFG_PWR, CFG_PWR_DEFAULT, 32'hFFFF_FFFF, {what, ": CFG_PWR after det_rst_n"});
+        reg_check(ADDR_STATUS, STATE_OFF, STATUS_STATE | STATUS_CMD_PENDING | STATUS_CFG_PENDING, {what, ": STATUS after det_rst_n"});
+
+        // Power up with the defaults, which the copy must hold now
+        good_count = CFG_PWR_DEFAULT[15:0];
+        drain_count = CFG_PWR_DEFAULT[31:16];
+        block_clip = CFG_DET_DEFAULT[4];
+        power_up();
+
+        // Send one block, checked against BM_SHIFT 11
+        done = blocks_done;
+        start_block(block_of(NOMINAL, number % 3), 0, job);
+        wait_blocks(done + 1, 9000);
+        check_irq(IRQ_BLOCK_DONE, IRQ_BLOCK_DROPPED | IRQ_FRAME_ERR, {what, ": after the block that follows det_rst_n"});
+        check_counts(1, 0);
+        power_off_wait(what);
+        note($sformatf("try %0d done", number));
+    endtask
+
+    // Configuration reload after det_rst_n, with loads left in flight by hresetn
+    task automatic test_cfg_reload_resets();
+        note("cfg_reload_resets: det_rst_n after hresetn, with a configuration load in flight through both");
+
+        // Reset in pass 2, 50 to 400 cycles after hresetn
+        reload_try(0, ADDR_CFG_DET, 32'h0000_000A, 1'b0, CFG_PWR_DEFAULT, RELOAD_MIDWAY);
+        reload_try(1, ADDR_CFG_DET, 32'h0000_001A, 1'b1, 32'h0300_0020, RELOAD_MIDWAY);
+        reload_try(2, ADDR_CFG_PWR, 32'h0200_0100, 1'b0, 32'h0400_0020, RELOAD_MIDWAY);
+
+        // Reset a few cycles after hresetn
+        reload_try(3, ADDR_CFG_DET, 32'h0000_000A, 1'b0, CFG_PWR_DEFAULT, RELOAD_SOON);
+        reload_try(4, ADDR_CFG_PWR, 32'h0200_0100, 1'b1, 32'h0400_0020, RELOAD_SOON);
+
+        // Reset in pass 4, before the block boundary
+        reload_try(5, ADDR_CFG_DET, 32'h0000_001A, 1'b0, 32'h0300_0020, RELOAD_LATE);
+        reload_try(6, ADDR_CFG_PWR, 32'h0200_0100, 1'b0, 32'h0400_0020, RELOAD_LATE);
+    endtask
+
     // Select the run
     task automatic main_sequence();
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -3420,6 +3581,10 @@ module falcon_siso_tb;
             "stray_beats": begin
                 watchdog_cycles = 24000;
                 test_stray_beats();
+            end
+            "cfg_reload_resets": begin
+                watchdog_cycles = 160000;
+                test_cfg_reload_resets();
             end
             default: begin
                 fail($sformatf("unknown test %s", test_name));
