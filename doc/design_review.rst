@@ -567,9 +567,11 @@ crossings and the LDPC streams.
 Release 1.3 faults
 ------------------
 
-Release 1.3 failed the cases below on legal input. Release 1.4 mends each
-cause, and each case has a bench run in ``tb/fault_runs.txt`` that fails on
-release 1.3 and passes on release 1.4.
+Release 1.3 failed cases G1 to G3 below on legal input. Release 1.4 mends
+each cause, and each case has a bench run in ``tb/fault_runs.txt`` that fails
+on release 1.3 and passes on release 1.4. Case G4 came with the mend of G1
+and was mended before release 1.4 was laid out. Release 1.3 passes it, and
+its run fails on the sources with G1 to G3 mended alone (commit dd62183).
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +593,8 @@ release 1.3 and passes on release 1.4.
        synchronisers. The destination takes nothing while it is in reset,
        so a request raised before or during the reset is taken after the
        release, and one taken before it is not taken again. The
-       acknowledges are set only at power-up, while both resets are
-       asserted.
+       acknowledges are set only while both resets are asserted at once,
+       as at power-up.
      - ``det_reset_writes``: 128 ``PWR_UP`` writes ending 0.25 to 44.7 ns
        after ``det_rst_n`` falls, held 30 to 600 ns, and 24 ``CFG_PWR``
        writes; ``handshake_resets_det`` and ``handshake_resets_bus``.
@@ -618,3 +620,20 @@ release 1.3 and passes on release 1.4.
        a header or the ingress is inside a block.
      - ``stray_beats``: data beats in every cycle, ``pwr_good`` falling at
        four phases in eight tries.
+   * - G4
+     - After ``hresetn`` and then ``det_rst_n``, a configuration load
+       written before ``hresetn`` and still waiting for the block boundary
+       was taken after the detector reset as the reload. The shadow kept
+       the old value (``BM_SHIFT`` 10) while ``CFG_DET`` read its default
+       (0x0B), ``CFG_PENDING`` read 0, and every later block ran with it.
+     - high
+     - Each load carries the detector reset count that the bus side saw
+       when it started the load, two bits of Gray code synchronised to
+       ``hclk``. Only a load of the current count validates the shadow, so
+       the bus side loads the registers again after a load from before the
+       reset.
+     - ``cfg_reload_resets``: seven tries, a ``CFG_DET`` or ``CFG_PWR``
+       write in a block's second pass, ``hresetn`` 20 to 200 cycles later,
+       and ``det_rst_n`` in the same pass, 2 to 8 cycles after the
+       ``hresetn`` release, or late in the fourth pass; the next block must
+       open after the default ``GOOD_COUNT`` and run with ``BM_SHIFT`` 11.

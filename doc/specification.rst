@@ -1164,63 +1164,56 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage runs in two passes. The first times the routed database on
-its own extraction and makes four changes to the clock and the repair
-buffers, then buffers weak drivers, sizes, repairs hold and routes again.
-The second pass does the same on the first pass's routed result and its
-extraction, except that it leaves the tree as the first pass set it and
-delays the clock of each capture register that still fails (useful skew,
-below). Each change counts from what the extraction shows, not from a fixed
-list.
+its own extraction, changes the clock and the repair buffers as below, then
+buffers weak drivers, sizes, repairs hold and routes again. The second pass
+does the same on the first pass's routed result and its extraction, except
+that it leaves the tree as the first pass set it and delays the clock of
+each capture register that still fails (useful skew). Each change counts
+from what the extraction shows, not from a fixed list.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - rule
-     - on run 16's routed database (trial)
    * - repair-buffer chains
      - three or more single-load ``rebuffer`` cells in a row within 40 um
        come out, and their loads join the chain's input net
-     - 3 chains, 32 cells; twelve of them, 1.3 ns, lay on the worst term path
    * - always-on branch
      - delay buffers come out of the chain from the ``det_clk`` port until
        its registers arrive within 0.35 ns of the mean of all ``det_clk``
        registers, and none more than 0.4 ns ahead of it
-     - registers 0.63 to 0.67 ns after the mean, 4 of 43 buffers of
-       0.105 ns out
    * - macro clock pins
-     - a pin that leads its own capture registers by more than 0.95 ns gets
-       an ``sg13g2_buf_1`` between it and its leaf net
-     - 12 pins of ``u_bm0``, ``u_bm1``, ``u_bm3`` and ``u_smp1``, which led
-       by 1.00 to 1.14 ns
+     - a pin that leads its own capture registers by more than 0.95 ns
+       (0.98 ns in the second pass) gets an ``sg13g2_buf_1`` between it and
+       its leaf net, and a pin under 0.65 ns loses such a trim
    * - clock sinks
      - the sinks of a leaf net over 170 ps of slew at the slow corner (about
        150 ps at typical) get an ``sg13g2_buf_8`` amid them
-     - 6 leaf nets, one sink each
+   * - port registers
+     - a port register over 0.38 ns from the mean of all its clock's
+       flip-flops is brought nearer, as described below
    * - weak drivers
      - a single- or double-drive cell on a failing path with over 0.6 ns of
        output slew at slow gets an ``sg13g2_buf_8`` beside it, which takes
        its loads; two rounds a pass
-     - on run 17's routed database: 52 and 7 drivers, estimated
-       ``det_clk`` slack -1.89 to -0.25 ns
+   * - useful skew (second pass)
+     - an ``sg13g2_buf_1`` goes between a capture register's clock pin and
+       its leaf net, one a register a round for at most six rounds, while
+       the register's setup slack is under 0.10 ns and the paths that it
+       launches keep at least 0.3 ns; registers on port paths, behind macro
+       outputs or in the always-on domain keep their clock
 
-The second pass's useful skew puts an ``sg13g2_buf_1`` between a capture
-register's clock pin and its leaf net, one a register a round for at most
-six rounds, while the register's setup slack is under 0.05 ns and the paths
-that it launches keep at least 0.3 ns. Registers on port paths, behind
-macro outputs or in the always-on domain keep their clock, so the port
-budgets and the macro leads stand. On run 18b's second-pass database, read
-as sign-off reads it, each of the 25 failing ``det_clk`` endpoints was such
-a register, with 0.25 to 5.6 ns of slack on its launched paths and at least
-0.166 ns of hold slack; four rounds there, before hold repair and routing,
-added 42 buffers and took ``det_clk`` from -0.35 ns (25 endpoints) to
--0.03 ns (one). In run 20b the second pass added 24 such buffers in three
-rounds, and sign-off read +0.033 ns with hold at +0.108 ns.
-
-The tree stage balances the always-on branch against the switched clock
-gate's branch on placement's estimate, and routing then slows the delay
-chain more than the gate's branch. The macro trims correct the lead
-allowance of the tree stage per pin, where routing added less than 0.25 ns.
+Port registers furthest out are handled first. Each register over 0.45 ns,
+with up to seven others over 0.38 ns within 100 um on the same gated branch
+and supply, gets a new ``sg13g2_buf_8`` leaf. The leaf is fed from the
+clock net of that branch, within 400 um, whose arrival plus about 0.15 ns
+lies nearest the mean. A new leaf takes one free load of a net above the
+leaves, where moving its registers one by one would take eight. Each other
+register over the bound moves to the clock net within 200 um (else 400 um)
+of its own branch and supply whose sinks arrive nearest the mean: a leaf, a
+net above the leaves, or a new leaf with a free load. Registers on a
+clock gate's branch stay on it, so that the gate's enable still applies.
 
 Slew repair in the ECO keeps three tenths of the slew limit, and slew repair
 on the global routes two fifths, so that single-drive gates on long nets
@@ -1232,60 +1225,36 @@ the next extraction.
 Each pass then checks the antenna rule and repairs it with diodes from the
 router, in up to two rounds with a ratio margin of 10% and 20%, and routes
 again. A gate that still breaks the rule gets an ``sg13g2_antennanp`` beside
-it by script, and its net is routed once more: in run 20's second pass the
-router's repair left ``smp_data[2]`` at a cumulative ratio of 443 on
-Metal4, and one such diode cleared it in run 20b.
+it by script, and its net is routed once more.
 
 Two short stages follow the passes. The first times the second pass's
-routed database on its own extraction and makes three changes. It chains
-``sg13g2_buf_1`` trims onto each macro clock pin that still leads its
-capture registers by over 0.97 ns (the clock-tree check's measure, the
-midpoint of the early and late arrivals), as many as bring the lead to
-about 0.90 ns, in up to five rounds, each on the timing of the last with
-the changed nets estimated, but no more than leave 0.05 ns of hold slack
-at the inputs that the pin clocks, since each trim delays their hold check
-as much. The macros' timing models relate each input to the clock pin of
-its prefix (``A_DIN`` to ``A_CLK``, ``A_BIST_DIN`` to ``A_BIST_CLK``).
-It moves each port register that arrives over 0.42 ns (late arrivals) from
-the mean of all its clock's flip-flops to a nearer leaf of its own gated
-branch, by the rule of the ECO passes; these measure from the mean of the
-port registers alone. Last, it swaps each x1 flop that launches a
-``det_clk`` path under +0.05 ns for the x2 flop of the same function,
-legalises the new and changed cells with every other cell held in place,
-and routes the touched nets again. Before any of these changes it sizes up
-the gates of the paths under +0.20 ns at slow (``repair_timing``, sizing
-only; run 33b: 44 gates, estimated ``det_clk`` slack +0.020 to +0.053 ns,
-sign-off +0.035 ns), since after the pin moves run 33's sizing stopped on
-an inconsistent parasitics state. In run 32b the
-legalisation could still move other cells: it moved 62 trims and diodes by
-the macro pins, the router's new route of the 930 um leaf net
-``clknet_3_2_0_macro_clk`` reached 0.398 ns of transition with 16 more
-diodes (0.27 ns before), and the routes beside it cost the ``u_bm_unit``
-term paths 0.11 ns, which left one at -0.0015 ns. In
-run 31 it added 37 trims on 26 macro clock pins (the second pass trims a
-pin only over 0.98 ns of late arrival, one buffer a pin, and had left five
-pins at 1.012 to 1.237 ns in run 29), moved three port registers, among
-them the scan chain's last register ``u_core.u_ap1.dout_q[31]`` (0.601 ns
-from the mean of all flip-flops in run 29c), and swapped two flops. The
-routed trims added more delay than the estimate, so the leads came out at
-0.696 to 0.964 ns. Without the hold bound (run 30), two trims on
-``u_smp1``'s ``A_CLK`` left ``A_DIN[34]`` with +0.028 ns of hold at slow;
-with it the pin took one, and sign-off read +0.142 ns there. In run 32
-the bound still read all of a macro's inputs, and the hold of ``u_b0``'s
-``A`` side after its ``A_CLK`` trim (0.103 ns) left its other three clock
-pins untrimmed (1.070 to 1.090 ns of late lead in the stage's estimate;
-the clock-tree check read ``B_CLK`` at 1.016 ns), though their own inputs
-held 0.273 to 0.508 ns. With the bound per pin (run 32b) the stage added 14 trims on
-eight pins, and the leads came out at 0.720 to 0.946 ns.
-A third pass of the
-ECO stage does not serve here, because it trims the macro clock pins again
-and moves the misses elsewhere (run 29: -0.030 ns on one endpoint after
-the second pass, -0.080 ns on three after a third). The second stage
+routed database on its own extraction, with the incremental global routes
+loaded, and works in this order:
+
+#. It sizes up the gates of the paths under +0.20 ns at slow
+   (``repair_timing``, sizing only). Gates only grow.
+#. It chains ``sg13g2_buf_1`` trims onto each macro clock pin that still
+   leads its capture registers by over 0.97 ns (the clock-tree check's
+   measure, the midpoint of the early and late arrivals), as many as bring
+   the lead to about 0.90 ns, in up to five rounds. A pin takes no more
+   trims than leave 0.05 ns of hold slack at the inputs that it clocks,
+   since each trim delays their hold check as much. The macros' timing
+   models relate each input to the clock pin of its prefix (``A_DIN`` to
+   ``A_CLK``, ``A_BIST_DIN`` to ``A_BIST_CLK``).
+#. It moves each port register over 0.42 ns from the mean of all its
+   clock's flip-flops to a nearer clock net, by the rule of the ECO passes,
+   but adds no leaf, because no hold repair follows.
+#. It swaps each x1 flop that launches a ``det_clk`` path under +0.05 ns
+   for the x2 flop of the same function.
+#. It legalises the new and changed cells with every other cell held in
+   place, and routes the touched nets again.
+
+A third pass of the ECO stage does not serve here, because it trims the
+macro clock pins again and moves the misses elsewhere. The second stage
 extracts the result and routes again each net whose extracted resistors
 leave a pin apart. The detailed router can join two wires of a net through
 the shape of a pin, which LVS reads as one net and the extraction as two,
-so the timer and sign-off would see partial parasitics (run 29: the tie net
-of one spare group).
+so the timer and sign-off would otherwise see partial parasitics.
 
 Power grid
 ~~~~~~~~~~
