@@ -263,8 +263,8 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 # The functional checks run beside the flow through placement, on cores of
 # their own: CI_JOBS sign-off jobs and NUM_THREADS flow threads. The floorplan
 # check and the early sign-off run then read the placed database side by
-# side, and the bench runs beyond sign-off's twelve and the proof of the clip
-# mutant that no bench run catches run last.
+# side, and the bench runs beyond sign-off's twelve, the proof of the clip
+# mutant that no bench run catches and the reset count check run last.
 # Every part runs to its end, and the target fails if any part fails.
 CI_JOBS ?= 6
 CI_OUT  := build/signoff
@@ -300,6 +300,13 @@ ci:
 	else \
 	    status=1; echo "ci: proof of the clip mutant shadow_reset_one FAILED"; \
 	    tail -20 $(CI_OUT)/ci_shadow_proof.log; \
+	fi; \
+	echo "ci: detector reset count check"; \
+	if sh scripts/check_gray_count.sh > $(CI_OUT)/ci_gray_count.log 2>&1; then \
+	    tail -3 $(CI_OUT)/ci_gray_count.log; \
+	else \
+	    status=1; echo "ci: detector reset count check FAILED"; \
+	    tail -20 $(CI_OUT)/ci_gray_count.log; \
 	fi; \
 	echo "ci: done after $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status

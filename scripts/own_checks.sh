@@ -55,6 +55,7 @@ check upf_handoff python3 scripts/check_upf.py --upf $build/handoff/falcon_siso.
     --netlist $build/handoff/falcon_siso_pg.v --logical $build/handoff/falcon_siso.v
 check handoff $openroad scripts/check_handoff.tcl
 check clip_mutants scripts/check_clip_mutants.sh
+check gray_count scripts/check_gray_count.sh
 check fault_runs env RUNS_FILE=tb/fault_runs.txt TB_BUILD_DIR=build/tb_faults tb/run.sh
 wait
 
