@@ -106,6 +106,67 @@ proc macro_input_hold {inst clock_pin} {
 }
 set changed_nets {}
 set removed_cells {}
+
+# Buffer the weak drivers whose far loads see a slow edge
+# Sizing cannot help a single-drive gate without a stronger size, such as
+# sg13g2_xnor2_1, that drives a long wire. The ECO passes judge such a
+# driver by the slew at its own pin, which a long wire's resistance hides:
+# in run 35 an sg13g2_xnor2_1 on the u_bm_unit term paths took 0.83 ns to
+# reach a repair buffer's input, the paths ended at -0.41 ns after sizing,
+# and the gate was never buffered. Here the slew at the net's loads decides,
+# and an sg13g2_buf_8 beside the driver takes the wire.
+set far_slew 0.6
+set weak_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+    set weak_nets [dict create]
+    foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max 0.05 -path_group [lmap clock [all_clocks] {get_name $clock}]] {
+        foreach pin [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 ||
+                ![string match {*_[12]} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+                if {[get_property $load direction] eq "input" && [get_property $load slew_max] > $far_slew} {
+                    dict set weak_nets [$net getName] [[[$iterm getInst] getMaster] getName]
+                    break
+                }
+            }
+        }
+    }
+    dict for {net_name master} $weak_nets {
+        set net [$block findNet $net_name]
+        set driver [$net getFirstOutput]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set name eco3_weak_driver_buffer_$weak_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend changed_nets $net_name ${name}_net
+        puts "ECO: round $round, $master [[$driver getInst] getName] drives a slow wire, $name takes its [llength $loads] loads"
+        incr weak_buffers
+    }
+    if {[dict size $weak_nets] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    read_extraction 6_eco2 $changed_nets
+}
+puts "ECO: $weak_buffers weak drivers of slow wires buffered"
+report_timing_summary $build_dir/eco3_timing_buffered.txt
+
 set trims 0
 set trim_steps [dict create]
 set macro_clock_pins {}
