@@ -166,6 +166,22 @@ for {set round 1} {$round <= 4} {incr round} {
     read_extraction 6_eco2 $changed_nets
 }
 puts "ECO: $weak_buffers weak drivers of slow wires buffered"
+
+# Size up the gates of the paths that the buffers changed
+# The buffers move the worst paths onto gates that the first sizing did not
+# see (run 35c: nand3_1 and a21oi_1 gates at 0.25 to 0.32 ns each, -0.11 ns
+# extracted), so sizing runs once more on the same parasitics.
+if {$weak_buffers > 0} {
+    repair_timing -setup -setup_margin 0.20 -sequence "sizeup" -max_iterations 200
+    set resized {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    puts "ECO: [llength $resized] gates sized up in all"
+}
 report_timing_summary $build_dir/eco3_timing_buffered.txt
 
 set trims 0
