@@ -114,14 +114,16 @@ set removed_cells {}
 # in run 35 an sg13g2_xnor2_1 on the u_bm_unit term paths took 0.83 ns to
 # reach a repair buffer's input, the paths ended at -0.41 ns after sizing,
 # and the gate was never buffered. Here the slew at the net's loads decides,
-# over 0.45 ns, and an sg13g2_buf_8 beside the driver takes the wire, in up
-# to four rounds, since each round shows the next path's weak drivers.
-set far_slew 0.45
+# over 0.35 ns on the paths within 0.15 ns of a miss, and an sg13g2_buf_8
+# beside the driver takes the wire, in up to five rounds, since each round
+# shows the next path's weak drivers. The new nets are estimated on the
+# placement, which read 0.07 ns better than their extraction in run 35c.
+set far_slew 0.35
 set weak_buffers 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     set weak_nets [dict create]
     foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-            -slack_max 0.05 -path_group [lmap clock [all_clocks] {get_name $clock}]] {
+            -slack_max 0.15 -path_group [lmap clock [all_clocks] {get_name $clock}]] {
         foreach pin [[$path_end path] pins] {
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
