@@ -306,6 +306,75 @@ foreach inst $swapped {
 lappend resized {*}$swapped
 report_timing_summary $build_dir/eco3_timing_swapped.txt
 
+# Delay the clock of each capture register still near a miss
+# The nets that this stage changes are timed on the placement estimate,
+# which read 0.2 to 0.3 ns better than their extraction on the u_bm_unit
+# term paths (runs 35e to 35g). A clock trim beside the register is
+# estimated well, so each register under +0.35 ns takes one sg13g2_buf_1
+# between its clock pin and its leaf net, two under +0.25 ns, where the
+# paths that it launches keep 0.3 ns and its data input keeps 0.15 ns of
+# hold at both corners beyond the trims' delay. Port registers, the
+# capture registers of the macros and the always-on registers keep their
+# clock, as in the second ECO pass.
+set skew_margin 0.35
+set skew_trim_delay 0.10
+set skew_trims 0
+set macro_registers [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach flop [capture_registers $inst] {
+            dict set macro_registers [$flop getName] 1
+        }
+    }
+}
+foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $skew_margin -path_group [lmap clock [all_clocks] {get_name $clock}]] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set sta_inst [$pin instance]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set name [get_full_name $sta_inst]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || ![string match $::switched_scope.* $name] ||
+        [dict exists $port_registers $name] || [dict exists $macro_registers [$inst getName]] ||
+        [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+        continue
+    }
+    set count [expr {[$path_end slack] * 1e9 < 0.25 ? 2 : 1}]
+    set need [expr {$count * $skew_trim_delay}]
+    set launched [find_timing_paths -corner slow -path_delay max -group_path_count 1 -from [$sta_inst find_pin CLK]]
+    set launched_slack [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e9 : 1e3}]
+    set hold_slack 1e3
+    foreach corner {slow fast} {
+        foreach hold_end [find_timing_paths -corner $corner -path_delay min -to $pin -group_path_count 1] {
+            set hold_slack [expr {min($hold_slack, [$hold_end slack] * 1e9)}]
+        }
+    }
+    if {$launched_slack < 0.3 + $need || $hold_slack < 0.15 + $need} {
+        puts [format "ECO: %s at %.3f ns keeps its clock (launched %.3f ns, hold %.3f ns)" $name \
+            [expr {[$path_end slack] * 1e9}] $launched_slack $hold_slack]
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [$clock_pin getNet]
+        lappend changed_nets [$net getName]
+        buffer_clock_loads $block $macro_trim_cell $net [list $clock_pin] eco3_useful_skew_$skew_trims \
+            {*}[$inst getLocation]
+        lappend changed_nets eco3_useful_skew_${skew_trims}_net
+        incr skew_trims
+    }
+    puts [format "ECO: %s at %.3f ns, %d clock trims (launched %.3f ns, hold %.3f ns)" $name \
+        [expr {[$path_end slack] * 1e9}] $count $launched_slack $hold_slack]
+}
+puts "ECO: $skew_trims useful skew trims"
+if {$skew_trims > 0} {
+    estimate_parasitics -placement
+    read_extraction 6_eco2 $changed_nets
+    report_timing_summary $build_dir/eco3_timing_skewed.txt
+}
+
 # Legalise only the new and the resized cells
 # Run 32b's legalisation moved 62 cells by 1 to 180 um to make room for 14
 # trims: eco2's trims and antenna diodes by the macro pins. Each move took

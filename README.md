@@ -85,7 +85,7 @@ Closed:
 - the full-size RTL, which passes sign-off's twelve bench runs bit-true, on
   the RTL and on the final netlist, with mutants (sign-off's draw: 29 of 30
   caught and 19 of 20 in control logic; the survivors are listed in the run
-  record) and coverage in CI, and nine more bench runs of resets, drops and
+  record) and coverage in CI, and ten more bench runs of resets, drops and
   races beside them;
 - constraints for the `func`, `off` and `shift` modes;
 - the flow from synthesis to GDS in the project's own scripts: scan,
@@ -326,9 +326,9 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then `make bench-faults` and `make prove-shadow-reset`; it fails if any part fails |
+| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then `make bench-faults`, `make prove-shadow-reset` and the reset count check `scripts/check_gray_count.sh`; it fails if any part fails |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, with `scripts/own_checks.sh` beside it (the IR maps after it); the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make bench-faults` | the nine bench runs of resets, drops and races at the crossings and ports (`tb/fault_runs.txt`), which run beside sign-off's twelve because its bench takes at most twelve |
+| `make bench-faults` | the ten bench runs of resets, drops and races at the crossings and ports (`tb/fault_runs.txt`), which run beside sign-off's twelve because its bench takes at most twelve |
 | `make prove-shadow-reset` | proves the clip mutant `shadow_reset_one`, which no bench run catches, equivalent at the ports in function mode (`scripts/prove_shadow_reset.sh`), after seeing each part of the proof fail on a bad input |
 | `tb/run.sh [RUN ...]` | builds the testbench once and runs all or the named runs of `design.json`, or those of the file that `RUNS_FILE` names |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
@@ -354,7 +354,8 @@ what the `signoff` command does not measure:
 | `upf_handoff` | `scripts/check_upf.py` | the same for the hand-off's UPF and netlists |
 | `handoff` | `scripts/check_handoff.tcl` | a test top reads the abstract and each corner's timing models; every port's setup, hold and clock-to-output within 20 ps of the routed block, pins by shape, edge and layer, supply pins at the taps |
 | `clip_mutants` | `scripts/check_clip_mutants.sh` | the bench catches each of ten mutants of the `EXT_CLIP` logic, or a proof named in `tests/cases/clip_mutants/equivalent.txt` shows the survivor equivalent at the ports |
-| `fault_runs` | `tb/run.sh` with `RUNS_FILE=tb/fault_runs.txt` | the nine bench runs of resets, drops and races; the first six fail on release 1.2, the last three on release 1.3 |
+| `fault_runs` | `tb/run.sh` with `RUNS_FILE=tb/fault_runs.txt` | the ten bench runs of resets, drops and races; the first six fail on release 1.2, the next three on release 1.3, and the last (`cfg_reload_resets`) on the sources before the reload mend (dd62183) |
+| `gray_count` | `scripts/check_gray_count.sh` | the always-on unit alone, under 240 random resets of either domain and both, steps the detector reset count in Gray code and its `hclk` copy by one bit at a time; the check fails on a binary count (`tests/cases/gray_count/binary_count.patch`) |
 
 `build/` is a link or folder outside version control; every result is rebuilt
 from committed files.
