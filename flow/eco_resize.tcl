@@ -327,9 +327,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A later search frees the path ends of an earlier one, so the endpoints
+# and their slacks are taken first.
+set near_misses {}
 foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
         -slack_max $skew_margin -path_group [lmap clock [all_clocks] {get_name $clock}]] {
-    set pin [$path_end pin]
+    lappend near_misses [$path_end pin] [expr {[$path_end slack] * 1e9}]
+}
+foreach {pin endpoint_slack} $near_misses {
     if {[$pin is_top_level_port]} {
         continue
     }
@@ -341,19 +346,19 @@ foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_cou
         [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
         continue
     }
-    set count [expr {[$path_end slack] * 1e9 < 0.25 ? 2 : 1}]
+    set count [expr {$endpoint_slack < 0.25 ? 2 : 1}]
     set need [expr {$count * $skew_trim_delay}]
-    set launched [find_timing_paths -corner slow -path_delay max -group_path_count 1 -from [$sta_inst find_pin CLK]]
+    set launched [find_timing_paths -corner slow -path_delay max -group_path_count 1 -from [list [$sta_inst find_pin CLK]]]
     set launched_slack [expr {[llength $launched] ? [[lindex $launched 0] slack] * 1e9 : 1e3}]
     set hold_slack 1e3
     foreach corner {slow fast} {
-        foreach hold_end [find_timing_paths -corner $corner -path_delay min -to $pin -group_path_count 1] {
+        foreach hold_end [find_timing_paths -corner $corner -path_delay min -to [list $pin] -group_path_count 1] {
             set hold_slack [expr {min($hold_slack, [$hold_end slack] * 1e9)}]
         }
     }
     if {$launched_slack < 0.3 + $need || $hold_slack < 0.15 + $need} {
         puts [format "ECO: %s at %.3f ns keeps its clock (launched %.3f ns, hold %.3f ns)" $name \
-            [expr {[$path_end slack] * 1e9}] $launched_slack $hold_slack]
+            $endpoint_slack $launched_slack $hold_slack]
         continue
     }
     set clock_pin [$inst findITerm CLK]
@@ -366,7 +371,7 @@ foreach path_end [find_timing_paths -corner slow -path_delay max -group_path_cou
         incr skew_trims
     }
     puts [format "ECO: %s at %.3f ns, %d clock trims (launched %.3f ns, hold %.3f ns)" $name \
-        [expr {[$path_end slack] * 1e9}] $count $launched_slack $hold_slack]
+        $endpoint_slack $count $launched_slack $hold_slack]
 }
 puts "ECO: $skew_trims useful skew trims"
 if {$skew_trims > 0} {
