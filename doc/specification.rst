@@ -1233,6 +1233,11 @@ loaded, and works in this order:
 
 #. It sizes up the gates of the paths under +0.20 ns at slow
    (``repair_timing``, sizing only). Gates only grow.
+#. It buffers each single- or double-drive gate on a path under +0.15 ns
+   whose net's loads see over 0.35 ns of slew at slow, with an
+   ``sg13g2_buf_8`` beside the driver that takes the wire, in up to five
+   rounds, and then sizes again. The ECO passes judge a weak driver by the
+   slew at its own pin, which a long wire's resistance hides.
 #. It chains ``sg13g2_buf_1`` trims onto each macro clock pin that still
    leads its capture registers by over 0.97 ns (the clock-tree check's
    measure, the midpoint of the early and late arrivals), as many as bring
@@ -1246,6 +1251,14 @@ loaded, and works in this order:
    but adds no leaf, because no hold repair follows.
 #. It swaps each x1 flop that launches a ``det_clk`` path under +0.05 ns
    for the x2 flop of the same function.
+#. It delays the clock of each switched capture register under +0.35 ns
+   by one ``sg13g2_buf_1`` between its clock pin and its leaf net, or two
+   under +0.25 ns, where the paths that it launches keep 0.3 ns and its
+   data input keeps 0.15 ns of hold at both corners beyond 0.10 ns a trim.
+   Port registers, the macros' capture registers and the always-on
+   registers keep their clock. The stage's new nets are timed on the
+   placement estimate, which reads better than their extraction, while a
+   trim beside its register is estimated well.
 #. It legalises the new and changed cells with every other cell held in
    place, and routes the touched nets again.
 

@@ -369,3 +369,30 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - sign-off: routing, DRC, LVS and antennas clean; ``clocks`` fails on port skew (0.571 ns); own check ``clock_tree`` open
      - 1,464,900 um2 of cells
      - r33_release_1_4.rst
+   * - 35
+     - clean clone of eaa5598 on an empty build folder: reload mend, macro delay chain spread, port registers held to the mean of all flip-flops; ``make flow`` to GDS, hand-off
+     - flow -0.470 ns, 2 endpoints, extracted (-2.400 ns after routing)
+     - met
+     - flow +0.070 ns at fast
+     - 0
+     - own check ``clock_tree`` passes (port registers 0.339 ns)
+     -
+     - r35_release_1_4.rst
+   * - 35c to 35g
+     - trials of the last stage on copies of run 35's build: weak drivers of slow wires buffered, second sizing (``make final``)
+     - flow -0.130 to 0.000 ns extracted; 35c in sign-off -0.1112 ns
+     - met
+     - flow +0.070 ns at fast
+     - 0
+     - 35c in sign-off: routing, antennas, placement, electrical, crossings, equivalence and ``clocks`` items pass
+     -
+     - r35_release_1_4.rst
+   * - 36
+     - clean clone of 75839fc on a copy of run 35's build: the last stage with weak-driver buffers, second sizing and useful skew trims, reroute, final, extraction, hand-off, own checks, sign-off
+     - flow +0.080 ns, extracted
+     - met
+     - flow +0.070 ns at fast
+     - 0
+     - own checks of the layout all pass; sign-off not ended when recorded
+     -
+     - r35_release_1_4.rst

@@ -1,0 +1,159 @@
+Runs 35 and 36: release 1.4 with the configuration reload mend
+===============================================================
+
+Release 1.4's sources gained the reload mend (each configuration load
+carries the detector reset count, and only a load of the current count
+validates the shadow), the macro delay chain spread between the root net's
+driver and the macro root buffer, and port registers held to the mean of
+all flip-flops with new leaves where no clock net is near enough. Both runs
+use the Makefile's defaults (8 threads, ``ROUTE_ITERATIONS`` = 10).
+
+Run 35
+------
+
+Run 35 is ``make flow`` from a clean clone of eaa5598 on an empty build
+folder, from 04:47. A first start from f350aa3 was stopped in placement:
+the new reset count's synchroniser on ``hclk`` had no crossing bound, and
+repair timed it as a ``det_clk`` to ``hclk`` path at -2.65 ns (40ac791 adds
+it to the detector-to-bus bounds).
+
+The macro tree needed no delay cell: one cell, spread at the middle of the
+858 um wire, took the smallest lead from 1.184 to 1.024 ns against the
+stage's 1.05 ns, and came out again, as in runs 31 and 32. The tree stage
+added 84 trims (leads 0.980 to 1.099 ns estimated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``det_clk`` setup at slow (flow)
+     - hold at fast (flow)
+     - run 33
+   * - after the tree
+     - -1.310 ns, 23 endpoints
+     - +0.050 ns
+     - -1.460 ns, 99 endpoints
+   * - after global routing
+     - -1.420 ns, 51 endpoints
+     - +0.010 ns
+     - -1.310 ns, 109 endpoints
+   * - after detailed routing
+     - -2.400 ns, 91 endpoints
+     - -0.030 ns
+     - -2.310 ns, 184 endpoints
+   * - after the first ECO pass
+     - -1.550 ns, 13 endpoints
+     - -0.040 ns
+     - -0.720 ns, 35 endpoints
+   * - after the second ECO pass
+     - -0.520 ns, 2 endpoints
+     - +0.070 ns
+     - +0.020 ns
+   * - final database, extracted
+     - -0.470 ns, 2 endpoints
+     - +0.070 ns
+     - +0.030 ns (run 33b)
+
+Both misses are ``u_bm_unit`` term paths (``term[1][14]`` and
+``term[1][15]``), about 45 stages from ``imag_carry[0][0]``. In the first
+pass's result an ``sg13g2_xnor2_1`` took 0.97 ns to reach its repair
+buffer. The ECO passes buffer a weak driver only when the slew at its own
+pin is over 0.6 ns, and the wire's resistance hid the slow edge there.
+
+The port registers came within 0.283 ns of the mean of all ``det_clk``
+flip-flops at the first pass, with no move, and the clock-tree check on the
+final database had no miss:
+
+.. code-block:: text
+
+   det_clk  slow       7258   3.069   3.498   4.196   1.127       213       0.339
+   clknet_3_6_0_macro_clk                   det_clk       0.275      2 sg13g2_buf_16
+   macro leads at slow: 0.756 (u_bm1 A_CLK) to 0.962 ns
+   Clock tree: 0 misses
+
+Trials of the last stage
+------------------------
+
+Each trial is ``make final`` from a clean clone on a copy of run 35's build
+folder, so only the last stage, reroute, final database and extraction ran
+again. Trials 35f and 35g changed the last stage in the clone only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - last stage
+     - estimated after the stage
+     - extracted
+   * - 35 (eaa5598)
+     - sizing at 0.20 ns, trims, x2 swaps
+     - -0.410 ns
+     - -0.470 ns
+   * - 35c (1de0bc5)
+     - weak drivers buffered where their loads see over 0.45 ns, four rounds (8 buffers)
+     - -0.040 ns
+     - -0.110 ns
+   * - 35d (cd25d92)
+     - as 35c, then a second sizing
+     - 0.000 ns
+     - -0.070 ns
+   * - 35e (3891521)
+     - loads over 0.35 ns on paths within 0.15 ns, five rounds (17 buffers), second sizing
+     - +0.200 ns
+     - 0.000 ns (a few ps short)
+   * - 35f
+     - as 35e, second sizing at 0.40 ns (100 gates)
+     - +0.200 ns
+     - -0.130 ns
+   * - 35g
+     - as 35f, buffers on paths within 0.25 ns (57 buffers)
+     - +0.220 ns
+     - -0.060 ns
+
+A sign-off run of the layout groups on trial 35c read ``det_clk`` setup at
+-0.1112 ns (the flow -0.11 ns), and passed placement, grid, routing,
+antennas, electrical, parasitics, corners, equivalence, crossings and
+every ``clocks`` item; its DRC and LVS found no GDS, since ``make final``
+does not stream.
+
+The new nets of the last stage are timed on the placement estimate, which
+read 0.2 to 0.3 ns better than their extraction on the term paths, so more
+buffers and sizing did not buy margin. A clock trim beside a capture
+register is estimated well. On trial 35e's final database, read as
+extracted, one or two ``sg13g2_buf_1`` trims on each switched capture
+register within 0.35 ns of a miss (60 trims, each register's launched
+paths and hold checked) took ``det_clk`` from 0.000 to +0.150 ns. a9d29c6
+adds that step to the last stage, after the flop swaps, and 75839fc takes
+the endpoints before the searches, since a later search frees the earlier
+path ends (run 36's first start ended in a segmentation fault there).
+
+Run 36
+------
+
+Run 36 is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+75839fc on a copy of run 35's build folder, from 09:15. The stages up to
+the second ECO pass have the same inputs and were reused; the last stage,
+reroute, final database, extraction, GDS, hand-off views, own checks and
+sign-off ran again.
+
+.. code-block:: text
+
+   ECO: 21 gates sized up on the paths within 0.20 ns of a miss
+   ECO: 17 weak drivers of slow wires buffered
+   ECO: 24 gates sized up in all
+   ECO: 10 macro clock trim buffers
+   ECO: 0 clock pins moved or leaves added to hold the macro leads and port registers
+   ECO: u_core.u_bm_unit.term[1][15]$_DFF_P_ at 0.210 ns, 2 clock trims (launched 2.496 ns, hold 0.810 ns)
+   ECO: 57 useful skew trims
+   ECO: 104668 cells held in place while the new cells were legalised
+   ECO: 0 routing violations after detailed routing
+   Timing: det_clk setup slow WNS 0.080 ns TNS 0.000 ns, 0 failing   (flow, extraction)
+   Timing: det_clk hold fast WNS 0.070 ns TNS 0.000 ns, 0 failing
+
+The useful skew step gave 40 registers one or two trims and left five
+with their clock, whose launched paths or hold had no room. Every own
+check of the layout passed, among them the clock-tree check with no miss:
+port registers within 0.327 ns of ``det_clk``'s mean at slow, macro leads
+0.754 to 0.956 ns, every clock net at most 0.275 ns of transition.
+
+Run 36's sign-off had not ended when this record was written.

@@ -60,15 +60,12 @@ netlist to 1.5 times the limits file's 64,000 cells.
 ## Status
 
 Release 1.4 (the mends of release 1.3's faults at a detector reset, after
-`hresetn` and with stray sample beats) is laid out but not signed off:
-run 33b's sign-off ended `SIGNOFF FAIL` with 26 groups passed. Every timing
-item passed (setup +0.0349 ns, hold +0.0466 ns); `clocks` failed on the
-port registers' skew (0.571 ns against 0.5 ns, 35 of 206 port registers),
-and `slack` only on a pending row of run 32b's setup miss that the clone
-still listed. Of the own checks, `clock_tree` is open (the macro tree's
-delay chain drives 960 um of wire, one macro pin leads by 0.475 ns, and the
-port skew above); the other eleven pass. Each open item is listed in
-`signoff/pending` with its cause. See Release 1.4.
+`hresetn` and with stray sample beats, and of the configuration reload
+after `hresetn` and `det_rst_n`) is laid out as run 36. Its flow closed
+`det_clk` at +0.080 ns and hold at +0.070 ns (fast) on the extraction, and
+every own check of the layout passed, the clock-tree check with no miss.
+Run 36's sign-off had not ended when this was written, so release 1.4 is
+not signed off, and the Targets table still gives run 33b's figures.
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
 races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
@@ -93,9 +90,11 @@ Closed:
   at their pins, clock tree with a strong buffer at each clock port and
   clock gate and each macro clock pin trimmed to its own registers, repair
   on the global routes, detailed routing, a two-pass ECO stage on the
-  routed database, a stage that trims the macro clock pins and moves the
-  port registers to the clock-tree check's bounds and strengthens the
-  registers of the last setup misses, a stage that routes again the nets
+  routed database, a stage that sizes gates, buffers the weak drivers of
+  slow wires, trims the macro clock pins, moves the port registers to the
+  clock-tree check's bounds, strengthens the registers of the last setup
+  misses and delays the clock of capture registers near a miss, a stage
+  that routes again the nets
   that the extraction splits, stream-out, extraction and the hand-off views, all timed with
   sign-off's cell Liberty and corner capacitance.
 
@@ -109,13 +108,14 @@ Open:
 
 ## Release 1.4
 
-Release 1.4 mends the three faults that release 1.3 showed on legal input.
-The design review's Release 1.3 faults section lists each case, its fix and
-the bench run that covers it. In short:
+Release 1.4 mends the three faults that release 1.3 showed on legal input,
+and a fourth that the first of those mends brought in. The design review's
+Release 1.3 faults section lists each case, its fix and the bench run that
+covers it. In short:
 
 - no reset reaches a handshake's request, acknowledge or their
   synchronisers, and the destination takes nothing while it is in reset,
-  so a request raised before or during a reset of either side is taken
+  so a request raised before or during a reset of one side is taken
   exactly once, after the release (release 1.3 lost a command written in
   the first cycles of `det_rst_n`). A command that the sequencer had not
   taken at a detector reset is now taken after the reload, not dropped;
@@ -124,43 +124,38 @@ the bench run that covers it. In short:
   `MBIST_RESULT` show the detector's state in the first transfer after
   `hresetn`;
 - a data beat outside a block no longer counts as a held block, so it
-  raises no drop at a rail loss and no `BUSY`.
+  raises no drop at a rail loss and no `BUSY`;
+- each configuration load carries the detector reset count that the bus
+  side saw when it started the load (two bits of Gray code), and only a
+  load of the current count validates the shadow. A load left in flight
+  from before a detector reset, also across an earlier `hresetn`, no
+  longer counts as the reload, so after `det_rst_n` the shadow always ends
+  with the bus registers' values.
 
-Its ports, pins, budgets, outline and floorplan are release 1.3's. The bus
-side's status copy clears at power-up, with both resets asserted, so no
-always-on flop is unknown after it; each always-on scan chain ends on a
-flop with a reset (`flow/scan.tcl`); and the last repair stage bounds each
-macro clock trim by the hold of the inputs that its pin clocks, sizes up
-the gates of the paths within 0.20 ns of a miss before any other change,
-and legalises its new and resized cells with every other cell held in
-place (see the specification's Repair after routing). The bench adds three
-runs to `tb/fault_runs.txt` (nine in all), each of which fails on release
-1.3's RTL, and the run `registers` asserts both resets together across a
-status transfer, which catches the mutant of the bus side's power-up
-clear. Sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic,
-the survivors 17 (the core clock gate's test enable at a scan clamp) and
-90 (as in release 1.3).
+Both resets asserted at once, as at power-up, drop a transfer not yet
+taken; the interface's Resets table has a row for that case. Its ports,
+pins, budgets, outline and floorplan are release 1.3's. The bus side's
+status copy clears at power-up, with both resets asserted, so no always-on
+flop is unknown after it, and each always-on scan chain ends on a flop
+with a reset (`flow/scan.tcl`). The flow spreads the macro tree's delay
+chain along the root wire, holds the port registers to the mean of all
+their clock's flip-flops, with new leaves where no clock net is near
+enough, and its last repair stage buffers weak drivers of slow wires, sizes
+twice and delays the clock of capture registers near a miss (see the
+specification's Repair after routing). The bench adds four runs to
+`tb/fault_runs.txt` (ten in all): three fail on release 1.3's RTL and
+`cfg_reload_resets` on the sources before the reload mend (dd62183). The
+own check `gray_count` holds the reset count to Gray steps, which sign-off
+leaves to the project. Sign-off's mutants on the RTL (functional sign-off of the same sources): 29 of 30 caught and 19 of 20 in control logic, the survivors 17 (the core clock gate's test enable at a scan clamp) and 90 (as in release 1.3).
 
-Run 33 was one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-24f757c on an empty build folder, from 21:58. Its placement closed worse
-than run 32's (-2.310 ns after routing, +0.020 ns after the second ECO
-pass), and its last stage stopped in `repair_timing` on an inconsistent
-parasitics state after moving port register clock pins. Run 33b is the
-same command from a clean clone of 8eff6d9, which sizes first, on a copy
-of run 33's build folder: the stages up to the second ECO pass were reused,
-and the last stage, reroute, final database, extraction, hand-off views
-and sign-off ran again:
-
-- `SIGNOFF FAIL falcon_siso: 26 passed; failed: slack, clocks`: setup +0.034935 ns and hold +0.046576 ns (fast); `clocks` fails on port skew, 0.571 ns at `u_smp_ingress.head_data[15]`; `slack` fails only on the stale pending row; crossings, equivalence, DRC, LVS, antennas, IR drop (0.90%), mutants and the gate-level runs clean;
-- the own checks: `scan_shift`, `reset_unknowns`, `power_cycle`, `netlist_mbist`, `floorplan`, `upf_final`, `upf_handoff`, `handoff`, `clip_mutants`, `fault_runs` (nine runs) and `ir_maps` passed; `clock_tree` is open with three misses.
-
-`signoff run --release` was not run. Release 1.3 stays the signed-off
-release, and `runs/signoff.csv` keeps its figures. The next work needs a
-new layout: build the macro tree's delay chain beside the root buffer that
-`clock_tree_synthesis` placed (run 33's chain is 960 um from it), and hold
-the port registers to the mean of all flip-flops in the tree or ECO
-stages. The record is `runs/r33_release_1_4.rst`; run 32b's is
-`runs/r32_release_1_4.rst`.
+Run 36 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+75839fc on a copy of run 35's build folder (run 35: a clean clone of
+eaa5598 on an empty build folder, `make flow`). The stages up to the
+second ECO pass were reused; the last stage, reroute, final database,
+extraction, GDS, hand-off views, own checks and sign-off ran again. Its
+sign-off had not ended when this was written. `signoff run --release` was
+not run. The record is `runs/r35_release_1_4.rst`; runs 33 and 33b are in
+`runs/r33_release_1_4.rst`.
 
 ## Release 1.3
 
