@@ -10,9 +10,9 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 33b (release 1.4) by unit and domain, spare groups ringed, routing hidden](runs/r33b_units.png)
+![Cells of run 36 (release 1.4) by unit and domain, spare groups ringed, routing hidden](runs/r36_units.png)
 
-The picture shows the final placement of run 33b, release 1.4: the
+The picture shows the final placement of run 36, release 1.4: the
 always-on column and strips (`u_aon`, teal) at the west edge and along the
 north and south edges, the three rows of SRAM macros, the switched units
 between them, and the 81 spare cell groups (magenta rings).
