@@ -156,4 +156,38 @@ check of the layout passed, among them the clock-tree check with no miss:
 port registers within 0.327 ns of ``det_clk``'s mean at slow, macro leads
 0.754 to 0.956 ns, every clock net at most 0.275 ns of transition.
 
-Run 36's sign-off had not ended when this record was written.
+Run 36's sign-off had not ended when this record was written; its design,
+size, structure, antenna, crossings, placement, bench, equivalence and
+coverage groups had passed. A separate ``signoff run --only`` of the
+layout and timing groups on the same database (placement, grid, macros,
+routing, electrical, parasitics, corners, slack, clocks, constraints,
+exceptions, ``sdc``) passed all twelve:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       24 of 24 items passed
+   figures: cell_area_um2=1.4517e+06 setup_slack_ns=0.07781 hold_slack_ns=0.072214 timed_endpoints=34844
+     port_skew_ns=0.32676 clock_slew_ps=109.088
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 36 (separate run of the timing groups)
+     - run 33b
+   * - ``det_clk`` setup at slow in ``func``
+     - +0.077810 ns
+     - +0.034935 ns
+   * - hold, every mode and corner
+     - +0.072214 ns (fast, ``shift``)
+     - +0.046576 ns (fast)
+   * - port registers from their clock's mean, slow
+     - 0.327 ns
+     - 0.571 ns
+   * - clock slew at the sinks, typ
+     - 109.1 ps
+     - 95.9 ps
+   * - cell area
+     - 1,451,654 um2
+     - 1,464,867 um2

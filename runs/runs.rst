@@ -389,10 +389,10 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - r35_release_1_4.rst
    * - 36
      - clean clone of 75839fc on a copy of run 35's build: the last stage with weak-driver buffers, second sizing and useful skew trims, reroute, final, extraction, hand-off, own checks, sign-off
-     - flow +0.080 ns, extracted
+     - sign-off of the timing groups +0.077810 ns (flow +0.080 ns)
      - met
-     - flow +0.070 ns at fast
+     - sign-off of the timing groups +0.0722 ns (fast)
      - 0
-     - own checks of the layout all pass; sign-off not ended when recorded
+     - own checks of the layout all pass; timing, clocks, routing, antennas, crossings, bench, equivalence pass; the whole sign-off had not ended when recorded
      -
      - r35_release_1_4.rst

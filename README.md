@@ -65,7 +65,14 @@ after `hresetn` and `det_rst_n`) is laid out as run 36. Its flow closed
 `det_clk` at +0.080 ns and hold at +0.070 ns (fast) on the extraction, and
 every own check of the layout passed, the clock-tree check with no miss.
 Run 36's sign-off had not ended when this was written, so release 1.4 is
-not signed off, and the Targets table still gives run 33b's figures.
+not signed off, and the Targets table still gives run 33b's figures. A
+separate `signoff run --only` of the layout and timing groups on run 36's
+database passed all twelve: setup +0.0778 ns at slow, hold +0.0722 ns
+(fast), port registers within 0.327 ns of the mean, clock slew 109.1 ps,
+placement, grid, macros, routing, electrical, parasitics, corners,
+constraints, exceptions and `sdc`. In run 36's own sign-off, design, size,
+structure, antennas, crossings, placement, bench, equivalence and coverage
+had passed.
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
 races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
