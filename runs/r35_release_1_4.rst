@@ -157,8 +157,10 @@ port registers within 0.327 ns of ``det_clk``'s mean at slow, macro leads
 0.754 to 0.956 ns, every clock net at most 0.275 ns of transition.
 
 Run 36's sign-off had not ended when this record was written; its design,
-size, structure, antenna, crossings, placement, bench, equivalence and
-coverage groups had passed. A separate ``signoff run --only`` of the
+size, structure, antenna, crossings, placement, bench, equivalence,
+coverage, grid, DRC, LVS, parasitics, electrical, slack, corners, RTL,
+constraints, clocks, exceptions and ``sdc`` groups had passed, and
+mutants, gate-level runs, power and IR drop were still running. A separate ``signoff run --only`` of the
 layout and timing groups on the same database (placement, grid, macros,
 routing, electrical, parasitics, corners, slack, clocks, constraints,
 exceptions, ``sdc``) passed all twelve:

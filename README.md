@@ -72,7 +72,9 @@ database passed all twelve: setup +0.0778 ns at slow, hold +0.0722 ns
 placement, grid, macros, routing, electrical, parasitics, corners,
 constraints, exceptions and `sdc`. In run 36's own sign-off, design, size,
 structure, antennas, crossings, placement, bench, equivalence and coverage
-had passed.
+and then grid, DRC, LVS, parasitics, electrical, slack, corners, RTL,
+constraints, clocks, exceptions and `sdc` had passed too, with mutants,
+gate-level runs, power and IR drop still running.
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
 races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
