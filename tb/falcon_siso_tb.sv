@@ -3482,6 +3482,38 @@ module falcon_siso_tb;
         reload_try(6, ADDR_CFG_PWR, 32'h0200_0100, 1'b0, 32'h0400_0020, RELOAD_LATE);
     endtask
 
+    // The run that main_sequence selects, by its index in run_index
+    int selected_run = -1;
+
+    // The index of a named run, or -1
+    function automatic int run_index(input string name);
+        case (name)
+            "workload": return 0;
+            "backpressure": return 1;
+            "det_reset": return 2;
+            "bus_reset": return 3;
+            "config": return 4;
+            "powerdown": return 5;
+            "saturated": return 6;
+            "slow_source": return 7;
+            "registers": return 8;
+            "mbist": return 9;
+            "scan": return 10;
+            "interrupted": return 11;
+            "reset_edges": return 12;
+            "shutdown_edges": return 13;
+            "mbist_race": return 14;
+            "drop_realign": return 15;
+            "handshake_resets_bus": return 16;
+            "handshake_resets_det": return 17;
+            "det_reset_writes": return 18;
+            "bus_reset_status": return 19;
+            "stray_beats": return 20;
+            "cfg_reload_resets": return 21;
+            default: return -1;
+        endcase
+    endfunction
+
     // Select the run
     task automatic main_sequence();
         if (!$value$plusargs("test=%s", test_name)) begin
@@ -3497,105 +3529,54 @@ module falcon_siso_tb;
         clear_settings();
         load_cases();
         reset_and_check_id();
-        case (test_name)
-            "workload": begin
-                watchdog_cycles = 24000;
-                test_workload();
-            end
-            "backpressure": begin
-                watchdog_cycles = 32000;
-                test_backpressure();
-            end
-            "det_reset": begin
-                watchdog_cycles = 32000;
-                test_det_reset();
-            end
-            "bus_reset": begin
-                watchdog_cycles = 32000;
-                test_bus_reset();
-            end
-            "config": begin
-                watchdog_cycles = 40000;
-                test_config();
-            end
-            "powerdown": begin
-                watchdog_cycles = 24000;
-                test_powerdown();
-            end
-            "saturated": begin
-                watchdog_cycles = 170000;
-                test_saturated();
-            end
-            "slow_source": begin
-                watchdog_cycles = 28000;
-                test_slow_source();
-            end
-            "registers": begin
-                watchdog_cycles = 20000;
-                test_registers();
-            end
-            "mbist": begin
-                watchdog_cycles = 45000;
-                test_mbist();
-            end
-            "scan": begin
-                watchdog_cycles = 20000;
-                test_scan();
-            end
-            "interrupted": begin
-                watchdog_cycles = 20000;
-                test_interrupted();
-            end
-            "reset_edges": begin
-                watchdog_cycles = 50000;
-                test_reset_edges();
-            end
-            "shutdown_edges": begin
-                watchdog_cycles = 90000;
-                test_shutdown_edges();
-            end
-            "mbist_race": begin
-                watchdog_cycles = 60000;
-                test_mbist_race();
-            end
-            "drop_realign": begin
-                watchdog_cycles = 90000;
-                test_drop_realign();
-            end
-            "handshake_resets_bus": begin
-                watchdog_cycles = 200000;
-                test_handshake_resets_bus();
-            end
-            "handshake_resets_det": begin
-                watchdog_cycles = 400000;
-                test_handshake_resets_det();
-            end
-            "det_reset_writes": begin
-                watchdog_cycles = 100000;
-                test_det_reset_writes();
-            end
-            "bus_reset_status": begin
-                watchdog_cycles = 30000;
-                test_bus_reset_status();
-            end
-            "stray_beats": begin
-                watchdog_cycles = 24000;
-                test_stray_beats();
-            end
-            "cfg_reload_resets": begin
-                watchdog_cycles = 160000;
-                test_cfg_reload_resets();
-            end
-            default: begin
-                fail($sformatf("unknown test %s", test_name));
-            end
-        endcase
-        check_drained();
-        finish_run();
+        selected_run = run_index(test_name);
+        if (selected_run < 0) begin
+            fail($sformatf("unknown test %s", test_name));
+            check_drained();
+            finish_run();
+        end
     endtask
 
     initial begin : main
         main_sequence();
     end
+
+    // Each run is a process of its own, started once main_sequence has
+    // selected it. With every run called from the one main process, the
+    // simulator's code for that process grew into a single function of
+    // some 270,000 lines, whose C++ compile took over an hour.
+`define BENCH_RUN(INDEX, CYCLES, TEST) \
+    initial begin \
+        wait (selected_run == INDEX); \
+        watchdog_cycles = CYCLES; \
+        TEST(); \
+        check_drained(); \
+        finish_run(); \
+    end
+
+    `BENCH_RUN(0, 24000, test_workload)
+    `BENCH_RUN(1, 32000, test_backpressure)
+    `BENCH_RUN(2, 32000, test_det_reset)
+    `BENCH_RUN(3, 32000, test_bus_reset)
+    `BENCH_RUN(4, 40000, test_config)
+    `BENCH_RUN(5, 24000, test_powerdown)
+    `BENCH_RUN(6, 170000, test_saturated)
+    `BENCH_RUN(7, 28000, test_slow_source)
+    `BENCH_RUN(8, 20000, test_registers)
+    `BENCH_RUN(9, 45000, test_mbist)
+    `BENCH_RUN(10, 20000, test_scan)
+    `BENCH_RUN(11, 20000, test_interrupted)
+    `BENCH_RUN(12, 50000, test_reset_edges)
+    `BENCH_RUN(13, 90000, test_shutdown_edges)
+    `BENCH_RUN(14, 60000, test_mbist_race)
+    `BENCH_RUN(15, 90000, test_drop_realign)
+    `BENCH_RUN(16, 200000, test_handshake_resets_bus)
+    `BENCH_RUN(17, 400000, test_handshake_resets_det)
+    `BENCH_RUN(18, 100000, test_det_reset_writes)
+    `BENCH_RUN(19, 30000, test_bus_reset_status)
+    `BENCH_RUN(20, 24000, test_stray_beats)
+    `BENCH_RUN(21, 160000, test_cfg_reload_resets)
+
+`undef BENCH_RUN
 
 endmodule

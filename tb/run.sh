@@ -16,7 +16,7 @@ kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 period=8.333
 limit=120
 
-# Compile plainly unless OPTIMIZE says otherwise, since optimising the bench's long process takes minutes
+# Compile plainly unless OPTIMIZE says otherwise: the runs are short, and with each run a process of its own an -O1 build takes under a minute at -j 4 too
 optimize=${OPTIMIZE:--O0}
 
 # Read the design's sources and runs
