@@ -10,10 +10,9 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is signed off: release 1.3, run 31, passed sign-off and the
-project's own checks from a clean clone, and so did the release run on its
-results (``runs/r30_release_1_3.rst``). Figures below name the run that
-made them.
+The block is signed off: release 1.4, run 37, passed sign-off and the
+project's own checks from a clean clone (``runs/r35_release_1_4.rst``).
+Figures below name the run that made them.
 
 Releases
 --------
@@ -40,9 +39,22 @@ Releases
      - ``EXT_CLIP`` in the RTL, and the mends of release 1.2's faults at
        resets, drops and port races (see the design review's Release 1.2
        faults)
+   * - 1.4
+     - commit 5126eb8, laid out anew from its RTL (run 35, last stages
+       in run 36, signed off in run 37)
+     - the mends of release 1.3's faults at a detector reset, after
+       ``hresetn`` and with stray sample beats, and of the configuration
+       reload after ``hresetn`` and ``det_rst_n`` (see the design review's
+       Release 1.3 faults)
 
-Releases 1.0 to 1.2 stay signed off, and each still builds from a checkout
-of its own commit. Release 1.3 keeps the ports, pins, port budgets, outline,
+Releases 1.0 to 1.3 stay signed off, and each still builds from a checkout
+of its own commit. Release 1.4 keeps the ports, pins, port budgets, outline
+and floorplan of release 1.3, and its behaviour at the ports changes only
+where the interface says so: a command written during ``det_rst_n`` is
+taken after the reload, status registers show the detector's state in the
+first transfer after ``hresetn``, a data beat outside a block is no held
+block, and both resets asserted at once drop a transfer not yet taken.
+Release 1.3 keeps the ports, pins, port budgets, outline,
 floorplan and spare groups of release 1.1, and its behaviour at the ports
 changes only where the interface says so: ``ext_first`` marks a block's
 first beat, the a-priori port discards beats after a reset until that beat
@@ -90,101 +102,107 @@ The IR maps are not in this folder. See IR maps below.
 Spare cells
 -----------
 
-The block holds 78 groups of spare cells for a later change on the metal
-layers alone, 1,404 logic cells and 468 tie cells in all (runs 29 to 31). Each group has two
+The block holds 81 groups of spare cells for a later change on the metal
+layers alone, 1,458 logic cells and 486 tie cells in all (run 35's
+placement, release 1.4). Each group has two
 inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an XNOR2,
 two MUX2, an AOI21, an OAI21, three scan flops with reset
 (``sg13g2_sdfrbpq_1``) and six tie-low cells. Every input is tied low and
 every output is open, and no spare is in a scan chain. A change must use
 the spares of the domain whose logic it changes, because each group sits on
 its own domain's rail. The specification gives the group's make-up and
-what one change can draw on. Release 1.3 uses none of them.
+what one change can draw on. Release 1.4 uses none of them.
 
-The list gives each group's centre as placement set it in runs 29 to 31
-(release 1.3; runs 30 and 31 repeat run 29's placement), in um from the die's lower left corner. The cells of a group lie within about
-40 um of it.
+The list gives each group's centre as placement set it in run 35, whose
+placement release 1.4 (runs 36 and 37) keeps, in um from the die's lower
+left corner. The cells of a group lie within about 40 um of it.
+``python3 scripts/spare_table.py`` prints the list from placement's
+``spare_cells.txt`` in the build folder.
 
 .. csv-table::
    :header: "cells", "domain", "placed for", "x", "y"
 
-   ``u_aon.spare_g00_*``, always-on, south strip, 544.4, 11.3
-   ``u_aon.spare_g01_*``, always-on, column, 98.6, 589.2
-   ``u_aon.spare_g02_*``, always-on, north strip, 736.2, 1126.4
-   ``u_core.spare_g03_*``, switched, u_core registers, 2090.1, 440.2
-   ``u_core.spare_g04_*``, switched, u_bm_unit, 1191.7, 787.9
-   ``u_core.spare_g05_*``, switched, u_bm_unit, 1438.9, 765.7
-   ``u_core.spare_g06_*``, switched, u_bm_unit, 1608.8, 747.1
-   ``u_core.spare_g07_*``, switched, u_bm_unit, 1792.6, 561.5
-   ``u_core.spare_g08_*``, switched, u_bm_unit, 1947.3, 798.9
-   ``u_core.spare_g09_*``, switched, u_bm_unit, 2117.4, 770.0
-   ``u_core.spare_g10_*``, switched, u_bm_unit, 2279.5, 760.2
-   ``u_core.spare_g11_*``, switched, u_bm_unit, 2437.6, 786.3
-   ``u_core.spare_g12_*``, switched, u_bm_unit, 2675.6, 800.6
-   ``u_core.spare_g13_*``, switched, u_bm_unit, 2869.9, 790.6
-   ``u_core.spare_g14_*``, switched, u_bm_unit, 3061.9, 782.4
-   ``u_core.spare_g15_*``, switched, u_bm_unit, 3245.1, 788.0
-   ``u_core.spare_g16_*``, switched, u_bm_unit, 3441.5, 816.7
-   ``u_core.spare_g17_*``, switched, u_bm_unit, 3760.8, 813.0
-   ``u_core.spare_g18_*``, switched, u_bm_unit, 4036.7, 806.6
-   ``u_core.spare_g19_*``, switched, u_bm_unit, 4291.1, 779.9
-   ``u_core.spare_g20_*``, switched, u_bwd_array, 1003.0, 348.1
-   ``u_core.spare_g21_*``, switched, u_bwd_array, 1234.9, 327.8
-   ``u_core.spare_g22_*``, switched, u_bwd_array, 1409.8, 334.7
-   ``u_core.spare_g23_*``, switched, u_bwd_array, 1584.5, 318.5
-   ``u_core.spare_g24_*``, switched, u_bwd_array, 1782.5, 331.6
-   ``u_core.spare_g25_*``, switched, u_bwd_array, 1986.5, 304.1
-   ``u_core.spare_g26_*``, switched, u_cross_unit, 987.7, 497.9
-   ``u_core.spare_g27_*``, switched, u_ext_unit, 2304.7, 288.1
-   ``u_core.spare_g28_*``, switched, u_ext_unit, 2509.8, 333.2
-   ``u_core.spare_g29_*``, switched, u_ext_unit, 2690.4, 312.2
-   ``u_core.spare_g30_*``, switched, u_ext_unit, 2863.8, 347.5
-   ``u_core.spare_g31_*``, switched, u_ext_unit, 3052.9, 315.8
-   ``u_core.spare_g32_*``, switched, u_ext_unit, 3261.9, 311.7
-   ``u_core.spare_g33_*``, switched, u_ext_unit, 3513.9, 304.0
-   ``u_core.spare_g34_*``, switched, u_ext_unit, 3740.9, 279.6
-   ``u_core.spare_g35_*``, switched, u_ext_unit, 4103.6, 252.3
-   ``u_core.spare_g36_*``, switched, u_fwd_array, 3453.7, 466.6
-   ``u_core.spare_g37_*``, switched, u_fwd_array, 3752.2, 464.6
-   ``u_core.spare_g38_*``, switched, u_fwd_array, 3951.7, 446.2
-   ``u_core.spare_g39_*``, switched, u_fwd_array, 4144.4, 452.7
-   ``u_core.spare_g40_*``, switched, u_fwd_array, 4293.0, 506.0
-   ``u_core.spare_g41_*``, switched, u_fwd_array, 4415.2, 459.1
-   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 749.4, 376.9
-   ``u_core.spare_g43_*``, switched, u_smp_ingress, 1104.9, 873.6
-   ``u_core.spare_g44_*``, switched, reach of registers, 324.6, 914.2
-   ``u_core.spare_g45_*``, switched, reach of registers, 272.5, 171.5
-   ``u_core.spare_g46_*``, switched, reach of registers, 727.9, 855.2
-   ``u_core.spare_g47_*``, switched, reach of registers, 450.3, 488.2
-   ``u_core.spare_g48_*``, switched, reach of registers, 935.3, 171.5
-   ``u_core.spare_g49_*``, switched, reach of registers, 2523.9, 22.7
-   ``u_core.spare_g50_*``, switched, reach of registers, 1780.9, 22.7
-   ``u_core.spare_g51_*``, switched, reach of registers, 3267.0, 22.7
-   ``u_core.spare_g52_*``, switched, reach of registers, 557.3, 239.5
-   ``u_core.spare_g53_*``, switched, reach of registers, 238.0, 659.3
-   ``u_core.spare_g54_*``, switched, reach of registers, 3163.4, 546.9
-   ``u_core.spare_g55_*``, switched, reach of registers, 2730.4, 555.4
-   ``u_core.spare_g56_*``, switched, reach of registers, 2398.0, 545.9
-   ``u_core.spare_g57_*``, switched, reach of registers, 1225.9, 549.1
-   ``u_core.spare_g58_*``, switched, reach of registers, 531.2, 803.0
-   ``u_core.spare_g59_*``, switched, reach of registers, 1516.6, 527.7
-   ``u_core.spare_g60_*``, switched, reach of registers, 1752.3, 892.8
-   ``u_core.spare_g61_*``, switched, reach of registers, 713.3, 577.8
-   ``u_core.spare_g62_*``, switched, reach of registers, 4296.8, 286.2
-   ``u_core.spare_g63_*``, switched, reach of registers, 2947.9, 532.9
-   ``u_core.spare_g64_*``, switched, reach of registers, 3921.7, 182.8
-   ``u_core.spare_g65_*``, switched, reach of registers, 745.9, 179.8
-   ``u_core.spare_g66_*``, switched, reach of registers, 2134.0, 179.4
-   ``u_core.spare_g67_*``, switched, reach of registers, 916.9, 868.8
-   ``u_core.spare_g68_*``, switched, reach of registers, 4448.1, 646.2
-   ``u_core.spare_g69_*``, switched, reach of registers, 3604.4, 926.1
-   ``u_core.spare_g70_*``, switched, reach of registers, 4161.1, 658.5
-   ``u_core.spare_g71_*``, switched, reach of registers, 3604.2, 577.8
-   ``u_core.spare_g72_*``, switched, reach of registers, 1139.3, 171.5
-   ``u_core.spare_g73_*``, switched, reach of registers, 1329.0, 914.2
-   ``u_core.spare_g74_*``, switched, reach of registers, 3375.4, 171.5
-   ``u_core.spare_g75_*``, switched, reach of registers, 1541.3, 914.2
-   ``u_aon.spare_g76_*``, always-on, reach of registers, 57.3, 385.7
-   ``u_aon.spare_g77_*``, always-on, reach of registers, 118.4, 795.2
+   ``u_aon.spare_g00_*``, always-on, column, 100.9, 602.8
+   ``u_aon.spare_g01_*``, always-on, north strip, 801.6, 1126.4
+   ``u_aon.spare_g02_*``, always-on, south strip, 527.5, 11.3
+   ``u_core.spare_g03_*``, switched, u_core registers, 2101.8, 422.6
+   ``u_core.spare_g04_*``, switched, u_bm_unit, 1163.9, 798.5
+   ``u_core.spare_g05_*``, switched, u_bm_unit, 1349.1, 778.1
+   ``u_core.spare_g06_*``, switched, u_bm_unit, 1530.0, 763.4
+   ``u_core.spare_g07_*``, switched, u_bm_unit, 1676.7, 563.2
+   ``u_core.spare_g08_*``, switched, u_bm_unit, 1865.8, 562.8
+   ``u_core.spare_g09_*``, switched, u_bm_unit, 2029.6, 769.8
+   ``u_core.spare_g10_*``, switched, u_bm_unit, 2189.2, 747.6
+   ``u_core.spare_g11_*``, switched, u_bm_unit, 2369.1, 787.7
+   ``u_core.spare_g12_*``, switched, u_bm_unit, 2673.6, 815.8
+   ``u_core.spare_g13_*``, switched, u_bm_unit, 2876.0, 801.0
+   ``u_core.spare_g14_*``, switched, u_bm_unit, 3058.7, 777.3
+   ``u_core.spare_g15_*``, switched, u_bm_unit, 3235.3, 789.9
+   ``u_core.spare_g16_*``, switched, u_bm_unit, 3456.1, 817.5
+   ``u_core.spare_g17_*``, switched, u_bm_unit, 3781.3, 809.6
+   ``u_core.spare_g18_*``, switched, u_bm_unit, 4056.5, 806.6
+   ``u_core.spare_g19_*``, switched, u_bm_unit, 4317.6, 788.2
+   ``u_core.spare_g20_*``, switched, u_bwd_array, 1035.8, 324.6
+   ``u_core.spare_g21_*``, switched, u_bwd_array, 1229.5, 312.3
+   ``u_core.spare_g22_*``, switched, u_bwd_array, 1410.8, 319.6
+   ``u_core.spare_g23_*``, switched, u_bwd_array, 1587.2, 310.8
+   ``u_core.spare_g24_*``, switched, u_bwd_array, 1786.8, 316.6
+   ``u_core.spare_g25_*``, switched, u_bwd_array, 2009.4, 304.7
+   ``u_core.spare_g26_*``, switched, u_cross_unit, 941.7, 485.5
+   ``u_core.spare_g27_*``, switched, u_ext_unit, 2310.8, 303.8
+   ``u_core.spare_g28_*``, switched, u_ext_unit, 2495.4, 360.3
+   ``u_core.spare_g29_*``, switched, u_ext_unit, 2654.5, 346.6
+   ``u_core.spare_g30_*``, switched, u_ext_unit, 2823.5, 338.3
+   ``u_core.spare_g31_*``, switched, u_ext_unit, 3003.8, 337.0
+   ``u_core.spare_g32_*``, switched, u_ext_unit, 3219.7, 338.6
+   ``u_core.spare_g33_*``, switched, u_ext_unit, 3471.8, 308.6
+   ``u_core.spare_g34_*``, switched, u_ext_unit, 3834.6, 254.3
+   ``u_core.spare_g35_*``, switched, u_ext_unit, 4185.3, 243.6
+   ``u_core.spare_g36_*``, switched, u_fwd_array, 3457.9, 448.9
+   ``u_core.spare_g37_*``, switched, u_fwd_array, 3738.7, 461.3
+   ``u_core.spare_g38_*``, switched, u_fwd_array, 3967.0, 445.4
+   ``u_core.spare_g39_*``, switched, u_fwd_array, 4147.0, 455.7
+   ``u_core.spare_g40_*``, switched, u_fwd_array, 4295.4, 477.7
+   ``u_core.spare_g41_*``, switched, u_fwd_array, 4424.4, 491.2
+   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 732.1, 348.4
+   ``u_core.spare_g43_*``, switched, reach of registers, 335.1, 914.2
+   ``u_core.spare_g44_*``, switched, reach of registers, 283.0, 171.5
+   ``u_core.spare_g45_*``, switched, reach of registers, 1761.2, 1128.6
+   ``u_core.spare_g46_*``, switched, reach of registers, 787.0, 880.1
+   ``u_core.spare_g47_*``, switched, reach of registers, 2232.6, 1128.9
+   ``u_core.spare_g48_*``, switched, reach of registers, 474.8, 481.2
+   ``u_core.spare_g49_*``, switched, reach of registers, 2539.3, 171.5
+   ``u_core.spare_g50_*``, switched, reach of registers, 3316.8, 171.5
+   ``u_core.spare_g51_*``, switched, reach of registers, 910.5, 171.5
+   ``u_core.spare_g52_*``, switched, reach of registers, 1791.4, 22.7
+   ``u_core.spare_g53_*``, switched, reach of registers, 1774.1, 878.3
+   ``u_core.spare_g54_*``, switched, reach of registers, 2769.3, 565.5
+   ``u_core.spare_g55_*``, switched, reach of registers, 514.7, 227.6
+   ``u_core.spare_g56_*``, switched, reach of registers, 2376.2, 548.4
+   ``u_core.spare_g57_*``, switched, reach of registers, 1161.8, 529.9
+   ``u_core.spare_g58_*``, switched, reach of registers, 441.3, 726.5
+   ``u_core.spare_g59_*``, switched, reach of registers, 1995.4, 1128.8
+   ``u_core.spare_g60_*``, switched, reach of registers, 3181.8, 564.3
+   ``u_core.spare_g61_*``, switched, reach of registers, 692.1, 554.3
+   ``u_core.spare_g62_*``, switched, reach of registers, 571.2, 914.2
+   ``u_core.spare_g63_*``, switched, reach of registers, 4384.2, 284.8
+   ``u_core.spare_g64_*``, switched, reach of registers, 997.4, 914.2
+   ``u_core.spare_g65_*``, switched, reach of registers, 2978.7, 571.2
+   ``u_core.spare_g66_*``, switched, reach of registers, 3649.8, 256.9
+   ``u_core.spare_g67_*``, switched, reach of registers, 297.5, 396.0
+   ``u_core.spare_g68_*``, switched, reach of registers, 1457.3, 500.8
+   ``u_core.spare_g69_*``, switched, reach of registers, 3111.2, 171.5
+   ``u_core.spare_g70_*``, switched, reach of registers, 2570.3, 549.0
+   ``u_core.spare_g71_*``, switched, reach of registers, 4186.3, 646.8
+   ``u_core.spare_g72_*``, switched, reach of registers, 2161.9, 186.2
+   ``u_core.spare_g73_*``, switched, reach of registers, 2739.8, 171.5
+   ``u_core.spare_g74_*``, switched, reach of registers, 3615.0, 914.2
+   ``u_core.spare_g75_*``, switched, reach of registers, 2515.2, 914.2
+   ``u_core.spare_g76_*``, switched, reach of registers, 4006.3, 182.9
+   ``u_core.spare_g77_*``, switched, reach of registers, 3597.0, 577.8
+   ``u_core.spare_g78_*``, switched, reach of registers, 698.4, 171.5
+   ``u_aon.spare_g79_*``, always-on, reach of registers, 61.9, 396.2
+   ``u_aon.spare_g80_*``, always-on, reach of registers, 87.0, 820.1
 
 Pins
 ----

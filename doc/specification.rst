@@ -997,7 +997,7 @@ are marked ``dont_touch``, so no repair sizes, buffers, removes or uses
 them. The flops are left free, because a ``dont_touch`` flop stops the tree
 builder, and no repair touches a flop without a timing path. Release 1.2
 drew 28 gates and 3 flops from release 1.1's groups (see Releases), and
-release 1.3 uses none.
+releases 1.3 and 1.4 use none.
 
 The groups are placed in two passes:
 
@@ -1011,7 +1011,7 @@ The groups are placed in two passes:
    farthest one. These groups cover the capture registers beside the
    macros and the ports.
 
-.. list-table:: Spare groups in run 29 (release 1.3)
+.. list-table:: Spare groups in run 35 (release 1.4)
    :header-rows: 1
 
    * - area
@@ -1026,12 +1026,12 @@ The groups are placed in two passes:
    * - ``u_fwd_array``, ``u_bwd_array``
      - switched
      - 6, 6
-   * - ``u_cross_unit``, ``u_pass_ctrl``, ``u_smp_ingress``, ``u_core``
+   * - ``u_cross_unit``, ``u_pass_ctrl``, ``u_core``
      - switched
      - 1 each
    * - reach of registers
      - switched
-     - 32
+     - 36
    * - column, north strip, south strip
      - always-on
      - 1 each
@@ -1040,14 +1040,14 @@ The groups are placed in two passes:
      - 2
    * - total
      -
-     - 78 groups, 1,404 spare logic cells (2.0% of sign-off's
-       71,088 logic cells in run 29)
+     - 81 groups, 1,458 spare logic cells (2.0% of sign-off's
+       71,242 logic cells in run 37)
 
 One change can draw on these spares, in both domains: within 200 um of any
 register there are at least 15 gates and 3 flops of its own domain, and
-within 400 um at least 30 gates and 6 flops (the placement of run 29,
-release 1.3, ``spare_cells.txt`` in the build folder, measured from each
-group's centre; runs 22 and 25 gave the same figures with 83 groups).
+within 400 um at least 30 gates and 6 flops (the placement of run 35,
+release 1.4, ``spare_cells.txt`` in the build folder, measured from each
+group's centre; run 29 gave the same figures with 78 groups).
 The integration notes list every group with its place.
 
 Clock tree
@@ -1491,7 +1491,16 @@ changes the crossings, the reset synchroniser, the ingress ready, the
 a-priori ingress after a reset, ``ext_first``, the MBIST and drain decisions
 and the block counts, as the sections above and the interface describe.
 Release 1.3 is laid out anew from its RTL, with release 1.1's floorplan,
-spare groups and flow. Releases 1.0 to 1.2 stay signed off and can be
+spare groups and flow.
+
+Release 1.4 changes the handshake crossings (no reset reaches a request,
+an acknowledge or their synchronisers), the bus side's status copy (no
+``hresetn`` reset), the held-block signal (a data beat outside a block is
+not held) and the configuration load (it carries the detector reset count,
+and only a load of the current count validates the shadow), as the
+sections above and the interface describe. It is laid out anew from its
+RTL with release 1.3's floorplan and the flow as this document describes
+it, with new spare groups. Releases 1.0 to 1.3 stay signed off and can be
 rebuilt from their own commits.
 
 The reference model can run the nominal cases with the clip off and on, and

@@ -1,11 +1,11 @@
-Runs 35 and 36: release 1.4 with the configuration reload mend
-===============================================================
+Runs 35 to 37: release 1.4 with the configuration reload mend
+=============================================================
 
 Release 1.4's sources gained the reload mend (each configuration load
 carries the detector reset count, and only a load of the current count
 validates the shadow), the macro delay chain spread between the root net's
 driver and the macro root buffer, and port registers held to the mean of
-all flip-flops with new leaves where no clock net is near enough. Both runs
+all flip-flops with new leaves where no clock net is near enough. The runs
 use the Makefile's defaults (8 threads, ``ROUTE_ITERATIONS`` = 10).
 
 Run 35
@@ -156,7 +156,7 @@ check of the layout passed, among them the clock-tree check with no miss:
 port registers within 0.327 ns of ``det_clk``'s mean at slow, macro leads
 0.754 to 0.956 ns, every clock net at most 0.275 ns of transition.
 
-Run 36's sign-off had not ended when this record was written; its design,
+Run 36's sign-off was stopped before its end, with no verdict; its design,
 size, structure, antenna, crossings, placement, bench, equivalence,
 coverage, grid, DRC, LVS, parasitics, electrical, slack, corners, RTL,
 constraints, clocks, exceptions and ``sdc`` groups had passed, and
@@ -193,3 +193,39 @@ exceptions, ``sdc``) passed all twelve:
    * - cell area
      - 1,451,654 um2
      - 1,464,867 um2
+
+Run 37
+------
+
+Run 37 is ``make signoff SIGNOFF_ARGS="--record -j 13"`` from a clean
+clone of 5126eb8 on a copy of run 36's build folder with its sign-off
+folder removed, from 12:43. Between 75839fc and 5126eb8 only documents and
+records changed, so make found every stage's inputs unchanged and reused
+run 36's database through extraction. GDS, images, hand-off views, the
+whole sign-off and the thirteen own checks ran again; sign-off ended after
+4,456 s and the own checks after it.
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1280 s
+   PASS  slack        63 of 63 items passed, 3082 s
+   PASS  clocks       24 of 24 items passed, 3682 s
+   PASS  mutants      2 of 2 items passed, 3911 s
+   PASS  power        4 of 4 items passed, 4256 s
+   PASS  ir           3 of 3 items passed, 4411 s
+   PASS  gatesim      24 of 24 items passed, 4456 s
+   figures: synth_cells=72384 die_area_um2=5.1535e+06 cell_area_um2=1.4517e+06 power_mw=193.63
+     setup_slack_ns=0.07781 hold_slack_ns=0.072214 timed_endpoints=34844
+   SIGNOFF PASS falcon_siso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own checks (ir): none failed
+   own checks (layout): none failed
+
+The clock-tree check read the same figures as run 36's: port registers
+within 0.327 ns of ``det_clk``'s mean at slow, macro leads 0.754 to
+0.956 ns, every clock net at most 0.275 ns (``clknet_3_6_0_macro_clk``).
+Sign-off's ``port_skew`` counts 206 port registers of ``det_clk``, none
+over 0.5 ns; static IR drop 0.90%, power 193.6 mW at typ (an estimate
+from activity without cell delays). Mutants: 29 of 30 caught and 19 of 20
+in control logic, survivors 17 and 90. ``runs/signoff.csv`` holds run 37's
+figures.
+

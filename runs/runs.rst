@@ -393,6 +393,15 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - met
      - sign-off of the timing groups +0.0722 ns (fast)
      - 0
-     - own checks of the layout all pass; timing, clocks, routing, antennas, crossings, bench, equivalence pass; the whole sign-off had not ended when recorded
+     - own checks of the layout all pass; timing, clocks, routing, antennas, crossings, bench, equivalence pass; the whole sign-off was stopped with no verdict
      -
+     - r35_release_1_4.rst
+   * - 37
+     - clean clone of 5126eb8 on a copy of run 36's build: every stage reused, GDS, hand-off, own checks and the whole sign-off (release 1.4)
+     - +0.077810 ns
+     - met
+     - +0.0722 ns (fast)
+     - 0
+     - ``SIGNOFF PASS``, 28 passed; all thirteen own checks pass
+     - 1,451,654 um2 of cells
      - r35_release_1_4.rst

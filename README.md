@@ -19,8 +19,8 @@ between them, and the 81 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.4 is run 33b (`runs/r33_release_1_4.rst`), not signed off (see
-Status). Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
+Release 1.4 is run 37 (`runs/r35_release_1_4.rst`): run 36's layout,
+signed off by one `make signoff` from a clean clone. Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 (`runs/r25_release_1_1.rst`) and release 1.0 is run 21
 (`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
 `EXT_CLIP` added on the metal layers alone, and its figures equal release
@@ -28,29 +28,29 @@ Status). Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 
 derate and the specification's uncertainty, from sign-off unless the row
 names another source.
 
-| target | specification | release 1.4 (run 33b) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
+| target | specification | release 1.4 (run 37) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
 |---|---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | +0.0349 ns | +0.0482 ns | +0.0967 ns | +0.033 ns |
+| detector clock | 8.333 ns (120 MHz) | +0.0778 ns | +0.0482 ns | +0.0967 ns | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met | met |
-| hold, every mode and corner | no negative slack | +0.0466 ns (fast) | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.475 to 0.770 ns (`u_bm1` `A_CLK` at 0.475), open | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.571 ns over sign-off's 206 port registers (35 over 0.5 ns) and over the clock-tree check's 213, open | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
-| clock slew at the sinks | at most 150 ps at typ | 95.9 ps | 106.1 ps | 130.4 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.481 ns (`macro_clock_delay_4_out`), 0.361 ns (`clknet_3_2_0_macro_clk`), open | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
+| hold, every mode and corner | no negative slack | +0.0722 ns (fast) | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.754 to 0.956 ns | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.327 ns over sign-off's 206 port registers and over the clock-tree check's 213 | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
+| clock slew at the sinks | at most 150 ps at typ | 109.1 ps | 106.1 ps | 130.4 ps | 95.0 ps |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.275 ns (`clknet_3_6_0_macro_clk`), 0.270 ns (`hclk`) | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
 | slew and capacitance | kit limits | no pin over | no pin over | no pin over | no pin over |
 | pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
 | block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
 | die area | at most 5,160,000 um2 | the same as release 1.3 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same | the same |
-| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,243 logic cells | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
+| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,242 logic cells | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
 | spare cells | none specified | 81 groups | 78 groups, 1,404 logic cells | 83 groups, 1,494 logic cells | none |
-| utilisation, cells and macros | 52% at the start | 61.1% | 60.9% | 60.6% | 59.9% |
+| utilisation, cells and macros | 52% at the start | 60.8% | 60.9% | 60.6% | 59.9% |
 | routing, antennas | no violation | none | none | none | none |
 | static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.90% | 0.87% | 0.85% | 0.84% |
 | DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean |
 | clock-domain crossings | every synchroniser clean | clean | clean | clean | clean |
-| power | no limit | 194.9 mW | 193.7 mW | 192.0 mW | 191.2 mW |
+| power | no limit | 193.6 mW | 193.7 mW | 192.0 mW | 191.2 mW |
 
-Release 1.4's figures come from run 33b's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
+Release 1.4's figures come from run 37's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
 corrected the planned size to the synthesised netlist, with `SM_W` = 9
 within its accepted range, because the specified arithmetic needs 32
@@ -61,20 +61,15 @@ netlist to 1.5 times the limits file's 64,000 cells.
 
 Release 1.4 (the mends of release 1.3's faults at a detector reset, after
 `hresetn` and with stray sample beats, and of the configuration reload
-after `hresetn` and `det_rst_n`) is laid out as run 36. Its flow closed
-`det_clk` at +0.080 ns and hold at +0.070 ns (fast) on the extraction, and
-every own check of the layout passed, the clock-tree check with no miss.
-Run 36's sign-off had not ended when this was written, so release 1.4 is
-not signed off, and the Targets table still gives run 33b's figures. A
-separate `signoff run --only` of the layout and timing groups on run 36's
-database passed all twelve: setup +0.0778 ns at slow, hold +0.0722 ns
-(fast), port registers within 0.327 ns of the mean, clock slew 109.1 ps,
-placement, grid, macros, routing, electrical, parasitics, corners,
-constraints, exceptions and `sdc`. In run 36's own sign-off, design, size,
-structure, antennas, crossings, placement, bench, equivalence and coverage
-and then grid, DRC, LVS, parasitics, electrical, slack, corners, RTL,
-constraints, clocks, exceptions and `sdc` had passed too, with mutants,
-gate-level runs, power and IR drop still running.
+after `hresetn` and `det_rst_n`) is signed off: run 37, one `make signoff
+SIGNOFF_ARGS="--record -j 13"` from a clean clone of commit 5126eb8, ended
+`SIGNOFF PASS falcon_siso: 28 passed`, and all thirteen own checks passed
+in the same command. Its layout is run 36's: every stage's inputs equal
+run 36's, so make reused the database through extraction, and GDS,
+hand-off views, own checks and the whole sign-off ran again. Setup is
++0.0778 ns at slow, hold +0.0722 ns (fast), port registers within
+0.327 ns of their clock's mean, macro clock leads 0.754 to 0.956 ns (see
+Release 1.4).
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
 races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
@@ -157,14 +152,35 @@ specification's Repair after routing). The bench adds four runs to
 own check `gray_count` holds the reset count to Gray steps, which sign-off
 leaves to the project. Sign-off's mutants on the RTL (functional sign-off of the same sources): 29 of 30 caught and 19 of 20 in control logic, the survivors 17 (the core clock gate's test enable at a scan clamp) and 90 (as in release 1.3).
 
-Run 36 is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-75839fc on a copy of run 35's build folder (run 35: a clean clone of
-eaa5598 on an empty build folder, `make flow`). The stages up to the
-second ECO pass were reused; the last stage, reroute, final database,
-extraction, GDS, hand-off views, own checks and sign-off ran again. Its
-sign-off had not ended when this was written. `signoff run --release` was
-not run. The record is `runs/r35_release_1_4.rst`; runs 33 and 33b are in
-`runs/r33_release_1_4.rst`.
+Release 1.4 is run 37 on run 36's layout (`runs/r35_release_1_4.rst`).
+Run 35 was a clean clone of eaa5598 on an empty build folder, `make flow`.
+Run 36 was `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+75839fc on a copy of run 35's build folder: the stages up to the second
+ECO pass were reused, and the last stage, reroute, final database and
+extraction ran again (flow: `det_clk` +0.080 ns, hold +0.070 ns). Its
+sign-off was cut off before its end. Run 37 was one
+
+    make signoff SIGNOFF_ARGS="--record -j 13"
+
+from a clean clone of 5126eb8 (main's flow, constraints and RTL are
+75839fc's) on a copy of run 36's build folder. make found every stage's
+inputs unchanged and reused the database through extraction; GDS, the
+hand-off views, the thirteen own checks and the whole sign-off ran again,
+in about 1 h 35 min. The result:
+
+- `SIGNOFF PASS falcon_siso: 28 passed`, setup +0.0778 ns (slow), hold
+  +0.0722 ns (fast, `shift`), 0 of 206 port registers over 0.5 ns;
+- all thirteen own checks passed, `clock_tree` with no miss: macro clock
+  leads 0.754 to 0.956 ns, port registers within 0.327 ns of the clock's
+  mean at slow, every clock net at most 0.275 ns of transition;
+- sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic, the
+  survivors 17 and 90 (see above);
+- `clip_mutants`: 9 of 10 caught and `shadow_reset_one` proved equivalent;
+  `fault_runs`: the ten runs pass; `gray_count`: Gray steps only over 281
+  detector resets, and the binary count fails.
+
+The weak point of the release is its setup margin of +0.078 ns on the
+`u_bm_unit` term paths. Runs 33 and 33b are in `runs/r33_release_1_4.rst`.
 
 ## Release 1.3
 
@@ -375,7 +391,7 @@ from committed files.
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, UPF |
-| `scripts/` | the project's own checks and netlist simulations |
+| `scripts/` | the project's own checks, netlist simulations and `spare_table.py`, which prints the integration notes' list of spare groups |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table and run records |
 | `eco/` | release 1.2's metal-only change: patch, change script, metal-only stage and sign-off configuration, which run at ce25f41 |
