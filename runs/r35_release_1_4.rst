@@ -1,4 +1,4 @@
-Runs 35 to 37: release 1.4 with the configuration reload mend
+Runs 35 to 38: release 1.4 with the configuration reload mend
 =============================================================
 
 Release 1.4's sources gained the reload mend (each configuration load
@@ -228,4 +228,44 @@ over 0.5 ns; static IR drop 0.90%, power 193.6 mW at typ (an estimate
 from activity without cell delays). Mutants: 29 of 30 caught and 19 of 20
 in control logic, survivors 17 and 90. ``runs/signoff.csv`` holds run 37's
 figures.
+
+Run 37's bench build took most of its sign-off: the bench ran every run
+from one process, which Verilator turned into a single coroutine of about
+270,000 lines (``Vbench_falcon_siso_tb__0.cpp``, 17.6 MB), and each of
+sign-off's builds of the bench (bench, mutants, coverage, gate-level)
+spent up to an hour compiling it. 43c779a gives each run a process of its
+own; the largest generated function is then about 4,700 lines. The 22
+bench runs print the same logs as at 5126eb8, apart from wall times.
+
+Run 38
+------
+
+Run 38 is ``make signoff SIGNOFF_ARGS="--record -j 13"`` from a clean
+clone of 4d22acc on a copy of run 37's build folder without its sign-off
+and own-check results, from 14:53. Its flow, constraints and RTL are
+75839fc's, so make again reused run 36's database through extraction;
+GDS, images, hand-off views, the whole sign-off and the thirteen own checks
+ran again, in about 30 min.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 123 s
+   PASS  coverage     4 of 4 items passed, 302 s
+   PASS  gatesim      24 of 24 items passed, 572 s
+   PASS  slack        63 of 63 items passed, 646 s
+   PASS  mutants      2 of 2 items passed, 649 s
+   PASS  clocks       24 of 24 items passed, 784 s
+   PASS  lvs          12 of 12 items passed, 1259 s
+   PASS  drc          3 of 3 items passed, 1281 s
+   figures: synth_cells=72384 die_area_um2=5.1535e+06 cell_area_um2=1.4517e+06 power_mw=193.63
+     setup_slack_ns=0.07781 hold_slack_ns=0.072214 timed_endpoints=34844
+   SIGNOFF PASS falcon_siso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own checks (ir): none failed
+   own checks (layout): none failed
+
+Every sign-off figure and the clock-tree check's report equal run 37's;
+``runs/signoff.csv`` was rewritten with the same values. Mutants: 29 of 30
+caught and 19 of 20 in control logic, survivors 17 and 90. Clip mutants:
+9 of 10 caught and ``shadow_reset_one`` proved equivalent. Release 1.4 is
+run 38.
 

@@ -405,3 +405,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - ``SIGNOFF PASS``, 28 passed; all thirteen own checks pass
      - 1,451,654 um2 of cells
      - r35_release_1_4.rst
+   * - 38
+     - clean clone of 4d22acc (bench runs in processes of their own) on a copy of run 37's build: every stage reused, GDS, hand-off, own checks and the whole sign-off in about 30 min (release 1.4)
+     - +0.077810 ns
+     - met
+     - +0.0722 ns (fast)
+     - 0
+     - ``SIGNOFF PASS``, 28 passed; all thirteen own checks pass
+     - 1,451,654 um2 of cells
+     - r35_release_1_4.rst
