@@ -273,7 +273,7 @@ into release 1.2's, now applied to the tree), `eco/make_ext_clip_change.tcl`
 and the change file `eco/ext_clip_change.tcl` that it writes,
 `eco/metal_eco.tcl` (the metal-only stage), `eco/report_ext_clip.tcl`,
 `eco/read_ext_slack.tcl`, `eco/trial_inverter_pair.tcl` and the sign-off
-configuration `eco/falcon_siso_eco.toml`. Release 1.3 builds none of them.
+configuration `eco/falcon_siso_eco.toml`. Releases 1.3 and 1.4 build none of them.
 Runs 26 to 28 are its records.
 
 ## Release 1.1
