@@ -269,3 +269,15 @@ caught and 19 of 20 in control logic, survivors 17 and 90. Clip mutants:
 9 of 10 caught and ``shadow_reset_one`` proved equivalent. Release 1.4 is
 run 38.
 
+``signoff run signoff/falcon_siso.toml --release -j 5 --out
+build/release/falcon_siso`` then ran in run 38's clone on its results,
+beside a CI check of 4d22acc (``make ci`` from a clean clone with an empty
+home, passed in 1,024 s):
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 1254 s
+   PASS  mutants      2 of 2 items passed, 1853 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS falcon_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
