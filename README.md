@@ -186,7 +186,7 @@ log as before). The result of run 38:
 
 `signoff run --release -j 5` then passed on run 38's results, from run
 38's clone: `SIGNOFF PASS falcon_siso: 29 passed`, its `record` group
-holding the 18 figures of `runs/signoff.csv` (see the record).
+matching all 18 figures of `runs/signoff.csv` (see the record).
 
 The weak point of the release is its setup margin of +0.078 ns on the
 `u_bm_unit` term paths. Runs 33 and 33b are in `runs/r33_release_1_4.rst`.
