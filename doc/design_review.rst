@@ -75,7 +75,8 @@ First review
        reaches, so a transfer in flight completes with the written value
        through a source reset. No reset reaches the request or the
        acknowledge either, and the destination takes nothing while it is in
-       reset, so every request is taken exactly once (row G1).
+       reset, so a request is taken exactly once whichever one side is
+       reset (row G1).
      - ``config`` and ``bus_reset``; ``handshake_resets_bus`` and
        ``handshake_resets_det`` assert each reset at a few hundred phases
        across each handshake, with the clocks off their nominal ratio.

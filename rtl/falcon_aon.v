@@ -174,14 +174,14 @@ module falcon_aon (
         .data_out(det_reset_bus_n)
     );
 
-    // Detect power-up in each domain
+    // Detect both resets at once in each domain
     // Both resets asserted together clear the handshakes and the status copy.
     assign det_power_up = !det_reset_n && !bus_reset_seen_n;
     assign bus_power_up = !bus_reset_late_n && !det_reset_bus_n;
 
     // Count detector resets
-    // The two-bit Gray count steps as det_reset_n asserts and clears only at
-    // power-up. A configuration load carries the count that the bus side saw
+    // The two-bit Gray count steps as det_reset_n asserts and clears only with
+    // both resets. A configuration load carries the count that the bus side saw
     // when it started, so the sequencer takes as its reload only a load
     // started after the bus side saw the latest detector reset.
     always @(posedge det_clk) begin
@@ -295,8 +295,8 @@ module falcon_aon (
 
     // Send counters, events and power state to the bus side
     // The snapshot register holds the data, and no reset reaches it. The bus
-    // side's copy clears only at power-up, with both resets asserted, so it
-    // survives hresetn alone.
+    // side's copy clears only while both resets are asserted, as at power-up,
+    // so it survives hresetn alone.
     handshake_sync #(
         .WIDTH      (56),
         .RESET_VALUE(0),

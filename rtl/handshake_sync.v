@@ -6,8 +6,8 @@
 // dst_hold is high the destination takes nothing, so a request pending then,
 // or raised meanwhile, is taken after the hold ends, and a request taken just
 // before it is not taken again. dst_hold and dst_clear must be synchronous to
-// dst_clk. dst_clear, high only at power-up while both domains are in reset,
-// answers every request, so the source side settles from the acknowledge.
+// dst_clk. dst_clear, high while both domains are in reset at once, answers
+// every request: one not yet taken is dropped, and the source side settles.
 
 module handshake_sync #(
     parameter WIDTH       = 1,
@@ -111,7 +111,7 @@ module handshake_sync #(
     end
 
     // Capture the data, cleared by the destination reset if DATA_RESET is set,
-    // else only by dst_clear at power-up, so that it survives the reset alone
+    // else only by dst_clear, so that it survives a destination reset alone
     generate
         if (DATA_RESET) begin : g_data_reset
             always @(posedge dst_clk or negedge dst_rst_n) begin
