@@ -10,8 +10,9 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is signed off: release 1.4, run 38, passed sign-off and the
-project's own checks from a clean clone (``runs/r35_release_1_4.rst``).
+The block is signed off: release 1.4, run 39, passed sign-off and the
+project's own checks from a clean clone on an empty build folder
+(``runs/r35_release_1_4.rst``).
 Figures below name the run that made them.
 
 Releases
@@ -40,8 +41,8 @@ Releases
        resets, drops and port races (see the design review's Release 1.2
        faults)
    * - 1.4
-     - commit 4d22acc, laid out anew from its RTL (run 35, last stages
-       in run 36, signed off in run 38)
+     - commit 61f25cf, laid out anew from its RTL and signed off in run
+       39, on an empty build folder
      - the mends of release 1.3's faults at a detector reset, after
        ``hresetn`` and with stray sample beats, and of the configuration
        reload after ``hresetn`` and ``det_rst_n`` (see the design review's

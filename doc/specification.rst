@@ -1041,7 +1041,7 @@ The groups are placed in two passes:
    * - total
      -
      - 81 groups, 1,458 spare logic cells (2.0% of sign-off's
-       71,242 logic cells in run 38)
+       71,242 logic cells in run 39)
 
 One change can draw on these spares, in both domains: within 200 um of any
 register there are at least 15 gates and 3 flops of its own domain, and

@@ -1,4 +1,4 @@
-Runs 35 to 38: release 1.4 with the configuration reload mend
+Runs 35 to 39: release 1.4 with the configuration reload mend
 =============================================================
 
 Release 1.4's sources gained the reload mend (each configuration load
@@ -281,3 +281,65 @@ home, passed in 1,024 s):
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS falcon_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+Run 39
+------
+
+Run 39 is ``make signoff SIGNOFF_ARGS="--record -j 13"`` from a clean
+clone of 61f25cf on an empty build folder, from 16:34 to 19:32 (2 h 58
+min). Since 4d22acc its sources changed only in comments (the crossings'
+account of both resets asserted at once), with the line count of each
+file kept, so the netlist's source references are unchanged too. Since
+run 35 (eaa5598) the RTL changed only in those comments, and since run 36
+(75839fc) nothing that a stage reads changed but them.
+
+Stage times in seconds (``build/falcon_siso/runtimes.txt``): synthesis 79,
+floorplan 11, power grid 10, placement 480, clock tree 22 and 619, global
+route 481, detailed route 1,498, ECO passes 2,774 and 2,187, last stage
+887, reroute 87, final 136, GDS 10, extraction 84, hand-off views 219.
+Sign-off and the own checks ran beside each other from 19:14.
+
+The MD5 of every database from ``1_synth.v`` to ``6_final.odb`` equals that
+of run 38's build folder, which holds run 35's stages up to the second ECO
+pass and run 36's after it. ``6_final.spef`` differs only in its ``*DATE``
+line, and ``6_final.gds`` only in the date stamps of its library and
+structure headers (an MD5 over every record with those two record types
+cut to their headers matched). The flow at 8 threads is repeatable from
+an empty folder.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 115 s
+   PASS  coverage     4 of 4 items passed, 274 s
+   PASS  gatesim      24 of 24 items passed, 488 s
+   PASS  slack        63 of 63 items passed, 519 s
+   PASS  mutants      2 of 2 items passed, 603 s
+   PASS  clocks       24 of 24 items passed, 657 s
+   PASS  lvs          12 of 12 items passed, 1092 s
+   PASS  drc          3 of 3 items passed, 1111 s
+   figures: synth_cells=72384 die_area_um2=5.1535e+06 cell_area_um2=1.4517e+06 power_mw=193.63
+     setup_slack_ns=0.07781 hold_slack_ns=0.072214 timed_endpoints=34844
+   SIGNOFF PASS falcon_siso: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own checks (ir): none failed
+   own checks (layout): none failed
+
+Every sign-off figure equals run 38's, ``runs/signoff.csv`` was rewritten
+unchanged, and every own check's log equals run 38's line for line
+apart from wall times and the clone's path. Mutants: 29 of 30 caught and 19 of 20 in control
+logic, survivors 17 and 90. Clip mutants: 9 of 10 caught and
+``shadow_reset_one`` proved equivalent. Release 1.4 is run 39.
+
+``signoff run signoff/falcon_siso.toml --release -j 8 --out
+build/release/falcon_siso`` then ran in run 39's clone on its results:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  drc          3 of 3 items passed, 991 s
+   PASS  lvs          12 of 12 items passed, 1014 s
+   PASS  mutants      2 of 2 items passed, 1032 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS falcon_siso: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It took about 18 min, from 19:48, with nothing beside it. Its figures
+equal the sign-off's above, and its ``record`` group matched all 18
+figures of ``runs/signoff.csv``.

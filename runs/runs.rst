@@ -414,3 +414,12 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - ``SIGNOFF PASS``, 28 passed; all thirteen own checks pass
      - 1,451,654 um2 of cells
      - r35_release_1_4.rst
+   * - 39
+     - clean clone of 61f25cf (comments only since 4d22acc) on an empty build folder: synthesis to GDS, hand-off, own checks and the whole sign-off in 2 h 58 min; every database equals runs 35 and 36's (release 1.4)
+     - +0.077810 ns
+     - met
+     - +0.0722 ns (fast)
+     - 0
+     - ``SIGNOFF PASS``, 28 passed; all thirteen own checks pass
+     - 1,451,654 um2 of cells
+     - r35_release_1_4.rst

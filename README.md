@@ -19,8 +19,8 @@ between them, and the 81 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.4 is run 38 (`runs/r35_release_1_4.rst`): run 36's layout,
-signed off by one `make signoff` from a clean clone. Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
+Release 1.4 is run 39 (`runs/r35_release_1_4.rst`): one `make signoff`
+from a clean clone on an empty build folder. Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 (`runs/r25_release_1_1.rst`) and release 1.0 is run 21
 (`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
 `EXT_CLIP` added on the metal layers alone, and its figures equal release
@@ -28,7 +28,7 @@ signed off by one `make signoff` from a clean clone. Release 1.3 is run 31 (`run
 derate and the specification's uncertainty, from sign-off unless the row
 names another source.
 
-| target | specification | release 1.4 (run 38) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
+| target | specification | release 1.4 (run 39) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
 |---|---|---|---|---|---|
 | detector clock | 8.333 ns (120 MHz) | +0.0778 ns | +0.0482 ns | +0.0967 ns | +0.033 ns |
 | bus clock | 13.333 ns (75 MHz) | met | met | met | met |
@@ -50,7 +50,7 @@ names another source.
 | clock-domain crossings | every synchroniser clean | clean | clean | clean | clean |
 | power | no limit | 193.6 mW | 193.7 mW | 192.0 mW | 191.2 mW |
 
-Release 1.4's figures come from run 38's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
+Release 1.4's figures come from run 39's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
 corrected the planned size to the synthesised netlist, with `SM_W` = 9
 within its accepted range, because the specified arithmetic needs 32
@@ -61,12 +61,10 @@ netlist to 1.5 times the limits file's 64,000 cells.
 
 Release 1.4 (the mends of release 1.3's faults at a detector reset, after
 `hresetn` and with stray sample beats, and of the configuration reload
-after `hresetn` and `det_rst_n`) is signed off: run 38, one `make signoff
-SIGNOFF_ARGS="--record -j 13"` from a clean clone of commit 4d22acc, ended
-`SIGNOFF PASS falcon_siso: 28 passed`, and all thirteen own checks passed
-in the same command. Its layout is run 36's: every stage's inputs equal
-run 36's, so make reused the database through extraction, and GDS,
-hand-off views, own checks and the whole sign-off ran again. Setup is
+after `hresetn` and `det_rst_n`) is signed off: run 39, one `make signoff
+SIGNOFF_ARGS="--record -j 13"` from a clean clone of commit 61f25cf on an
+empty build folder, ended `SIGNOFF PASS falcon_siso: 28 passed`, and all
+thirteen own checks passed in the same command, in 2 h 58 min. Setup is
 +0.0778 ns at slow, hold +0.0722 ns (fast), port registers within
 0.327 ns of their clock's mean, macro clock leads 0.754 to 0.956 ns (see
 Release 1.4).
@@ -139,8 +137,8 @@ covers it. In short:
 Both resets asserted at once, as at power-up, drop a transfer not yet
 taken; the interface's Resets table has a row for that case. Its ports,
 pins, budgets, outline and floorplan are release 1.3's. The bus side's
-status copy clears at power-up, with both resets asserted, so no always-on
-flop is unknown after it, and each always-on scan chain ends on a flop
+status copy clears while both resets are asserted, as at power-up, so no
+always-on flop is unknown after it, and each always-on scan chain ends on a flop
 with a reset (`flow/scan.tcl`). The flow spreads the macro tree's delay
 chain along the root wire, holds the port registers to the mean of all
 their clock's flip-flops, with new leaves where no clock net is near
@@ -152,26 +150,17 @@ specification's Repair after routing). The bench adds four runs to
 own check `gray_count` holds the reset count to Gray steps, which sign-off
 leaves to the project. Sign-off's mutants on the RTL (functional sign-off of the same sources): 29 of 30 caught and 19 of 20 in control logic, the survivors 17 (the core clock gate's test enable at a scan clamp) and 90 (as in release 1.3).
 
-Release 1.4 is run 38 on run 36's layout (`runs/r35_release_1_4.rst`).
-Run 35 was a clean clone of eaa5598 on an empty build folder, `make flow`.
-Run 36 was `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-75839fc on a copy of run 35's build folder: the stages up to the second
-ECO pass were reused, and the last stage, reroute, final database and
-extraction ran again (flow: `det_clk` +0.080 ns, hold +0.070 ns). Its
-sign-off was stopped before its end. Run 38 was one
+Release 1.4 is run 39 (`runs/r35_release_1_4.rst`), one
 
     make signoff SIGNOFF_ARGS="--record -j 13"
 
-from a clean clone of 4d22acc (its flow, constraints and RTL are
-75839fc's) on a copy of run 37's build folder without its sign-off and
-own-check results. make found every stage's inputs unchanged and reused
-run 36's database through extraction; GDS, the hand-off views, the
-thirteen own checks and the whole sign-off ran again, in about 30 min.
-Run 37, the same command from a clean clone of 5126eb8, had ended with the
-same verdict and figures in about 1 h 35 min: its bench still ran every
-run from one process, whose build took most of that time (4d22acc gives
-each run a process of its own, and each of the 22 runs prints the same
-log as before). The result of run 38:
+from a clean clone of 61f25cf on an empty build folder, from synthesis to
+GDS, hand-off views, the thirteen own checks and the whole sign-off, in
+2 h 58 min. Every stage's database from synthesis to the final one, and
+the extraction apart from its date line, equals that of runs 35 and 36,
+and the GDS equals run 38's apart from its date stamps: since run 35
+(eaa5598) the RTL changed only in comments, and since run 36 (75839fc)
+nothing else that a flow stage reads changed. The result of run 39:
 
 - `SIGNOFF PASS falcon_siso: 28 passed`, setup +0.0778 ns (slow), hold
   +0.0722 ns (fast, `shift`), 0 of 206 port registers over 0.5 ns;
@@ -184,9 +173,11 @@ log as before). The result of run 38:
   `fault_runs`: the ten runs pass; `gray_count`: Gray steps only over 281
   detector resets, and the binary count fails.
 
-`signoff run --release -j 5` then passed on run 38's results, from run
-38's clone: `SIGNOFF PASS falcon_siso: 29 passed`, its `record` group
-matching all 18 figures of `runs/signoff.csv` (see the record).
+Every figure equals that of runs 37 and 38, which ran the same command on
+copies of earlier build folders and reused run 36's database through
+extraction. `signoff run --release -j 8` then passed on run 39's results,
+from run 39's clone: `SIGNOFF PASS falcon_siso: 29 passed`, its `record`
+group matching all 18 figures of `runs/signoff.csv` (see the record).
 
 The weak point of the release is its setup margin of +0.078 ns on the
 `u_bm_unit` term paths. Runs 33 and 33b are in `runs/r33_release_1_4.rst`.
