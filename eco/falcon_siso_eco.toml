@@ -202,5 +202,5 @@ extra_rules = false
 # TopMetal2 only along its north and south strips.
 [power]
 sources.VDD_AON = [["TopMetal2", 564.3, 1131.22], ["TopMetal2", 1692.9, 12.34], ["TopMetal2", 2821.5, 1131.22], ["TopMetal2", 3950.1, 12.34]]
-sources.VDD_SW = [["TopMetal2", 564.3, 871.16], ["TopMetal2", 1692.9, 341.96], ["TopMetal2", 2821.5, 871.16], ["TopMetal2", 3950.1, 341.96]]
+sources.VDD_SW = [["TopMetal2", 564.3, 874.16], ["TopMetal2", 1692.9, 344.96], ["TopMetal2", 2821.5, 874.16], ["TopMetal2", 3950.1, 344.96]]
 sources.VSS = [["TopMetal2", 564.3, 859.16], ["TopMetal2", 1692.9, 329.96], ["TopMetal2", 2821.5, 859.16], ["TopMetal2", 3950.1, 329.96]]

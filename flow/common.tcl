@@ -25,8 +25,71 @@ set macro_masters {
 set macro_lefs {}
 set macro_slow_libs {}
 foreach master $macro_masters {
-    lappend macro_lefs $kit/sg13g2_sram/lef/$master.lef
+    lappend macro_lefs $build_dir/lef/$master.lef
     lappend macro_slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Macro views with their own wire in the gate area
+# Each memory input states the gate area behind it and the cumulative ratio
+# (ANTENNAMAXAREACAR) that the memory's own Metal1 and Metal2 already give it:
+# up to 82.4 of the limit of 200 on the two-port memory. The router's check
+# counts only the wire outside the macro, so the flow reads a copy of each
+# view in which an input's gate area is scaled by (200 - own ratio) / 200.
+# The check then holds the wire outside to what the rule leaves, and asks for
+# a diode on a net where the whole ratio would pass 200. The copy differs
+# from the kit's view only in those ANTENNAGATEAREA figures.
+set antenna_ratio_limit 200.0
+proc write_macro_lefs {} {
+    file mkdir $::build_dir/lef
+    foreach master $::macro_masters {
+        set file [open $::kit/sg13g2_sram/lef/$master.lef]
+        set lines [split [read $file] "\n"]
+        close $file
+        # Find each pin's own ratio, then scale its gate area
+        set ratio {}
+        set pin ""
+        foreach line $lines {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {[regexp {^\s*ANTENNAMAXAREACAR\s+([\d.]+)} $line -> value] && $pin ne ""} {
+                dict set ratio $pin $value
+            }
+        }
+        set output {}
+        set scaled 0
+        foreach line $lines {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {[regexp {^(\s*ANTENNAGATEAREA\s+)([\d.]+)(\s+.*)$} $line -> head area tail]} {
+                if {![dict exists $ratio $pin]} {
+                    error "Macro views: $master pin $pin states a gate area but no ratio"
+                }
+                set own [dict get $ratio $pin]
+                if {$own >= $::antenna_ratio_limit} {
+                    error "Macro views: $master pin $pin has its own ratio $own, not under $::antenna_ratio_limit"
+                }
+                set line [format "%s%.6f%s" $head [expr {$area * ($::antenna_ratio_limit - $own) / $::antenna_ratio_limit}] $tail]
+                incr scaled
+            }
+            lappend output $line
+        }
+        if {$scaled == 0} {
+            error "Macro views: no gate area found in $master"
+        }
+        set target $::build_dir/lef/$master.lef
+        set text [join $output "\n"]
+        if {[file exists $target]} {
+            set file [open $target]
+            set old [read $file]
+            close $file
+            if {$old eq $text} {
+                continue
+            }
+        }
+        set file [open $target.[pid] w]
+        puts -nonewline $file $text
+        close $file
+        file rename -force $target.[pid] $target
+        puts "Macro views: $master, $scaled gate areas scaled for the memory's own wire"
+    }
 }
 
 # Synthesis
@@ -53,7 +116,11 @@ set die_margin_y 7.56
 set aon_strip_rows 2
 set aon_column_utilisation 0.16
 set aon_column_min_width 40.0
-set domain_gap 1.92
+# The gap between the always-on column and the switched rows keeps the two
+# domains' n-wells apart: the kit's cells draw their n-well 0.24 to 0.30 um
+# past their sides, and n-wells on different supplies need 1.8 um of p-well
+# between them (NW.b1). Six sites leave at least 2.28 um.
+set domain_gap 2.88
 set macro_halo 4.0
 set macro_edge_gap 7.56
 set channel_width 40.0
@@ -105,10 +172,13 @@ set clamp_data_pin A
 # of it along the first strap and through the few TopVia2 cuts where it meets
 # TopMetal1 (run 11's sign-off current file: 23 mA in one strap segment). At
 # 10 um the crossings hold five times the cuts. No signal uses TopMetal2.
+# Beside a TopMetal2 line wider than 5 um, over a run of more than 50 um, the
+# kit's rules want 5 um of space (TM2.bR), so the two straps of a pair stand
+# 5 um apart.
 set rail_width 0.44
 set switched_straps {
     TopMetal1 {2.2 2.0 75.6 66.0}
-    TopMetal2 {10.0 2.0 75.6 20.0}
+    TopMetal2 {10.0 5.0 75.6 20.0}
 }
 set macro_straps {
     Metal5 {2.0 1.6 20.16 5.0}
@@ -147,6 +217,7 @@ set report_paths 10
 proc read_libraries {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
+    write_macro_lefs
     foreach lef $::macro_lefs {
         read_lef $lef
     }
@@ -382,6 +453,7 @@ foreach master $macro_masters {
 proc read_corner_libraries {} {
     read_lef $::tech_lef
     read_lef $::cell_lef
+    write_macro_lefs
     foreach lef $::macro_lefs {
         read_lef $lef
     }

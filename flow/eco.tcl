@@ -775,7 +775,13 @@ if {$antenna_nets > 0} {
         }
         set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${eco_name}_antenna_diode_[llength $diodes]]
         [$diode findITerm A] connect $net
-        $diode setLocation {*}[$inst getLocation]
+        # Beside the pin: a memory's origin lies hundreds of microns from most of its pins
+        set iterm [$inst findITerm [string map {\\[ [ \\] ]} $mterm_name]]
+        if {$iterm eq "NULL"} {
+            error "ECO: antenna report names pin $inst_name/$mterm_name, not in the database"
+        }
+        lassign [$iterm getAvgXY] - x y
+        $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         lappend diodes $diode
         if {[$net getWire] ne "NULL"} {

@@ -24,6 +24,7 @@ file mkdir $handoff
 # Read the kit's layers and cells and the final database
 read_lef $tech_lef
 read_lef $cell_lef
+write_macro_lefs
 foreach lef $macro_lefs {
     read_lef $lef
 }

@@ -88,6 +88,7 @@ if {[info exists ::env(CHECK_SIDE)] && $::env(CHECK_SIDE) eq "block"} {
     set corner $::env(CORNER)
     read_lef $tech_lef
     read_lef $cell_lef
+    write_macro_lefs
     foreach lef $macro_lefs {
         read_lef $lef
     }

@@ -11,16 +11,21 @@ gds = "build/falcon_siso/6_final.gds"
 # Memories
 # The models wrap the kit's behaviour with the testbench's stuck bits. The two-port model also spoils a read
 # of the row that the other port writes in the same cycle, because the macro has no conflict handling.
+# The layout is made with the flow's copy of each view, whose input gate areas are scaled down for the
+# memory's own wire (flow/common.tcl, write_macro_lefs); size, pins and obstructions are the kit's.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/falcon_siso/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 model = ["tb/bench_state.sv", "tb/model_sp512x64.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef = "build/falcon_siso/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
 model = ["tb/bench_state.sv", "tb/model_sp512x32.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "build/falcon_siso/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
 model = ["tb/bench_state.sv", "tb/model_tp256x32.sv"]
 
 # Modes
@@ -186,5 +191,5 @@ extra_rules = false
 # TopMetal2 only along its north and south strips.
 [power]
 sources.VDD_AON = [["TopMetal2", 564.3, 1131.22], ["TopMetal2", 1692.9, 12.34], ["TopMetal2", 2821.5, 1131.22], ["TopMetal2", 3950.1, 12.34]]
-sources.VDD_SW = [["TopMetal2", 564.3, 871.16], ["TopMetal2", 1692.9, 341.96], ["TopMetal2", 2821.5, 871.16], ["TopMetal2", 3950.1, 341.96]]
+sources.VDD_SW = [["TopMetal2", 564.3, 874.16], ["TopMetal2", 1692.9, 344.96], ["TopMetal2", 2821.5, 874.16], ["TopMetal2", 3950.1, 344.96]]
 sources.VSS = [["TopMetal2", 564.3, 859.16], ["TopMetal2", 1692.9, 329.96], ["TopMetal2", 2821.5, 859.16], ["TopMetal2", 3950.1, 329.96]]
