@@ -29,7 +29,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/runtimes.txt
 endef
 
-.PHONY: flow synth floorplan pdn place cts groute route eco final gds handoff synth-widths ci check-floorplan check-clock-tree bench bench-faults signoff FORCE
+.PHONY: flow synth floorplan pdn place cts groute route eco final gds handoff synth-widths ci check-floorplan check-clock-tree check-kit-rules check-kit-rules-case bench bench-faults signoff FORCE
 .DELETE_ON_ERROR:
 
 flow: gds
@@ -255,6 +255,16 @@ bench:
 bench-faults:
 	RUNS_FILE=tb/fault_runs.txt TB_BUILD_DIR=build/tb_faults tb/run.sh
 
+# Kit rules that sign-off leaves out, on the final GDS: the main deck and the
+# extra rules in windows, and a strict antenna deck on the whole layout
+check-kit-rules: $(BUILD_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/check_kit_rules.py --gds $< --top $(DESIGN) --out $(BUILD_DIR)/kit_rules \
+	    --windows scripts/kit_rules_windows.txt --antenna --threads 2 2>&1 | tee $(LOGS)/check_kit_rules.log
+
+# The kit rules check and the own TopMetal2 deck on a layout that breaks them
+check-kit-rules-case:
+	sh scripts/check_kit_rules_case.sh
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -300,6 +310,13 @@ ci:
 	else \
 	    status=1; echo "ci: proof of the clip mutant shadow_reset_one FAILED"; \
 	    tail -20 $(CI_OUT)/ci_shadow_proof.log; \
+	fi; \
+	echo "ci: kit rules check and TopMetal2 deck on a bad layout"; \
+	if $(MAKE) check-kit-rules-case > $(CI_OUT)/ci_kit_rules_case.log 2>&1; then \
+	    tail -4 $(CI_OUT)/ci_kit_rules_case.log; \
+	else \
+	    status=1; echo "ci: kit rules check on a bad layout FAILED"; \
+	    tail -20 $(CI_OUT)/ci_kit_rules_case.log; \
 	fi; \
 	echo "ci: detector reset count check"; \
 	if sh scripts/check_gray_count.sh > $(CI_OUT)/ci_gray_count.log 2>&1; then \

@@ -54,6 +54,8 @@ check upf_final python3 scripts/check_upf.py --netlist $build/6_final_pg.v --log
 check upf_handoff python3 scripts/check_upf.py --upf $build/handoff/falcon_siso.upf \
     --netlist $build/handoff/falcon_siso_pg.v --logical $build/handoff/falcon_siso.v
 check handoff $openroad scripts/check_handoff.tcl
+check kit_rules ${PYTHON_EXE:-python3} scripts/check_kit_rules.py --gds $build/6_final.gds --top falcon_siso \
+    --out $build/kit_rules --windows scripts/kit_rules_windows.txt --antenna --threads 2
 check clip_mutants scripts/check_clip_mutants.sh
 check gray_count scripts/check_gray_count.sh
 check fault_runs env RUNS_FILE=tb/fault_runs.txt TB_BUILD_DIR=build/tb_faults tb/run.sh

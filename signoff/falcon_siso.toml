@@ -182,8 +182,14 @@ reason = "the sequencer state resets to STATE_OFF and every assignment names one
 # them out for a block of over 10,000 cells. Run flat on one thread, two of
 # them (the latch-up set and the largest full-deck set) had not ended after
 # 2 h 50 min on this block's GDS. The main front-end, back-end and well rules run.
+# The kit's main deck measures TM2.bR (space beside TopMetal2 lines over
+# 5 um wide) in a way that passes two wide lines 2 um apart; the own deck
+# measures the rule as the kit states it. The extra rules, and the antenna
+# rule with the memories' own wire and gates, are judged on the final GDS by
+# the own check kit_rules (scripts/check_kit_rules.py).
 [decks]
 extra_rules = false
+own = ["signoff/rules/topmetal2_wide_space.drc"]
 
 # Power sources
 # Four TopMetal2 taps a rail, at the eighths of the block's width on the
