@@ -224,12 +224,12 @@ every pin's exact place.
      - pins
    * - north
      - Metal2
-     - x = 1,828.00 to 1,928.00 um, over the channel between SMP1 and SMP2
+     - x = 1,855.78 to 1,955.78 um, over the channel between SMP1 and SMP2
      - ``smp_valid``, ``smp_ready``, ``smp_head``, ``smp_data[31:0]``
      - 35
    * - south
      - Metal2
-     - x = 1,664.75 to 1,764.75 um, over the gap between B1 and B2
+     - x = 1,692.19 to 1,792.19 um, over the gap between B1 and B2
      - ``apr_valid``, ``apr_ready``, ``apr_first``, ``apr_data[23:0]``,
        ``ext_valid``, ``ext_ready``, ``ext_first``, ``ext_last``,
        ``ext_data[11:0]``
@@ -274,14 +274,14 @@ strap under it.
      - strap under the taps
      - pin square
    * - ``VDD_SW``
-     - (564.3, 871.16), (1,692.9, 341.96), (2,821.5, 871.16),
-       (3,950.1, 341.96)
+     - (564.3, 874.16), (1,692.9, 344.96), (2,821.5, 874.16),
+       (3,950.1, 344.96)
      - switched TopMetal2 straps, 10 um wide
      - 10 x 10 um
    * - ``VSS``
      - (564.3, 859.16), (1,692.9, 329.96), (2,821.5, 859.16),
        (3,950.1, 329.96)
-     - switched TopMetal2 straps, 10 um wide, 2 um south of ``VDD_SW``
+     - switched TopMetal2 straps, 10 um wide, 5 um south of ``VDD_SW``
      - 10 x 10 um
    * - ``VDD_AON``
      - (564.3, 1,131.22), (1,692.9, 12.34), (2,821.5, 1,131.22),

@@ -792,8 +792,8 @@ Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros stand in three rows. Each row is placed west to east from the
-switched region's west edge, 1.92 um east of the always-on column
-(x = 178.56 um), after the row's west gap. Every IHP macro has its pins on its
+switched region's west edge, 2.88 um east of the always-on column
+(x = 205.92 um), after the row's west gap. Every IHP macro has its pins on its
 south edge in ``R0``. The north and middle rows keep ``R0``, and the south
 row is mirrored (``MX``), so that every row faces its pins toward band B or
 band A.
@@ -828,25 +828,25 @@ extrinsic unit.
      - SMP0, SMP1, SMP2, SMP3, AP1
      - ``R0``, pins south
      - 40, then 40, 100, 40, 40
-     - 3,994.08
+     - 4,021.44
    * - middle
      - 589.68
      - AP0, BM0, BM1, BM2, BM3
      - ``R0``, pins south
      - 300, then 100, 100, 140, 100
-     - 4,147.31
+     - 4,174.67
    * - south
      - 22.68
      - B0, B1, B2, B3, B4
      - ``MX``, pins north
      - 40, then 40, 100, 40, 40
-     - 3,953.87
+     - 3,981.23
 
 A channel is at least 40 um, wider where a bus or the ports pass:
 
-- The north row's 100 um channel after SMP1 (x = 1,828.00 to 1,928.00 um)
+- The north row's 100 um channel after SMP1 (x = 1,855.78 to 1,955.78 um)
   holds the 35 sample pins and carries their wires down to band A.
-- The south row's 100 um gap after B1 (x = 1,664.75 to 1,764.75 um) holds
+- The south row's 100 um gap after B1 (x = 1,692.19 to 1,792.19 um) holds
   the 43 a-priori and extrinsic pins, under the extrinsic unit.
 - Every middle-row channel is 100 or 140 um. The wires between bands A and B
   can cross that row only there or at its ends. Run 15 counted 488 nets
@@ -859,7 +859,8 @@ A channel is at least 40 um, wider where a bus or the ports pass:
   the column and the core crossed over AP0, where the global route
   overflowed (run 8).
 
-The rows end 510, 357 and 550 um short of the core's east edge, which
+The rows end 483, 330 and 523 um short of the core's east edge (run 40's
+floorplan log), which
 leaves each row an open end. A channel has no cell rows, the rows are cut
 4 um around every macro, and soft blockages 15.12 um deep keep the placer
 out of the channel mouths. Rows between an outer macro row and its strip
@@ -871,24 +872,28 @@ Always-on region and fences
 The always-on region is a frame on three sides, one exclusive region of
 three boxes:
 
-- a west column over the whole core height, x = 10.08 to 176.64 um;
+- a west column over the whole core height, x = 10.08 to 203.04 um;
 - a south strip of two rows, y = 7.56 to 15.12 um, over the whole width;
 - a north strip of two rows, y = 1,126.44 to 1,134.00 um, over the whole
   width.
 
 The column is drawn at 16% utilisation of its rows, and at least 40 um wide.
-With run 16's always-on cells:
+With the always-on cells of run 40's netlist (its floorplan log):
 
 .. code-block:: text
 
-   width = 29,591 um2 / 0.16 / (1,126.44 - 2 x 7.56) um = 166.4 um
-         -> whole sites                                = 166.56 um (347 sites)
+   width = 34,227 um2 / 0.16 / (1,126.44 - 2 x 7.56) um = 192.5 um
+         -> whole sites                                = 192.96 um (402 sites)
 
 The bus registers and crossings gather at the west ports. Drawn at 35%,
 the column's wiring overflowed (run 8), so from run 9 on it is drawn at 16%
 and its cells are padded by two sites on each side. A gap of
-1.92 um (four sites) without rows lies between the column and the switched
-rows, so that the two domains' Metal1 rails stay apart.
+2.88 um (six sites) without rows lies between the column and the switched
+rows, x = 203.04 to 205.92 um. It keeps the two domains' Metal1 rails
+apart, and their n-wells: the kit's cells draw their n-well 0.24 to
+0.30 um past their sides, and n-wells on different supplies need 1.8 um
+of p-well between them (the kit's rule NW.b1), so the gap leaves at least
+2.28 um.
 
 The always-on group holds every cell of ``u_aon`` and every cell of the top
 that drives an always-on cell or an output port. It is found again after
@@ -1225,7 +1230,9 @@ the next extraction.
 Each pass then checks the antenna rule and repairs it with diodes from the
 router, in up to two rounds with a ratio margin of 10% and 20%, and routes
 again. A gate that still breaks the rule gets an ``sg13g2_antennanp`` beside
-it by script, and its net is routed once more.
+its pin by script, and its net is routed once more. The check counts a
+memory input's own wire through the scaled gate areas of the flow's memory
+views (see Rules beyond sign-off's deck).
 
 Two short stages follow the passes. The first times the second pass's
 routed database on its own extraction, with the incremental global routes
@@ -1297,7 +1304,7 @@ three nets is fed from four TopMetal2 taps.
    * - switched
      - TopMetal2
      - ``VDD_SW``, ``VSS``
-     - 10.0 / 2.0 / 75.6
+     - 10.0 / 5.0 / 75.6
      - 15 horizontal pairs over the whole core width
    * - macros
      - Metal5
@@ -1356,7 +1363,10 @@ strap segment beside a tap, with 18 mV of drop between the tap and the
 cells beside it, nearly the whole 19.2 mV. TopMetal2 carries no signal,
 so a wider strap costs no tracks. At 10 um a strap has a fifth of the
 resistance, and each TopMetal1 crossing holds five times the TopVia2 cuts.
-The pairs then cover 15 x 22 um = 330 um of the 1,126 um core height.
+The pairs then cover 15 x 25 um = 375 um of the 1,126 um core height.
+The two straps of a pair stand 5 um apart: beside a TopMetal2 line wider
+than 5 um, over a run of more than 50 um, the kit's rules want 5 um of
+space (TM2.bR).
 
 .. list-table::
    :header-rows: 1
@@ -1378,6 +1388,50 @@ Run 14's figures come from OpenROAD's drop analysis of placed databases at
 a uniform activity of 0.1 (118 mW on ``VDD_SW``), not from sign-off, and run
 13's rest on sign-off's workload power, which is an estimate from activity
 without cell delays.
+
+Rules beyond sign-off's deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the kit's main deck on the whole GDS, leaves the kit's extra
+rules out on a block of this size, and judges antennas by the router's
+check, which sees of a memory only what its view states. Three rules of
+the kit need more than that here, and the layout is drawn for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - where it binds
+     - what the layout does
+     - checked by
+   * - NW.b1: 1.8 um of p-well between n-wells of different nets
+     - the always-on column's east edge, where the two domains' rows face
+       each other
+     - 2.88 um without rows between the column and the switched rows (see
+       Always-on region and fences)
+     - own check ``kit_rules``: the kit's main deck and extra rules on
+       windows of the final GDS, six of them down the column's edge
+   * - TM2.bR: 5 um beside a TopMetal2 line wider than 5 um, over a run of
+       more than 50 um
+     - the switched grid's 10 um TopMetal2 pairs
+     - the straps of a pair stand 5 um apart (see Power grid)
+     - sign-off's own deck ``signoff/rules/topmetal2_wide_space.drc`` on
+       the whole GDS; the kit's main deck measures the rule as the
+       separation between TopMetal2 and its own wide part, which reports
+       nothing where the two overlap
+   * - antenna: cumulative metal over gate area at most 200, a diode
+       counting only from the metal that joins it
+     - every memory input: the memory's own Metal1 and Metal2 already give
+       its gates a ratio of up to 82.4 (two-port) or 70.2 (single-port)
+     - the flow reads copies of the memory views whose input gate areas
+       are scaled by (200 - the view's ANTENNAMAXAREACAR) / 200, so that
+       the router's check and its repair hold the wire outside the memory
+       to what the rule leaves; a diode stands beside each memory input
+       and each gate that a memory drives before global routing, and a
+       gate that repair leaves gets a diode beside its pin
+     - own check ``kit_rules``: a copy of the kit's antenna deck, in which
+       a diode counts only from the metal layer that joins it, on the whole
+       GDS with the memories' own wire and gates
 
 Partitions
 ----------
