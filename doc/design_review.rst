@@ -638,3 +638,66 @@ its run fails on the sources with G1 to G3 mended alone (commit dd62183).
        and ``det_rst_n`` in the same pass, 2 to 8 cycles after the
        ``hresetn`` release, or late in the fourth pass; the next block must
        open after the default ``GOOD_COUNT`` and run with ``BM_SHIFT`` 11.
+
+Release 1.4 layout faults
+-------------------------
+
+Release 1.4's GDS breaks three rules of the kit that its sign-off did not
+show: sign-off runs the kit's main deck on the whole GDS, leaves the extra
+rules out on a block of this size, and judges antennas by the router's
+check, which sees of a memory only what its view states. Release 1.5 mends
+each (see the specification's Rules beyond sign-off's deck). Run 41 is the
+record of each row's check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - NW.b1: 1.32 to 1.44 um of p-well between the n-wells of the always-on
+       column and of the switched rows, down the column's east edge at
+       x = 204 um, where the rule wants 1.8 um between n-wells of different
+       nets. The kit's cells draw their n-well 0.24 to 0.30 um past their
+       sides, and the rows stood 1.92 um apart.
+     - high
+     - Six sites (2.88 um) without rows between the column and the
+       switched rows, which leaves at least 2.28 um of p-well.
+     - Own check ``kit_rules``: the kit's ``run_drc.py`` (main deck and
+       extra rules) on six windows down the column's edge and ten more;
+       no marker in run 41. The check fails the bad layout of
+       ``tests/cases/kit_rules`` on NW.b1 (CI).
+   * - L2
+     - TM2.bR: the switched grid's 10 um TopMetal2 straps stood 2 um apart
+       in each of the 15 pairs, over the core's whole width, where the
+       rule wants 5 um beside a line over 5 um wide on a run over 50 um.
+       The kit's main deck passes such a pair.
+     - medium
+     - The straps of a pair stand 5 um apart; the ``VDD_SW`` taps move
+       3 um north with their straps.
+     - Sign-off's own deck ``signoff/rules/topmetal2_wide_space.drc``,
+       which measures the rule as the kit states it: no marker in run 41,
+       and a marker on the bad layout (CI).
+   * - L3
+     - Antenna on ``u_core.u_b0.u_macro/B_BIST_ADDR[7]``: cumulative
+       ratio 252 on Metal2 against 200, counting the memory's own wire
+       and gates. The memory's view gives that input a ratio of 81.1 of
+       its own, which the router's check did not add, and a diode counts
+       only from the metal that joins it.
+     - high
+     - The flow reads copies of the memory views whose input gate areas
+       are scaled by (200 - the input's own ratio) / 200, so that the
+       router's check and repair count the memory's wire; the diodes
+       beside every memory input and every gate that a memory drives
+       stay, and a gate that repair leaves gets a diode beside its pin.
+     - Own check ``kit_rules``: a copy of the kit's antenna deck in which
+       a diode counts only from the metal that joins it, on the whole GDS
+       with the memories' own wire and gates: no marker in run 41. On run
+       40's database before its ECO stage, every gate that the same deck
+       marked lay on one of the 28 nets that the router's check named, and
+       none was a memory input. The check fails the bad layout's gate on a
+       Metal2 plate (CI).

@@ -10,9 +10,9 @@ shared ``VSS``, and it drives the enable of the board load switch that cuts
 ports and registers are specified in the interface document, and the
 arithmetic, the floorplan and the budgets in the specification.
 
-The block is signed off: release 1.4, run 39, passed sign-off and the
-project's own checks from a clean clone on an empty build folder
-(``runs/r35_release_1_4.rst``).
+The block is signed off: release 1.5, run 41, passed sign-off and the
+project's own checks from a clean clone on run 40's build folder, which
+run 40 had laid out from an empty one (``runs/r40_release_1_5.rst``).
 Figures below name the run that made them.
 
 Releases
@@ -47,9 +47,21 @@ Releases
        ``hresetn`` and with stray sample beats, and of the configuration
        reload after ``hresetn`` and ``det_rst_n`` (see the design review's
        Release 1.3 faults)
+   * - 1.5
+     - commit e83c287, on release 1.4's RTL, laid out anew (run 40) and
+       signed off in run 41
+     - the mends of release 1.4's layout faults against the kit's rules:
+       n-well spacing between the domains, TopMetal2 spacing on the
+       switched grid, and antenna ratios at memory inputs (see the design
+       review's Release 1.4 layout faults)
 
-Releases 1.0 to 1.3 stay signed off, and each still builds from a checkout
-of its own commit. Release 1.4 keeps the ports, pins, port budgets, outline
+Releases 1.0 to 1.4 stay signed off against sign-off's checks, and each
+still builds from a checkout of its own commit; release 1.4's layout breaks
+the kit rules that release 1.5 mends. Release 1.5 keeps the RTL, ports,
+port budgets and outline of release 1.4. Its switched region starts
+0.96 um further east, so the north and south pin regions, the macros and
+the switched rows move 0.96 um east, and the ``VDD_SW`` taps move 3 um
+north; the spare groups were placed anew. Release 1.4 keeps the ports, pins, port budgets, outline
 and floorplan of release 1.3, and its behaviour at the ports changes only
 where the interface says so: a command written during ``det_rst_n`` is
 taken after the reload, status registers show the detector's state in the
@@ -103,107 +115,106 @@ The IR maps are not in this folder. See IR maps below.
 Spare cells
 -----------
 
-The block holds 81 groups of spare cells for a later change on the metal
-layers alone, 1,458 logic cells and 486 tie cells in all (run 35's
-placement, release 1.4). Each group has two
+The block holds 80 groups of spare cells for a later change on the metal
+layers alone, 1,440 logic cells and 480 tie cells in all (run 40's
+placement, release 1.5). Each group has two
 inverters, a buffer, two NAND2, two NOR2, an AND2, an OR2, an XOR2, an XNOR2,
 two MUX2, an AOI21, an OAI21, three scan flops with reset
 (``sg13g2_sdfrbpq_1``) and six tie-low cells. Every input is tied low and
 every output is open, and no spare is in a scan chain. A change must use
 the spares of the domain whose logic it changes, because each group sits on
 its own domain's rail. The specification gives the group's make-up and
-what one change can draw on. Release 1.4 uses none of them.
+what one change can draw on. Release 1.5 uses none of them.
 
-The list gives each group's centre as placement set it in run 35, whose
-placement release 1.4 (runs 36 and 37) keeps, in um from the die's lower
-left corner. The cells of a group lie within about 40 um of it.
+The list gives each group's centre as placement set it in run 40, whose
+placement release 1.5 (run 41) keeps, in um from the die's lower left
+corner. The cells of a group lie within about 40 um of it.
 ``python3 scripts/spare_table.py`` prints the list from placement's
 ``spare_cells.txt`` in the build folder.
 
 .. csv-table::
    :header: "cells", "domain", "placed for", "x", "y"
 
-   ``u_aon.spare_g00_*``, always-on, column, 100.9, 602.8
-   ``u_aon.spare_g01_*``, always-on, north strip, 801.6, 1126.4
-   ``u_aon.spare_g02_*``, always-on, south strip, 527.5, 11.3
-   ``u_core.spare_g03_*``, switched, u_core registers, 2101.8, 422.6
-   ``u_core.spare_g04_*``, switched, u_bm_unit, 1163.9, 798.5
-   ``u_core.spare_g05_*``, switched, u_bm_unit, 1349.1, 778.1
-   ``u_core.spare_g06_*``, switched, u_bm_unit, 1530.0, 763.4
-   ``u_core.spare_g07_*``, switched, u_bm_unit, 1676.7, 563.2
-   ``u_core.spare_g08_*``, switched, u_bm_unit, 1865.8, 562.8
-   ``u_core.spare_g09_*``, switched, u_bm_unit, 2029.6, 769.8
-   ``u_core.spare_g10_*``, switched, u_bm_unit, 2189.2, 747.6
-   ``u_core.spare_g11_*``, switched, u_bm_unit, 2369.1, 787.7
-   ``u_core.spare_g12_*``, switched, u_bm_unit, 2673.6, 815.8
-   ``u_core.spare_g13_*``, switched, u_bm_unit, 2876.0, 801.0
-   ``u_core.spare_g14_*``, switched, u_bm_unit, 3058.7, 777.3
-   ``u_core.spare_g15_*``, switched, u_bm_unit, 3235.3, 789.9
-   ``u_core.spare_g16_*``, switched, u_bm_unit, 3456.1, 817.5
-   ``u_core.spare_g17_*``, switched, u_bm_unit, 3781.3, 809.6
-   ``u_core.spare_g18_*``, switched, u_bm_unit, 4056.5, 806.6
-   ``u_core.spare_g19_*``, switched, u_bm_unit, 4317.6, 788.2
-   ``u_core.spare_g20_*``, switched, u_bwd_array, 1035.8, 324.6
-   ``u_core.spare_g21_*``, switched, u_bwd_array, 1229.5, 312.3
-   ``u_core.spare_g22_*``, switched, u_bwd_array, 1410.8, 319.6
-   ``u_core.spare_g23_*``, switched, u_bwd_array, 1587.2, 310.8
-   ``u_core.spare_g24_*``, switched, u_bwd_array, 1786.8, 316.6
-   ``u_core.spare_g25_*``, switched, u_bwd_array, 2009.4, 304.7
-   ``u_core.spare_g26_*``, switched, u_cross_unit, 941.7, 485.5
-   ``u_core.spare_g27_*``, switched, u_ext_unit, 2310.8, 303.8
-   ``u_core.spare_g28_*``, switched, u_ext_unit, 2495.4, 360.3
-   ``u_core.spare_g29_*``, switched, u_ext_unit, 2654.5, 346.6
-   ``u_core.spare_g30_*``, switched, u_ext_unit, 2823.5, 338.3
-   ``u_core.spare_g31_*``, switched, u_ext_unit, 3003.8, 337.0
-   ``u_core.spare_g32_*``, switched, u_ext_unit, 3219.7, 338.6
-   ``u_core.spare_g33_*``, switched, u_ext_unit, 3471.8, 308.6
-   ``u_core.spare_g34_*``, switched, u_ext_unit, 3834.6, 254.3
-   ``u_core.spare_g35_*``, switched, u_ext_unit, 4185.3, 243.6
-   ``u_core.spare_g36_*``, switched, u_fwd_array, 3457.9, 448.9
-   ``u_core.spare_g37_*``, switched, u_fwd_array, 3738.7, 461.3
-   ``u_core.spare_g38_*``, switched, u_fwd_array, 3967.0, 445.4
-   ``u_core.spare_g39_*``, switched, u_fwd_array, 4147.0, 455.7
-   ``u_core.spare_g40_*``, switched, u_fwd_array, 4295.4, 477.7
-   ``u_core.spare_g41_*``, switched, u_fwd_array, 4424.4, 491.2
-   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 732.1, 348.4
-   ``u_core.spare_g43_*``, switched, reach of registers, 335.1, 914.2
-   ``u_core.spare_g44_*``, switched, reach of registers, 283.0, 171.5
-   ``u_core.spare_g45_*``, switched, reach of registers, 1761.2, 1128.6
-   ``u_core.spare_g46_*``, switched, reach of registers, 787.0, 880.1
-   ``u_core.spare_g47_*``, switched, reach of registers, 2232.6, 1128.9
-   ``u_core.spare_g48_*``, switched, reach of registers, 474.8, 481.2
-   ``u_core.spare_g49_*``, switched, reach of registers, 2539.3, 171.5
-   ``u_core.spare_g50_*``, switched, reach of registers, 3316.8, 171.5
-   ``u_core.spare_g51_*``, switched, reach of registers, 910.5, 171.5
-   ``u_core.spare_g52_*``, switched, reach of registers, 1791.4, 22.7
-   ``u_core.spare_g53_*``, switched, reach of registers, 1774.1, 878.3
-   ``u_core.spare_g54_*``, switched, reach of registers, 2769.3, 565.5
-   ``u_core.spare_g55_*``, switched, reach of registers, 514.7, 227.6
-   ``u_core.spare_g56_*``, switched, reach of registers, 2376.2, 548.4
-   ``u_core.spare_g57_*``, switched, reach of registers, 1161.8, 529.9
-   ``u_core.spare_g58_*``, switched, reach of registers, 441.3, 726.5
-   ``u_core.spare_g59_*``, switched, reach of registers, 1995.4, 1128.8
-   ``u_core.spare_g60_*``, switched, reach of registers, 3181.8, 564.3
-   ``u_core.spare_g61_*``, switched, reach of registers, 692.1, 554.3
-   ``u_core.spare_g62_*``, switched, reach of registers, 571.2, 914.2
-   ``u_core.spare_g63_*``, switched, reach of registers, 4384.2, 284.8
-   ``u_core.spare_g64_*``, switched, reach of registers, 997.4, 914.2
-   ``u_core.spare_g65_*``, switched, reach of registers, 2978.7, 571.2
-   ``u_core.spare_g66_*``, switched, reach of registers, 3649.8, 256.9
-   ``u_core.spare_g67_*``, switched, reach of registers, 297.5, 396.0
-   ``u_core.spare_g68_*``, switched, reach of registers, 1457.3, 500.8
-   ``u_core.spare_g69_*``, switched, reach of registers, 3111.2, 171.5
-   ``u_core.spare_g70_*``, switched, reach of registers, 2570.3, 549.0
-   ``u_core.spare_g71_*``, switched, reach of registers, 4186.3, 646.8
-   ``u_core.spare_g72_*``, switched, reach of registers, 2161.9, 186.2
-   ``u_core.spare_g73_*``, switched, reach of registers, 2739.8, 171.5
-   ``u_core.spare_g74_*``, switched, reach of registers, 3615.0, 914.2
-   ``u_core.spare_g75_*``, switched, reach of registers, 2515.2, 914.2
-   ``u_core.spare_g76_*``, switched, reach of registers, 4006.3, 182.9
-   ``u_core.spare_g77_*``, switched, reach of registers, 3597.0, 577.8
-   ``u_core.spare_g78_*``, switched, reach of registers, 698.4, 171.5
-   ``u_aon.spare_g79_*``, always-on, reach of registers, 61.9, 396.2
-   ``u_aon.spare_g80_*``, always-on, reach of registers, 87.0, 820.1
+   ``u_aon.spare_g00_*``, always-on, column, 99.3, 602.0
+   ``u_aon.spare_g01_*``, always-on, north strip, 837.7, 1126.4
+   ``u_aon.spare_g02_*``, always-on, south strip, 548.1, 11.3
+   ``u_core.spare_g03_*``, switched, u_core registers, 2114.5, 428.9
+   ``u_core.spare_g04_*``, switched, u_bm_unit, 1162.7, 789.2
+   ``u_core.spare_g05_*``, switched, u_bm_unit, 1357.3, 770.3
+   ``u_core.spare_g06_*``, switched, u_bm_unit, 1536.2, 760.5
+   ``u_core.spare_g07_*``, switched, u_bm_unit, 1692.1, 554.0
+   ``u_core.spare_g08_*``, switched, u_bm_unit, 1867.3, 760.9
+   ``u_core.spare_g09_*``, switched, u_bm_unit, 2039.2, 765.7
+   ``u_core.spare_g10_*``, switched, u_bm_unit, 2197.6, 745.3
+   ``u_core.spare_g11_*``, switched, u_bm_unit, 2389.1, 791.9
+   ``u_core.spare_g12_*``, switched, u_bm_unit, 2672.6, 812.6
+   ``u_core.spare_g13_*``, switched, u_bm_unit, 2877.2, 794.9
+   ``u_core.spare_g14_*``, switched, u_bm_unit, 3050.2, 774.6
+   ``u_core.spare_g15_*``, switched, u_bm_unit, 3232.7, 780.1
+   ``u_core.spare_g16_*``, switched, u_bm_unit, 3497.8, 815.9
+   ``u_core.spare_g17_*``, switched, u_bm_unit, 3773.6, 810.7
+   ``u_core.spare_g18_*``, switched, u_bm_unit, 4020.5, 819.6
+   ``u_core.spare_g19_*``, switched, u_bm_unit, 4287.8, 776.3
+   ``u_core.spare_g20_*``, switched, u_bwd_array, 1031.7, 330.3
+   ``u_core.spare_g21_*``, switched, u_bwd_array, 1246.1, 317.4
+   ``u_core.spare_g22_*``, switched, u_bwd_array, 1423.6, 326.4
+   ``u_core.spare_g23_*``, switched, u_bwd_array, 1609.5, 307.7
+   ``u_core.spare_g24_*``, switched, u_bwd_array, 1806.3, 318.4
+   ``u_core.spare_g25_*``, switched, u_bwd_array, 2025.0, 295.5
+   ``u_core.spare_g26_*``, switched, u_cross_unit, 946.4, 479.1
+   ``u_core.spare_g27_*``, switched, u_ext_unit, 2319.0, 321.7
+   ``u_core.spare_g28_*``, switched, u_ext_unit, 2503.8, 362.8
+   ``u_core.spare_g29_*``, switched, u_ext_unit, 2656.4, 344.9
+   ``u_core.spare_g30_*``, switched, u_ext_unit, 2836.8, 348.1
+   ``u_core.spare_g31_*``, switched, u_ext_unit, 3018.9, 333.4
+   ``u_core.spare_g32_*``, switched, u_ext_unit, 3237.2, 335.2
+   ``u_core.spare_g33_*``, switched, u_ext_unit, 3463.2, 278.7
+   ``u_core.spare_g34_*``, switched, u_ext_unit, 3825.5, 266.6
+   ``u_core.spare_g35_*``, switched, u_ext_unit, 4154.1, 263.5
+   ``u_core.spare_g36_*``, switched, u_fwd_array, 3479.1, 450.2
+   ``u_core.spare_g37_*``, switched, u_fwd_array, 3716.6, 447.9
+   ``u_core.spare_g38_*``, switched, u_fwd_array, 3940.8, 453.0
+   ``u_core.spare_g39_*``, switched, u_fwd_array, 4131.7, 457.5
+   ``u_core.spare_g40_*``, switched, u_fwd_array, 4287.2, 497.0
+   ``u_core.spare_g41_*``, switched, u_fwd_array, 4420.8, 496.3
+   ``u_core.spare_g42_*``, switched, u_pass_ctrl, 742.5, 347.6
+   ``u_core.spare_g43_*``, switched, reach of registers, 336.1, 914.2
+   ``u_core.spare_g44_*``, switched, reach of registers, 284.0, 171.5
+   ``u_core.spare_g45_*``, switched, reach of registers, 809.9, 887.9
+   ``u_core.spare_g46_*``, switched, reach of registers, 1716.0, 1128.8
+   ``u_core.spare_g47_*``, switched, reach of registers, 2194.6, 1128.7
+   ``u_core.spare_g48_*``, switched, reach of registers, 464.3, 482.4
+   ``u_core.spare_g49_*``, switched, reach of registers, 2537.8, 171.5
+   ``u_core.spare_g50_*``, switched, reach of registers, 3316.2, 171.5
+   ``u_core.spare_g51_*``, switched, reach of registers, 929.1, 171.5
+   ``u_core.spare_g52_*``, switched, reach of registers, 1792.4, 22.7
+   ``u_core.spare_g53_*``, switched, reach of registers, 524.4, 230.1
+   ``u_core.spare_g54_*``, switched, reach of registers, 2728.6, 565.6
+   ``u_core.spare_g55_*``, switched, reach of registers, 3142.0, 561.3
+   ``u_core.spare_g56_*``, switched, reach of registers, 699.3, 549.6
+   ``u_core.spare_g57_*``, switched, reach of registers, 572.1, 914.2
+   ``u_core.spare_g58_*``, switched, reach of registers, 1174.1, 559.1
+   ``u_core.spare_g59_*``, switched, reach of registers, 2363.6, 548.9
+   ``u_core.spare_g60_*``, switched, reach of registers, 4362.5, 289.1
+   ``u_core.spare_g61_*``, switched, reach of registers, 265.7, 404.3
+   ``u_core.spare_g62_*``, switched, reach of registers, 431.4, 731.8
+   ``u_core.spare_g63_*``, switched, reach of registers, 1920.9, 508.0
+   ``u_core.spare_g64_*``, switched, reach of registers, 1501.7, 540.4
+   ``u_core.spare_g65_*``, switched, reach of registers, 1701.6, 914.2
+   ``u_core.spare_g66_*``, switched, reach of registers, 2936.6, 567.1
+   ``u_core.spare_g67_*``, switched, reach of registers, 997.9, 914.2
+   ``u_core.spare_g68_*``, switched, reach of registers, 2762.6, 171.5
+   ``u_core.spare_g69_*``, switched, reach of registers, 2184.6, 186.9
+   ``u_core.spare_g70_*``, switched, reach of registers, 3337.6, 577.8
+   ``u_core.spare_g71_*``, switched, reach of registers, 1955.9, 1086.4
+   ``u_core.spare_g72_*``, switched, reach of registers, 3638.6, 211.8
+   ``u_core.spare_g73_*``, switched, reach of registers, 3128.3, 171.5
+   ``u_core.spare_g74_*``, switched, reach of registers, 1133.1, 171.5
+   ``u_core.spare_g75_*``, switched, reach of registers, 2545.1, 544.3
+   ``u_core.spare_g76_*``, switched, reach of registers, 699.3, 171.5
+   ``u_core.spare_g77_*``, switched, reach of registers, 3979.0, 171.5
+   ``u_aon.spare_g78_*``, always-on, reach of registers, 60.0, 395.1
+   ``u_aon.spare_g79_*``, always-on, reach of registers, 89.0, 821.2
 
 Pins
 ----

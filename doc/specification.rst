@@ -1016,7 +1016,7 @@ The groups are placed in two passes:
    farthest one. These groups cover the capture registers beside the
    macros and the ports.
 
-.. list-table:: Spare groups in run 35 (release 1.4)
+.. list-table:: Spare groups in run 40 (release 1.5)
    :header-rows: 1
 
    * - area
@@ -1036,7 +1036,7 @@ The groups are placed in two passes:
      - 1 each
    * - reach of registers
      - switched
-     - 36
+     - 35
    * - column, north strip, south strip
      - always-on
      - 1 each
@@ -1045,14 +1045,15 @@ The groups are placed in two passes:
      - 2
    * - total
      -
-     - 81 groups, 1,458 spare logic cells (2.0% of sign-off's
-       71,242 logic cells in run 39)
+     - 80 groups, 1,440 spare logic cells (2.0% of sign-off's
+       71,242 logic cells in run 41)
 
 One change can draw on these spares, in both domains: within 200 um of any
 register there are at least 15 gates and 3 flops of its own domain, and
-within 400 um at least 30 gates and 6 flops (the placement of run 35,
-release 1.4, ``spare_cells.txt`` in the build folder, measured from each
-group's centre; run 29 gave the same figures with 78 groups).
+within 400 um at least 30 gates and 6 flops (the placement of run 40,
+release 1.5, ``spare_cells.txt`` in the build folder, measured from each
+group's centre; runs 29 and 35 gave the same figures with 78 and 81
+groups).
 The integration notes list every group with its place.
 
 Clock tree
@@ -1556,6 +1557,12 @@ sections above and the interface describe. It is laid out anew from its
 RTL with release 1.3's floorplan and the flow as this document describes
 it, with new spare groups. Releases 1.0 to 1.3 stay signed off and can be
 rebuilt from their own commits.
+
+Release 1.5 keeps release 1.4's RTL and lays it out anew for the kit rules
+that sign-off's deck does not judge here (see Rules beyond sign-off's
+deck): the gap between the always-on column and the switched rows is six
+sites, the switched TopMetal2 pairs stand 5 um apart, and the flow counts
+each memory input's own wire in its antenna check and repair.
 
 The reference model can run the nominal cases with the clip off and on, and
 it reports the final-pass bit error rate of each, as an estimate from the

@@ -423,3 +423,21 @@ says otherwise. Runs that stopped before routing have no DRC figures.
      - ``SIGNOFF PASS``, 28 passed; all thirteen own checks pass
      - 1,451,654 um2 of cells
      - r35_release_1_4.rst
+   * - 40
+     - clean clone of 402ba0d (six-site domain gap, TopMetal2 pairs 5 um apart, memory views with their own antenna wire) on an empty build folder: synthesis to GDS in 3 h 01 min, stopped during extraction
+     - +0.170 ns (flow, after reroute)
+     - met
+     - +0.090 ns (flow, fast)
+     - 0
+     - the strict antenna deck on the final GDS: no marker
+     - 1,456,804 um2 of cells
+     - r40_release_1_5.rst
+   * - 41
+     - clean clone of e83c287 on a copy of run 40's build: every stage reused, GDS, extraction, hand-off, own checks with ``kit_rules`` and the whole sign-off with the own TopMetal2 deck (release 1.5)
+     - +0.224936 ns
+     - met
+     - +0.0822 ns (fast)
+     - 0
+     - ``SIGNOFF PASS``, 28 passed; all fourteen own checks pass
+     - 1,456,804 um2 of cells
+     - r40_release_1_5.rst

@@ -1,20 +1,20 @@
 name,figure,value
 falcon_siso,bench_block_cycles,4686
 falcon_siso,bench_pass_cycles,1181
-falcon_siso,cell_area_um2,1.45165e+06
+falcon_siso,cell_area_um2,1.4568e+06
 falcon_siso,core_area_um2,5.06249e+06
 falcon_siso,die_area_um2,5.15346e+06
 falcon_siso,excepted_endpoints,2736
 falcon_siso,exceptions,20
-falcon_siso,hold_slack_ns,0.072214
+falcon_siso,hold_slack_ns,0.082241
 falcon_siso,max_delays_ns,8
 falcon_siso,multicycles,3
 falcon_siso,period_ns,8.333
-falcon_siso,power_mw,193.634
-falcon_siso,setup_slack_ns,0.07781
+falcon_siso,power_mw,193.505
+falcon_siso,setup_slack_ns,0.224936
 falcon_siso,synth_cells,72384
 falcon_siso,timed_endpoints,34844
-falcon_siso,wire_length_um,6.76579e+06
+falcon_siso,wire_length_um,6.80759e+06
 falcon_siso_eco,bench_block_cycles,4686
 falcon_siso_eco,bench_pass_cycles,1181
 falcon_siso_eco,cell_area_um2,1.44164e+06

@@ -10,17 +10,19 @@ with 15 SRAM macros, an always-on domain (`u_aon`: bus registers, power
 sequencer, crossings, clamps) and a switched domain (`u_core`: everything
 else).
 
-![Cells of run 36 (release 1.4) by unit and domain, spare groups ringed, routing hidden](runs/r36_units.png)
+![Cells of run 40 (release 1.5) by unit and domain, spare groups ringed, routing hidden](runs/r40_units.png)
 
-The picture shows the final placement of run 36, release 1.4: the
+The picture shows the final placement of run 40, release 1.5: the
 always-on column and strips (`u_aon`, teal) at the west edge and along the
 north and south edges, the three rows of SRAM macros, the switched units
-between them, and the 81 spare cell groups (magenta rings).
+between them, and the 80 spare cell groups (magenta rings).
 
 ## Targets
 
-Release 1.4 is run 39 (`runs/r35_release_1_4.rst`): one `make signoff`
-from a clean clone on an empty build folder. Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
+Release 1.5 is run 41 (`runs/r40_release_1_5.rst`): one `make signoff`
+from a clean clone on run 40's build folder, which run 40 had laid out
+from an empty one. Release 1.4 is run 39 (`runs/r35_release_1_4.rst`).
+Release 1.3 is run 31 (`runs/r30_release_1_3.rst`), release 1.1 is run 25
 (`runs/r25_release_1_1.rst`) and release 1.0 is run 21
 (`runs/r20_signoff_timing.rst`). Release 1.2 is release 1.1's layout with
 `EXT_CLIP` added on the metal layers alone, and its figures equal release
@@ -28,29 +30,31 @@ from a clean clone on an empty build folder. Release 1.3 is run 31 (`runs/r30_re
 derate and the specification's uncertainty, from sign-off unless the row
 names another source.
 
-| target | specification | release 1.4 (run 39) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
-|---|---|---|---|---|---|
-| detector clock | 8.333 ns (120 MHz) | +0.0778 ns | +0.0482 ns | +0.0967 ns | +0.033 ns |
-| bus clock | 13.333 ns (75 MHz) | met | met | met | met |
-| hold, every mode and corner | no negative slack | +0.0722 ns (fast) | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
-| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.754 to 0.956 ns | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
-| port registers | within 0.5 ns of the mean arrival | 0.327 ns over sign-off's 206 port registers and over the clock-tree check's 213 | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
-| clock slew at the sinks | at most 150 ps at typ | 109.1 ps | 106.1 ps | 130.4 ps | 95.0 ps |
-| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.275 ns (`clknet_3_6_0_macro_clk`), 0.270 ns (`hclk`) | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
-| slew and capacitance | kit limits | no pin over | no pin over | no pin over | no pin over |
-| pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
-| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
-| die area | at most 5,160,000 um2 | the same as release 1.3 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same | the same |
-| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,242 logic cells | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
-| spare cells | none specified | 81 groups | 78 groups, 1,404 logic cells | 83 groups, 1,494 logic cells | none |
-| utilisation, cells and macros | 52% at the start | 60.8% | 60.9% | 60.6% | 59.9% |
-| routing, antennas | no violation | none | none | none | none |
-| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.90% | 0.87% | 0.85% | 0.84% |
-| DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean |
-| clock-domain crossings | every synchroniser clean | clean | clean | clean | clean |
-| power | no limit | 193.6 mW | 193.7 mW | 192.0 mW | 191.2 mW |
+| target | specification | release 1.5 (run 41) | release 1.4 (run 39) | release 1.3 (run 31) | release 1.1 (run 25) | release 1.0 (run 21) |
+|---|---|---|---|---|---|---|
+| detector clock | 8.333 ns (120 MHz) | +0.2249 ns | +0.0778 ns | +0.0482 ns | +0.0967 ns | +0.033 ns |
+| bus clock | 13.333 ns (75 MHz) | met | met | met | met | met |
+| hold, every mode and corner | no negative slack | +0.0822 ns (fast) | +0.0722 ns (fast) | +0.0646 ns (fast) | +0.103 ns | +0.108 ns |
+| macro clock lead | 0.8 +/- 0.2 ns at slow (clock-tree check) | 0.661 to 0.933 ns | 0.754 to 0.956 ns | 0.696 to 0.964 ns | 0.650 to 0.905 ns | 0.742 to 0.909 ns |
+| port registers | within 0.5 ns of the mean arrival | 0.243 ns over sign-off's 206 port registers and over the clock-tree check's 212 | 0.327 ns over sign-off's 206 port registers and over the clock-tree check's 213 | 0.334 ns over sign-off's 206 port registers; 0.449 ns over the clock-tree check's 215 | 0.264 ns | 0.322 ns |
+| clock slew at the sinks | at most 150 ps at typ | 130.5 ps | 109.1 ps | 106.1 ps | 130.4 ps | 95.0 ps |
+| clock net transition, every net | at most 0.30 ns at slow (clock-tree check) | 0.274 ns (`clock_split_0_2_net34891`, `hclk`), 0.273 ns (`det_clk`) | 0.275 ns (`clknet_3_6_0_macro_clk`), 0.270 ns (`hclk`) | 0.274 ns (`hclk`), 0.275 ns (`det_clk`) | 0.278 ns (`clknet_1_0__leaf_core_clk`) | 1.665 ns (`core_clk`) |
+| slew and capacitance | kit limits | no pin over | no pin over | no pin over | no pin over | no pin over |
+| pass length | at most 1,200 cycles | 1,181 cycles (bench `workload`) | 1,181 cycles (bench `workload`) | 1,181 cycles (bench `workload`) | 1,181 cycles | 1,181 cycles |
+| block period (50 Mbit/s) | at most 4,915 cycles | 4,686 cycles (bench `workload`) | 4,686 cycles (bench `workload`) | 4,686 cycles (bench `workload`) | 4,686 cycles | 4,686 cycles |
+| die area | at most 5,160,000 um2 | the same as release 1.3 | the same as release 1.3 | 5,153,458 um2, 4,514.4 x 1,141.6 um | the same | the same |
+| cells | planned size corrected after run 1, sign-off's ceiling 96,000 logic cells | 71,242 logic cells | 71,242 logic cells | 71,088 logic cells with 1,404 spares | 70,983 logic cells with 1,494 spares | 70,983 logic cells |
+| spare cells | none specified | 80 groups, 1,440 logic cells | 81 groups | 78 groups, 1,404 logic cells | 83 groups, 1,494 logic cells | none |
+| utilisation, cells and macros | 52% at the start | 60.9% | 60.8% | 60.9% | 60.6% | 59.9% |
+| routing, antennas | no violation | none | none | none | none | none |
+| static IR drop | 1.6% in the limits file (2% at 1.25 x workload power) | 0.90% | 0.90% | 0.87% | 0.85% | 0.84% |
+| DRC (main deck), LVS | clean | clean, clean | clean, clean | clean, clean | clean, clean | clean, clean |
+| clock-domain crossings | every synchroniser clean | clean | clean | clean | clean | clean |
+| power | no limit | 193.5 mW | 193.6 mW | 193.7 mW | 192.0 mW | 191.2 mW |
+| kit rules beyond sign-off's deck: NW.b1 and the extra rules in windows, TM2.bR, antennas with the memories' own wire | clean | clean (own check `kit_rules` on 16 windows and the whole GDS, own deck in sign-off) | NW.b1 at the column's edge, TM2.bR on 15 strap pairs, one memory input at a ratio of 252 (found after release) | not run | not run | not run |
 
-Release 1.4's figures come from run 39's sign-off and own checks. Power is at typ from the workload run, an estimate from activity without
+Release 1.5's figures come from run 41's sign-off and own checks, and
+release 1.4's from run 39's. Power is at typ from the workload run, an estimate from activity without
 cell delays. The statement of work's 32,000 cells was an estimate: run 1
 corrected the planned size to the synthesised netlist, with `SM_W` = 9
 within its accepted range, because the specified arithmetic needs 32
@@ -59,15 +63,25 @@ netlist to 1.5 times the limits file's 64,000 cells.
 
 ## Status
 
+Release 1.5 (release 1.4's RTL laid out anew for the kit rules that
+sign-off's deck does not judge here) is signed off: run 41, one `make
+signoff SIGNOFF_ARGS="--record -j 13"` from a clean clone of commit
+e83c287 on a copy of run 40's build folder, ended `SIGNOFF PASS
+falcon_siso: 28 passed` with the own TopMetal2 deck in its DRC, and all
+fourteen own checks passed in the same command, `kit_rules` among them.
+Run 40 had made every stage database from an empty build folder (commit
+402ba0d, the same flow). Setup is +0.2249 ns at slow, hold +0.0822 ns
+(fast), port registers within 0.243 ns of their clock's mean, macro clock
+leads 0.661 to 0.933 ns (see Release 1.5).
+
 Release 1.4 (the mends of release 1.3's faults at a detector reset, after
 `hresetn` and with stray sample beats, and of the configuration reload
 after `hresetn` and `det_rst_n`) is signed off: run 39, one `make signoff
 SIGNOFF_ARGS="--record -j 13"` from a clean clone of commit 61f25cf on an
 empty build folder, ended `SIGNOFF PASS falcon_siso: 28 passed`, and all
-thirteen own checks passed in the same command, in 2 h 58 min. Setup is
-+0.0778 ns at slow, hold +0.0722 ns (fast), port registers within
-0.327 ns of their clock's mean, macro clock leads 0.754 to 0.956 ns (see
-Release 1.4).
+thirteen own checks passed in the same command, in 2 h 58 min. Its GDS
+breaks three rules of the kit that this sign-off does not show, which
+release 1.5 mends (see Release 1.5).
 
 Release 1.3 (the mends of release 1.2's faults at resets, drops and port
 races, with `EXT_CLIP` in the RTL) is signed off: run 31, one `make signoff
@@ -102,11 +116,73 @@ Closed:
 
 Open:
 
+- the kit's extra rules (`sg13g2_maximal.drc`) are run only on the sixteen
+  windows of `scripts/kit_rules_windows.txt` (the column's edge, the
+  strips, ports, corners, memory pins and a strap pair), not on the whole
+  die: run flat on the whole GDS, two of their sets had not ended after
+  2 h 50 min. NW.b1, which sign-off's run of the main deck did not report
+  on release 1.4's layout, is likewise judged by the project only in those
+  windows;
 - detection quality at `SM_W` = 9: the reference model's final-pass bit error
   rate on the nominal case is 4.8% on average and 0.3% to 25% per block over
   200 blocks (`python3 model/gen_cases.py --ber --blocks 200`), an estimate
   from the model alone. The worst blocks are those whose two estimates are
   both under about 55, at the default `BM_SHIFT` of 11.
+
+## Release 1.5
+
+Release 1.5 keeps release 1.4's RTL, ports, budgets and outline, and mends
+the three faults of release 1.4's layout against the kit's rules that its
+sign-off did not show. The design review's Release 1.4 layout faults
+section lists each case, its fix and its check:
+
+- NW.b1: six sites (2.88 um) without rows between the always-on column and
+  the switched rows, where four left 1.32 to 1.44 um of p-well between the
+  two domains' n-wells (the rule wants 1.8 um);
+- TM2.bR: the straps of each switched TopMetal2 pair stand 5 um apart, not
+  2 um; the `VDD_SW` taps move 3 um north with them;
+- antennas at memory inputs: the flow reads copies of the memory views
+  whose input gate areas are scaled by (200 - the input's own ratio) / 200,
+  so that the router's check and repair count the memory's own wire (up to
+  82.4 of the limit of 200). A gate that repair leaves gets a diode beside
+  its pin.
+
+The switched region starts 0.96 um further east, so the macros, the north
+and south pin regions and the switched rows move 0.96 um east; the spare
+groups (80) were placed anew. Two checks judge the rules: sign-off's own
+deck `signoff/rules/topmetal2_wide_space.drc` measures TM2.bR as the kit
+states it (the kit's main deck passes wide lines 2 um apart), and the own
+check `kit_rules` runs the kit's `run_drc.py` (main deck and extra rules)
+on sixteen windows of the final GDS and a copy of the kit's antenna deck
+in which a diode counts only from the metal that joins it on the whole GDS,
+with the memories' own wire and gates. Both fail the bad layout of
+`tests/cases/kit_rules`, which CI runs (`make check-kit-rules-case`).
+
+Release 1.5 is run 41 (`runs/r40_release_1_5.rst`), one
+
+    make signoff SIGNOFF_ARGS="--record -j 13"
+
+from a clean clone of e83c287 on a copy of run 40's build folder. Run 40
+ran the same command from a clean clone of 402ba0d (the same flow and RTL;
+the checks came after) on an empty build folder and reached the GDS in
+3 h 01 min; it was stopped during extraction. Run 41 reused every stage
+database through the final one by content, made the GDS, extraction and
+hand-off views again, and ran sign-off and the own checks. The result:
+
+- `SIGNOFF PASS falcon_siso: 28 passed`, setup +0.2249 ns (slow), hold
+  +0.0822 ns (fast), 0 of 206 port registers over 0.5 ns, DRC clean with
+  the own TopMetal2 deck;
+- all fourteen own checks passed, `clock_tree` with no miss: macro clock
+  leads 0.661 to 0.933 ns, port registers within 0.243 ns of the clock's
+  mean at slow, every clock net at most 0.274 ns of transition;
+  `kit_rules` with no marker in the sixteen windows (33 to 172 s each)
+  and none from the strict antenna deck on the whole GDS;
+- sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic, the
+  survivors 17 and 90, as in release 1.4.
+
+`kit_rules` takes about an hour beside sign-off (3,529 s in run 41), and
+`make signoff` ends when it does: run 41 took 1 h 05 min on run 40's
+build folder.
 
 ## Release 1.4
 
@@ -346,7 +422,7 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then `make bench-faults`, `make prove-shadow-reset` and the reset count check `scripts/check_gray_count.sh`; it fails if any part fails |
+| `make ci` | the test command: lock, design, bench, mutants and coverage beside the flow through placement, then the floorplan check beside `signoff run --early` on the placed database, then `make bench-faults`, `make prove-shadow-reset`, `make check-kit-rules-case` and the reset count check `scripts/check_gray_count.sh`; it fails if any part fails |
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run` in every mode and corner, with `scripts/own_checks.sh` beside it (the IR maps after it); the defaults (8 threads, `ROUTE_ITERATIONS` = 10 router rounds before the ECO stage) are the release's settings, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make bench-faults` | the ten bench runs of resets, drops and races at the crossings and ports (`tb/fault_runs.txt`), which run beside sign-off's twelve because its bench takes at most twelve |
 | `make prove-shadow-reset` | proves the clip mutant `shadow_reset_one`, which no bench run catches, equivalent at the ports in function mode (`scripts/prove_shadow_reset.sh`), after seeing each part of the proof fail on a bad input |
@@ -356,6 +432,8 @@ SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`.
 | `make handoff` | GDS, abstract LEF, netlists with and without physical cells, UPF, SPEF, SDC by mode, and a late and an early Liberty timing model at each corner |
 | `scripts/netlist_sim.sh scan\|reset\|power\|mbist` | the netlist simulations in Icarus, on `build/falcon_siso/6_final.v` unless `NETLIST` names another |
 | `make synth-widths` | synthesis at `SM_W` = 9 and 10 with cell counts per unit |
+| `make check-kit-rules` | the own check `kit_rules` alone on `build/falcon_siso/6_final.gds` (about an hour) |
+| `make check-kit-rules-case` | `kit_rules` and sign-off's own TopMetal2 deck on the bad layout of `tests/cases/kit_rules`: each must fail on the rules it breaks |
 
 The project's own checks, which `make signoff` runs side by side and beside
 sign-off (the IR maps once sign-off has written its voltage files), cover
@@ -375,6 +453,7 @@ what the `signoff` command does not measure:
 | `handoff` | `scripts/check_handoff.tcl` | a test top reads the abstract and each corner's timing models; every port's setup, hold and clock-to-output within 20 ps of the routed block, pins by shape, edge and layer, supply pins at the taps |
 | `clip_mutants` | `scripts/check_clip_mutants.sh` | the bench catches each of ten mutants of the `EXT_CLIP` logic, or a proof named in `tests/cases/clip_mutants/equivalent.txt` shows the survivor equivalent at the ports |
 | `fault_runs` | `tb/run.sh` with `RUNS_FILE=tb/fault_runs.txt` | the ten bench runs of resets, drops and races; the first six fail on release 1.2, the next three on release 1.3, and the last (`cfg_reload_resets`) on the sources before the reload mend (dd62183) |
+| `kit_rules` | `scripts/check_kit_rules.py` | kit rules that sign-off leaves out: the kit's `run_drc.py` (main deck and extra rules, density left out) on the sixteen windows of `scripts/kit_rules_windows.txt`, with markers within 1 um of a window's edge or wholly inside a memory counted apart, and a copy of the kit's antenna deck in which a diode counts only from the metal that joins it, on the whole GDS with the memories' own wire and gates (a ratio up to 220 is listed without failing); it fails the bad layout of `tests/cases/kit_rules` |
 | `gray_count` | `scripts/check_gray_count.sh` | the always-on unit alone, under 240 random resets of either domain and both, steps the detector reset count in Gray code and its `hclk` copy by one bit at a time; the check fails on a binary count (`tests/cases/gray_count/binary_count.patch`) |
 
 `build/` is a link or folder outside version control; every result is rebuilt
@@ -392,6 +471,6 @@ from committed files.
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, UPF |
 | `scripts/` | the project's own checks, netlist simulations and `spare_table.py`, which prints the integration notes' list of spare groups |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration, locked limits, pending list, and `rules/`, the own KLayout deck that sign-off runs |
 | `runs/` | run table and run records |
 | `eco/` | release 1.2's metal-only change: patch, change script, metal-only stage and sign-off configuration, which run at ce25f41 |
