@@ -166,3 +166,13 @@ and the strict antenna deck on the whole GDS, with no marker (2,058 s);
 the check took 3,529 s in all, and ``make signoff`` ended with it at
 16:41, 1 h 05 min after the start. ``signoff run --release`` then ran on
 run 41's results from its clone (see below).
+
+Release run
+-----------
+
+``signoff run signoff/falcon_siso.toml --release -j 8 --out
+build/release/falcon_siso`` on run 41's results, from run 41's clone, with
+CI's check of 1750154 running beside it: ``SIGNOFF PASS falcon_siso: 29
+passed`` in about 26 min, its ``record`` group matching all 18 figures
+that run 41 wrote to ``runs/signoff.csv``, ``drc`` clean with the own
+TopMetal2 deck.

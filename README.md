@@ -180,6 +180,10 @@ hand-off views again, and ran sign-off and the own checks. The result:
 - sign-off's mutants: 29 of 30 caught and 19 of 20 in control logic, the
   survivors 17 and 90, as in release 1.4.
 
+`signoff run --release -j 8` then passed on run 41's results, from run
+41's clone: `SIGNOFF PASS falcon_siso: 29 passed`, its `record` group
+matching all 18 figures of `runs/signoff.csv`.
+
 `kit_rules` takes about an hour beside sign-off (3,529 s in run 41), and
 `make signoff` ends when it does: run 41 took 1 h 05 min on run 40's
 build folder.
